@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# DSU build, flow, checks and sign-off
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+export TMPDIR    := /tmp
+PYTHON           ?= python3
+OPENROAD         ?= openroad
+
+KIT     := build/kit
+WORK    := build/flow
+SIGNOFF := build/signoff
+VARIANT ?= base
+CONFIG  := flow/dsu/config.mk
+
+RESULTS := $(WORK)/results/sky130hd/dsu/$(VARIANT)
+REPORTS := $(WORK)/reports/sky130hd/dsu/$(VARIANT)
+LOGS    := $(WORK)/logs/sky130hd/dsu/$(VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+       PYTHON=$(PYTHON) $(if $(DE_FRAC_BITS),DE_FRAC_BITS=$(DE_FRAC_BITS))
+
+KIT_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+
+.PHONY: all setup check-kit synth check-netlist floorplan place check-place \
+        cts route finish ci ci-function ci-early signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+
+$(KIT)/kit.mk: flow/lib/setup_kit.py
+	$(PYTHON) flow/lib/setup_kit.py build $(KIT) $(addprefix --corner ,$(KIT_CORNERS))
+
+setup: $(KIT)/kit.mk
+	$(MAKE) --no-print-directory check-kit
+
+check-kit:
+	$(PYTHON) flow/lib/setup_kit.py check-lef $(KIT)
+	$(PYTHON) flow/lib/setup_kit.py check-liberty $(KIT)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: setup
+	$(ORFS) synth
+	$(PYTHON) flow/lib/unit_report.py $(REPORTS)/synth_stat.json dsu --out $(REPORTS)/synth_units.txt
+	$(MAKE) --no-print-directory check-netlist
+
+check-netlist:
+	$(PYTHON) flow/lib/setup_kit.py check-netlist $(KIT) $(RESULTS)/1_2_yosys.v
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+floorplan: synth
+	$(ORFS) floorplan
+
+# The CI stage ends at global placement.
+place: floorplan
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-place
+
+check-place:
+	RESULTS_DIR=$(RESULTS) SDC=$(RESULTS)/2_floorplan.sdc DESIGN_SDC=constraints/dsu_func.sdc \
+	KIT_DIR=$(KIT) $(OPENROAD) -no_init -threads 8 -exit flow/lib/check_stage.tcl \
+	  2>&1 | tee $(LOGS)/3_3_check_stage.log
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: ci-function place ci-early
+	@echo "ci: all steps passed"
+
+ci-function:
+	signoff run signoff/dsu.toml --only lock,design,bench --out $(SIGNOFF)/ci_function
+
+ci-early: place
+	signoff run signoff/dsu.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF)/ci_early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: finish
+	signoff run signoff/dsu.toml --out $(SIGNOFF)/dsu
+
+clean:
+	rm -rf $(KIT) $(WORK) $(SIGNOFF)

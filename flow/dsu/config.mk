@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# DSU block settings for the sky130hd flow
+# ----------------------------------------------------------------------------
+
+# Paths are relative to the project root, where the flow runs.
+KIT_DIR ?= build/kit
+PYTHON  ?= python3
+
+include $(KIT_DIR)/kit.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = dsu
+export PLATFORM        = sky130hd
+export PLATFORM_DIR    = $(KIT_PLATFORM)
+
+DSU_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_FILES   = $(DSU_RTL)
+export SDC_FILE        = constraints/dsu_func.sdc
+
+ifneq ($(DE_FRAC_BITS),)
+export VERILOG_TOP_PARAMS = DE_FRAC_BITS $(DE_FRAC_BITS)
+endif
+
+export NUM_CORES       = 8
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+DSU_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+export ADDITIONAL_LEFS = $(foreach macro,$(DSU_MACROS),$(KIT_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(DSU_MACROS),$(KIT_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach macro,$(DSU_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+
+# The platform's own assignments come later and would undo these.
+override export LIB_FILES      = $(KIT_LIB_SLOW) $(ADDITIONAL_LIBS)
+override export DONT_USE_CELLS = $(KIT_DONT_USE)
+
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(KIT_LIB_SLOW) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(KIT_LIB_FAST) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(KIT_LAYER_RC)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_SCRIPT          = flow/lib/synth.tcl
+export SYNTH_HIERARCHICAL    = 1
+export ABC_AREA              = 1
+export ADDER_MAP_FILE        =
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+
+-include flow/dsu/physical.mk
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_LIST          = $(KIT_CLOCK_BUFFERS)
+export HOLD_SLACK_MARGIN     = 0.15
+export SETUP_SLACK_MARGIN    = 0.0

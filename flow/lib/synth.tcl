@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# synth.tcl
+# Hierarchical Yosys synthesis onto the kit cells
+# ----------------------------------------------------------------------------
+
+yosys -import
+
+set top      $::env(DESIGN_NAME)
+set results  $::env(RESULTS_DIR)
+set reports  $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Kit cells and macros stand as black boxes, so instantiated clock gates and
+# SRAMs pass through untouched.
+set liberty_args {}
+foreach lib $::env(LIB_FILES) {
+  lappend liberty_args -liberty $lib
+}
+set cell_lib [lindex $::env(LIB_FILES) 0]
+
+set dont_use_args {}
+foreach cell $::env(DONT_USE_CELLS) {
+  lappend dont_use_args -dont_use $cell
+}
+
+read_liberty -overwrite -setattr liberty_cell -lib {*}$::env(LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_rtlil $results/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $top
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+
+# Hierarchy is kept, so every unit keeps its own cells and reports.
+# ABC's generic pass is skipped, because it turns adders into slow chains.
+synth -top $top -noabc -booth \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+chformal -remove
+delete t:\$print
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Flip-flops
+# ----------------------------------------------------------------------------
+
+# Registers take the names of the nets they drive, which keeps them matched
+# to the RTL in equivalence.
+splitnets
+yosys rename -wire t:*DFF*
+
+dfflibmap -liberty $cell_lib {*}$dont_use_args
+opt
+
+# ----------------------------------------------------------------------------
+# Logic mapping
+# ----------------------------------------------------------------------------
+
+setundef -zero
+
+set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_area.script \
+  {*}$liberty_args {*}$dont_use_args]
+if {[info exists ::env(ABC_CLOCK_PERIOD_IN_PS)] && $::env(ABC_CLOCK_PERIOD_IN_PS) ne ""} {
+  lappend abc_args -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+}
+set constraints [open $::env(OBJECTS_DIR)/abc.constr w]
+puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
+close $constraints
+lappend abc_args -constr $::env(OBJECTS_DIR)/abc.constr
+
+abc {*}$abc_args
+
+splitnets
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Ties and buffers
+# ----------------------------------------------------------------------------
+
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+
+tee -o $reports/synth_check.txt check
+tee -o $reports/synth_stat.txt stat {*}$liberty_args
+tee -q -o $reports/synth_stat.json stat -json {*}$liberty_args
+
+write_verilog -noexpr -nohex -nodec $results/1_2_yosys.v
