@@ -72,9 +72,8 @@ place: floorplan
 	$(MAKE) --no-print-directory check-place
 
 check-place:
-	RESULTS_DIR=$(RESULTS) SDC=$(RESULTS)/2_floorplan.sdc DESIGN_SDC=constraints/dsu_func.sdc \
-	KIT_DIR=$(KIT) $(OPENROAD) -no_init -threads 8 -exit flow/lib/check_stage.tcl \
-	  2>&1 | tee $(LOGS)/3_3_check_stage.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_stage.tcl CHECK_DATABASE=3_3_place_gp.odb \
+	  RUN_LOG_NAME_STEM=3_3_check_stage
 
 # ----------------------------------------------------------------------------
 # Later stages
