@@ -28,8 +28,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 KIT_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 
-.PHONY: all setup check-kit synth check-netlist floorplan place check-place \
-        cts route finish ci ci-function ci-early signoff clean
+.PHONY: all setup check-lef check-liberty synth check-netlist floorplan place check-place \
+        cts route finish ci ci-function ci-early check-floorplan signoff clean
 
 all: place
 
@@ -41,10 +41,12 @@ $(KIT)/kit.mk: flow/lib/setup_kit.py
 	$(PYTHON) flow/lib/setup_kit.py build $(KIT) $(addprefix --corner ,$(KIT_CORNERS))
 
 setup: $(KIT)/kit.mk
-	$(MAKE) --no-print-directory check-kit
+	$(MAKE) --no-print-directory check-lef check-liberty
 
-check-kit:
+check-lef:
 	$(PYTHON) flow/lib/setup_kit.py check-lef $(KIT)
+
+check-liberty:
 	$(PYTHON) flow/lib/setup_kit.py check-liberty $(KIT)
 
 # ----------------------------------------------------------------------------
@@ -92,14 +94,32 @@ finish: route
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: ci-function place ci-early
-	@echo "ci: all steps passed"
+CI_STEPS := ci-function place ci-early check-floorplan
+
+# Every step runs and counts. Steps after a failed placement have nothing to
+# judge, so they count as failed.
+ci:
+	@passed=0; failed=0; placed=1; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if [ $$placed = 1 ] && $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: step $$step failed"; \
+	    if [ $$step = place ]; then placed=0; fi; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
 
 ci-function:
 	signoff run signoff/dsu.toml --only lock,design,bench --out $(SIGNOFF)/ci_function
 
-ci-early: place
+ci-early:
 	signoff run signoff/dsu.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF)/ci_early
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off

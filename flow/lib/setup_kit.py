@@ -544,6 +544,9 @@ def write_rc_tcl(path, rc_files):
 # Check: layers and sites
 # ----------------------------------------------------------------------------
 
+# Technology and cell LEFs must define the same layers and sites, after
+# "数据准备与库文件解析：LEF、DEF、Liberty、TLU+ 文件格式详解", section 3.1.
+
 def check_lef(arguments):
     check = "lef-views"
     views = load_views(arguments.kit)
@@ -626,6 +629,10 @@ def check_on_site(check, path, name, size, site, grid):
 # Check: timing views against their corners
 # ----------------------------------------------------------------------------
 
+# The process, voltage and temperature in each Liberty header must be those
+# of its corner, after "数据准备与库文件解析：LEF、DEF、Liberty、TLU+ 文件格式详解",
+# section 3.3.
+
 def check_liberty(arguments):
     check = "liberty-corners"
     views = load_views(arguments.kit)
@@ -693,6 +700,10 @@ def check_liberty(arguments):
 # ----------------------------------------------------------------------------
 # Check: mapped netlist
 # ----------------------------------------------------------------------------
+
+# A mapped netlist holds no $-prefixed Yosys cell and no latch, after
+# "Yosys ABC 工艺映射流程：abc -liberty 如何把网表落到标准单元", sections 二 and 四.
+# Latch cells are those with a latch group in Liberty, so clock gates pass.
 
 def check_netlist(arguments):
     check = "netlist"

@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# dsu.toml
+# DSU sign-off configuration
+# ----------------------------------------------------------------------------
+
+include = "signoff/dsu.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/sky130hd/dsu/base/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/dsu/base/6_final.odb"
+gds   = "build/flow/results/sky130hd/dsu/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dsu_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/kit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name   = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns, which no kit cell meets at the slow corner; the SDC's 1.0 ns limit holds them"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "sram_pin_layer"
+build   = "bash tests/faults/lef_layer.sh"
+command = "make check-lef"
+says    = "uses layer met6, not in the technology LEF"
+
+[[fault]]
+name    = "sram_view_corner"
+build   = "bash tests/faults/liberty_corner.sh"
+command = "make check-liberty"
+says    = "nom_temperature 100 against 25"
+
+[[fault]]
+name    = "netlist_generic_cell"
+build   = "bash tests/faults/netlist_generic.sh"
+command = "make check-netlist"
+says    = "unmapped generic cell"
+needs   = ["build/flow/results/sky130hd/dsu/base/1_2_yosys.v"]
+
+[[fault]]
+name    = "netlist_latch"
+build   = "bash tests/faults/netlist_latch.sh"
+command = "make check-netlist"
+says    = "netlist FAIL latch"
+needs   = ["build/flow/results/sky130hd/dsu/base/1_2_yosys.v"]
