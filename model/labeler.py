@@ -1,0 +1,790 @@
+# ----------------------------------------------------------------------------
+# labeler.py
+# Cycle model of the run builder, labeler and blob store
+# ----------------------------------------------------------------------------
+
+"""Cycle model of dsu_runs, dsu_labeler and dsu_blob_store.
+
+    from model.labeler import Labeler
+    lab = Labeler()
+    lab.sheet_start(min_area, min_peak)
+    lab.pixel(defect, severity)
+    lab.sheet_end()
+    lab.word_dropped()
+    lab.idle(n)
+    lab.reset_px()
+    lab.reset_rec()
+    lab.records          # [(beat0, beat1, beat2, user)] in port order
+
+Each call except idle(n) is one clk_px cycle in which the event stands in
+the stage-37 registers. Every clk_px register of the three units is
+modelled at the cycle it changes, so label numbers, label reuse, record
+order and every count are exact as long as the record FIFO never looks
+full to its writer.
+
+The record FIFO and the transmitter are the only approximate part. The
+model assumes 8 entries, an entry held until the third beat of its record
+has been transferred, a record seen by the transmitter at the second
+clk_rec edge after it was written, a freed entry seen by the writer at the
+third clk_px edge after the beat, and clk_rec edges at 20 ns with a 7 ns
+offset. With rec_tready high a record therefore leaves every 4.8 clk_px
+cycles. rec_ready(level) sets the rec_tready level the model assumes from
+the next cycle on (high after construction). Where the FIFO fills, the
+moment a label returns to the free map can differ from the design by a few
+cycles, so which label a later run takes, the order of an end-of-sheet
+flush and the number of runs dropped for want of a label can differ. The
+bounds for those cases are given in the labeler specification, section 9.
+
+reset_px() and reset_rec() act between two calls. After reset_rec() the
+FIFO looks full to the writer for RECORD_CLEAR_CYCLES cycles, and the
+records it held, the one being sent included, are counted in records_lost
+of the next summary. After reset_px() a record already in the transmitter
+is still sent whole.
+
+records lists every record that has entered the record FIFO and is not
+lost, in order. Records still inside the labeler appear after enough
+idle() cycles (drain() runs them out and returns the cycle count).
+"""
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+ROW_LENGTH     = 4096
+LABEL_COUNT    = 256
+RUNS_PER_ROW   = 256
+FIFO_DEPTH     = 8
+ITEM_QUEUE     = 8
+
+AREA_LIMIT     = (1 << 24) - 1
+SUM_LIMIT      = (1 << 28) - 1
+AREA_OUT_LIMIT = (1 << 20) - 1
+COUNT16_LIMIT  = 0xFFFF
+COUNT8_LIMIT   = 0xFF
+
+# ----------------------------------------------------------------------------
+# Record FIFO assumptions
+# ----------------------------------------------------------------------------
+
+PX_PERIOD           = 12.5
+REC_PERIOD          = 20.0
+REC_OFFSET          = 7.0
+WRITE_TO_READ_EDGES = 2
+READ_TO_WRITE_EDGES = 3
+RECORD_CLEAR_CYCLES = 12
+
+# ----------------------------------------------------------------------------
+# Item kinds of the walk
+# ----------------------------------------------------------------------------
+
+PASS      = "pass"
+MERGE     = "merge"
+END       = "end"
+ROW_END   = "row_end"
+SHEET_END = "sheet_end"
+
+SOURCE_NONE = None
+SOURCE_RUN  = "run"
+
+
+def encode_sum(total):
+    """Severity sum as (exponent, mantissa)."""
+    if total < (1 << 16):
+        return 0, total
+    exponent = total.bit_length() - 16
+    return exponent, total >> exponent
+
+
+def combine(first, second):
+    """Fold two internal records (x_min, x_max, y_min, peak, area, sum)."""
+    if first is None:
+        return second
+    if second is None:
+        return first
+    return (min(first[0], second[0]),
+            max(first[1], second[1]),
+            min(first[2], second[2]),
+            max(first[3], second[3]),
+            min(first[4] + second[4], AREA_LIMIT),
+            min(first[5] + second[5], SUM_LIMIT))
+
+
+def output_words(record, y_max):
+    """Internal record and y_max as the three beats of a blob record."""
+    x_min, x_max, y_min, peak, area, total = record
+    area_out = min(area, AREA_OUT_LIMIT)
+    exponent, mantissa = encode_sum(total)
+    beat0 = x_min | (x_max << 12) | (peak << 24)
+    beat1 = y_min | (y_max << 12) | ((area_out >> 12) << 24)
+    beat2 = (area_out & 0xFFF) | (exponent << 12) | (mantissa << 16)
+    return beat0, beat1, beat2
+
+
+def decode_record(beats):
+    """Blob record beats as a dict of fields, for tests."""
+    beat0, beat1, beat2 = beats[:3]
+    area = ((beat1 >> 24) << 12) | (beat2 & 0xFFF)
+    return {"x_min": beat0 & 0xFFF, "x_max": (beat0 >> 12) & 0xFFF, "peak": beat0 >> 24,
+            "y_min": beat1 & 0xFFF, "y_max": (beat1 >> 12) & 0xFFF, "area": area,
+            "sum_exp": (beat2 >> 12) & 0xF, "sum_mant": beat2 >> 16}
+
+
+def decode_summary(beats):
+    """Summary record beats as a dict of counts, for tests."""
+    beat0, beat1, beat2 = beats[:3]
+    return {"blobs_sent": beat0 & 0xFFFF, "blobs_suppressed": beat0 >> 16,
+            "runs_no_label": beat1 & 0xFFFF, "runs_over_limit": beat1 >> 16,
+            "words_dropped": beat2 & 0xFFFF, "records_lost": (beat2 >> 16) & 0xFF,
+            "sheets_unlabeled": beat2 >> 24}
+
+
+def saturate(value, limit):
+    return value if value < limit else limit
+
+
+# ----------------------------------------------------------------------------
+# Record FIFO and transmitter (approximate)
+# ----------------------------------------------------------------------------
+
+class RecordPort:
+    """Record FIFO, transmitter and port, in clk_px cycles."""
+
+    def __init__(self):
+        self.sent = []
+        self.entries = []
+        self.ready_level = True
+        self.next_edge = REC_OFFSET
+        self.clear_until = -1
+        self.lost_pending = None
+        self.reset()
+
+    def reset(self):
+        self.entries = []
+        self.beats_done = 0
+        self.loaded = False
+
+    def writer_count(self, cycle):
+        """Entries the writer sees as taken in this cycle."""
+        count = 0
+        for entry in self.entries:
+            if entry["freed_seen"] is None or entry["freed_seen"] > cycle:
+                count += 1
+        return count
+
+    def ready(self, cycle):
+        if cycle < self.clear_until:
+            return False
+        return self.writer_count(cycle) < FIFO_DEPTH
+
+    def push(self, cycle, beats, user):
+        time = (cycle + 1) * PX_PERIOD
+        self.entries.append({"record": beats + (user,), "written": time, "freed_seen": None,
+                             "done": False})
+
+    def advance(self, cycle):
+        """Run the clk_rec edges that fall in clk_px cycle `cycle`."""
+        limit = (cycle + 1) * PX_PERIOD
+        while self.next_edge <= limit:
+            self._edge(self.next_edge)
+            self.next_edge += REC_PERIOD
+        kept = []
+        for entry in self.entries:
+            if entry["done"] and entry["freed_seen"] is not None and entry["freed_seen"] <= cycle:
+                continue
+            kept.append(entry)
+        self.entries = kept
+
+    def _edge(self, time):
+        waiting = [entry for entry in self.entries if not entry["done"]]
+        if not waiting:
+            return
+        head = waiting[0]
+        if not self.loaded:
+            if self._visible(head, time):
+                self.loaded = True
+                self.beats_done = 0
+            return
+        if not self.ready_level:
+            return
+        self.beats_done += 1
+        if self.beats_done < 3:
+            return
+        head["done"] = True
+        self.sent.append(head["record"])
+        edge_cycle = int(time // PX_PERIOD)
+        head["freed_seen"] = edge_cycle + READ_TO_WRITE_EDGES
+        self.loaded = False
+        if len(waiting) > 1 and self._visible(waiting[1], time):
+            self.loaded = True
+            self.beats_done = 0
+
+    def _visible(self, entry, time):
+        written = (entry["written"] - REC_OFFSET) // REC_PERIOD
+        now = (time - REC_OFFSET) // REC_PERIOD
+        return now - written >= WRITE_TO_READ_EDGES
+
+    def pending(self):
+        return [entry["record"] for entry in self.entries if not entry["done"]]
+
+    def busy(self):
+        return any(not entry["done"] for entry in self.entries)
+
+    def reset_rec(self, cycle):
+        lost = len(self.pending())
+        self.reset()
+        self.clear_until = cycle + RECORD_CLEAR_CYCLES
+        self.lost_pending = (self.clear_until, lost)
+
+    def reset_px(self):
+        waiting = [entry for entry in self.entries if not entry["done"]]
+        keep = []
+        if self.loaded and waiting:
+            keep = [waiting[0]]
+        self.entries = keep
+        if not keep:
+            self.loaded = False
+
+    def take_lost(self, cycle):
+        """records_lost pulse, as (count) in the cycle it reaches the writer."""
+        if self.lost_pending is not None and cycle >= self.lost_pending[0]:
+            count = self.lost_pending[1]
+            self.lost_pending = None
+            return count
+        return None
+
+
+# ----------------------------------------------------------------------------
+# Labeler
+# ----------------------------------------------------------------------------
+
+class Labeler:
+    """Run builder, labeler and blob store, one clk_px cycle a call."""
+
+    row_length = ROW_LENGTH
+
+    def __init__(self):
+        self.port = RecordPort()
+        self.cycle = 0
+        self.max_queue = 0
+        self._reset_px_state()
+
+    # ------------------------------------------------------------------------
+    # Public interface
+    # ------------------------------------------------------------------------
+
+    @property
+    def records(self):
+        return list(self.port.sent) + self.port.pending()
+
+    def sheet_start(self, min_area, min_peak):
+        self._clock(("start", min_area & 0xFFFFF, min_peak & 0xFF))
+
+    def pixel(self, defect, severity):
+        self._clock(("pixel", 1 if defect else 0, severity & 0xFF))
+
+    def sheet_end(self):
+        self._clock(("end",))
+
+    def word_dropped(self):
+        self._clock(("dropped",))
+
+    def idle(self, n):
+        while n > 0:
+            if self._quiet():
+                self._skip(n)
+                return
+            self._clock(None)
+            n -= 1
+
+    def drain(self, limit=1 << 22):
+        """Idle until nothing is left to send; returns the cycles used."""
+        used = 0
+        while not self._quiet() or self.port.busy():
+            self._clock(None)
+            used += 1
+            if used >= limit:
+                raise RuntimeError("labeler model did not drain")
+        return used
+
+    def rec_ready(self, level):
+        self.port.ready_level = bool(level)
+
+    def reset_px(self):
+        self.port.reset_px()
+        self._reset_px_state()
+
+    def reset_rec(self):
+        self.port.reset_rec(self.cycle)
+
+    # ------------------------------------------------------------------------
+    # State after a clk_px reset
+    # ------------------------------------------------------------------------
+
+    def _reset_px_state(self):
+        # run builder
+        self.x = 0
+        self.y = 0
+        self.run_open = False
+        self.run_stored = False
+        self.run_index = 0
+        self.run_start = 0
+        self.run_area = 0
+        self.run_sum = 0
+        self.run_peak = 0
+        self.run_count = 0
+        self.runs_out = None
+
+        # input control and stream counters
+        self.labeling = False
+        self.summary_pending = False
+        self.words_dropped = 0
+        self.runs_over_limit = 0
+        self.sheets_unlabeled = 0
+        self.summary_stream = None
+        self.min_area = 1
+        self.min_peak = 0
+
+        # walk
+        self.previous_runs = []
+        self.current_runs = []
+        self.head = 0
+        self.touched = []
+        self.walk_source = SOURCE_NONE
+        self.walk_last_pair = -1
+        self.queue = []
+
+        # merge unit
+        self.label_map = [[0] * RUNS_PER_ROW, [0] * RUNS_PER_ROW]
+        self.entry_valid = [[False] * RUNS_PER_ROW, [False] * RUNS_PER_ROW]
+        self.current_half = 0
+        self.row = 0
+        self.run_label = 0
+        self.run_label_valid = False
+        self.free = [True] * LABEL_COUNT
+        self.candidate = 0
+        self.merge_item = None
+        self.flush_step = 0
+        self.flush_done = False
+
+        # blob store
+        self.operation = None
+        self.compute_line = [None, None]
+        self.records_memory = {}
+        self.accumulator = None
+        self.waiting = []
+        self.send_busy = False
+        self.output = None
+        self.runs_no_label = 0
+        self.blobs_sent = 0
+        self.blobs_suppressed = 0
+        self.records_lost = 0
+
+    # ------------------------------------------------------------------------
+    # Idle fast path
+    # ------------------------------------------------------------------------
+
+    def _quiet(self):
+        return (self.runs_out is None and not self.queue
+                and self.merge_item is None and self.operation is None
+                and self.compute_line == [None, None] and not self.waiting
+                and not self.send_busy and self.output is None
+                and not (self.summary_pending and self.flush_done)
+                and self.port.lost_pending is None and self.port.clear_until <= self.cycle)
+
+    def _skip(self, n):
+        self.candidate = next((label for label in range(LABEL_COUNT) if self.free[label]), None)
+        end = self.cycle + n
+        while self.cycle < end:
+            if not self.port.busy():
+                self.cycle = end
+                self.port.next_edge = max(self.port.next_edge, self._first_edge_after(end))
+                return
+            self.port.advance(self.cycle)
+            self.cycle += 1
+
+    def _first_edge_after(self, cycle):
+        time = cycle * PX_PERIOD
+        edge = self.port.next_edge
+        if edge > time:
+            return edge
+        steps = int((time - edge) // REC_PERIOD) + 1
+        return edge + steps * REC_PERIOD
+
+    # ------------------------------------------------------------------------
+    # One clk_px cycle
+    # ------------------------------------------------------------------------
+
+    def _clock(self, event):
+        cycle = self.cycle
+        free_now = list(self.free)
+        frees = []
+
+        # record port and FIFO
+        self.port.advance(cycle)
+        lost = self.port.take_lost(cycle)
+        if lost is not None:
+            self.records_lost = saturate(self.records_lost + lost, COUNT8_LIMIT)
+        ready = self.port.ready(cycle)
+        busy_next = self.send_busy
+        output_next = self.output
+        if self.output is not None and ready:
+            beats, user, label = self.output
+            self.port.push(cycle, beats, user)
+            output_next = None
+            busy_next = False
+            if user:
+                self.summary_pending = False
+                self.flush_done = False
+            else:
+                frees.append(label)
+
+        # blob store compute stage
+        pushes = []
+        computing = self.compute_line[1]
+        if computing is not None:
+            loaded = self._compute(computing, pushes, frees)
+            if loaded is not None:
+                output_next = loaded
+
+        # blob store issue stage
+        issued = self.operation
+        if issued is None and not self.send_busy and self.output is None:
+            if self.waiting:
+                label = self.waiting.pop(0)
+                issued = ("send", label)
+                busy_next = True
+            elif (self.summary_pending and self.flush_done and self.compute_line == [None, None]
+                  and not pushes):
+                output_next = (self._summary_beats(), 1, None)
+                busy_next = True
+        self.compute_line = [issued, self.compute_line[0]]
+
+        # merge unit
+        operation_next, allocated = self._merge_stage()
+        self.operation = operation_next
+
+        # lookup stage, the queue head into the merge register
+        if self.merge_item is None and self.queue:
+            bundle = self.queue[0]
+            self.merge_item = bundle.pop(0)
+            self.flush_step = 0
+            if not bundle:
+                self.queue.pop(0)
+
+        # walk on the run builder outputs
+        if self.runs_out is not None:
+            self._walk(self.runs_out)
+        self.max_queue = max(self.max_queue, sum(1 for _ in self.queue))
+        if len(self.queue) > ITEM_QUEUE:
+            raise RuntimeError("labeler item queue overflow")
+
+        # run builder on the stage-37 event
+        self.runs_out = self._run_builder(event)
+
+        # free map and next label
+        for label in frees:
+            self.free[label] = True
+        mask = list(free_now)
+        if allocated is not None:
+            mask[allocated] = False
+        self.candidate = next((label for label in range(LABEL_COUNT) if mask[label]), None)
+        self.waiting.extend(pushes)
+        self.send_busy = busy_next
+        self.output = output_next
+        self.cycle += 1
+
+    # ------------------------------------------------------------------------
+    # Run builder
+    # ------------------------------------------------------------------------
+
+    def _run_builder(self, event):
+        if event is None:
+            return None
+        kind = event[0]
+        out = {"kind": kind, "x": self.x, "y": self.y, "in_run": False, "row_last": False,
+               "end": None, "over": False}
+        if kind == "start":
+            out["min_area"] = event[1]
+            out["min_peak"] = event[2]
+            self.x = 0
+            self.y = 0
+            self.run_open = False
+            self.run_count = 0
+        elif kind == "end":
+            if self.run_open:
+                out["end"] = self._close_run(self.x - 1)
+        elif kind == "pixel":
+            defect, severity = event[1], event[2]
+            if defect:
+                if not self.run_open:
+                    self.run_open = True
+                    self.run_stored = self.run_count < RUNS_PER_ROW
+                    self.run_index = self.run_count
+                    out["over"] = not self.run_stored
+                    self.run_count = min(self.run_count + 1, RUNS_PER_ROW)
+                    self.run_start = self.x
+                    self.run_area = 0
+                    self.run_sum = 0
+                    self.run_peak = 0
+                self.run_area += 1
+                self.run_sum += severity
+                self.run_peak = max(self.run_peak, severity)
+                out["in_run"] = self.run_stored
+            elif self.run_open:
+                out["end"] = self._close_run(self.x - 1)
+            if self.x == self.row_length - 1:
+                out["row_last"] = True
+                if self.run_open:
+                    out["end"] = self._close_run(self.x)
+                self.x = 0
+                self.y = (self.y + 1) & 0xFFF
+                self.run_count = 0
+            else:
+                self.x += 1
+        return out
+
+    def _close_run(self, last):
+        self.run_open = False
+        if not self.run_stored:
+            return None
+        return {"index": self.run_index, "start": self.run_start, "end": last,
+                "area": self.run_area, "sum": self.run_sum, "peak": self.run_peak, "y": self.y}
+
+    # ------------------------------------------------------------------------
+    # Input control and overlap walk
+    # ------------------------------------------------------------------------
+
+    def _walk(self, out):
+        kind = out["kind"]
+        if kind == "dropped":
+            self.words_dropped = saturate(self.words_dropped + 1, COUNT16_LIMIT)
+        if out["over"]:
+            self.runs_over_limit = saturate(self.runs_over_limit + 1, COUNT16_LIMIT)
+
+        if kind == "start":
+            if self.summary_pending:
+                self.sheets_unlabeled = saturate(self.sheets_unlabeled + 1, COUNT8_LIMIT)
+                return
+            self.labeling = True
+            self.min_area = out["min_area"]
+            self.min_peak = out["min_peak"]
+            self.previous_runs = []
+            self.current_runs = []
+            self.head = 0
+            self.touched = []
+            self.walk_source = SOURCE_NONE
+            self.walk_last_pair = -1
+            return
+
+        if not self.labeling:
+            return
+
+        items = []
+        if kind == "pixel":
+            x = out["x"]
+            previous = self.previous_runs
+
+            # pass the head run
+            if self.head < len(previous) and x >= previous[self.head][1] + 2:
+                if not self.touched[self.head]:
+                    items.append((PASS, self.head))
+                self.head += 1
+
+            # overlaps of this pixel
+            if out["in_run"]:
+                for index in (self.head, self.head + 1):
+                    if index >= len(previous) or index <= self.walk_last_pair:
+                        continue
+                    start, end = previous[index]
+                    if start - 1 <= x <= end + 1:
+                        self.touched[index] = True
+                        if self.walk_source is SOURCE_NONE:
+                            self.walk_source = index
+                        else:
+                            items.append((MERGE, self.walk_source, index))
+                            self.walk_source = SOURCE_RUN
+                        self.walk_last_pair = index
+
+        if out["end"] is not None:
+            run = out["end"]
+            items.append((END, run["index"], self.walk_source, run))
+            self.current_runs.append((run["start"], run["end"]))
+            self.walk_source = SOURCE_NONE
+            self.walk_last_pair = -1
+
+        if kind == "pixel" and out["row_last"]:
+            if len(self.previous_runs) - self.head > 1:
+                raise RuntimeError("walk behind at the end of a row")
+            if self.head < len(self.previous_runs):
+                if not self.touched[self.head]:
+                    items.append((PASS, self.head))
+                self.head += 1
+            items.append((ROW_END,))
+            self.previous_runs = self.current_runs
+            self.current_runs = []
+            self.head = 0
+            self.touched = [False] * len(self.previous_runs)
+
+        if kind == "end":
+            items.append((SHEET_END,))
+            self.labeling = False
+            self.summary_pending = True
+            self.flush_done = False
+            self.summary_stream = (self.words_dropped, self.runs_over_limit, self.sheets_unlabeled)
+            self.words_dropped = 0
+            self.runs_over_limit = 0
+            self.sheets_unlabeled = 0
+
+        if items:
+            self.queue.append(items)
+
+    # ------------------------------------------------------------------------
+    # Merge unit
+    # ------------------------------------------------------------------------
+
+    def _previous_entry(self, index):
+        half = 1 - self.current_half
+        return self.entry_valid[half][index], self.label_map[half][index]
+
+    def _source_label(self, source):
+        if source is SOURCE_NONE:
+            return False, 0
+        if source == SOURCE_RUN:
+            return self.run_label_valid, self.run_label
+        return self._previous_entry(source)
+
+    def _relabel(self, loser, winner):
+        for half in (0, 1):
+            row = self.label_map[half]
+            for index in range(RUNS_PER_ROW):
+                if row[index] == loser:
+                    row[index] = winner
+        if self.run_label == loser:
+            self.run_label = winner
+
+    def _matches(self, half, label):
+        valid = self.entry_valid[half]
+        row = self.label_map[half]
+        return [index for index in range(RUNS_PER_ROW) if valid[index] and row[index] == label]
+
+    def _merge_stage(self):
+        item = self.merge_item
+        if item is None:
+            return None, None
+        kind = item[0]
+        operation = None
+        allocated = None
+        done = True
+
+        if kind == MERGE:
+            first_valid, first = self._source_label(item[1])
+            second_valid, second = self._previous_entry(item[2])
+            if first_valid and second_valid and first != second:
+                winner = min(first, second)
+                loser = max(first, second)
+                self._relabel(loser, winner)
+                self.free[loser] = True
+                self.run_label = winner
+                self.run_label_valid = True
+                operation = ("fold", loser)
+            elif first_valid:
+                self.run_label = first
+                self.run_label_valid = True
+            elif second_valid:
+                self.run_label = second
+                self.run_label_valid = True
+            else:
+                self.run_label_valid = False
+
+        elif kind == END:
+            index, source, run = item[1], item[2], item[3]
+            label_valid, label = self._source_label(source)
+            new = False
+            if not label_valid:
+                if self.candidate is not None:
+                    label = self.candidate
+                    allocated = label
+                    self.free[label] = False
+                    new = True
+                    label_valid = True
+                else:
+                    self.runs_no_label = saturate(self.runs_no_label + 1, COUNT16_LIMIT)
+            if label_valid:
+                self.label_map[self.current_half][index] = label
+                self.entry_valid[self.current_half][index] = True
+                record = (run["start"], run["end"], run["y"], run["peak"], run["area"], run["sum"])
+                operation = ("commit", label, new, record)
+            self.run_label_valid = False
+
+        elif kind == PASS:
+            index = item[1]
+            valid, label = self._previous_entry(index)
+            if valid:
+                half = 1 - self.current_half
+                self.entry_valid[half][index] = False
+                if not self._matches(half, label):
+                    operation = ("retire", label, (self.row - 1) & 0xFFF)
+
+        elif kind == ROW_END:
+            self.current_half = 1 - self.current_half
+            self.entry_valid[self.current_half] = [False] * RUNS_PER_ROW
+            self.row = (self.row + 1) & 0xFFF
+
+        elif kind == SHEET_END:
+            label = self.flush_step
+            in_current = self._matches(self.current_half, label)
+            in_previous = self._matches(1 - self.current_half, label)
+            if in_current or in_previous:
+                y_max = self.row if in_current else (self.row - 1) & 0xFFF
+                operation = ("retire", label, y_max)
+            self.flush_step += 1
+            if self.flush_step < LABEL_COUNT:
+                done = False
+            else:
+                self.entry_valid = [[False] * RUNS_PER_ROW, [False] * RUNS_PER_ROW]
+                self.row = 0
+                self.run_label_valid = False
+                self.flush_done = True
+
+        if done:
+            self.merge_item = None
+        return operation, allocated
+
+    # ------------------------------------------------------------------------
+    # Blob store
+    # ------------------------------------------------------------------------
+
+    def _compute(self, operation, pushes, frees):
+        kind = operation[0]
+        label = operation[1]
+        if kind == "fold":
+            self.accumulator = combine(self.accumulator, self.records_memory[label][1])
+        elif kind == "commit":
+            new, run = operation[2], operation[3]
+            base = None if new else self.records_memory[label][1]
+            self.records_memory[label] = ("internal", combine(combine(base, self.accumulator), run))
+            self.accumulator = None
+        elif kind == "retire":
+            y_max = operation[2]
+            record = self.records_memory[label][1]
+            if record[4] >= self.min_area and record[3] >= self.min_peak:
+                self.records_memory[label] = ("output", output_words(record, y_max))
+                pushes.append(label)
+                self.blobs_sent = saturate(self.blobs_sent + 1, COUNT16_LIMIT)
+            else:
+                frees.append(label)
+                self.blobs_suppressed = saturate(self.blobs_suppressed + 1, COUNT16_LIMIT)
+        elif kind == "send":
+            return (self.records_memory[label][1], 0, label)
+        return None
+
+    def _summary_beats(self):
+        words, over, unlabeled = self.summary_stream
+        beat0 = self.blobs_sent | (self.blobs_suppressed << 16)
+        beat1 = self.runs_no_label | (over << 16)
+        beat2 = words | (self.records_lost << 16) | (unlabeled << 24)
+        self.blobs_sent = 0
+        self.blobs_suppressed = 0
+        self.runs_no_label = 0
+        self.records_lost = 0
+        return beat0, beat1, beat2
