@@ -35,7 +35,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=labels", "+test=forwarding", "+test=capacity", "+test=backpressure",
+                 "+test=resets", "+test=config", "+test=limits", "+test=stream"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dsu_model.py",
