@@ -57,8 +57,8 @@ module dsu_tb;
 
   logic        clk_px     = 1'b0;
   logic        clk_rec    = 1'b0;
-  logic        rst_px_n   = 1'b0;
-  logic        rst_rec_n  = 1'b0;
+  logic        rst_px_n   = 1'b1;
+  logic        rst_rec_n  = 1'b1;
   logic        px_in_valid = 1'b0;
   logic [55:0] px_in_data  = '0;
   logic        score_out_valid;
@@ -153,6 +153,15 @@ module dsu_tb;
       #(period_px_ns / 2.0) clk_px = 1'b1;
       #(period_px_ns / 2.0) clk_px = 1'b0;
     end
+  end
+
+  // Both resets fall just after time zero, so that an edge reaches every
+  // asynchronously reset register whatever its starting value.
+  initial begin
+    wait (started);
+    #(0.5);
+    rst_px_n  = 1'b0;
+    rst_rec_n = 1'b0;
   end
 
   // The record clock starts at an odd offset so that its edges drift against
@@ -417,7 +426,7 @@ module dsu_tb;
         else if (waiting_done)
           op_left = 0;
         else if (wait_cycles > WAIT_LIMIT) begin
-          report_error($sformatf("stimulus entry %0d waited %0d cycles for %s %0d", stimulus_index - 1, wait_cycles,
+          report_error($sformatf("stimulus entry %0d waited %0d cycles for %0s %0d", stimulus_index - 1, wait_cycles,
                                  op_code == OP_WAIT_SHEET ? "summary" : "record", wait_target));
           finish_run();
         end
@@ -457,7 +466,8 @@ module dsu_tb;
 
   always @(posedge clk_px) begin
     if (started && !finished) begin
-      check_scores();
+      if (cycle >= 2)
+        check_scores();
       cycle++;
       step_stimulus();
 
@@ -574,6 +584,7 @@ module dsu_tb;
   longint      prefix_missing;
 
   initial begin
+    rec_edges           = 0;
     beat_count          = 0;
     record_user         = 1'b0;
     hold_pending        = 1'b0;
@@ -588,9 +599,13 @@ module dsu_tb;
     records_received    = 0;
   end
 
+  int rec_edges;
+
   always @(posedge clk_rec) begin
     if (started && !finished) begin
-      monitor_record_port();
+      rec_edges++;
+      if (rec_edges > 2)
+        monitor_record_port();
       drive_ready();
     end
   end

@@ -406,8 +406,12 @@ class Scenario:
     def rec_reset(self, mode, phase=0.4, length=0):
         self._operation(OP_REC_RESET, length, (mode << 56) | int(phase * 1000))
 
+    # The first record leaves at least a pipeline latency after the end of
+    # sheet, so the model idles that long and no word is still in flight.
     def wait_record(self, minimum=1):
         self._operation(OP_WAIT_RECORD, minimum)
+        self.model.idle(LATENCY + 8)
+        self.recent_words = []
         self.cycle += 10 ** 6
 
     # The bench idles until the summary arrives. The model idles until its own
@@ -1061,7 +1065,7 @@ def run_resets(model_class, probe):
         s.words(config_word(ADDRESS_TOL + 1, tolerance_entry(0x010, 0x10)))
         s.words(config_word(ADDRESS_TOL + 0, tolerance_entry(0x020, 0x10)))
 
-    Row(plain()).paint(3000, 3004, DARK).dots(10, 40, 20, DARK).emit(scenario, {1000: reset_then_write})
+    Row(plain(), length=1100).paint(3000, 3004, DARK).dots(10, 40, 20, DARK).emit(scenario, {1000: reset_then_write})
     scenario.words(pixel_word(0, DARK, PAPER), 3)
     scenario.words(end_word())
     scenario.words(reserved_word(12))
