@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 KIT_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 
 .PHONY: all setup check-lef check-liberty synth check-netlist floorplan place check-place \
-        cts route finish ci ci-function ci-early check-floorplan signoff clean
+        placed-timing cts route finish ci ci-function ci-early check-floorplan signoff clean
 
 all: place
 
@@ -76,6 +76,12 @@ place: floorplan
 check-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_stage.tcl CHECK_DATABASE=3_3_place_gp.odb \
 	  RUN_LOG_NAME_STEM=3_3_check_stage
+
+# Placed timing at the slow corner, after repair and legalisation
+placed-timing: place
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_timing.tcl CHECK_DATABASE=3_place.odb \
+	  REPORT_NAME=timing_placed.txt RUN_LOG_NAME_STEM=3_timing_report
 
 # ----------------------------------------------------------------------------
 # Later stages

@@ -21,10 +21,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test inputs
 # ----------------------------------------------------------------------------
 
-# Sign-off holds scan_en and test_mode low. The flow leaves them free, so
-# that placement and repair also see the shift and reset bypass paths.
-set signoff_session [expr {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]}]
-if {$signoff_session} {
+# Functional operation holds scan_en and test_mode low. The flow sets
+# FLOW_TEST_PINS_FREE to leave them free, so that placement and repair also
+# see the shift paths and the reset bypass.
+set test_pins_free [expr {[info exists ::env(FLOW_TEST_PINS_FREE)] && $::env(FLOW_TEST_PINS_FREE)}]
+if {!$test_pins_free} {
   # Functional operation with scan and test mode off
   set_case_analysis 0 [get_ports scan_en]
   # Functional operation with the reset synchronizers in use
@@ -70,9 +71,11 @@ set_output_delay {*}$outside_rec -max 8.0  [get_ports {scan_out[7]}]
 set_output_delay {*}$outside_rec -min 0.0  [get_ports {scan_out[7]}]
 
 # Test inputs in the flow
-if {!$signoff_session} {
-  set_input_delay {*}$outside_px -max 5.0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$outside_px -min 0.0 [get_ports {scan_en test_mode}]
+# Both are static while the clocks run, so they are bounded rather than
+# timed to either clock, and hold is not checked on them.
+if {$test_pins_free} {
+  set_max_delay 10.0 -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------

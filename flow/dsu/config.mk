@@ -20,6 +20,7 @@ export PLATFORM_DIR    = $(KIT_PLATFORM)
 DSU_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export VERILOG_FILES   = $(DSU_RTL)
 export SDC_FILE        = constraints/dsu_func.sdc
+export FLOW_TEST_PINS_FREE = 1
 
 ifneq ($(DE_FRAC_BITS),)
 export VERILOG_TOP_PARAMS = DE_FRAC_BITS $(DE_FRAC_BITS)
