@@ -54,7 +54,7 @@ ROW_LENGTH     = 4096
 LABEL_COUNT    = 256
 RUNS_PER_ROW   = 256
 FIFO_DEPTH     = 8
-ITEM_QUEUE     = 8
+ITEM_QUEUE     = 4
 
 AREA_LIMIT     = (1 << 24) - 1
 SUM_LIMIT      = (1 << 28) - 1
@@ -266,6 +266,8 @@ class Labeler:
         self.port = RecordPort()
         self.cycle = 0
         self.max_queue = 0
+        self.trace = None
+        self.pushes = None
         self._reset_px_state()
 
     # ------------------------------------------------------------------------
@@ -363,7 +365,7 @@ class Labeler:
         self.free = [True] * LABEL_COUNT
         self.candidate = 0
         self.merge_item = None
-        self.flush_step = 0
+        self.flush_labels = None
         self.flush_done = False
 
         # blob store
@@ -422,14 +424,16 @@ class Labeler:
         # record port and FIFO
         self.port.advance(cycle)
         lost = self.port.take_lost(cycle)
-        if lost is not None:
-            self.records_lost = saturate(self.records_lost + lost, COUNT8_LIMIT)
         ready = self.port.ready(cycle)
+        if self.trace is not None:
+            self.trace.append((cycle, ready, lost))
         busy_next = self.send_busy
         output_next = self.output
         if self.output is not None and ready:
             beats, user, label = self.output
             self.port.push(cycle, beats, user)
+            if self.pushes is not None:
+                self.pushes.append((cycle, beats, user))
             output_next = None
             busy_next = False
             if user:
@@ -458,6 +462,8 @@ class Labeler:
                 output_next = (self._summary_beats(), 1, None)
                 busy_next = True
         self.compute_line = [issued, self.compute_line[0]]
+        if lost is not None:
+            self.records_lost = saturate(self.records_lost + lost, COUNT8_LIMIT)
 
         # merge unit
         operation_next, allocated = self._merge_stage()
@@ -467,7 +473,7 @@ class Labeler:
         if self.merge_item is None and self.queue:
             bundle = self.queue[0]
             self.merge_item = bundle.pop(0)
-            self.flush_step = 0
+            self.flush_labels = None
             if not bundle:
                 self.queue.pop(0)
 
@@ -731,16 +737,19 @@ class Labeler:
             self.row = (self.row + 1) & 0xFFF
 
         elif kind == SHEET_END:
-            label = self.flush_step
-            in_current = self._matches(self.current_half, label)
-            in_previous = self._matches(1 - self.current_half, label)
-            if in_current or in_previous:
-                y_max = self.row if in_current else (self.row - 1) & 0xFFF
-                operation = ("retire", label, y_max)
-            self.flush_step += 1
-            if self.flush_step < LABEL_COUNT:
+            # first cycle takes the labels in use, then one label a cycle
+            if self.flush_labels is None:
+                self.flush_labels = [label for label in range(LABEL_COUNT) if not self.free[label]]
                 done = False
-            else:
+            elif self.flush_labels:
+                label = self.flush_labels.pop(0)
+                in_current = self._matches(self.current_half, label)
+                in_previous = self._matches(1 - self.current_half, label)
+                if in_current or in_previous:
+                    y_max = self.row if in_current else (self.row - 1) & 0xFFF
+                    operation = ("retire", label, y_max)
+                done = not self.flush_labels
+            if done:
                 self.entry_valid = [[False] * RUNS_PER_ROW, [False] * RUNS_PER_ROW]
                 self.row = 0
                 self.run_label_valid = False

@@ -1,0 +1,1069 @@
+// ----------------------------------------------------------------------------
+// dsu_labeler.v
+// Overlap walk, label maps, merge, retirement and summary
+// ----------------------------------------------------------------------------
+
+module dsu_labeler (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  input  wire        run_pixel_valid,
+  input  wire [11:0] run_pixel_x,
+  input  wire        run_pixel_in_run,
+  input  wire        run_row_last,
+  input  wire        run_end_valid,
+  input  wire [7:0]  run_end_index,
+  input  wire [11:0] run_end_start,
+  input  wire [11:0] run_end_last,
+  input  wire [12:0] run_end_area,
+  input  wire [19:0] run_end_sum,
+  input  wire [7:0]  run_end_peak,
+  input  wire        run_over_limit,
+  input  wire        run_sheet_start,
+  input  wire        run_sheet_end,
+  input  wire        run_word_dropped,
+  input  wire [19:0] run_min_area,
+  input  wire [7:0]  run_min_peak,
+
+  output wire        line_port0_enable,
+  output wire        line_port0_write,
+  output wire [8:0]  line_port0_address,
+  output wire [31:0] line_port0_write_data,
+  output wire        line_port1_enable,
+  output wire [8:0]  line_port1_address,
+  input  wire [31:0] line_port1_read_data,
+
+  output wire        request_valid,
+  output wire [1:0]  request_kind,
+  output wire [7:0]  request_label,
+  output wire        request_new,
+  output wire [11:0] request_row,
+  output wire [11:0] request_start,
+  output wire [11:0] request_last,
+  output wire [12:0] request_area,
+  output wire [19:0] request_sum,
+  output wire [7:0]  request_peak,
+  output reg  [19:0] active_min_area,
+  output reg  [7:0]  active_min_peak,
+  output wire        summary_load,
+  output wire [95:0] summary_data,
+
+  input  wire        store_busy,
+  input  wire        store_push_valid,
+  input  wire [7:0]  store_push_label,
+  input  wire        store_suppress_valid,
+  input  wire [7:0]  store_suppress_label,
+  input  wire        record_accepted,
+
+  input  wire        records_lost_valid,
+  input  wire [3:0]  records_lost_count
+);
+
+  // --------------------------------------------------------------------------
+  // Codes
+  // --------------------------------------------------------------------------
+
+  localparam KIND_FOLD   = 2'd0;
+  localparam KIND_COMMIT = 2'd1;
+  localparam KIND_RETIRE = 2'd2;
+  localparam KIND_SEND   = 2'd3;
+
+  localparam ITEM_PASS   = 3'd0;
+  localparam ITEM_MERGE  = 3'd1;
+  localparam ITEM_END    = 3'd2;
+  localparam ITEM_ROW    = 3'd3;
+  localparam ITEM_SHEET  = 3'd4;
+
+  localparam SOURCE_NONE     = 2'd0;
+  localparam SOURCE_PREVIOUS = 2'd1;
+  localparam SOURCE_RUN      = 2'd2;
+
+  // Lowest set bit of 256, as {found, index}, in two levels of sixteen
+  function [8:0] lowest_set;
+    input [255:0] bits;
+    reg   [15:0]  group_any;
+    reg   [3:0]   group_pick;
+    reg   [15:0]  group_bits;
+    reg   [3:0]   bit_pick;
+    integer       position;
+    begin
+      for (position = 0; position < 16; position = position + 1) begin
+        group_any[position] = |bits[16*position +: 16];
+      end
+      group_pick = 4'd0;
+      for (position = 15; position >= 0; position = position - 1) begin
+        if (group_any[position]) begin
+          group_pick = position;
+        end
+      end
+      group_bits = bits[16*group_pick +: 16];
+      bit_pick = 4'd0;
+      for (position = 15; position >= 0; position = position - 1) begin
+        if (group_bits[position]) begin
+          bit_pick = position;
+        end
+      end
+      lowest_set = {|group_any, group_pick, bit_pick};
+    end
+  endfunction
+
+  // ==========================================================================
+  // Input control and stream counters
+  // ==========================================================================
+
+  reg         labeling;
+  reg         summary_pending;
+  reg         flush_done;
+  reg  [15:0] count_words;
+  reg  [15:0] count_over;
+  reg  [7:0]  count_unlabeled;
+  reg  [15:0] summary_words;
+  reg  [15:0] summary_over;
+  reg  [7:0]  summary_unlabeled;
+
+  wire        summary_accepted;
+  wire        flush_finishing;
+
+  wire        start_labeled   = run_sheet_start & ~summary_pending;
+  wire        start_unlabeled = run_sheet_start & summary_pending;
+  wire        sheet_closing   = run_sheet_end & labeling;
+
+  wire [15:0] words_next     = count_words + {15'd0, run_word_dropped & (count_words != 16'hFFFF)};
+  wire [15:0] over_next      = count_over + {15'd0, run_over_limit & (count_over != 16'hFFFF)};
+  wire [7:0]  unlabeled_next = count_unlabeled + {7'd0, start_unlabeled & (count_unlabeled != 8'hFF)};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      labeling <= 1'b0;
+      summary_pending <= 1'b0;
+      flush_done <= 1'b0;
+      count_words <= 16'd0;
+      count_over <= 16'd0;
+      count_unlabeled <= 8'd0;
+      summary_words <= 16'd0;
+      summary_over <= 16'd0;
+      summary_unlabeled <= 8'd0;
+      active_min_area <= 20'd1;
+      active_min_peak <= 8'd0;
+    end else begin
+      if (start_labeled) begin
+        labeling <= 1'b1;
+        active_min_area <= run_min_area;
+        active_min_peak <= run_min_peak;
+      end else if (sheet_closing) begin
+        labeling <= 1'b0;
+      end
+
+      if (sheet_closing) begin
+        summary_pending <= 1'b1;
+      end else if (summary_accepted) begin
+        summary_pending <= 1'b0;
+      end
+
+      if (sheet_closing | summary_accepted) begin
+        flush_done <= 1'b0;
+      end else if (flush_finishing) begin
+        flush_done <= 1'b1;
+      end
+
+      if (sheet_closing) begin
+        summary_words <= words_next;
+        summary_over <= over_next;
+        summary_unlabeled <= unlabeled_next;
+        count_words <= 16'd0;
+        count_over <= 16'd0;
+        count_unlabeled <= 8'd0;
+      end else begin
+        count_words <= words_next;
+        count_over <= over_next;
+        count_unlabeled <= unlabeled_next;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Overlap walk
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Walk registers
+  // --------------------------------------------------------------------------
+
+  reg         walk_half;
+  reg  [8:0]  previous_count;
+  reg  [8:0]  current_count;
+  reg  [11:0] first0_start;
+  reg  [11:0] first0_last;
+  reg  [11:0] first1_start;
+  reg  [11:0] first1_last;
+
+  reg         head0_valid;
+  reg  [11:0] head0_start;
+  reg  [11:0] head0_last;
+  reg         head0_touched;
+  reg         head0_paired;
+  reg         head1_valid;
+  reg  [11:0] head1_start;
+  reg  [11:0] head1_last;
+  reg         head1_touched;
+  reg         head1_paired;
+  reg  [7:0]  head_index;
+
+  reg  [1:0]  source_kind;
+  reg  [7:0]  source_index;
+
+  // Prefetch of the previous row
+  reg  [8:0]  fetch_index;
+  reg         read_pending;
+  reg         read_ready;
+  reg  [31:0] line_read_data;
+  reg  [2:0]  buffer_valid;
+  reg  [11:0] buffer_start [0:2];
+  reg  [11:0] buffer_last [0:2];
+
+  // --------------------------------------------------------------------------
+  // Pass and overlap tests
+  // --------------------------------------------------------------------------
+
+  wire [12:0] x_wide      = {1'b0, run_pixel_x};
+  wire [12:0] x_plus_one  = x_wide + 13'd1;
+  wire        pixel_walk  = labeling & run_pixel_valid;
+  wire        row_switch  = pixel_walk & run_row_last;
+
+  wire        passing     = pixel_walk & head0_valid & (x_wide >= {1'b0, head0_last} + 13'd2);
+
+  wire        near0_valid   = passing ? head1_valid : head0_valid;
+  wire [11:0] near0_start   = passing ? head1_start : head0_start;
+  wire [11:0] near0_last    = passing ? head1_last : head0_last;
+  wire        near0_touched = passing ? head1_touched : head0_touched;
+  wire        near0_paired  = passing ? head1_paired : head0_paired;
+  wire [7:0]  near0_index   = head_index + {7'd0, passing};
+  wire [7:0]  near1_index   = near0_index + 8'd1;
+
+  // The run after the one that passes starts at least two pixels beyond
+  // this one, so the far head takes no overlap in a passing cycle.
+  wire        over0 = labeling & run_pixel_in_run & near0_valid
+                    & (x_plus_one >= {1'b0, near0_start}) & (x_wide <= {1'b0, near0_last} + 13'd1);
+  wire        over1 = labeling & run_pixel_in_run & ~passing & head1_valid
+                    & (x_plus_one >= {1'b0, head1_start}) & (x_wide <= {1'b0, head1_last} + 13'd1);
+  wire        new0  = over0 & ~near0_paired;
+  wire        new1  = over1 & ~head1_paired;
+
+  // --------------------------------------------------------------------------
+  // Items of this pixel
+  // --------------------------------------------------------------------------
+
+  wire        source_none   = (source_kind == SOURCE_NONE);
+  wire        item_pass     = passing & ~head0_touched;
+  wire        item_merge    = (new0 & new1) | ((new0 | new1) & ~source_none);
+  wire        merge_two     = new0 & new1;
+  wire        merge_from_run = ~merge_two & (source_kind == SOURCE_RUN);
+  wire [7:0]  merge_first   = merge_two ? near0_index : source_index;
+  wire [7:0]  merge_second  = new1 ? near1_index : near0_index;
+
+  reg  [1:0]  source_kind_now;
+  reg  [7:0]  source_index_now;
+
+  always @(*) begin
+    source_kind_now = source_kind;
+    source_index_now = source_index;
+    if (item_merge) begin
+      source_kind_now = SOURCE_RUN;
+    end else if (new0) begin
+      source_kind_now = SOURCE_PREVIOUS;
+      source_index_now = near0_index;
+    end else if (new1) begin
+      source_kind_now = SOURCE_PREVIOUS;
+      source_index_now = near1_index;
+    end
+  end
+
+  wire        item_end        = labeling & run_end_valid;
+  wire        near0_touched_now = near0_touched | over0;
+  wire        item_final_pass = row_switch & near0_valid & ~near0_touched_now;
+  wire        walk_bundle     = item_pass | item_merge | item_end | row_switch | sheet_closing;
+
+  // --------------------------------------------------------------------------
+  // Head registers
+  // --------------------------------------------------------------------------
+
+  wire [8:0]  count_with_end = current_count + {8'd0, item_end};
+  wire        end_first0     = item_end & (run_end_index == 8'd0);
+  wire        end_first1     = item_end & (run_end_index == 8'd1);
+
+  wire        next_from_buffer = buffer_valid[0];
+  wire        next_valid       = buffer_valid[0] | read_ready;
+  wire [11:0] next_start       = buffer_valid[0] ? buffer_start[0] : line_read_data[23:12];
+  wire [11:0] next_last        = buffer_valid[0] ? buffer_last[0] : line_read_data[11:0];
+  wire        consume          = passing & head1_valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_half <= 1'b0;
+      previous_count <= 9'd0;
+      current_count <= 9'd0;
+      head0_valid <= 1'b0;
+      head1_valid <= 1'b0;
+      head0_touched <= 1'b0;
+      head1_touched <= 1'b0;
+      head0_paired <= 1'b0;
+      head1_paired <= 1'b0;
+      head_index <= 8'd0;
+      source_kind <= SOURCE_NONE;
+      source_index <= 8'd0;
+    end else if (start_labeled) begin
+      previous_count <= 9'd0;
+      current_count <= 9'd0;
+      head0_valid <= 1'b0;
+      head1_valid <= 1'b0;
+      head_index <= 8'd0;
+      source_kind <= SOURCE_NONE;
+    end else if (row_switch) begin
+      walk_half <= ~walk_half;
+      previous_count <= count_with_end;
+      current_count <= 9'd0;
+      head0_valid <= count_with_end != 9'd0;
+      head1_valid <= count_with_end > 9'd1;
+      head0_touched <= 1'b0;
+      head1_touched <= 1'b0;
+      head0_paired <= 1'b0;
+      head1_paired <= 1'b0;
+      head_index <= 8'd0;
+      source_kind <= SOURCE_NONE;
+    end else begin
+      current_count <= count_with_end;
+      if (item_end) begin
+        source_kind <= SOURCE_NONE;
+      end else begin
+        source_kind <= source_kind_now;
+        source_index <= source_index_now;
+      end
+      if (passing) begin
+        head0_valid <= head1_valid;
+        head0_touched <= head1_touched | over0;
+        head0_paired <= (head1_paired | over0) & ~item_end;
+        head1_valid <= head1_valid & next_valid;
+        head1_touched <= 1'b0;
+        head1_paired <= 1'b0;
+        head_index <= head_index + 8'd1;
+      end else begin
+        head0_touched <= head0_touched | over0;
+        head0_paired <= (head0_paired | over0) & ~item_end;
+        head1_touched <= head1_touched | over1;
+        head1_paired <= (head1_paired | over1) & ~item_end;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (end_first0) begin
+      first0_start <= run_end_start;
+      first0_last <= run_end_last;
+    end
+    if (end_first1) begin
+      first1_start <= run_end_start;
+      first1_last <= run_end_last;
+    end
+    if (row_switch) begin
+      head0_start <= end_first0 ? run_end_start : first0_start;
+      head0_last <= end_first0 ? run_end_last : first0_last;
+      head1_start <= end_first1 ? run_end_start : first1_start;
+      head1_last <= end_first1 ? run_end_last : first1_last;
+    end else if (passing) begin
+      head0_start <= head1_start;
+      head0_last <= head1_last;
+      head1_start <= next_start;
+      head1_last <= next_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line buffer
+  // --------------------------------------------------------------------------
+
+  assign line_port0_enable     = item_end;
+  assign line_port0_write      = 1'b1;
+  assign line_port0_address    = {walk_half, run_end_index};
+  assign line_port0_write_data = {8'd0, run_end_start, run_end_last};
+
+  wire [1:0]  buffer_count = {1'b0, buffer_valid[0]} + {1'b0, buffer_valid[1]} + {1'b0, buffer_valid[2]};
+  wire [2:0]  buffer_load  = {1'b0, buffer_count} + {2'd0, read_pending} + {2'd0, read_ready};
+  wire        fetching     = labeling & ~row_switch & ~start_labeled & (fetch_index < previous_count)
+                           & (buffer_load < 3'd3);
+
+  assign line_port1_enable  = fetching;
+  assign line_port1_address = {~walk_half, fetch_index[7:0]};
+
+  // Read data is captured with no logic in front of the register.
+  always @(posedge clk) begin
+    line_read_data <= line_port1_read_data;
+  end
+
+  // Prefetch queue, oldest entry first
+  wire        take_read  = consume & ~next_from_buffer;
+  wire        take_first = consume & next_from_buffer;
+  wire        keep_read  = read_ready & ~take_read;
+
+  reg  [2:0]  buffer_valid_shift;
+  reg  [11:0] buffer_start_shift [0:2];
+  reg  [11:0] buffer_last_shift [0:2];
+  integer     slot;
+
+  always @(*) begin
+    for (slot = 0; slot < 3; slot = slot + 1) begin
+      buffer_valid_shift[slot] = buffer_valid[slot];
+      buffer_start_shift[slot] = buffer_start[slot];
+      buffer_last_shift[slot] = buffer_last[slot];
+    end
+    if (take_first) begin
+      buffer_valid_shift[0] = buffer_valid[1];
+      buffer_start_shift[0] = buffer_start[1];
+      buffer_last_shift[0] = buffer_last[1];
+      buffer_valid_shift[1] = buffer_valid[2];
+      buffer_start_shift[1] = buffer_start[2];
+      buffer_last_shift[1] = buffer_last[2];
+      buffer_valid_shift[2] = 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index <= 9'd0;
+      read_pending <= 1'b0;
+      read_ready <= 1'b0;
+      buffer_valid <= 3'd0;
+    end else if (start_labeled | row_switch) begin
+      fetch_index <= 9'd2;
+      read_pending <= 1'b0;
+      read_ready <= 1'b0;
+      buffer_valid <= 3'd0;
+    end else begin
+      read_pending <= fetching;
+      read_ready <= read_pending;
+      if (fetching) begin
+        fetch_index <= fetch_index + 9'd1;
+      end
+      buffer_valid <= buffer_valid_shift;
+      if (keep_read) begin
+        if (!buffer_valid_shift[0]) begin
+          buffer_valid[0] <= 1'b1;
+        end else if (!buffer_valid_shift[1]) begin
+          buffer_valid[1] <= 1'b1;
+        end else begin
+          buffer_valid[2] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (slot = 0; slot < 3; slot = slot + 1) begin
+      buffer_start[slot] <= buffer_start_shift[slot];
+      buffer_last[slot] <= buffer_last_shift[slot];
+    end
+    if (keep_read) begin
+      if (!buffer_valid_shift[0]) begin
+        buffer_start[0] <= line_read_data[23:12];
+        buffer_last[0] <= line_read_data[11:0];
+      end else if (!buffer_valid_shift[1]) begin
+        buffer_start[1] <= line_read_data[23:12];
+        buffer_last[1] <= line_read_data[11:0];
+      end else begin
+        buffer_start[2] <= line_read_data[23:12];
+        buffer_last[2] <= line_read_data[11:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Item queue
+  // ==========================================================================
+
+  // Bundle layout, one pixel's items
+  localparam B_PASS        = 0;
+  localparam B_PASS_INDEX  = 1;
+  localparam B_MERGE       = 9;
+  localparam B_MERGE_RUN   = 10;
+  localparam B_MERGE_FIRST = 11;
+  localparam B_MERGE_SECOND = 19;
+  localparam B_END         = 27;
+  localparam B_END_INDEX   = 28;
+  localparam B_END_SOURCE  = 36;
+  localparam B_END_FROM    = 38;
+  localparam B_END_START   = 46;
+  localparam B_END_LAST    = 58;
+  localparam B_END_AREA    = 70;
+  localparam B_END_SUM     = 83;
+  localparam B_END_PEAK    = 103;
+  localparam B_FINAL       = 111;
+  localparam B_FINAL_INDEX = 112;
+  localparam B_ROW         = 120;
+  localparam B_SHEET       = 121;
+  localparam BUNDLE_WIDTH  = 122;
+
+  wire [BUNDLE_WIDTH-1:0] bundle_in;
+
+  assign bundle_in[B_PASS]                        = item_pass;
+  assign bundle_in[B_PASS_INDEX +: 8]             = head_index;
+  assign bundle_in[B_MERGE]                       = item_merge;
+  assign bundle_in[B_MERGE_RUN]                   = merge_from_run;
+  assign bundle_in[B_MERGE_FIRST +: 8]            = merge_first;
+  assign bundle_in[B_MERGE_SECOND +: 8]           = merge_second;
+  assign bundle_in[B_END]                         = item_end;
+  assign bundle_in[B_END_INDEX +: 8]              = run_end_index;
+  assign bundle_in[B_END_SOURCE +: 2]             = source_kind_now;
+  assign bundle_in[B_END_FROM +: 8]               = source_index_now;
+  assign bundle_in[B_END_START +: 12]             = run_end_start;
+  assign bundle_in[B_END_LAST +: 12]              = run_end_last;
+  assign bundle_in[B_END_AREA +: 13]              = run_end_area;
+  assign bundle_in[B_END_SUM +: 20]               = run_end_sum;
+  assign bundle_in[B_END_PEAK +: 8]               = run_end_peak;
+  assign bundle_in[B_FINAL]                       = item_final_pass;
+  assign bundle_in[B_FINAL_INDEX +: 8]            = near0_index;
+  assign bundle_in[B_ROW]                         = row_switch;
+  assign bundle_in[B_SHEET]                       = sheet_closing;
+
+  reg  [BUNDLE_WIDTH-1:0] queue_entry [0:3];
+  reg  [1:0]  queue_read;
+  reg  [1:0]  queue_write;
+  reg  [2:0]  queue_count;
+  reg  [5:0]  head_done;
+
+  wire [BUNDLE_WIDTH-1:0] bundle = queue_entry[queue_read];
+  wire        queue_any = queue_count != 3'd0;
+
+  wire [5:0]  bundle_items = {bundle[B_SHEET], bundle[B_ROW], bundle[B_FINAL],
+                              bundle[B_END], bundle[B_MERGE], bundle[B_PASS]};
+  wire [5:0]  pending      = bundle_items & ~head_done;
+  wire [5:0]  pick         = pending & ~(pending - 6'd1);
+  wire [5:0]  remaining    = pending & ~pick;
+
+  wire        merge_free_next;
+  wire        pulling   = queue_any & merge_free_next;
+  wire        popping   = pulling & (remaining == 6'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 3'd0;
+      head_done <= 6'd0;
+    end else begin
+      if (walk_bundle) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (popping) begin
+        queue_read <= queue_read + 2'd1;
+        head_done <= 6'd0;
+      end else if (pulling) begin
+        head_done <= head_done | pick;
+      end
+      queue_count <= queue_count + {2'd0, walk_bundle} - {2'd0, popping};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (walk_bundle) begin
+      queue_entry[queue_write] <= bundle_in;
+    end
+  end
+
+  // ==========================================================================
+  // Label maps
+  // ==========================================================================
+
+  reg         current_half;
+  reg  [11:0] row;
+
+  wire [7:0]  compare_label;
+  wire [7:0]  map_data;
+  wire        relabel;
+  wire        map_write;
+  wire [7:0]  map_write_index;
+  wire        pass_clear;
+  wire [7:0]  pass_index;
+  wire        row_clear;
+  wire        flush_clear;
+
+  wire [2047:0] map_half0;
+  wire [2047:0] map_half1;
+  wire [255:0]  valid_half0;
+  wire [255:0]  valid_half1;
+  wire [255:0]  equal_half0;
+  wire [255:0]  equal_half1;
+
+  wire [255:0]  write_select = {255'd0, map_write} << map_write_index;
+  wire [255:0]  pass_select  = {255'd0, pass_clear} << pass_index;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 256; entry = entry + 1) begin : map_entry
+      reg  [7:0] label0;
+      reg  [7:0] label1;
+      reg        valid0;
+      reg        valid1;
+
+      wire       equal0  = label0 == compare_label;
+      wire       equal1  = label1 == compare_label;
+      wire       write0  = write_select[entry] & ~current_half;
+      wire       write1  = write_select[entry] & current_half;
+      wire       clear0  = (pass_select[entry] & current_half) | (row_clear & current_half) | flush_clear;
+      wire       clear1  = (pass_select[entry] & ~current_half) | (row_clear & ~current_half) | flush_clear;
+
+      always @(posedge clk) begin
+        if ((relabel & equal0) | write0) begin
+          label0 <= map_data;
+        end
+        if ((relabel & equal1) | write1) begin
+          label1 <= map_data;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid0 <= 1'b0;
+          valid1 <= 1'b0;
+        end else begin
+          if (write0) begin
+            valid0 <= 1'b1;
+          end else if (clear0) begin
+            valid0 <= 1'b0;
+          end
+          if (write1) begin
+            valid1 <= 1'b1;
+          end else if (clear1) begin
+            valid1 <= 1'b0;
+          end
+        end
+      end
+
+      assign map_half0[8*entry +: 8] = label0;
+      assign map_half1[8*entry +: 8] = label1;
+      assign valid_half0[entry] = valid0;
+      assign valid_half1[entry] = valid1;
+      assign equal_half0[entry] = equal0;
+      assign equal_half1[entry] = equal1;
+    end
+  endgenerate
+
+  wire [2047:0] map_previous   = current_half ? map_half0 : map_half1;
+  wire [2047:0] map_current    = current_half ? map_half1 : map_half0;
+  wire [255:0]  valid_previous = current_half ? valid_half0 : valid_half1;
+  wire [255:0]  valid_current  = current_half ? valid_half1 : valid_half0;
+  wire [255:0]  equal_previous = current_half ? equal_half0 : equal_half1;
+  wire [255:0]  equal_current  = current_half ? equal_half1 : equal_half0;
+
+  // ==========================================================================
+  // Lookup stage
+  // ==========================================================================
+
+  reg         merge_valid;
+  reg  [2:0]  merge_kind;
+  reg         merge_first_run;
+  reg         merge_first_valid;
+  reg  [7:0]  merge_first_label;
+  reg         merge_second_valid;
+  reg  [7:0]  merge_second_label;
+  reg  [7:0]  merge_index;
+  reg  [11:0] merge_start;
+  reg  [11:0] merge_last;
+  reg  [12:0] merge_area;
+  reg  [19:0] merge_sum;
+  reg  [7:0]  merge_peak;
+  reg         flush_setup;
+  reg  [255:0] flush_pending;
+  reg  [7:0]  flush_label;
+  reg         flush_any;
+
+  reg  [2:0]  pick_kind;
+  reg         pick_first_run;
+  reg         pick_first_used;
+  reg  [7:0]  pick_first_index;
+  reg  [7:0]  pick_index;
+
+  always @(*) begin
+    pick_kind = ITEM_SHEET;
+    pick_first_run = 1'b0;
+    pick_first_used = 1'b0;
+    pick_first_index = bundle[B_PASS_INDEX +: 8];
+    pick_index = bundle[B_PASS_INDEX +: 8];
+    if (pick[0]) begin
+      pick_kind = ITEM_PASS;
+      pick_first_used = 1'b1;
+    end else if (pick[1]) begin
+      pick_kind = ITEM_MERGE;
+      pick_first_run = bundle[B_MERGE_RUN];
+      pick_first_used = ~bundle[B_MERGE_RUN];
+      pick_first_index = bundle[B_MERGE_FIRST +: 8];
+    end else if (pick[2]) begin
+      pick_kind = ITEM_END;
+      pick_first_run = bundle[B_END_SOURCE +: 2] == SOURCE_RUN;
+      pick_first_used = bundle[B_END_SOURCE +: 2] == SOURCE_PREVIOUS;
+      pick_first_index = bundle[B_END_FROM +: 8];
+      pick_index = bundle[B_END_INDEX +: 8];
+    end else if (pick[3]) begin
+      pick_kind = ITEM_PASS;
+      pick_first_used = 1'b1;
+      pick_first_index = bundle[B_FINAL_INDEX +: 8];
+      pick_index = bundle[B_FINAL_INDEX +: 8];
+    end else if (pick[4]) begin
+      pick_kind = ITEM_ROW;
+    end
+  end
+
+  // A row end in the merge stage swaps the halves at this edge, so the
+  // lookup reads the half that becomes the previous row.
+  wire        merge_row_now   = merge_valid & (merge_kind == ITEM_ROW);
+  wire [2047:0] lookup_map    = merge_row_now ? map_current : map_previous;
+  wire [255:0]  lookup_valid  = merge_row_now ? valid_current : valid_previous;
+  wire [7:0]  second_index    = bundle[B_MERGE_SECOND +: 8];
+
+  wire [7:0]  first_raw       = lookup_map[8*pick_first_index +: 8];
+  wire        first_raw_valid = lookup_valid[pick_first_index];
+  wire [7:0]  second_raw      = lookup_map[8*second_index +: 8];
+  wire        second_raw_valid = lookup_valid[second_index];
+
+  wire [7:0]  winner;
+  wire [7:0]  loser;
+
+  // Relabel broadcast of this cycle applied to the looked-up labels
+  wire [7:0]  first_looked    = (relabel & (first_raw == loser)) ? winner : first_raw;
+  wire [7:0]  second_looked   = (relabel & (second_raw == loser)) ? winner : second_raw;
+
+  // ==========================================================================
+  // Merge stage
+  // ==========================================================================
+
+  reg  [7:0]  run_label;
+  reg         run_label_valid;
+  reg  [255:0] free_map;
+  reg  [7:0]  candidate;
+  reg         candidate_valid;
+
+  wire        is_pass  = merge_valid & (merge_kind == ITEM_PASS);
+  wire        is_merge = merge_valid & (merge_kind == ITEM_MERGE);
+  wire        is_end   = merge_valid & (merge_kind == ITEM_END);
+  wire        is_row   = merge_valid & (merge_kind == ITEM_ROW);
+  wire        is_sheet = merge_valid & (merge_kind == ITEM_SHEET);
+
+  wire        first_valid  = merge_first_run ? run_label_valid : merge_first_valid;
+  wire [7:0]  first_label  = merge_first_run ? run_label : merge_first_label;
+  wire        first_smaller = first_label < merge_second_label;
+
+  assign relabel = is_merge & first_valid & merge_second_valid & (first_label != merge_second_label);
+  assign winner  = first_smaller ? first_label : merge_second_label;
+  assign loser   = first_smaller ? merge_second_label : first_label;
+
+  assign compare_label = is_merge ? loser : (is_sheet ? flush_label : merge_first_label);
+
+  // Run end
+  wire        allocating = is_end & ~first_valid & candidate_valid;
+  wire [7:0]  end_label  = first_valid ? first_label : candidate;
+  assign map_write       = is_end & (first_valid | candidate_valid);
+  assign map_write_index = merge_index;
+  assign map_data        = relabel ? winner : end_label;
+  wire        no_label   = is_end & ~first_valid & ~candidate_valid;
+
+  // Pass of a previous-row run
+  wire [255:0] pass_one  = {255'd0, 1'b1} << merge_index;
+  wire        others     = |(valid_previous & equal_previous & ~pass_one);
+  wire        retire_pass = is_pass & merge_first_valid & ~others;
+  assign pass_clear      = is_pass;
+  assign pass_index      = merge_index;
+
+  // End-of-sheet flush: the first cycle takes the labels in use, then
+  // each cycle checks one of them in label order
+  wire        flush_step   = is_sheet & ~flush_setup;
+  wire [255:0] flush_one   = {255'd0, 1'b1} << flush_label;
+  wire [255:0] flush_rest  = flush_pending & ~flush_one;
+  wire [255:0] flush_scan  = flush_setup ? ~free_map : flush_rest;
+  wire [8:0]  flush_next   = lowest_set(flush_scan);
+  wire        in_current   = |(valid_current & equal_current);
+  wire        in_previous  = |(valid_previous & equal_previous);
+  wire        retire_flush = flush_step & flush_any & (in_current | in_previous);
+  wire        flush_last   = flush_step & (~flush_any | (flush_rest == 256'd0));
+  assign flush_finishing  = flush_last;
+  assign flush_clear      = flush_last;
+  assign row_clear        = is_row;
+
+  assign merge_free_next = ~merge_valid | ~is_sheet | flush_last;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_kind <= ITEM_PASS;
+      flush_setup <= 1'b0;
+      current_half <= 1'b0;
+      row <= 12'd0;
+      run_label_valid <= 1'b0;
+      run_label <= 8'd0;
+    end else begin
+      if (pulling) begin
+        merge_valid <= 1'b1;
+        merge_kind <= pick_kind;
+      end else if (merge_free_next) begin
+        merge_valid <= 1'b0;
+      end
+
+      flush_setup <= pulling & pick[5];
+
+      if (is_row) begin
+        current_half <= ~current_half;
+        row <= row + 12'd1;
+      end else if (flush_last) begin
+        row <= 12'd0;
+      end
+
+      if (relabel) begin
+        run_label <= winner;
+        run_label_valid <= 1'b1;
+      end else if (is_merge & first_valid) begin
+        run_label <= first_label;
+        run_label_valid <= 1'b1;
+      end else if (is_merge & merge_second_valid) begin
+        run_label <= merge_second_label;
+        run_label_valid <= 1'b1;
+      end else if (is_merge | is_end | flush_last) begin
+        run_label_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (is_sheet) begin
+      flush_pending <= flush_scan;
+      flush_label <= flush_next[7:0];
+      flush_any <= flush_next[8];
+    end
+    if (pulling) begin
+      merge_first_run <= pick_first_run;
+      merge_first_valid <= pick_first_used & first_raw_valid;
+      merge_first_label <= first_looked;
+      merge_second_valid <= second_raw_valid;
+      merge_second_label <= second_looked;
+      merge_index <= pick_index;
+      merge_start <= bundle[B_END_START +: 12];
+      merge_last <= bundle[B_END_LAST +: 12];
+      merge_area <= bundle[B_END_AREA +: 13];
+      merge_sum <= bundle[B_END_SUM +: 20];
+      merge_peak <= bundle[B_END_PEAK +: 8];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Operation register
+  // --------------------------------------------------------------------------
+
+  reg         operation_valid;
+  reg  [1:0]  operation_kind;
+  reg  [7:0]  operation_label;
+  reg         operation_new;
+  reg  [11:0] operation_row;
+  reg  [11:0] operation_start;
+  reg  [11:0] operation_last;
+  reg  [12:0] operation_area;
+  reg  [19:0] operation_sum;
+  reg  [7:0]  operation_peak;
+
+  wire [11:0] row_before = row - 12'd1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operation_valid <= 1'b0;
+    end else begin
+      operation_valid <= relabel | map_write | retire_pass | retire_flush;
+    end
+  end
+
+  always @(posedge clk) begin
+    operation_new <= allocating;
+    operation_start <= merge_start;
+    operation_last <= merge_last;
+    operation_area <= merge_area;
+    operation_sum <= merge_sum;
+    operation_peak <= merge_peak;
+    if (relabel) begin
+      operation_kind <= KIND_FOLD;
+      operation_label <= loser;
+    end else if (map_write) begin
+      operation_kind <= KIND_COMMIT;
+      operation_label <= end_label;
+      operation_row <= row;
+    end else if (retire_pass) begin
+      operation_kind <= KIND_RETIRE;
+      operation_label <= merge_first_label;
+      operation_row <= row_before;
+    end else begin
+      operation_kind <= KIND_RETIRE;
+      operation_label <= flush_label;
+      operation_row <= in_current ? row : row_before;
+    end
+  end
+
+  // ==========================================================================
+  // Free map and next label
+  // ==========================================================================
+
+  reg  [7:0]   send_label;
+  reg          send_busy;
+  reg          send_summary;
+
+  wire         blob_accepted = record_accepted & ~send_summary;
+  assign summary_accepted  = record_accepted & send_summary;
+
+  wire [255:0] allocate_one = {255'd0, allocating} << candidate;
+  wire [255:0] merge_one    = {255'd0, relabel} << loser;
+  wire [255:0] suppress_one = {255'd0, store_suppress_valid} << store_suppress_label;
+  wire [255:0] accept_one   = {255'd0, blob_accepted} << send_label;
+  wire [255:0] free_offer   = free_map & ~allocate_one;
+
+  wire [8:0]   lowest = lowest_set(free_offer);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= {256{1'b1}};
+      candidate <= 8'd0;
+      candidate_valid <= 1'b1;
+    end else begin
+      free_map <= free_offer | merge_one | suppress_one | accept_one;
+      candidate <= lowest[7:0];
+      candidate_valid <= lowest[8];
+    end
+  end
+
+  // ==========================================================================
+  // Waiting records
+  // ==========================================================================
+
+  reg  [7:0]  waiting_entry [0:255];
+  reg  [7:0]  waiting_read;
+  reg  [7:0]  waiting_write;
+  reg  [8:0]  waiting_count;
+  reg         waiting_head_valid;
+  reg  [7:0]  waiting_head;
+
+  wire        send_issue   = ~operation_valid & ~send_busy & waiting_head_valid;
+  wire        summary_go   = ~operation_valid & ~send_busy & ~waiting_head_valid & summary_pending
+                           & flush_done & ~store_busy;
+  wire        array_empty  = waiting_count == 9'd0;
+  wire [7:0]  waiting_next = waiting_entry[waiting_read];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_read <= 8'd0;
+      waiting_write <= 8'd0;
+      waiting_count <= 9'd0;
+      waiting_head_valid <= 1'b0;
+    end else begin
+      if (store_push_valid & (~waiting_head_valid | (send_issue & array_empty))) begin
+        waiting_head_valid <= 1'b1;
+      end else if (send_issue) begin
+        waiting_head_valid <= ~array_empty;
+        if (!array_empty) begin
+          waiting_read <= waiting_read + 8'd1;
+        end
+        if (!array_empty & ~store_push_valid) begin
+          waiting_count <= waiting_count - 9'd1;
+        end
+        if (store_push_valid & ~array_empty) begin
+          waiting_write <= waiting_write + 8'd1;
+        end
+      end else if (store_push_valid) begin
+        waiting_write <= waiting_write + 8'd1;
+        waiting_count <= waiting_count + 9'd1;
+      end
+    end
+  end
+
+  wire        push_to_head  = store_push_valid & (~waiting_head_valid | (send_issue & array_empty));
+  wire        push_to_array = store_push_valid & ~push_to_head;
+
+  always @(posedge clk) begin
+    if (push_to_head) begin
+      waiting_head <= store_push_label;
+    end else if (send_issue & ~array_empty) begin
+      waiting_head <= waiting_next;
+    end
+    if (push_to_array) begin
+      waiting_entry[waiting_write] <= store_push_label;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Record output control
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_busy <= 1'b0;
+      send_summary <= 1'b0;
+      send_label <= 8'd0;
+    end else begin
+      if (send_issue) begin
+        send_busy <= 1'b1;
+        send_summary <= 1'b0;
+        send_label <= waiting_head;
+      end else if (summary_go) begin
+        send_busy <= 1'b1;
+        send_summary <= 1'b1;
+      end else if (record_accepted) begin
+        send_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign request_valid = operation_valid | send_issue;
+  assign request_kind  = operation_valid ? operation_kind : KIND_SEND;
+  assign request_label = operation_valid ? operation_label : waiting_head;
+  assign request_new   = operation_new;
+  assign request_row   = operation_row;
+  assign request_start = operation_start;
+  assign request_last  = operation_last;
+  assign request_area  = operation_area;
+  assign request_sum   = operation_sum;
+  assign request_peak  = operation_peak;
+
+  // ==========================================================================
+  // Blob counters and summary record
+  // ==========================================================================
+
+  reg  [15:0] count_sent;
+  reg  [15:0] count_suppressed;
+  reg  [15:0] count_no_label;
+  reg  [7:0]  count_lost;
+
+  wire [8:0]  lost_sum = {1'b0, count_lost} + {5'd0, records_lost_count};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_sent <= 16'd0;
+      count_suppressed <= 16'd0;
+      count_no_label <= 16'd0;
+      count_lost <= 8'd0;
+    end else if (summary_go) begin
+      count_sent <= 16'd0;
+      count_suppressed <= 16'd0;
+      count_no_label <= 16'd0;
+      count_lost <= records_lost_valid ? {4'd0, records_lost_count} : 8'd0;
+    end else begin
+      if (store_push_valid & (count_sent != 16'hFFFF)) begin
+        count_sent <= count_sent + 16'd1;
+      end
+      if (store_suppress_valid & (count_suppressed != 16'hFFFF)) begin
+        count_suppressed <= count_suppressed + 16'd1;
+      end
+      if (no_label & (count_no_label != 16'hFFFF)) begin
+        count_no_label <= count_no_label + 16'd1;
+      end
+      if (records_lost_valid) begin
+        count_lost <= lost_sum[8] ? 8'hFF : lost_sum[7:0];
+      end
+    end
+  end
+
+  assign summary_load = summary_go;
+  assign summary_data = {summary_unlabeled, count_lost, summary_words,
+                         summary_over, count_no_label,
+                         count_suppressed, count_sent};
+
+endmodule
