@@ -158,6 +158,7 @@ class Dsu:
         if rest:
             self.cycle += rest
             self._labeler_idle += rest
+        self._flush_idle()
 
     def reset_px(self):
         self._flush_idle()
