@@ -70,3 +70,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 export CTS_BUF_LIST          = $(KIT_CLOCK_BUFFERS)
 export HOLD_SLACK_MARGIN     = 0.15
 export SETUP_SLACK_MARGIN    = 0.0
+
+# Repair waits for the hook, which reads the SDC again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = flow/dsu/clock.tcl
+export DSU_SDC               = $(SDC_FILE)

@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# clock.tcl
+# DSU clock tree hook: budgets from the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the SDC is read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(DSU_SDC)
+estimate_parasitics -placement
+
+# Repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
