@@ -12,6 +12,7 @@ without its last line) is reported as failed.
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -55,6 +56,31 @@ def kit_copies():
     return paths
 
 
+def icarus_copy(path):
+    """Copy of a macro model without its access prints, which Icarus cannot
+    elaborate (a memory word indexed by a register inside $display)."""
+    with open(path) as source:
+        text = source.read()
+    text, count = re.subn(r"if \( *![^)]*VERBOSE *\)\s*\$display\([^;]*;", "", text)
+    if count != 3:
+        raise RuntimeError("%s: expected 3 access prints, found %d" % (path, count))
+    copy = path.replace(".v", "_icarus.v")
+    with open(copy, "w") as output:
+        output.write(text)
+    return copy
+
+
+def build_icarus(name, top, sources):
+    binary = os.path.join(BUILD, name + ".vvp")
+    log = os.path.join(BUILD, name + ".build.log")
+    with open(log, "w") as output:
+        result = subprocess.run(["iverilog", "-g2012", "-s", top, "-o", binary] + sources,
+                                stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        return None, "build failed, see %s" % log
+    return binary, None
+
+
 def build(name, top, sources, parameters=()):
     folder = os.path.join(BUILD, "obj_" + name)
     command = ["verilator", "--binary", "--timing", "-j", THREADS, "--timescale", "1ns/1ps",
@@ -69,9 +95,10 @@ def build(name, top, sources, parameters=()):
 
 
 def simulate(binary, arguments, log, timeout):
+    command = ["vvp", "-n", binary] if binary.endswith(".vvp") else [binary]
     try:
         with open(log, "w") as output:
-            subprocess.run([binary] + arguments, stdout=output, stderr=subprocess.STDOUT, timeout=timeout, cwd=BUILD)
+            subprocess.run(command + arguments, stdout=output, stderr=subprocess.STDOUT, timeout=timeout, cwd=BUILD)
     except subprocess.TimeoutExpired:
         return False, "timed out after %d s" % timeout
     with open(log) as output:
@@ -150,6 +177,26 @@ def main():
         passed, detail = simulate(binary, ["+stimulus=" + stimulus, "+expected=" + expected, "+cycles=%d" % cycles],
                                   os.path.join(BUILD, name + ".log"), 300)
         record(name, passed, detail, time.time() - start)
+
+    # the same at 10 fraction bits in four-state simulation, where an
+    # unknown output fails its compare
+    name = "front_frac10_4state"
+    start = time.time()
+    if shutil.which("iverilog") is None or shutil.which("vvp") is None:
+        record(name, False, "iverilog not found", 0.0)
+    else:
+        (stimulus, expected), cycles = write_vectors(name, 10)
+        try:
+            sources = [os.path.join(HERE, "tb_front.sv")] + front_sources[:-1] + [icarus_copy(kit[MACROS[0]])]
+            binary, error = build_icarus(name, "tb_front", sources)
+        except (OSError, RuntimeError) as problem:
+            binary, error = None, str(problem)
+        if error:
+            record(name, False, error, time.time() - start)
+        else:
+            passed, detail = simulate(binary, ["+stimulus=" + stimulus, "+expected=" + expected,
+                                               "+cycles=%d" % cycles], os.path.join(BUILD, name + ".log"), 300)
+            record(name, passed, detail, time.time() - start)
 
     # ingress over a full sheet
     if not args.skip_sheet:
