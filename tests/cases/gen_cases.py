@@ -279,15 +279,10 @@ class Scenario:
     # Model time
     # ------------------------------------------------------------------------
 
-    # The model holds back its labeler's idle cycles until the next event, so
-    # they are pushed through before records are read or rec_tready changes.
     def _flush_idle(self):
         if self.pending_idle:
             self.model.idle(self.pending_idle)
             self.pending_idle = 0
-        settle = getattr(self.model, "_flush_idle", None)
-        if settle is not None:
-            settle()
 
     def _begin_cycle(self):
         if self.pending_assert:
@@ -421,12 +416,10 @@ class Scenario:
         guard = 0
         while sum(1 for record in self.model.records if record[3]) < self.model_summaries:
             self.model.idle(256)
-            self._flush_idle()
             guard += 1
             if guard > 4000:
                 raise RuntimeError("%s: the model never sent summary %d" % (self.name, self.model_summaries))
         self.model.idle(MINIMUM_WAIT)
-        self._flush_idle()
         self._operation(OP_WAIT_SHEET, MINIMUM_WAIT, self.bench_summaries)
         self.cycle += 10 ** 6
         self.harvest()
@@ -478,7 +471,6 @@ class Scenario:
         shadow = copy.deepcopy(self.model)
         known = len(shadow.records)
         shadow.idle(20000)
-        getattr(shadow, "_flush_idle", lambda: None)()
         for record in shadow.records[known:]:
             if not record[3]:
                 self.expected.append(Expected(RECORD_PREFIX, record[:3], 0))
