@@ -364,6 +364,7 @@ class Labeler:
         self.run_label_valid = False
         self.free = [True] * LABEL_COUNT
         self.candidate = 0
+        self.next_item = None
         self.merge_item = None
         self.flush_labels = None
         self.flush_done = False
@@ -374,6 +375,7 @@ class Labeler:
         self.records_memory = {}
         self.accumulator = None
         self.waiting = []
+        self.store_events = None
         self.send_busy = False
         self.output = None
         self.runs_no_label = 0
@@ -386,8 +388,8 @@ class Labeler:
     # ------------------------------------------------------------------------
 
     def _quiet(self):
-        return (self.runs_out is None and not self.queue
-                and self.merge_item is None and self.operation is None
+        return (self.runs_out is None and not self.queue and self.next_item is None
+                and self.merge_item is None and self.store_events is None and self.operation is None
                 and self.compute_line == [None, None] and not self.waiting
                 and not self.send_busy and self.output is None
                 and not (self.summary_pending and self.flush_done)
@@ -442,11 +444,21 @@ class Labeler:
             else:
                 frees.append(label)
 
-        # blob store compute stage
+        # blob store compute stage; retirement outcomes leave through a
+        # register, so they act one cycle later
         pushes = []
+        if self.store_events is not None:
+            kind, label = self.store_events
+            if kind == "push":
+                pushes.append(label)
+                self.blobs_sent = saturate(self.blobs_sent + 1, COUNT16_LIMIT)
+            else:
+                frees.append(label)
+                self.blobs_suppressed = saturate(self.blobs_suppressed + 1, COUNT16_LIMIT)
+        events_next = None
         computing = self.compute_line[1]
         if computing is not None:
-            loaded = self._compute(computing, pushes, frees)
+            loaded, events_next = self._compute(computing)
             if loaded is not None:
                 output_next = loaded
 
@@ -458,7 +470,7 @@ class Labeler:
                 issued = ("send", label)
                 busy_next = True
             elif (self.summary_pending and self.flush_done and self.compute_line == [None, None]
-                  and not pushes):
+                  and self.store_events is None):
                 output_next = (self._summary_beats(), 1, None)
                 busy_next = True
         self.compute_line = [issued, self.compute_line[0]]
@@ -466,14 +478,21 @@ class Labeler:
             self.records_lost = saturate(self.records_lost + lost, COUNT8_LIMIT)
 
         # merge unit
+        row_copy = self.merge_item is not None and self.merge_item[0] == ROW_END
         operation_next, allocated = self._merge_stage()
         self.operation = operation_next
 
-        # lookup stage, the queue head into the merge register
-        if self.merge_item is None and self.queue:
-            bundle = self.queue[0]
-            self.merge_item = bundle.pop(0)
+        # lookup stage, the selected item into the merge register; none in
+        # the cycle of a row end, which copies the previous-row map
+        if self.merge_item is None and self.next_item is not None and not row_copy:
+            self.merge_item = self.next_item
+            self.next_item = None
             self.flush_labels = None
+
+        # select stage, the next item of the queue head
+        if self.next_item is None and self.queue:
+            bundle = self.queue[0]
+            self.next_item = bundle.pop(0)
             if not bundle:
                 self.queue.pop(0)
 
@@ -495,6 +514,7 @@ class Labeler:
             mask[allocated] = False
         self.candidate = next((label for label in range(LABEL_COUNT) if mask[label]), None)
         self.waiting.extend(pushes)
+        self.store_events = events_next
         self.send_busy = busy_next
         self.output = output_next
         self.cycle += 1
@@ -763,7 +783,9 @@ class Labeler:
     # Blob store
     # ------------------------------------------------------------------------
 
-    def _compute(self, operation, pushes, frees):
+    def _compute(self, operation):
+        """One operation in the compute stage; returns (record port load,
+        retirement outcome)."""
         kind = operation[0]
         label = operation[1]
         if kind == "fold":
@@ -776,16 +798,13 @@ class Labeler:
         elif kind == "retire":
             y_max = operation[2]
             record = self.records_memory[label][1]
+            self.records_memory[label] = ("output", output_words(record, y_max))
             if record[4] >= self.min_area and record[3] >= self.min_peak:
-                self.records_memory[label] = ("output", output_words(record, y_max))
-                pushes.append(label)
-                self.blobs_sent = saturate(self.blobs_sent + 1, COUNT16_LIMIT)
-            else:
-                frees.append(label)
-                self.blobs_suppressed = saturate(self.blobs_suppressed + 1, COUNT16_LIMIT)
+                return None, ("push", label)
+            return None, ("suppress", label)
         elif kind == "send":
-            return (self.records_memory[label][1], 0, label)
-        return None
+            return (self.records_memory[label][1], 0, label), None
+        return None, None
 
     def _summary_beats(self):
         words, over, unlabeled = self.summary_stream

@@ -111,8 +111,6 @@ module dsu_blob_store (
     stage2_run <= stage1_run;
   end
 
-  assign store_busy = stage1_valid | stage2_valid;
-
   // Read data is captured with no logic in front of the register.
   reg  [95:0] read_data;
 
@@ -125,17 +123,30 @@ module dsu_blob_store (
   // --------------------------------------------------------------------------
 
   // Writes presented in the last three cycles are not yet visible to the
-  // read of the record in the compute stage; the newest matching one wins.
+  // read of the record in the compute stage, so the newest matching one is
+  // taken instead. The three matches are formed a cycle ahead.
   reg         history1_valid;
   reg  [7:0]  history1_label;
   reg  [95:0] history1_data;
   reg         history2_valid;
-  reg  [7:0]  history2_label;
   reg  [95:0] history2_data;
+  reg         hit_write;
+  reg         hit_history1;
+  reg         hit_history2;
 
-  wire        hit_write    = write_valid & (write_label == stage2_label);
-  wire        hit_history1 = history1_valid & (history1_label == stage2_label);
-  wire        hit_history2 = history2_valid & (history2_label == stage2_label);
+  wire        stage2_writes = stage2_valid & ((stage2_kind == KIND_COMMIT) | (stage2_kind == KIND_RETIRE));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_write <= 1'b0;
+      hit_history1 <= 1'b0;
+      hit_history2 <= 1'b0;
+    end else begin
+      hit_write <= stage2_writes & (stage2_label == stage1_label);
+      hit_history1 <= write_valid & (write_label == stage1_label);
+      hit_history2 <= history1_valid & (history1_label == stage1_label);
+    end
+  end
 
   wire [95:0] record = hit_write ? write_data :
                        hit_history1 ? history1_data :
@@ -153,45 +164,71 @@ module dsu_blob_store (
   wire        is_retire = stage2_valid & (stage2_kind == KIND_RETIRE);
   wire        is_send   = stage2_valid & (stage2_kind == KIND_SEND);
 
-  wire [95:0] base   = (is_commit & stage2_new) ? NEUTRAL : record;
-  wire [95:0] extra  = is_commit ? stage2_run : NEUTRAL;
+  wire [95:0] base  = (is_commit & stage2_new) ? NEUTRAL : record;
+  wire [95:0] extra = is_commit ? stage2_run : NEUTRAL;
 
   // Fields of the three records
-  wire [11:0] base_x_min   = base[11:0];
-  wire [11:0] base_x_max   = base[23:12];
-  wire [7:0]  base_peak    = base[31:24];
-  wire [11:0] base_y_min   = base[43:32];
-  wire [23:0] base_area    = {base[67:64], base[63:44]};
-  wire [27:0] base_sum     = base[95:68];
+  wire [11:0] base_x_min  = base[11:0];
+  wire [11:0] base_x_max  = base[23:12];
+  wire [7:0]  base_peak   = base[31:24];
+  wire [11:0] base_y_min  = base[43:32];
+  wire [23:0] base_area   = {base[67:64], base[63:44]};
+  wire [27:0] base_sum    = base[95:68];
 
-  wire [11:0] acc_x_min    = accumulator[11:0];
-  wire [11:0] acc_x_max    = accumulator[23:12];
-  wire [7:0]  acc_peak     = accumulator[31:24];
-  wire [11:0] acc_y_min    = accumulator[43:32];
-  wire [23:0] acc_area     = {accumulator[67:64], accumulator[63:44]};
-  wire [27:0] acc_sum      = accumulator[95:68];
+  wire [11:0] acc_x_min   = accumulator[11:0];
+  wire [11:0] acc_x_max   = accumulator[23:12];
+  wire [7:0]  acc_peak    = accumulator[31:24];
+  wire [11:0] acc_y_min   = accumulator[43:32];
+  wire [23:0] acc_area    = {accumulator[67:64], accumulator[63:44]};
+  wire [27:0] acc_sum     = accumulator[95:68];
 
-  wire [11:0] extra_x_min  = extra[11:0];
-  wire [11:0] extra_x_max  = extra[23:12];
-  wire [7:0]  extra_peak   = extra[31:24];
-  wire [11:0] extra_y_min  = extra[43:32];
-  wire [23:0] extra_area   = {extra[67:64], extra[63:44]};
-  wire [27:0] extra_sum    = extra[95:68];
+  wire [11:0] extra_x_min = extra[11:0];
+  wire [11:0] extra_x_max = extra[23:12];
+  wire [7:0]  extra_peak  = extra[31:24];
+  wire [11:0] extra_y_min = extra[43:32];
+  wire [23:0] extra_area  = {extra[67:64], extra[63:44]};
+  wire [27:0] extra_sum   = extra[95:68];
 
-  // Fold of base, accumulator and the run
-  wire [11:0] pair_x_min   = (acc_x_min < base_x_min) ? acc_x_min : base_x_min;
-  wire [11:0] pair_x_max   = (acc_x_max > base_x_max) ? acc_x_max : base_x_max;
-  wire [7:0]  pair_peak    = (acc_peak > base_peak) ? acc_peak : base_peak;
-  wire [11:0] pair_y_min   = (acc_y_min < base_y_min) ? acc_y_min : base_y_min;
-  wire [11:0] fold_x_min   = (extra_x_min < pair_x_min) ? extra_x_min : pair_x_min;
-  wire [11:0] fold_x_max   = (extra_x_max > pair_x_max) ? extra_x_max : pair_x_max;
-  wire [7:0]  fold_peak    = (extra_peak > pair_peak) ? extra_peak : pair_peak;
-  wire [11:0] fold_y_min   = (extra_y_min < pair_y_min) ? extra_y_min : pair_y_min;
+  // Three-way minimum and maximum, compares in parallel
+  wire        x_min_ab = base_x_min <= acc_x_min;
+  wire        x_min_ac = base_x_min <= extra_x_min;
+  wire        x_min_bc = acc_x_min <= extra_x_min;
+  wire [11:0] fold_x_min = (x_min_ab & x_min_ac) ? base_x_min : (x_min_bc ? acc_x_min : extra_x_min);
 
-  wire [25:0] area_total   = {2'd0, base_area} + {2'd0, acc_area} + {2'd0, extra_area};
-  wire [29:0] sum_total    = {2'd0, base_sum} + {2'd0, acc_sum} + {2'd0, extra_sum};
-  wire [23:0] fold_area    = (area_total[25:24] != 2'd0) ? 24'hFFFFFF : area_total[23:0];
-  wire [27:0] fold_sum     = (sum_total[29:28] != 2'd0) ? 28'hFFFFFFF : sum_total[27:0];
+  wire        x_max_ab = base_x_max >= acc_x_max;
+  wire        x_max_ac = base_x_max >= extra_x_max;
+  wire        x_max_bc = acc_x_max >= extra_x_max;
+  wire [11:0] fold_x_max = (x_max_ab & x_max_ac) ? base_x_max : (x_max_bc ? acc_x_max : extra_x_max);
+
+  wire        y_min_ab = base_y_min <= acc_y_min;
+  wire        y_min_ac = base_y_min <= extra_y_min;
+  wire        y_min_bc = acc_y_min <= extra_y_min;
+  wire [11:0] fold_y_min = (y_min_ab & y_min_ac) ? base_y_min : (y_min_bc ? acc_y_min : extra_y_min);
+
+  wire        peak_ab = base_peak >= acc_peak;
+  wire        peak_ac = base_peak >= extra_peak;
+  wire        peak_bc = acc_peak >= extra_peak;
+  wire [7:0]  fold_peak = (peak_ab & peak_ac) ? base_peak : (peak_bc ? acc_peak : extra_peak);
+
+  // Three-operand sums through one carry-save level
+  wire [25:0] area_a     = {2'd0, base_area};
+  wire [25:0] area_b     = {2'd0, acc_area};
+  wire [25:0] area_c     = {2'd0, extra_area};
+  wire [25:0] area_save  = area_a ^ area_b ^ area_c;
+  wire [25:0] area_carry = {(area_a[24:0] & area_b[24:0]) | (area_a[24:0] & area_c[24:0])
+                            | (area_b[24:0] & area_c[24:0]), 1'b0};
+  wire [25:0] area_total = area_save + area_carry;
+
+  wire [29:0] sum_a      = {2'd0, base_sum};
+  wire [29:0] sum_b      = {2'd0, acc_sum};
+  wire [29:0] sum_c      = {2'd0, extra_sum};
+  wire [29:0] sum_save   = sum_a ^ sum_b ^ sum_c;
+  wire [29:0] sum_carry  = {(sum_a[28:0] & sum_b[28:0]) | (sum_a[28:0] & sum_c[28:0])
+                            | (sum_b[28:0] & sum_c[28:0]), 1'b0};
+  wire [29:0] sum_total  = sum_save + sum_carry;
+
+  wire [23:0] fold_area  = (area_total[25:24] != 2'd0) ? 24'hFFFFFF : area_total[23:0];
+  wire [27:0] fold_sum   = (sum_total[29:28] != 2'd0) ? 28'hFFFFFFF : sum_total[27:0];
 
   wire [95:0] folded = {fold_sum, fold_area[23:20], fold_area[19:0], fold_y_min,
                         fold_peak, fold_x_max, fold_x_min};
@@ -211,17 +248,12 @@ module dsu_blob_store (
     end
   end
 
-  wire [27:0] sum_shifted  = base_sum >> sum_exponent;
-  wire [95:0] formatted    = {sum_shifted[15:0], sum_exponent, area_out[11:0],
-                              area_out[19:12], stage2_row, base_y_min,
-                              base_peak, base_x_max, base_x_min};
+  wire [27:0] sum_shifted = base_sum >> sum_exponent;
+  wire [95:0] formatted   = {sum_shifted[15:0], sum_exponent, area_out[11:0],
+                             area_out[19:12], stage2_row, base_y_min,
+                             base_peak, base_x_max, base_x_min};
 
   wire        passes = (base_area >= {4'd0, active_min_area}) & (base_peak >= active_min_peak);
-
-  assign store_push_valid     = is_retire & passes;
-  assign store_push_label     = stage2_label;
-  assign store_suppress_valid = is_retire & ~passes;
-  assign store_suppress_label = stage2_label;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,17 +265,45 @@ module dsu_blob_store (
     end
   end
 
+  // Retirement outcome, one cycle later through its own register
+  reg         push_valid;
+  reg         suppress_valid;
+  reg  [7:0]  outcome_label;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+      suppress_valid <= 1'b0;
+    end else begin
+      push_valid <= is_retire & passes;
+      suppress_valid <= is_retire & ~passes;
+    end
+  end
+
+  always @(posedge clk) begin
+    outcome_label <= stage2_label;
+  end
+
+  assign store_push_valid     = push_valid;
+  assign store_push_label     = outcome_label;
+  assign store_suppress_valid = suppress_valid;
+  assign store_suppress_label = outcome_label;
+  assign store_busy           = stage1_valid | stage2_valid | push_valid | suppress_valid;
+
   // --------------------------------------------------------------------------
   // Write stage and history
   // --------------------------------------------------------------------------
 
+  // A suppressed blob is written too, which keeps the forwarding matches
+  // free of the threshold test. Its label is free and is written again
+  // before any read.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       history1_valid <= 1'b0;
       history2_valid <= 1'b0;
     end else begin
-      write_valid <= is_commit | store_push_valid;
+      write_valid <= is_commit | is_retire;
       history1_valid <= write_valid;
       history2_valid <= history1_valid;
     end
@@ -254,7 +314,6 @@ module dsu_blob_store (
     write_data <= is_commit ? folded : formatted;
     history1_label <= write_label;
     history1_data <= write_data;
-    history2_label <= history1_label;
     history2_data <= history1_data;
   end
 

@@ -291,10 +291,10 @@ module dsu_labeler (
   wire        end_first0     = item_end & (run_end_index == 8'd0);
   wire        end_first1     = item_end & (run_end_index == 8'd1);
 
-  wire        next_from_buffer = buffer_valid[0];
-  wire        next_valid       = buffer_valid[0] | read_ready;
-  wire [11:0] next_start       = buffer_valid[0] ? buffer_start[0] : line_read_data[23:12];
-  wire [11:0] next_last        = buffer_valid[0] ? buffer_last[0] : line_read_data[11:0];
+  wire        fetched_from_buffer = buffer_valid[0];
+  wire        fetched_valid       = buffer_valid[0] | read_ready;
+  wire [11:0] fetched_start       = buffer_valid[0] ? buffer_start[0] : line_read_data[23:12];
+  wire [11:0] fetched_last        = buffer_valid[0] ? buffer_last[0] : line_read_data[11:0];
   wire        consume          = passing & head1_valid;
 
   always @(posedge clk or negedge rst_n) begin
@@ -342,7 +342,7 @@ module dsu_labeler (
         head0_valid <= head1_valid;
         head0_touched <= head1_touched | over0;
         head0_paired <= (head1_paired | over0) & ~item_end;
-        head1_valid <= head1_valid & next_valid;
+        head1_valid <= head1_valid & fetched_valid;
         head1_touched <= 1'b0;
         head1_paired <= 1'b0;
         head_index <= head_index + 8'd1;
@@ -372,8 +372,8 @@ module dsu_labeler (
     end else if (passing) begin
       head0_start <= head1_start;
       head0_last <= head1_last;
-      head1_start <= next_start;
-      head1_last <= next_last;
+      head1_start <= fetched_start;
+      head1_last <= fetched_last;
     end
   end
 
@@ -400,31 +400,18 @@ module dsu_labeler (
   end
 
   // Prefetch queue, oldest entry first
-  wire        take_read  = consume & ~next_from_buffer;
-  wire        take_first = consume & next_from_buffer;
+  wire        take_read  = consume & ~fetched_from_buffer;
+  wire        take_first = consume & fetched_from_buffer;
   wire        keep_read  = read_ready & ~take_read;
 
-  reg  [2:0]  buffer_valid_shift;
-  reg  [11:0] buffer_start_shift [0:2];
-  reg  [11:0] buffer_last_shift [0:2];
-  integer     slot;
-
-  always @(*) begin
-    for (slot = 0; slot < 3; slot = slot + 1) begin
-      buffer_valid_shift[slot] = buffer_valid[slot];
-      buffer_start_shift[slot] = buffer_start[slot];
-      buffer_last_shift[slot] = buffer_last[slot];
-    end
-    if (take_first) begin
-      buffer_valid_shift[0] = buffer_valid[1];
-      buffer_start_shift[0] = buffer_start[1];
-      buffer_last_shift[0] = buffer_last[1];
-      buffer_valid_shift[1] = buffer_valid[2];
-      buffer_start_shift[1] = buffer_start[2];
-      buffer_last_shift[1] = buffer_last[2];
-      buffer_valid_shift[2] = 1'b0;
-    end
-  end
+  wire [2:0]  buffer_valid_shift = take_first ? {1'b0, buffer_valid[2:1]} : buffer_valid;
+  wire [11:0] buffer_start_shift0 = take_first ? buffer_start[1] : buffer_start[0];
+  wire [11:0] buffer_start_shift1 = take_first ? buffer_start[2] : buffer_start[1];
+  wire [11:0] buffer_last_shift0  = take_first ? buffer_last[1] : buffer_last[0];
+  wire [11:0] buffer_last_shift1  = take_first ? buffer_last[2] : buffer_last[1];
+  wire        fill0 = keep_read & ~buffer_valid_shift[0];
+  wire        fill1 = keep_read & buffer_valid_shift[0] & ~buffer_valid_shift[1];
+  wire        fill2 = keep_read & buffer_valid_shift[0] & buffer_valid_shift[1];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -443,35 +430,18 @@ module dsu_labeler (
       if (fetching) begin
         fetch_index <= fetch_index + 9'd1;
       end
-      buffer_valid <= buffer_valid_shift;
-      if (keep_read) begin
-        if (!buffer_valid_shift[0]) begin
-          buffer_valid[0] <= 1'b1;
-        end else if (!buffer_valid_shift[1]) begin
-          buffer_valid[1] <= 1'b1;
-        end else begin
-          buffer_valid[2] <= 1'b1;
-        end
-      end
+      buffer_valid <= buffer_valid_shift | {fill2, fill1, fill0};
     end
   end
 
   always @(posedge clk) begin
-    for (slot = 0; slot < 3; slot = slot + 1) begin
-      buffer_start[slot] <= buffer_start_shift[slot];
-      buffer_last[slot] <= buffer_last_shift[slot];
-    end
-    if (keep_read) begin
-      if (!buffer_valid_shift[0]) begin
-        buffer_start[0] <= line_read_data[23:12];
-        buffer_last[0] <= line_read_data[11:0];
-      end else if (!buffer_valid_shift[1]) begin
-        buffer_start[1] <= line_read_data[23:12];
-        buffer_last[1] <= line_read_data[11:0];
-      end else begin
-        buffer_start[2] <= line_read_data[23:12];
-        buffer_last[2] <= line_read_data[11:0];
-      end
+    buffer_start[0] <= fill0 ? line_read_data[23:12] : buffer_start_shift0;
+    buffer_last[0] <= fill0 ? line_read_data[11:0] : buffer_last_shift0;
+    buffer_start[1] <= fill1 ? line_read_data[23:12] : buffer_start_shift1;
+    buffer_last[1] <= fill1 ? line_read_data[11:0] : buffer_last_shift1;
+    if (fill2) begin
+      buffer_start[2] <= line_read_data[23:12];
+      buffer_last[2] <= line_read_data[11:0];
     end
   end
 
@@ -539,8 +509,10 @@ module dsu_labeler (
   wire [5:0]  remaining    = pending & ~pick;
 
   wire        merge_free_next;
-  wire        pulling   = queue_any & merge_free_next;
-  wire        popping   = pulling & (remaining == 6'd0);
+  wire        pulling;
+  reg         chosen_valid;
+  wire        selecting = queue_any & (~chosen_valid | pulling);
+  wire        popping   = selecting & (remaining == 6'd0);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -555,7 +527,7 @@ module dsu_labeler (
       if (popping) begin
         queue_read <= queue_read + 2'd1;
         head_done <= 6'd0;
-      end else if (pulling) begin
+      end else if (selecting) begin
         head_done <= head_done | pick;
       end
       queue_count <= queue_count + {2'd0, walk_bundle} - {2'd0, popping};
@@ -572,86 +544,77 @@ module dsu_labeler (
   // Label maps
   // ==========================================================================
 
-  reg         current_half;
+  // The previous-row map is a copy of the current-row map taken at the row
+  // end, so every lookup reads one fixed array.
   reg  [11:0] row;
 
   wire [7:0]  compare_label;
   wire [7:0]  map_data;
   wire        relabel;
   wire        map_write;
-  wire [7:0]  map_write_index;
   wire        pass_clear;
-  wire [7:0]  pass_index;
-  wire        row_clear;
+  wire        row_copy;
   wire        flush_clear;
+  wire [255:0] index_select;
 
-  wire [2047:0] map_half0;
-  wire [2047:0] map_half1;
-  wire [255:0]  valid_half0;
-  wire [255:0]  valid_half1;
-  wire [255:0]  equal_half0;
-  wire [255:0]  equal_half1;
-
-  wire [255:0]  write_select = {255'd0, map_write} << map_write_index;
-  wire [255:0]  pass_select  = {255'd0, pass_clear} << pass_index;
+  wire [2047:0] map_previous;
+  wire [2047:0] map_current;
+  wire [255:0]  valid_previous;
+  wire [255:0]  valid_current;
+  wire [255:0]  equal_previous;
+  wire [255:0]  equal_current;
 
   genvar entry;
   generate
     for (entry = 0; entry < 256; entry = entry + 1) begin : map_entry
-      reg  [7:0] label0;
-      reg  [7:0] label1;
-      reg        valid0;
-      reg        valid1;
+      reg  [7:0] label_previous;
+      reg  [7:0] label_current;
+      reg        valid_previous_bit;
+      reg        valid_current_bit;
 
-      wire       equal0  = label0 == compare_label;
-      wire       equal1  = label1 == compare_label;
-      wire       write0  = write_select[entry] & ~current_half;
-      wire       write1  = write_select[entry] & current_half;
-      wire       clear0  = (pass_select[entry] & current_half) | (row_clear & current_half) | flush_clear;
-      wire       clear1  = (pass_select[entry] & ~current_half) | (row_clear & ~current_half) | flush_clear;
+      wire       match_previous = label_previous == compare_label;
+      wire       match_current  = label_current == compare_label;
+      wire       write_current  = map_write & index_select[entry];
 
       always @(posedge clk) begin
-        if ((relabel & equal0) | write0) begin
-          label0 <= map_data;
+        if (row_copy) begin
+          label_previous <= label_current;
+        end else if (relabel & match_previous) begin
+          label_previous <= map_data;
         end
-        if ((relabel & equal1) | write1) begin
-          label1 <= map_data;
+        if ((relabel & match_current) | write_current) begin
+          label_current <= map_data;
         end
       end
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          valid0 <= 1'b0;
-          valid1 <= 1'b0;
+          valid_previous_bit <= 1'b0;
+          valid_current_bit <= 1'b0;
+        end else if (flush_clear) begin
+          valid_previous_bit <= 1'b0;
+          valid_current_bit <= 1'b0;
+        end else if (row_copy) begin
+          valid_previous_bit <= valid_current_bit;
+          valid_current_bit <= 1'b0;
         end else begin
-          if (write0) begin
-            valid0 <= 1'b1;
-          end else if (clear0) begin
-            valid0 <= 1'b0;
+          if (pass_clear & index_select[entry]) begin
+            valid_previous_bit <= 1'b0;
           end
-          if (write1) begin
-            valid1 <= 1'b1;
-          end else if (clear1) begin
-            valid1 <= 1'b0;
+          if (write_current) begin
+            valid_current_bit <= 1'b1;
           end
         end
       end
 
-      assign map_half0[8*entry +: 8] = label0;
-      assign map_half1[8*entry +: 8] = label1;
-      assign valid_half0[entry] = valid0;
-      assign valid_half1[entry] = valid1;
-      assign equal_half0[entry] = equal0;
-      assign equal_half1[entry] = equal1;
+      assign map_previous[8*entry +: 8] = label_previous;
+      assign map_current[8*entry +: 8]  = label_current;
+      assign valid_previous[entry]      = valid_previous_bit;
+      assign valid_current[entry]       = valid_current_bit;
+      assign equal_previous[entry]      = match_previous;
+      assign equal_current[entry]       = match_current;
     end
   endgenerate
-
-  wire [2047:0] map_previous   = current_half ? map_half0 : map_half1;
-  wire [2047:0] map_current    = current_half ? map_half1 : map_half0;
-  wire [255:0]  valid_previous = current_half ? valid_half0 : valid_half1;
-  wire [255:0]  valid_current  = current_half ? valid_half1 : valid_half0;
-  wire [255:0]  equal_previous = current_half ? equal_half0 : equal_half1;
-  wire [255:0]  equal_current  = current_half ? equal_half1 : equal_half0;
 
   // ==========================================================================
   // Lookup stage
@@ -711,17 +674,51 @@ module dsu_labeler (
     end
   end
 
-  // A row end in the merge stage swaps the halves at this edge, so the
-  // lookup reads the half that becomes the previous row.
-  wire        merge_row_now   = merge_valid & (merge_kind == ITEM_ROW);
-  wire [2047:0] lookup_map    = merge_row_now ? map_current : map_previous;
-  wire [255:0]  lookup_valid  = merge_row_now ? valid_current : valid_previous;
-  wire [7:0]  second_index    = bundle[B_MERGE_SECOND +: 8];
+  // Select stage, the chosen item in registers ahead of the lookup
+  reg  [2:0]  chosen_kind;
+  reg         chosen_first_run;
+  reg         chosen_first_used;
+  reg  [7:0]  chosen_first_index;
+  reg  [7:0]  chosen_second_index;
+  reg  [7:0]  chosen_index;
+  reg  [11:0] chosen_start;
+  reg  [11:0] chosen_last;
+  reg  [12:0] chosen_area;
+  reg  [19:0] chosen_sum;
+  reg  [7:0]  chosen_peak;
 
-  wire [7:0]  first_raw       = lookup_map[8*pick_first_index +: 8];
-  wire        first_raw_valid = lookup_valid[pick_first_index];
-  wire [7:0]  second_raw      = lookup_map[8*second_index +: 8];
-  wire        second_raw_valid = lookup_valid[second_index];
+  assign pulling = chosen_valid & merge_free_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+    end else if (selecting) begin
+      chosen_valid <= 1'b1;
+    end else if (pulling) begin
+      chosen_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (selecting) begin
+      chosen_kind <= pick_kind;
+      chosen_first_run <= pick_first_run;
+      chosen_first_used <= pick_first_used;
+      chosen_first_index <= pick_first_index;
+      chosen_second_index <= bundle[B_MERGE_SECOND +: 8];
+      chosen_index <= pick_index;
+      chosen_start <= bundle[B_END_START +: 12];
+      chosen_last <= bundle[B_END_LAST +: 12];
+      chosen_area <= bundle[B_END_AREA +: 13];
+      chosen_sum <= bundle[B_END_SUM +: 20];
+      chosen_peak <= bundle[B_END_PEAK +: 8];
+    end
+  end
+
+  wire [7:0]  first_raw        = map_previous[8*chosen_first_index +: 8];
+  wire        first_raw_valid  = valid_previous[chosen_first_index];
+  wire [7:0]  second_raw       = map_previous[8*chosen_second_index +: 8];
+  wire        second_raw_valid = valid_previous[chosen_second_index];
 
   wire [7:0]  winner;
   wire [7:0]  loser;
@@ -760,16 +757,14 @@ module dsu_labeler (
   wire        allocating = is_end & ~first_valid & candidate_valid;
   wire [7:0]  end_label  = first_valid ? first_label : candidate;
   assign map_write       = is_end & (first_valid | candidate_valid);
-  assign map_write_index = merge_index;
+  assign index_select    = {255'd0, 1'b1} << merge_index;
   assign map_data        = relabel ? winner : end_label;
   wire        no_label   = is_end & ~first_valid & ~candidate_valid;
 
   // Pass of a previous-row run
-  wire [255:0] pass_one  = {255'd0, 1'b1} << merge_index;
-  wire        others     = |(valid_previous & equal_previous & ~pass_one);
+  wire        others     = |(valid_previous & equal_previous & ~index_select);
   wire        retire_pass = is_pass & merge_first_valid & ~others;
   assign pass_clear      = is_pass;
-  assign pass_index      = merge_index;
 
   // End-of-sheet flush: the first cycle takes the labels in use, then
   // each cycle checks one of them in label order
@@ -784,31 +779,32 @@ module dsu_labeler (
   wire        flush_last   = flush_step & (~flush_any | (flush_rest == 256'd0));
   assign flush_finishing  = flush_last;
   assign flush_clear      = flush_last;
-  assign row_clear        = is_row;
+  assign row_copy         = is_row;
 
-  assign merge_free_next = ~merge_valid | ~is_sheet | flush_last;
+  // The cycle after a row end carries no lookup, because the previous-row
+  // map is copied at that edge.
+  wire        merge_done  = ~is_sheet | flush_last;
+  assign merge_free_next = (~merge_valid | merge_done) & ~is_row;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
       merge_kind <= ITEM_PASS;
       flush_setup <= 1'b0;
-      current_half <= 1'b0;
       row <= 12'd0;
       run_label_valid <= 1'b0;
       run_label <= 8'd0;
     end else begin
       if (pulling) begin
         merge_valid <= 1'b1;
-        merge_kind <= pick_kind;
-      end else if (merge_free_next) begin
+        merge_kind <= chosen_kind;
+      end else if (merge_done) begin
         merge_valid <= 1'b0;
       end
 
-      flush_setup <= pulling & pick[5];
+      flush_setup <= pulling & (chosen_kind == ITEM_SHEET);
 
       if (is_row) begin
-        current_half <= ~current_half;
         row <= row + 12'd1;
       end else if (flush_last) begin
         row <= 12'd0;
@@ -836,17 +832,17 @@ module dsu_labeler (
       flush_any <= flush_next[8];
     end
     if (pulling) begin
-      merge_first_run <= pick_first_run;
-      merge_first_valid <= pick_first_used & first_raw_valid;
+      merge_first_run <= chosen_first_run;
+      merge_first_valid <= chosen_first_used & first_raw_valid;
       merge_first_label <= first_looked;
       merge_second_valid <= second_raw_valid;
       merge_second_label <= second_looked;
-      merge_index <= pick_index;
-      merge_start <= bundle[B_END_START +: 12];
-      merge_last <= bundle[B_END_LAST +: 12];
-      merge_area <= bundle[B_END_AREA +: 13];
-      merge_sum <= bundle[B_END_SUM +: 20];
-      merge_peak <= bundle[B_END_PEAK +: 8];
+      merge_index <= chosen_index;
+      merge_start <= chosen_start;
+      merge_last <= chosen_last;
+      merge_area <= chosen_area;
+      merge_sum <= chosen_sum;
+      merge_peak <= chosen_peak;
     end
   end
 
