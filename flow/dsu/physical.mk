@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# physical.mk
+# DSU floorplan, power grid and placement settings
+# ----------------------------------------------------------------------------
+
+DSU_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_LIB_DIR := $(abspath $(DSU_FLOW_DIR)/../lib)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# initialize_floorplan sizes the core from the synthesized cell and macro
+# area, so the outline follows the netlist.
+export CORE_UTILIZATION   = 46
+export CORE_ASPECT_RATIO  = 0.5
+export CORE_MARGIN        = 10
+
+export FOOTPRINT_TCL      = $(DSU_FLOW_DIR)/floorplan.tcl
+
+export POST_FLOORPLAN_TCL = $(FLOW_LIB_DIR)/place_post_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_TCL            = $(DSU_FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_LIB_DIR)/place_post_global.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_LIB_DIR)/place_pre_detail.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB_DIR)/place_post_detail.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains are numbered in the order of this list, by clock port and count
+export SCAN_CHAINS      = clk_px 7 clk_rec 1
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+export SCAN_PORT_BUFFER = sky130_fd_sc_hd__buf_2 A X
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
