@@ -83,21 +83,29 @@ splitnets
 opt_clean -purge
 
 # ----------------------------------------------------------------------------
-# Ties and buffers
+# Ties
 # ----------------------------------------------------------------------------
 
 hilomap -singleton \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
   -locell {*}$::env(TIELO_CELL_AND_PORT)
 
-insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
-
 # ----------------------------------------------------------------------------
-# Reports and netlist
+# Unit reports
 # ----------------------------------------------------------------------------
 
-tee -o $reports/synth_check.txt check
 tee -o $reports/synth_stat.txt stat {*}$liberty_args
 tee -q -o $reports/synth_stat.json stat -json {*}$liberty_args
 
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+# The netlist is written flat, because the timer's reader takes no signed
+# ports on inner modules. Cell names keep their unit's path.
+flatten -separator /
+opt_clean -purge
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+tee -o $reports/synth_check.txt check
 write_verilog -noexpr -nohex -nodec $results/1_2_yosys.v

@@ -18,6 +18,15 @@ def clean(name):
     return name.lstrip("\\")
 
 
+def display(name):
+    """Module name without the parameters Yosys appends."""
+    if name.startswith("$paramod"):
+        parts = name.split("\\")
+        if len(parts) > 1:
+            return parts[1]
+    return name
+
+
 def count_module(name, modules, memo):
     if name in memo:
         return memo[name]
@@ -75,9 +84,29 @@ def main():
 
     lines = [f"{'Unit':<40} {'Copies':>6} {'Cells':>8} {'Flops':>7}"]
     for kind, number, cells, flops in rows:
-        lines.append(f"{kind[:40]:<40} {number:>6} {cells:>8} {flops:>7}")
+        lines.append(f"{display(kind)[:40]:<40} {number:>6} {cells:>8} {flops:>7}")
     lines.append(f"{'(top level glue)':<40} {'':>6} {own['cells']:>8} {own['flops']:>7}")
     lines.append(f"{'Total':<40} {'':>6} {total['cells']:>8} {total['flops']:>7}")
+    # Every module, nested ones too
+    copies = {arguments.top: 1}
+    order = [arguments.top]
+    index = 0
+    while index < len(order):
+        parent = order[index]
+        index += 1
+        for kind, number in modules[parent].get("num_cells_by_type", {}).items():
+            kind = clean(kind)
+            if kind in modules:
+                if kind not in copies:
+                    order.append(kind)
+                    copies[kind] = 0
+                copies[kind] += copies[parent] * number
+    lines.append("")
+    lines.append(f"{'Module':<40} {'Copies':>6} {'Each':>8} {'All':>8}")
+    for kind in sorted(order[1:], key=lambda name: -memo[name]["cells"] * copies[name]):
+        each = memo[kind]["cells"]
+        lines.append(f"{display(kind)[:40]:<40} {copies[kind]:>6} {each:>8} {each * copies[kind]:>8}")
+
     logic = total["cells"] - total["buffers"] - total["ties"]
     lines.append("")
     lines.append(f"standard cells      {total['cells']}")
