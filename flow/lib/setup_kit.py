@@ -737,7 +737,7 @@ def check_netlist(arguments):
         fail(check, f"{arguments.netlist}: no instance read")
         return 1
     failures = 0
-    generic = [(kind, name) for kind, name in instances if kind.startswith("$")]
+    generic = [(kind, name) for kind, name in instances if kind.startswith("$") and kind not in modules]
     latch = [(kind, name) for kind, name in instances if kind in latches]
     unknown = sorted({kind for kind, _ in instances
                       if kind not in known and kind not in modules and not kind.startswith("$")})
@@ -751,7 +751,7 @@ def check_netlist(arguments):
     if failures:
         fail(check, f"{len(generic)} generic cells, {len(latch)} latches, {len(unknown)} unknown cells")
         return 1
-    print(f"{check} PASS {len(instances)} instances in {len(modules)} modules, "
+    print(f"{check} PASS {len(instances)} instance statements in {len(modules)} modules, "
           f"no generic cell, no latch")
     return 0
 

@@ -101,11 +101,17 @@ tee -q -o $reports/synth_stat.json stat -json {*}$liberty_args
 # Netlist
 # ----------------------------------------------------------------------------
 
-# The netlist is written flat, because the timer's reader takes no signed
-# ports on inner modules. Cell names keep their unit's path.
-flatten -separator /
-opt_clean -purge
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
 tee -o $reports/synth_check.txt check
 write_verilog -noexpr -nohex -nodec $results/1_2_yosys.v
+
+# The timer's netlist reader takes no signed declarations, and a mapped
+# netlist has no arithmetic that depends on them, so the keyword is dropped.
+set handle [open $results/1_2_yosys.v r]
+set netlist [read $handle]
+close $handle
+regsub -all -line {^(\s*(?:input|output|inout|wire))\s+signed\M} $netlist {\1} netlist
+set handle [open $results/1_2_yosys.v w]
+puts -nonewline $handle $netlist
+close $handle
