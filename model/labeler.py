@@ -24,16 +24,19 @@ full to its writer.
 
 The record FIFO and the transmitter are the only approximate part. The
 model assumes 8 entries, an entry held until the third beat of its record
-has been transferred, a record seen by the transmitter at the second
-clk_rec edge after it was written, a freed entry seen by the writer at the
-third clk_px edge after the beat, and clk_rec edges at 20 ns with a 7 ns
-offset. With rec_tready high a record therefore leaves every 4.8 clk_px
-cycles. rec_ready(level) sets the rec_tready level the model assumes from
-the next cycle on (high after construction). Where the FIFO fills, the
-moment a label returns to the free map can differ from the design by a few
-cycles, so which label a later run takes, the order of an end-of-sheet
-flush and the number of runs dropped for want of a label can differ. The
-bounds for those cases are given in the labeler specification, section 9.
+has been transferred, clk_rec edges every 20 ns, and with the default
+fifo_timing "typical" a record seen by the transmitter at the second
+clk_rec edge after it was written and a freed entry seen by the writer at
+the third clk_px edge after the beat. With rec_tready high a record
+therefore leaves every 4.8 clk_px cycles. Labeler(fifo_timing="early") and
+Labeler(fifo_timing="late") take one edge less and one edge more each way.
+rec_ready(level) sets the rec_tready level the model assumes from the next
+cycle on (high after construction). Where the FIFO fills, the cycle in
+which a label returns to the free map can differ from the design, so which
+label a later run takes, the order within an end-of-sheet flush, the
+number of runs dropped for want of a label and whether a start of sheet
+is labeled can differ. The labeler specification, section 9, gives what
+stays exact.
 
 reset_px() and reset_rec() act between two calls. After reset_rec() the
 FIFO looks full to the writer for RECORD_CLEAR_CYCLES cycles, and the
@@ -68,10 +71,15 @@ COUNT8_LIMIT   = 0xFF
 
 PX_PERIOD           = 12.5
 REC_PERIOD          = 20.0
-REC_OFFSET          = 7.0
-WRITE_TO_READ_EDGES = 2
-READ_TO_WRITE_EDGES = 3
 RECORD_CLEAR_CYCLES = 12
+
+# Offset of the first clk_rec edge (ns), clk_rec edges until the reader sees
+# a record, clk_px edges until the writer sees a freed entry
+FIFO_TIMINGS = {
+    "typical": (7.0, 2, 3),
+    "early":   (7.0, 1, 2),
+    "late":    (17.0, 3, 4),
+}
 
 # ----------------------------------------------------------------------------
 # Item kinds of the walk
@@ -149,11 +157,12 @@ def saturate(value, limit):
 class RecordPort:
     """Record FIFO, transmitter and port, in clk_px cycles."""
 
-    def __init__(self):
+    def __init__(self, timing):
+        self.offset, self.write_to_read, self.read_to_write = FIFO_TIMINGS[timing]
         self.sent = []
         self.entries = []
         self.ready_level = True
-        self.next_edge = REC_OFFSET
+        self.next_edge = self.offset
         self.clear_until = -1
         self.lost_pending = None
         self.reset()
@@ -212,16 +221,16 @@ class RecordPort:
         head["done"] = True
         self.sent.append(head["record"])
         edge_cycle = int(time // PX_PERIOD)
-        head["freed_seen"] = edge_cycle + READ_TO_WRITE_EDGES
+        head["freed_seen"] = edge_cycle + self.read_to_write
         self.loaded = False
         if len(waiting) > 1 and self._visible(waiting[1], time):
             self.loaded = True
             self.beats_done = 0
 
     def _visible(self, entry, time):
-        written = (entry["written"] - REC_OFFSET) // REC_PERIOD
-        now = (time - REC_OFFSET) // REC_PERIOD
-        return now - written >= WRITE_TO_READ_EDGES
+        written = (entry["written"] - self.offset) // REC_PERIOD
+        now = (time - self.offset) // REC_PERIOD
+        return now - written >= self.write_to_read
 
     def pending(self):
         return [entry["record"] for entry in self.entries if not entry["done"]]
@@ -262,8 +271,8 @@ class Labeler:
 
     row_length = ROW_LENGTH
 
-    def __init__(self):
-        self.port = RecordPort()
+    def __init__(self, fifo_timing="typical"):
+        self.port = RecordPort(fifo_timing)
         self.cycle = 0
         self.max_queue = 0
         self.trace = None
@@ -627,6 +636,10 @@ class Labeler:
                         if self.walk_source is SOURCE_NONE:
                             self.walk_source = index
                         else:
+                            # a merge from a previous-row run names two
+                            # neighbours, which the design reads as one pair
+                            if self.walk_source != SOURCE_RUN and index != self.walk_source + 1:
+                                raise RuntimeError("merge of runs that are not neighbours")
                             items.append((MERGE, self.walk_source, index))
                             self.walk_source = SOURCE_RUN
                         self.walk_last_pair = index

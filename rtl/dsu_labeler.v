@@ -78,32 +78,59 @@ module dsu_labeler (
   localparam SOURCE_PREVIOUS = 2'd1;
   localparam SOURCE_RUN      = 2'd2;
 
-  // Lowest set bit of 256, as {found, index}, in two levels of sixteen
+  // Lower overlap bound of a run, start - 1 held at 0
+  function [12:0] low_of;
+    input [11:0] start;
+    begin
+      low_of = (start == 12'd0) ? 13'd0 : {1'b0, start - 12'd1};
+    end
+  endfunction
+
+  // Lowest set bit of 256, as {found, index}, from sixteen groups formed in
+  // parallel
   function [8:0] lowest_set;
     input [255:0] bits;
     reg   [15:0]  group_any;
+    reg   [63:0]  group_low;
+    reg   [3:0]   low;
     reg   [3:0]   group_pick;
-    reg   [15:0]  group_bits;
-    reg   [3:0]   bit_pick;
+    integer       group;
     integer       position;
     begin
-      for (position = 0; position < 16; position = position + 1) begin
-        group_any[position] = |bits[16*position +: 16];
+      for (group = 0; group < 16; group = group + 1) begin
+        group_any[group] = |bits[16*group +: 16];
+        low = 4'd0;
+        for (position = 15; position >= 0; position = position - 1) begin
+          if (bits[16*group + position]) begin
+            low = position;
+          end
+        end
+        group_low[4*group +: 4] = low;
       end
       group_pick = 4'd0;
-      for (position = 15; position >= 0; position = position - 1) begin
-        if (group_any[position]) begin
-          group_pick = position;
+      for (group = 15; group >= 0; group = group - 1) begin
+        if (group_any[group]) begin
+          group_pick = group;
         end
       end
-      group_bits = bits[16*group_pick +: 16];
-      bit_pick = 4'd0;
-      for (position = 15; position >= 0; position = position - 1) begin
-        if (group_bits[position]) begin
-          bit_pick = position;
-        end
+      lowest_set = {|group_any, group_pick, group_low[4*group_pick +: 4]};
+    end
+  endfunction
+
+  // More than one bit set of 256
+  function more_than_one;
+    input [255:0] bits;
+    reg   [15:0]  group_any;
+    reg   [15:0]  group_many;
+    reg   [15:0]  slice;
+    integer       group;
+    begin
+      for (group = 0; group < 16; group = group + 1) begin
+        slice = bits[16*group +: 16];
+        group_any[group] = |slice;
+        group_many[group] = |(slice & (slice - 16'd1));
       end
-      lowest_set = {|group_any, group_pick, bit_pick};
+      more_than_one = (|(group_any & (group_any - 16'd1))) | (|group_many);
     end
   endfunction
 
@@ -198,13 +225,15 @@ module dsu_labeler (
   reg  [11:0] first1_last;
 
   reg         head0_valid;
-  reg  [11:0] head0_start;
-  reg  [11:0] head0_last;
+  reg  [12:0] head0_low;
+  reg  [12:0] head0_high;
+  reg  [12:0] head0_pass;
   reg         head0_touched;
   reg         head0_paired;
   reg         head1_valid;
-  reg  [11:0] head1_start;
-  reg  [11:0] head1_last;
+  reg  [12:0] head1_low;
+  reg  [12:0] head1_high;
+  reg  [12:0] head1_pass;
   reg         head1_touched;
   reg         head1_paired;
   reg  [7:0]  head_index;
@@ -225,16 +254,19 @@ module dsu_labeler (
   // Pass and overlap tests
   // --------------------------------------------------------------------------
 
+  // Each head holds its overlap bounds (start - 1, end + 1) and the pixel
+  // that passes it (end + 2). x advances by one a pixel and a head is
+  // loaded before its pass pixel, so the pass test is an equality.
   wire [12:0] x_wide      = {1'b0, run_pixel_x};
-  wire [12:0] x_plus_one  = x_wide + 13'd1;
   wire        pixel_walk  = labeling & run_pixel_valid;
   wire        row_switch  = pixel_walk & run_row_last;
+  wire        defect_walk = labeling & run_pixel_in_run;
 
-  wire        passing     = pixel_walk & head0_valid & (x_wide >= {1'b0, head0_last} + 13'd2);
+  wire        passing     = pixel_walk & head0_valid & (x_wide == head0_pass);
+  wire        within0     = defect_walk & head0_valid & (x_wide >= head0_low) & (x_wide <= head0_high);
+  wire        within1     = defect_walk & head1_valid & (x_wide >= head1_low) & (x_wide <= head1_high);
 
   wire        near0_valid   = passing ? head1_valid : head0_valid;
-  wire [11:0] near0_start   = passing ? head1_start : head0_start;
-  wire [11:0] near0_last    = passing ? head1_last : head0_last;
   wire        near0_touched = passing ? head1_touched : head0_touched;
   wire        near0_paired  = passing ? head1_paired : head0_paired;
   wire [7:0]  near0_index   = head_index + {7'd0, passing};
@@ -242,10 +274,8 @@ module dsu_labeler (
 
   // The run after the one that passes starts at least two pixels beyond
   // this one, so the far head takes no overlap in a passing cycle.
-  wire        over0 = labeling & run_pixel_in_run & near0_valid
-                    & (x_plus_one >= {1'b0, near0_start}) & (x_wide <= {1'b0, near0_last} + 13'd1);
-  wire        over1 = labeling & run_pixel_in_run & ~passing & head1_valid
-                    & (x_plus_one >= {1'b0, head1_start}) & (x_wide <= {1'b0, head1_last} + 13'd1);
+  wire        over0 = passing ? within1 : within0;
+  wire        over1 = ~passing & within1;
   wire        new0  = over0 & ~near0_paired;
   wire        new1  = over1 & ~head1_paired;
 
@@ -365,15 +395,19 @@ module dsu_labeler (
       first1_last <= run_end_last;
     end
     if (row_switch) begin
-      head0_start <= end_first0 ? run_end_start : first0_start;
-      head0_last <= end_first0 ? run_end_last : first0_last;
-      head1_start <= end_first1 ? run_end_start : first1_start;
-      head1_last <= end_first1 ? run_end_last : first1_last;
+      head0_low <= low_of(end_first0 ? run_end_start : first0_start);
+      head0_high <= {1'b0, end_first0 ? run_end_last : first0_last} + 13'd1;
+      head0_pass <= {1'b0, end_first0 ? run_end_last : first0_last} + 13'd2;
+      head1_low <= low_of(end_first1 ? run_end_start : first1_start);
+      head1_high <= {1'b0, end_first1 ? run_end_last : first1_last} + 13'd1;
+      head1_pass <= {1'b0, end_first1 ? run_end_last : first1_last} + 13'd2;
     end else if (passing) begin
-      head0_start <= head1_start;
-      head0_last <= head1_last;
-      head1_start <= fetched_start;
-      head1_last <= fetched_last;
+      head0_low <= head1_low;
+      head0_high <= head1_high;
+      head0_pass <= head1_pass;
+      head1_low <= low_of(fetched_start);
+      head1_high <= {1'b0, fetched_last} + 13'd1;
+      head1_pass <= {1'b0, fetched_last} + 13'd2;
     end
   end
 
@@ -534,8 +568,10 @@ module dsu_labeler (
     end
   end
 
+  // The tail entry takes the bundle every cycle, so its enable does not
+  // wait for the items; only the pointer follows walk_bundle.
   always @(posedge clk) begin
-    if (walk_bundle) begin
+    if (queue_count != 3'd4) begin
       queue_entry[queue_write] <= bundle_in;
     end
   end
@@ -637,6 +673,7 @@ module dsu_labeler (
   reg  [255:0] flush_pending;
   reg  [7:0]  flush_label;
   reg         flush_any;
+  reg         flush_more;
 
   reg  [2:0]  pick_kind;
   reg         pick_first_run;
@@ -715,10 +752,42 @@ module dsu_labeler (
     end
   end
 
-  wire [7:0]  first_raw        = map_previous[8*chosen_first_index +: 8];
-  wire        first_raw_valid  = valid_previous[chosen_first_index];
-  wire [7:0]  second_raw       = map_previous[8*chosen_second_index +: 8];
-  wire        second_raw_valid = valid_previous[chosen_second_index];
+  // One lookup reads run j and run j + 1 from the even and odd entries. A
+  // merge from a previous-row run always names two neighbours, and a merge
+  // from the run's own label needs only its second run, read as run j.
+  wire [7:0]  lookup_index = chosen_first_run ? chosen_second_index : chosen_first_index;
+  wire [6:0]  even_index   = lookup_index[7:1] + {6'd0, lookup_index[0]};
+  wire [6:0]  odd_index    = lookup_index[7:1];
+
+  wire [1023:0] map_even;
+  wire [1023:0] map_odd;
+  wire [127:0]  valid_even;
+  wire [127:0]  valid_odd;
+
+  genvar pair;
+  generate
+    for (pair = 0; pair < 128; pair = pair + 1) begin : lookup_pair
+      assign map_even[8*pair +: 8] = map_previous[16*pair +: 8];
+      assign map_odd[8*pair +: 8]  = map_previous[16*pair + 8 +: 8];
+      assign valid_even[pair]      = valid_previous[2*pair];
+      assign valid_odd[pair]       = valid_previous[2*pair + 1];
+    end
+  endgenerate
+
+  wire [7:0]  even_label = map_even[8*even_index +: 8];
+  wire [7:0]  odd_label  = map_odd[8*odd_index +: 8];
+  wire        even_valid = valid_even[even_index];
+  wire        odd_valid  = valid_odd[odd_index];
+
+  wire [7:0]  run_j_label  = lookup_index[0] ? odd_label : even_label;
+  wire        run_j_valid  = lookup_index[0] ? odd_valid : even_valid;
+  wire [7:0]  run_k_label  = lookup_index[0] ? even_label : odd_label;
+  wire        run_k_valid  = lookup_index[0] ? even_valid : odd_valid;
+
+  wire [7:0]  first_raw        = run_j_label;
+  wire        first_raw_valid  = run_j_valid;
+  wire [7:0]  second_raw       = chosen_first_run ? run_j_label : run_k_label;
+  wire        second_raw_valid = chosen_first_run ? run_j_valid : run_k_valid;
 
   wire [7:0]  winner;
   wire [7:0]  loser;
@@ -763,7 +832,7 @@ module dsu_labeler (
 
   // Pass of a previous-row run
   wire        others     = |(valid_previous & equal_previous & ~index_select);
-  wire        retire_pass = is_pass & merge_first_valid & ~others;
+  wire        pass_check  = is_pass & merge_first_valid;
   assign pass_clear      = is_pass;
 
   // End-of-sheet flush: the first cycle takes the labels in use, then
@@ -775,8 +844,8 @@ module dsu_labeler (
   wire [8:0]  flush_next   = lowest_set(flush_scan);
   wire        in_current   = |(valid_current & equal_current);
   wire        in_previous  = |(valid_previous & equal_previous);
-  wire        retire_flush = flush_step & flush_any & (in_current | in_previous);
-  wire        flush_last   = flush_step & (~flush_any | (flush_rest == 256'd0));
+  wire        flush_check  = flush_step & flush_any;
+  wire        flush_last   = flush_step & (~flush_any | ~flush_more);
   assign flush_finishing  = flush_last;
   assign flush_clear      = flush_last;
   assign row_copy         = is_row;
@@ -830,6 +899,7 @@ module dsu_labeler (
       flush_pending <= flush_scan;
       flush_label <= flush_next[7:0];
       flush_any <= flush_next[8];
+      flush_more <= more_than_one(flush_scan);
     end
     if (pulling) begin
       merge_first_run <= chosen_first_run;
@@ -850,11 +920,19 @@ module dsu_labeler (
   // Operation register
   // --------------------------------------------------------------------------
 
-  reg         operation_valid;
+  // A retirement is decided here from the registered results of the
+  // 256-input match trees, which keeps those trees off the request path.
+  reg         operation_fixed;
+  reg         operation_pass;
+  reg         operation_flush;
+  reg         operation_others;
+  reg         operation_in_current;
+  reg         operation_in_previous;
   reg  [1:0]  operation_kind;
   reg  [7:0]  operation_label;
   reg         operation_new;
   reg  [11:0] operation_row;
+  reg  [11:0] operation_row_now;
   reg  [11:0] operation_start;
   reg  [11:0] operation_last;
   reg  [12:0] operation_area;
@@ -865,14 +943,22 @@ module dsu_labeler (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operation_valid <= 1'b0;
+      operation_fixed <= 1'b0;
+      operation_pass <= 1'b0;
+      operation_flush <= 1'b0;
     end else begin
-      operation_valid <= relabel | map_write | retire_pass | retire_flush;
+      operation_fixed <= relabel | map_write;
+      operation_pass <= pass_check;
+      operation_flush <= flush_check;
     end
   end
 
   always @(posedge clk) begin
+    operation_others <= others;
+    operation_in_current <= in_current;
+    operation_in_previous <= in_previous;
     operation_new <= allocating;
+    operation_row_now <= row;
     operation_start <= merge_start;
     operation_last <= merge_last;
     operation_area <= merge_area;
@@ -885,16 +971,21 @@ module dsu_labeler (
       operation_kind <= KIND_COMMIT;
       operation_label <= end_label;
       operation_row <= row;
-    end else if (retire_pass) begin
+    end else if (pass_check) begin
       operation_kind <= KIND_RETIRE;
       operation_label <= merge_first_label;
       operation_row <= row_before;
     end else begin
       operation_kind <= KIND_RETIRE;
       operation_label <= flush_label;
-      operation_row <= in_current ? row : row_before;
+      operation_row <= row_before;
     end
   end
+
+  wire        operation_valid = operation_fixed
+                              | (operation_pass & ~operation_others)
+                              | (operation_flush & (operation_in_current | operation_in_previous));
+  wire [11:0] operation_y     = (operation_flush & operation_in_current) ? operation_row_now : operation_row;
 
   // ==========================================================================
   // Free map and next label
@@ -1012,7 +1103,7 @@ module dsu_labeler (
   assign request_kind  = operation_valid ? operation_kind : KIND_SEND;
   assign request_label = operation_valid ? operation_label : waiting_head;
   assign request_new   = operation_new;
-  assign request_row   = operation_row;
+  assign request_row   = operation_y;
   assign request_start = operation_start;
   assign request_last  = operation_last;
   assign request_area  = operation_area;

@@ -539,11 +539,42 @@ def check(binary, factory):
     return case, problems, summaries
 
 
+def check_queue_depth(width):
+    """Model only: every three-row pattern of the given width, with the
+    row length cut down to it, leaves a spare entry in the item queue. Row
+    ends this close together are a harder load than any 4,096-pixel row."""
+
+    class Narrow(Labeler):
+        row_length = width
+
+    patterns = [[(bits >> x) & 1 for x in range(width)] for bits in range(1 << width)]
+    deepest = 0
+    for first in patterns:
+        for second in patterns:
+            for third in patterns:
+                lab = Narrow()
+                lab.sheet_start(1, 0)
+                for row in (first, second, third):
+                    for defect in row:
+                        lab.pixel(defect, 1)
+                deepest = max(deepest, lab.max_queue)
+    return deepest
+
+
 def main():
     selected = sys.argv[1:]
     binary = build()
     passed = 0
     failed = 0
+
+    if not selected or "queue_depth" in selected:
+        deepest = check_queue_depth(6)
+        if deepest < 4:
+            passed += 1
+            print("PASS %-24s deepest item queue %d bundles" % ("queue_depth", deepest))
+        else:
+            failed += 1
+            print("FAIL queue_depth\n     deepest item queue %d bundles" % deepest)
     for factory in CASES:
         name = factory.__name__[len("case_"):]
         if selected and name not in selected:

@@ -1,0 +1,559 @@
+.. ===========================================================================
+.. labeler.rst
+.. Run builder, labeler and blob store
+.. ===========================================================================
+
+===================================
+Run builder, labeler and blob store
+===================================
+
+1 Design
+========
+
+The blob extraction turns the defect flags of stage 37 into blob records.
+The run builder forms the runs of each row, the labeler walks every new run
+against the runs of the previous row and keeps the blob of every stored run
+in two label maps, and the blob store keeps one 96-bit record for each
+label in the three record macros. A blob whose last run has been passed is
+retired, its record is rewritten in the output format and waits for the
+record FIFO, and its label returns to the free map once the record has
+entered the FIFO. The units are listed below.
+
+==================== ==========================================================
+Unit                 Function
+==================== ==========================================================
+``dsu_runs``         x position, run start, end, area, severity sum and peak,
+                     run index in its row, stage-38 event registers
+``dsu_labeler``      Sheet control, overlap walk, line buffer ports, item
+                     queue, label maps, merge, allocation, retirement, flush,
+                     waiting records, counters and summary record
+``dsu_blob_store``   Record read-modify-write, forwarding, merge accumulator,
+                     output format, threshold test, record port register
+==================== ==========================================================
+
+All three run on ``clk_px``. Every register captures on the rising edge.
+Control registers are reset by the synchronized ``clk_px`` reset, which is
+asserted asynchronously. The label maps, the waiting-record array and the
+datapath registers have no reset, and their contents are qualified by reset
+valid bits and pointers. The units use no clock gate.
+
+The pipeline below counts cycles from cycle n, in which an event stands in
+the stage-37 registers.
+
+======== ===================================================================
+Cycle    Work
+======== ===================================================================
+n        Run builder decides run start and end
+n + 1    Stage-38 event registers, overlap walk, line buffer write, items
+         of the pixel written to the item queue
+n + 2    Select stage takes the next item of the queue head
+n + 3    Lookup stage reads the labels the item needs
+n + 4    Merge stage, one item a cycle
+n + 5    Record request to the blob store, record read address
+n + 7    Compute stage with forwarding
+n + 8    Record write, retirement outcome register
+n + 9    A retired blob can be chosen for the FIFO
+n + 12   Earliest cycle in which its record enters the FIFO
+======== ===================================================================
+
+2 Run builder
+=============
+
+The run builder counts x from 0 at a start of sheet and wraps it after
+4,095. A run starts at a defect pixel that follows a pixel without defect,
+or at x = 0. It ends at the pixel before the next pixel without defect, at
+x = 4,095, or at an end of sheet, which closes a partial row. A run is
+stored when fewer than 256 runs have started before it in its row. Later
+runs of the row are dropped and counted in ``runs_over_limit``, and take no
+part in any blob. A stored run that is later dropped for want of a label
+still takes its place among the 256 of its row.
+
+Area, severity sum and peak of a run are exact (13, 20 and 8 bits). The
+event registers below hold what the labeler sees in cycle n + 1.
+
+========================= ====== ===============================================
+Register                  Bits   Contents
+========================= ====== ===============================================
+``run_pixel_valid``       1      A pixel
+``run_pixel_x``           12     Its x
+``run_pixel_in_run``      1      The pixel is a defect of a stored run
+``run_row_last``          1      The pixel has x = 4,095
+``run_end_valid``         1      A stored run ended with this event
+``run_end_index``         8      Its index in the row
+``run_end_start``         12     Its first x
+``run_end_last``          12     Its last x
+``run_end_area``          13     Its pixel count
+``run_end_sum``           20     Its severity sum
+``run_end_peak``          8      Its peak severity
+``run_over_limit``        1      A run beyond 256 in its row started
+``run_sheet_start``       1      Start of sheet
+``run_sheet_end``         1      End of sheet
+``run_word_dropped``      1      Dropped word
+``run_min_area``          20     ``min_area`` taken at the start of sheet
+``run_min_peak``          8      ``min_peak`` taken at the start of sheet
+========================= ====== ===============================================
+
+3 Sheets
+========
+
+A start of sheet is labeled when no summary record is waiting as it
+reaches the labeler in cycle n + 1. The labeler then copies
+``run_min_area`` and ``run_min_peak`` into its active thresholds, which
+judge every blob of that sheet. A start of sheet that finds a summary
+waiting begins an unlabeled sheet. Its pixels reach the score stream as
+usual, but the labeler takes no item from them, so the sheet has no blob
+record and no summary. It is counted in ``sheets_unlabeled``.
+
+A summary is waiting from the end of its sheet in cycle n + 1 until it
+enters the record FIFO. It enters after every blob record of the sheet, so
+a labeled sheet never starts while records of the sheet before it are
+still inside the labeler, and its thresholds never reach a blob of another
+sheet. Section 8 gives the time the summary takes to leave.
+
+The counts of a summary cover the windows listed below. Each count
+saturates at its largest value.
+
+==================== ========================================================
+Count                Events counted
+==================== ========================================================
+``words_dropped``    Dropped-word pulses after the previous labeled end of
+                     sheet, up to and including this end of sheet
+``runs_over_limit``  Runs beyond 256 in a row, in the same window, unlabeled
+                     sheets included
+``sheets_unlabeled`` Unlabeled starts of sheet in the same window
+``runs_no_label``    Runs of this sheet dropped for want of a label
+``blobs_sent``       Blob records of this sheet
+``blobs_suppressed`` Blobs of this sheet below ``MIN_AREA`` or ``MIN_PEAK``
+``records_lost``     ``records_lost_count`` of every pulse after the previous
+                     summary was loaded, up to the cycle before this one is
+                     loaded
+==================== ========================================================
+
+4 Overlap walk
+==============
+
+4.1 Previous row
+----------------
+
+The line buffer holds the start and end of every stored run, 256 a row.
+Port 0 writes a run at address 256 h + index in the cycle its end reaches
+the labeler, where h is the half of the current row. Port 1 reads the
+other half. The half changes at every row end. Bits 23:12 of a word hold
+the start and bits 11:0 the end.
+
+The walk keeps two previous-row runs in head registers, the head run and
+the one after it, with a touched bit each. The first two runs of every row
+are also kept in registers, so the heads of a new row are loaded at its
+first pixel. Three more entries are read ahead into a prefetch buffer,
+which gives a new head in every cycle in which the head run is passed.
+
+4.2 Walk order
+--------------
+
+The walk runs in step with x, one pixel a cycle, with no stall and no run
+queue. A defect pixel of a stored run at x overlaps a previous-row run
+[s, e] when s - 1 <= x <= e + 1, which is the 8-connectivity rule of
+interface section 6 taken pixel by pixel. The head run is passed at the
+pixel x = e + 2, and only then. The runs of a row are at least two pixels
+apart, so one pixel passes at most one run and overlaps at most the head
+and the run after it, and it overlaps both only when a new run starts in
+the one-pixel gap between them.
+
+The walk issues the items below, in this order within one pixel.
+
+============== ===========================================================
+Item           Issued when
+============== ===========================================================
+Pass           The head run is passed and no new run touched it
+Merge          A run overlaps a second previous-row run
+End            A stored run ends
+Final pass     The last previous-row run is left at x = 4,095 and no new
+               run touched it
+Row end        x = 4,095
+Sheet end      End of a labeled sheet
+============== ===========================================================
+
+The first previous-row run that a new run overlaps gives its label and
+issues no item. Each further overlap issues one merge, which names the
+run's label source (that first run, or the run's own label register) and
+the newly overlapped run. The overlaps of a long run are therefore
+retired while the run is still open, one a cycle, and its totals are
+added when it ends. A row of up to 256 runs is labeled in full whatever
+its overlaps (for example 256 one-pixel runs at x = 0, 2, ..., 510 under
+one run from 0 to 510 followed by one-pixel runs at 512, 514, ...).
+
+The items of one pixel form one bundle in the item queue, which holds four
+bundles. The select stage takes one item a cycle, so the walk never waits.
+Merges, passes and ends together come to at most one item for each pixel
+over any stretch of a row. The queue holds at most three bundles on every
+pattern of three rows cut down to six pixels, checked by exhaustive search
+in the model, where row ends come far closer together than in a row of
+4,096 pixels.
+
+5 Label maps and merge
+======================
+
+5.1 Maps
+--------
+
+The labeler has 256 labels. The current-row map and the previous-row map
+each hold one 8-bit label and one valid bit for each of the 256 run
+indices. A run's entry is written by its end item. At a row end the
+current-row map is copied into the previous-row map and the current-row
+valid bits are cleared. A label in a valid entry always names an open blob,
+because no merged-away label is ever stored.
+
+5.2 Lookup and merge stages
+---------------------------
+
+The lookup stage reads the labels and valid bits of the previous-row runs
+the item names, at most two, and corrects them with the relabel of the
+item in the merge stage in the same cycle. The cycle after a row end takes
+no lookup, because the previous-row map is copied at that edge.
+
+The merge stage handles one item a cycle as listed below.
+
+============== ==============================================================
+Item           Merge stage
+============== ==============================================================
+Merge          With labels a and b both valid and different, the smaller
+               wins. Every map entry and the run's label register that hold
+               the larger are rewritten to the smaller, the larger returns
+               to the free map, and a fold of its record is requested.
+               Otherwise the run takes whichever label is valid.
+End            The run takes its label source, or the lowest free label.
+               With no free label the run is dropped and counted. The entry
+               is written and a commit of the run's totals is requested.
+Pass           The valid bit of the run is cleared. When no other valid
+               previous-row entry holds its label, the blob has ended and a
+               retirement with y_max = y - 1 is requested.
+Row end        The maps are copied and the row count y advances.
+Sheet end      Flush, section 6.3.
+============== ==============================================================
+
+The merge cycle holds only the compare of the two labels, the select of
+winner and loser, the broadcast of the loser to the 512 map entries, the
+512 equality tests and the writes. A touched previous-row run keeps its
+valid bit until the row end, so a blob that continues in the current row
+always has a valid entry and is never retired by a pass.
+
+5.3 Label allocation
+--------------------
+
+An end item takes the candidate register, which holds the lowest label
+that was free in the previous cycle and was not taken in that cycle. A
+label freed at the edge that ends cycle f can therefore be taken from cycle
+f + 2. Labels are freed at these edges:
+
+* a merged-away label, at the end of its merge cycle m
+* a suppressed blob, at the end of cycle m + 4 after its retirement in
+  cycle m
+* a sent blob, at the end of the cycle in which its record enters the FIFO
+
+6 Blob records
+==============
+
+6.1 Record words
+----------------
+
+Word i of label k is held in macro ``u_blob_rec_i`` at address k. An open
+blob is held in the internal format below. A retired blob is held in the
+output format of interface section 7.1, in which word i is beat i.
+
+====== ======= =========== ===============================================
+Word   Bits    Field       Format
+====== ======= =========== ===============================================
+0      11:0    x_min       Smallest x
+0      23:12   x_max       Largest x
+0      31:24   peak        Largest severity
+1      11:0    y_min       Smallest y
+1      31:12   area        Bits 19:0 of the area
+2      3:0     area        Bits 23:20 of the area, saturating at 2^24 - 1
+2      31:4    sum         Severity sum, saturating at 2^28 - 1
+====== ======= =========== ===============================================
+
+6.2 Read-modify-write
+---------------------
+
+The blob store takes one request a cycle, in the order of the merge stage.
+A request of the merge stage always goes first. A send takes a cycle in
+which the merge stage made no request. The requests are listed below.
+
+========= ========================================================================
+Request   Compute stage
+========= ========================================================================
+Fold      The record of the merged-away label is folded into the accumulator
+Commit    The run's totals and the accumulator are folded into the record, or
+          start it for a new label, and the accumulator is cleared
+Retire    The record is rewritten in the output format with its y_max, and is
+          judged against the active thresholds
+Send      The record is loaded into the record port register
+========= ========================================================================
+
+The record is read on port 1 in the request cycle r and reaches the compute
+stage in cycle r + 2. The write of the result is presented on port 0 in
+cycle r + 3 and is done at the falling edge of cycle r + 4. A read
+presented in cycle r therefore misses the writes presented in cycles r,
+r + 1 and r + 2. The compute stage compares its label with those three
+writes, which are held in the write register and two history registers,
+and takes the newest match in place of the macro data. The matches are
+formed one cycle ahead. A port 1 read is not presented when port 0 writes
+the same address in that cycle, because that word always comes from the
+second history register.
+
+A retirement is written whether or not the blob passes, which keeps the
+forwarding free of the threshold test. The label of a suppressed blob is
+free, and it is written again by a commit before any read.
+
+6.3 Retirement and record order
+-------------------------------
+
+A blob passes when its area is at least the active ``MIN_AREA`` and its
+peak at least the active ``MIN_PEAK``. In cycle r + 3 a passing blob is
+appended to the waiting records and counted in ``blobs_sent``, and any other
+blob returns its label and is counted in ``blobs_suppressed``. The waiting
+records hold up to 256 labels in the order they retired. A send takes the
+oldest, when no record is in the record port register or on its way to it,
+so sends start at least 4 cycles apart. The label of a sent blob is held
+until its record enters the FIFO.
+
+Records leave in the order their blobs were found to have ended. Within a
+row that is the order in which the walk passes the last previous-row run
+of each blob.
+
+An end of sheet flushes every open blob in label order. The first flush
+cycle takes the set of labels not free. Each later cycle checks one of
+them, from the lowest, against both maps and retires it when a valid entry
+holds it, with y_max = y when a current-row entry holds it and y - 1
+otherwise. Labels of waiting blobs are in the set but have no valid entry.
+The flush then clears both maps and the row count. The summary record is
+loaded into the record port register once the flush is done, no request is
+in the blob store, no record is waiting and the port register is empty.
+
+7 Meeting requests
+==================
+
+The table gives the outcome wherever two requests meet on one record,
+label or resource.
+
+=============================== ===========================================================
+Case                            Outcome
+=============================== ===========================================================
+Record read while its update    The newest of the three writes still in flight is taken,
+is in flight                    so updates two cycles apart or closer are all kept
+Read and write of one word in   The port 1 read is not presented and the second history
+the same cycle                  register supplies the word
+Merge against retirement        Never on one label. A retired blob has no valid entry and
+                                no run, and a merge only names labels of valid entries or
+                                the run's own label. Both requests use the blob store in
+                                merge-stage order
+Merged-away label taken again   The fold of its record is requested before the commit that
+at once                         starts it again, and forwarding takes only older writes
+End of sheet right after an     The flush follows the end item in order and reads the record
+update                          through forwarding
+Record FIFO full                The record stays in the port register with ``record_valid``
+                                high, the waiting records keep their labels, and runs that
+                                find no free label are dropped and counted
+Labels exhausted                The run is dropped at its end item and counted in
+                                ``runs_no_label``. Its line-buffer place stays, with no
+                                valid map entry
+Summary waiting at a start of   The new sheet is not labeled (section 3)
+sheet
+=============================== ===========================================================
+
+8 Label capacity and drain
+==========================
+
+The 256 labels are shared by open blobs and by retired blobs whose record
+has not yet entered the FIFO. With ``rec_tready`` held high the FIFO drains
+one record per 4.8 cycles, and the labeler sends at most one record every 4
+cycles. Because a blob retires as soon as the walk passes its last run, a
+row whose blobs all end returns their labels across the row, so a row with
+up to 256 blobs that end, followed in the next row by as many new runs,
+loses no run while the row holds fewer than 256 open blobs at any x (the
+A, B, C pattern of 128 blobs each). A row of 256 open blobs that all end
+under a row of new runs drops the first new run only, because all 256
+labels are held when it ends.
+
+At an end of sheet with K open blobs and U labels in use, the flush takes
+U + 1 cycles, and the records then leave at the FIFO's rate. With
+``rec_tready`` held high and the FIFO empty at the end of sheet, the summary
+enters the FIFO within 5 K + U + 40 cycles after the end of sheet stands in
+stage 37. A start of sheet that reaches stage 37 later is labeled.
+
+9 Model
+=======
+
+``model/labeler.py`` is a cycle model of the three units. Every register
+that decides a label number, a free-map change, an item, a request or a
+record is modelled at the cycle it changes, and the unit testbench checks
+the records of the model and of the design against each other cycle by
+cycle. The record FIFO and the transmitter are approximate. The model takes
+them as listed below.
+
+=================================== =======================================
+Assumption                          Value
+=================================== =======================================
+FIFO depth                          8 records, an entry held until the third
+                                    beat of its record is transferred
+Record seen by the transmitter      At the second ``clk_rec`` edge after the
+                                    write
+Entry freed as seen by the writer   At the third ``clk_px`` edge after the
+                                    last beat
+``clk_rec`` edges                   Every 20 ns, 7 ns after the first
+                                    ``clk_px`` edge
+Drain with ``rec_tready`` high      One record per 4.8 ``clk_px`` cycles
+FIFO after ``reset_rec()``          Looks full for 12 cycles, then a
+                                    ``records_lost`` pulse with the records it
+                                    held, the one being sent included
+=================================== =======================================
+
+With these assumptions the model equals the design bit for bit and cycle
+for cycle whenever the FIFO never looks full to its writer. With
+``rec_tready`` high that holds as long as no more than about 40 records
+leave back to back (the FIFO gains one entry in 24 cycles while records
+leave at the labeler's full rate). Where the FIFO does fill, the cycle in
+which a label returns can differ, and the bounds below apply.
+
+* Every blob record has the same contents, and the records of one row leave
+  in the same order.
+* The blob records of an end-of-sheet flush leave in label order. When a
+  run of the sheet took a different label, the order within the flush can
+  differ, and the flush holds the same records.
+* ``runs_no_label`` can differ, by no more than the number of labels that
+  were freed within 16 cycles of a run that found none.
+* Whether a start of sheet is labeled can differ only when it reaches stage
+  37 within 16 cycles of the moment the summary enters the FIFO.
+* ``records_lost`` follows the FIFO's own count.
+
+10 Ports
+========
+
+10.1 dsu_runs
+-------------
+
+The run builder has the ports below, besides ``clk`` and ``rst_n``.
+
+================= ===== ==== ====================================================
+Port              Dir   Bits Function
+================= ===== ==== ====================================================
+``pixel_valid``   in    1    Stage 37, pixel
+``sheet_start``   in    1    Stage 37, start of sheet
+``sheet_end``     in    1    Stage 37, end of sheet
+``word_dropped``  in    1    Stage 37, dropped word
+``defect``        in    1    Stage 37, pixel over tolerance
+``severity``      in    8    Stage 37, severity
+``min_area``      in    20   ``MIN_AREA`` shadow value
+``min_peak``      in    8    ``MIN_PEAK`` shadow value
+``run_*``         out        Event registers of section 2
+================= ===== ==== ====================================================
+
+10.2 dsu_labeler
+----------------
+
+The labeler has the ports below, besides ``clk``, ``rst_n`` and the
+``run_*`` inputs.
+
+========================== ===== ==== =============================================
+Port                       Dir   Bits Function
+========================== ===== ==== =============================================
+``line_port0_enable``      out   1    Line buffer port 0 enable
+``line_port0_write``       out   1    Line buffer port 0 write, always high
+``line_port0_address``     out   9    Line buffer port 0 address
+``line_port0_write_data``  out   32   Run start (23:12) and end (11:0)
+``line_port1_enable``      out   1    Line buffer port 1 enable
+``line_port1_address``     out   9    Line buffer port 1 address
+``line_port1_read_data``   in    32   Line buffer port 1 read data
+``request_valid``          out   1    Request to the blob store
+``request_kind``           out   2    Fold 0, commit 1, retire 2, send 3
+``request_label``          out   8    Record address
+``request_new``            out   1    Commit of a new label
+``request_row``            out   12   Row of the run, or y_max of a retirement
+``request_start``          out   12   Run start
+``request_last``           out   12   Run end
+``request_area``           out   13   Run area
+``request_sum``            out   20   Run severity sum
+``request_peak``           out   8    Run peak
+``active_min_area``        out   20   Active ``MIN_AREA``
+``active_min_peak``        out   8    Active ``MIN_PEAK``
+``summary_load``           out   1    Load the summary into the record port
+``summary_data``           out   96   Summary record, beat 0 in bits 31:0
+``store_busy``             in    1    Requests of the last two cycles or an
+                                      outcome still in the blob store
+``store_push_valid``       in    1    Passing blob retired
+``store_push_label``       in    8    Its label
+``store_suppress_valid``   in    1    Suppressed blob retired
+``store_suppress_label``   in    8    Its label
+``record_accepted``        in    1    A record entered the FIFO
+``records_lost_valid``     in    1    Records lost to a ``clk_rec`` reset
+``records_lost_count``     in    4    Their number
+========================== ===== ==== =============================================
+
+10.3 dsu_blob_store
+-------------------
+
+The blob store has the ports below, besides ``clk``, ``rst_n`` and the
+request, threshold, summary and status ports that match the labeler. The
+96-bit record ports carry word i in bits 32 i + 31 to 32 i, for macro
+``u_blob_rec_i``.
+
+========================== ===== ==== =============================================
+Port                       Dir   Bits Function
+========================== ===== ==== =============================================
+``blob_port0_enable``      out   1    Record macros port 0 enable
+``blob_port0_write``       out   1    Record macros port 0 write
+``blob_port0_address``     out   8    Record macros port 0 address
+``blob_port0_write_data``  out   96   Record words 0 to 2
+``blob_port1_enable``      out   1    Record macros port 1 enable
+``blob_port1_address``     out   8    Record macros port 1 address
+``blob_port1_read_data``   in    96   Record words 0 to 2
+``record_valid``           out   1    To the record FIFO
+``record_ready``           in    1    From the record FIFO
+``record_data``            out   96   Record, beat 0 in bits 31:0
+``record_summary``         out   1    Summary record
+========================== ===== ==== =============================================
+
+Read data of both macro kinds is captured by a register at the rising edge
+with no logic in front of it (``line_read_data``, ``read_data``).
+
+11 Resets
+=========
+
+A ``clk_px`` reset alone returns every register of the three units to its
+reset value in mid-traffic. Every label is free, both maps are invalid, the
+waiting records, the item queue and a record in the port register are
+discarded, a waiting summary is discarded, the counters are cleared, and
+the active thresholds return to 1 and 0. The labeler is then outside a
+sheet until the next start of sheet.
+
+A ``clk_rec`` reset alone reaches the labeler only through the FIFO. While
+the FIFO clears it looks full, so a record waits in the port register with
+its label held, retired blobs keep their labels and the walk goes on. The
+records the FIFO lost arrive as one ``records_lost_valid`` pulse, whose
+count goes into ``records_lost`` of the next summary loaded. A pulse in the
+cycle a summary is loaded counts in the following summary.
+
+12 Sizes and timing
+===================
+
+12.1 Cells
+----------
+
+The figures below come from a Yosys synthesis of each unit on its own onto
+the ss 1.60 V 100 C library, with no scan replacement.
+
+================== ======== ======== ========================================
+Unit               Cells    Flops    Main contents
+================== ======== ======== ========================================
+``dsu_runs``       TBD      TBD      Run registers, event registers
+``dsu_labeler``    TBD      TBD      Two maps of 256 entries of 9 bits, 512
+                                     comparators, 256 waiting labels, free
+                                     map, item queue
+``dsu_blob_store`` TBD      TBD      Forwarding registers, accumulator,
+                                     record port register
+================== ======== ======== ========================================
+
+12.2 Timing
+-----------
+
+TBD
