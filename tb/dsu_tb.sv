@@ -40,11 +40,12 @@ module dsu_tb;
   localparam logic [3:0] SCORE_SKIP = 4'h2;
 
   // record entries
-  localparam logic [7:0] RECORD_END      = 8'h00;
-  localparam logic [7:0] RECORD_EXACT    = 8'h01;
-  localparam logic [7:0] RECORD_OPTIONAL = 8'h02;
-  localparam logic [7:0] RECORD_PREFIX   = 8'h03;
-  localparam logic [7:0] RECORD_SUMMARY  = 8'h04;
+  localparam logic [7:0] RECORD_END       = 8'h00;
+  localparam logic [7:0] RECORD_EXACT     = 8'h01;
+  localparam logic [7:0] RECORD_OPTIONAL  = 8'h02;
+  localparam logic [7:0] RECORD_PREFIX    = 8'h03;
+  localparam logic [7:0] RECORD_SUMMARY   = 8'h04;
+  localparam logic [7:0] RECORD_ANY_ORDER = 8'h05;
 
   // summary flags
   localparam int FLAG_LOST_FROM_BENCH     = 0;
@@ -100,6 +101,7 @@ module dsu_tb;
   logic [159:0] stimulus [0:STIMULUS_DEPTH-1];
   logic [47:0]  scores   [0:SCORE_DEPTH-1];
   logic [255:0] records  [0:RECORD_DEPTH-1];
+  bit           record_taken [0:RECORD_DEPTH-1];
 
   string test_name;
   real   period_px_ns;
@@ -125,8 +127,10 @@ module dsu_tb;
       stimulus[i] = '0;
     for (int i = 0; i < SCORE_DEPTH; i++)
       scores[i] = '0;
-    for (int i = 0; i < RECORD_DEPTH; i++)
-      records[i] = '0;
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      records[i]      = '0;
+      record_taken[i] = 1'b0;
+    end
 
     if (!file_exists({"tests/cases/", test_name, ".stim"}) ||
         !file_exists({"tests/cases/", test_name, ".score"}) ||
@@ -735,8 +739,12 @@ module dsu_tb;
           return;
         end
       end else begin
-        if (kind != RECORD_SUMMARY && entry_equal(record_index)) begin
+        if ((kind == RECORD_EXACT || kind == RECORD_OPTIONAL || kind == RECORD_PREFIX) && entry_equal(record_index)) begin
           record_index++;
+          blobs_since_summary++;
+          close_lost_window();
+          matched = 1'b1;
+        end else if (kind == RECORD_ANY_ORDER && take_from_group()) begin
           blobs_since_summary++;
           close_lost_window();
           matched = 1'b1;
@@ -760,6 +768,25 @@ module dsu_tb;
       end
     end
   endtask
+
+  // The records of an end-of-sheet flush leave in label order, which can
+  // differ from the model's once the FIFO has filled, so they match as a set.
+  function automatic bit take_from_group();
+    int unsigned index;
+    bit          found;
+    found = 1'b0;
+    index = record_index;
+    while (!found && entry_class(index) == RECORD_ANY_ORDER) begin
+      if (!record_taken[index] && entry_equal(index)) begin
+        record_taken[index] = 1'b1;
+        found = 1'b1;
+      end
+      index++;
+    end
+    while (entry_class(record_index) == RECORD_ANY_ORDER && record_taken[record_index])
+      record_index++;
+    return found;
+  endfunction
 
   // The record cut by a clk_rec reset is lost with the FIFO, never sent again.
   task automatic close_lost_window();

@@ -44,6 +44,7 @@ RECORD_EXACT = 0x01
 RECORD_OPTIONAL = 0x02
 RECORD_PREFIX = 0x03
 RECORD_SUMMARY = 0x04
+RECORD_ANY_ORDER = 0x05
 
 FLAG_LOST_FROM_BENCH = 1 << 0
 FLAG_SENT_FROM_BENCH = 1 << 1
@@ -193,8 +194,9 @@ def blend(colour, other, weight):
 # ----------------------------------------------------------------------------
 
 class Expected:
-    def __init__(self, kind, beats, user, flags=0, high=None):
+    def __init__(self, kind, beats, user, flags=0, high=None, model_index=None):
         self.kind = kind
+        self.model_index = model_index
         self.low = list(beats)
         self.high = list(high) if high is not None else list(beats)
         self.user = user
@@ -240,6 +242,37 @@ def blob_fields(beats):
 # Scenario
 # ----------------------------------------------------------------------------
 
+FIFO_TIMINGS = ("typical", "early", "late")
+
+
+class Models:
+    """The reference model under each record FIFO timing, fed the same cycles.
+    The first, with the typical timing, gives the scores and the records."""
+
+    def __init__(self, factory):
+        self.all = [factory(timing) for timing in FIFO_TIMINGS]
+        self.primary = self.all[0]
+
+    def word(self, word):
+        for model in self.all:
+            model.word(word)
+
+    def idle(self, count):
+        for model in self.all:
+            model.idle(count)
+
+    def reset_px(self):
+        for model in self.all:
+            model.reset_px()
+
+    def rec_ready(self, level):
+        for model in self.all:
+            model.labeler.rec_ready(level)
+
+    def final_records(self):
+        return [model.records for model in self.all]
+
+
 SHEET_LABELED = "labeled"
 SHEET_UNLABELED = "unlabeled"
 SHEET_ABORTED = "aborted"
@@ -248,9 +281,10 @@ SHEET_ABORTED = "aborted"
 class Scenario:
     """Drives the model cycle by cycle and records the same cycles for the bench."""
 
-    def __init__(self, name, model_class):
+    def __init__(self, name, factory):
         self.name = name
-        self.model = model_class(frac_bits=FRAC_BITS)
+        self.models = Models(factory)
+        self.model = self.models.primary
         self.operations = []
         self.word_model_index = []
         self.word_lost = set()
@@ -281,7 +315,7 @@ class Scenario:
 
     def _flush_idle(self):
         if self.pending_idle:
-            self.model.idle(self.pending_idle)
+            self.models.idle(self.pending_idle)
             self.pending_idle = 0
 
     def _begin_cycle(self):
@@ -307,7 +341,7 @@ class Scenario:
         else:
             self._flush_idle()
             self.word_model_index.append(self.model_words)
-            self.model.word(word)
+            self.models.word(word)
             self.model_words += 1
             self._observe(word)
             self.recent_words.append((self.cycle, bench_index))
@@ -388,7 +422,8 @@ class Scenario:
     def ready(self, mode, fraction=128):
         self._operation(OP_READY, 0, (fraction << 8) | mode)
         self._flush_idle()
-        self.model.labeler.rec_ready(mode != READY_LOW)
+        self.models.rec_ready(mode != READY_LOW)
+
 
     def px_reset_assert(self, phase=0.3):
         self._operation(OP_PX_RESET, 0, int(phase * 1000))
@@ -405,7 +440,7 @@ class Scenario:
     # sheet, so the model idles that long and no word is still in flight.
     def wait_record(self, minimum=1):
         self._operation(OP_WAIT_RECORD, minimum)
-        self.model.idle(LATENCY + 8)
+        self.models.idle(LATENCY + 8)
         self.recent_words = []
         self.cycle += 10 ** 6
 
@@ -415,11 +450,11 @@ class Scenario:
         self._flush_idle()
         guard = 0
         while sum(1 for record in self.model.records if record[3]) < self.model_summaries:
-            self.model.idle(256)
+            self.models.idle(256)
             guard += 1
             if guard > 4000:
                 raise RuntimeError("%s: the model never sent summary %d" % (self.name, self.model_summaries))
-        self.model.idle(MINIMUM_WAIT)
+        self.models.idle(MINIMUM_WAIT)
         self._operation(OP_WAIT_SHEET, MINIMUM_WAIT, self.bench_summaries)
         self.cycle += 10 ** 6
         self.harvest()
@@ -475,7 +510,7 @@ class Scenario:
             if not record[3]:
                 self.expected.append(Expected(RECORD_PREFIX, record[:3], 0))
 
-        self.model.reset_px()
+        self.models.reset_px()
         self.harvested = len(self.model.records)
         self.sheet_begin = len(self.expected)
         self.px_in_reset = True
@@ -488,16 +523,17 @@ class Scenario:
 
     def harvest(self):
         self._flush_idle()
-        for record in self.model.records[self.harvested:]:
-            beats = list(record[:3])
-            if record[3]:
-                self.expected.append(Expected(RECORD_SUMMARY, beats, 1))
+        records = self.model.records
+        for index in range(self.harvested, len(records)):
+            beats = list(records[index][:3])
+            if records[index][3]:
+                self.expected.append(Expected(RECORD_SUMMARY, beats, 1, model_index=index))
             else:
-                self.expected.append(Expected(RECORD_EXACT, beats, 0))
-        self.harvested = len(self.model.records)
+                self.expected.append(Expected(RECORD_EXACT, beats, 0, model_index=index))
+        self.harvested = len(records)
 
     def finish(self):
-        self.model.idle(20000)
+        self.models.idle(20000)
         self.harvest()
         summaries = [i for i, entry in enumerate(self.expected) if entry.user]
         if len(summaries) != self.model_summaries:
@@ -505,6 +541,7 @@ class Scenario:
                                (self.name, len(summaries), self.model_summaries))
         for sheet, flags in self.summary_flags.items():
             self.expected[summaries[sheet]].flags |= flags
+        self._compare_timings()
         for sheet in sorted(self.optional_sheets, reverse=True):
             self._make_optional(sheet, *self.optional_sheets[sheet])
         for sheet in self.unlabeled_sheets:
@@ -516,6 +553,57 @@ class Scenario:
         summaries = [i for i, entry in enumerate(self.expected) if entry.user]
         begin = summaries[sheet - 1] + 1 if sheet > 0 else 0
         return begin, summaries[sheet], summaries
+
+    # The model's record FIFO is exact only while it never fills. The same
+    # cycles run through the early and late FIFO timings too, and where the
+    # three differ the bench accepts any order (flush) or any count between
+    # them (summary).
+    def _compare_timings(self):
+        timings = [self._segments(records) for records in self.models.final_records()]
+        for sheet in range(self.model_summaries):
+            if sheet in self.optional_sheets:
+                continue
+            begin, end, _ = self._sheet_span(sheet)
+            span = self.expected[begin:end]
+            cut = set(tuple(entry.low) for entry in span if entry.kind == RECORD_PREFIX)
+            blobs = [entry for entry in span if entry.kind != RECORD_PREFIX]
+            variants = []
+            for segments in timings:
+                records, summary = segments[sheet]
+                while records and tuple(records[0]) in cut:
+                    records = records[1:]
+                variants.append((records, summary))
+            if [tuple(entry.low) for entry in blobs] != [tuple(r) for r in variants[0][0]]:
+                raise RuntimeError("%s: sheet %d records differ from the model's final list" % (self.name, sheet))
+            if any(sorted(map(tuple, records)) != sorted(map(tuple, variants[0][0])) for records, _ in variants):
+                raise RuntimeError("%s: sheet %d holds other records under another FIFO timing" % (self.name, sheet))
+            first, last = len(blobs), -1
+            for records, _ in variants[1:]:
+                for index, beats in enumerate(records):
+                    if tuple(beats) != tuple(variants[0][0][index]):
+                        first, last = min(first, index), max(last, index)
+            for entry in blobs[first:last + 1]:
+                entry.kind = RECORD_ANY_ORDER
+            if last >= first:
+                self.notes.append("sheet %d: %d records in any order" % (sheet, last - first + 1))
+            summary = self.expected[end]
+            for name in SUMMARY_FIELDS:
+                values = [summary_field(found, name) for _, found in variants]
+                if min(values) != max(values):
+                    set_summary_field(summary.low, name, min(summary_field(summary.low, name), min(values)))
+                    set_summary_field(summary.high, name, max(summary_field(summary.high, name), max(values)))
+                    self.notes.append("sheet %d: %s from %d to %d" % (sheet, name, min(values), max(values)))
+
+    def _segments(self, records):
+        segments = []
+        current = []
+        for record in records:
+            if record[3]:
+                segments.append((current, list(record[:3])))
+                current = []
+            else:
+                current.append(list(record[:3]))
+        return segments
 
     # Where labels run out, which runs are dropped depends on the drain timing
     # across the clock crossing. Every candidate record may then be missing,
@@ -697,8 +785,8 @@ def shade(weight):
 class Probe:
     """Scores colour pairs on a model of its own, for severity planning."""
 
-    def __init__(self, model_class):
-        self.model = model_class(frac_bits=FRAC_BITS)
+    def __init__(self, factory):
+        self.model = factory(FIFO_TIMINGS[0])
         self.cache = {}
         for n in range(729):
             self.model.word(config_word(ADDRESS_SCAN_NODE + n, SCAN_TABLE[n]))
@@ -801,8 +889,8 @@ def workload_row(y):
     return row
 
 
-def run_workload(model_class, probe):
-    scenario = Scenario("workload", model_class)
+def run_workload(factory, probe):
+    scenario = Scenario("workload", factory)
     prologue(scenario, WORKLOAD_TOLERANCE, min_area=3)
     scenario.idle(16)
     scenario.start_sheet()
@@ -821,8 +909,8 @@ STREAKS = 100
 STREAK_ROWS = 16
 
 
-def run_labels(model_class, probe):
-    scenario = Scenario("labels", model_class)
+def run_labels(factory, probe):
+    scenario = Scenario("labels", factory)
     prologue(scenario, FLAT_TOLERANCE)
 
     # streaks with specks that join them one row later
@@ -863,8 +951,8 @@ def run_labels(model_class, probe):
 # Run 3: record forwarding
 # ----------------------------------------------------------------------------
 
-def run_forwarding(model_class, probe):
-    scenario = Scenario("forwarding", model_class)
+def run_forwarding(factory, probe):
+    scenario = Scenario("forwarding", factory)
     prologue(scenario, FLAT_TOLERANCE)
     scenario.ready(READY_RANDOM, 160)
     shades = [shade(0.15 + 0.1 * k) for k in range(8)]
@@ -933,8 +1021,8 @@ def run_forwarding(model_class, probe):
 # Run 4: label capacity and drain
 # ----------------------------------------------------------------------------
 
-def run_capacity(model_class, probe):
-    scenario = Scenario("capacity", model_class)
+def run_capacity(factory, probe):
+    scenario = Scenario("capacity", factory)
     prologue(scenario, FLAT_TOLERANCE)
 
     # rows A, B and C of 128 blobs each
@@ -979,8 +1067,8 @@ def run_capacity(model_class, probe):
 # Run 5: back-pressure
 # ----------------------------------------------------------------------------
 
-def run_backpressure(model_class, probe):
-    scenario = Scenario("backpressure", model_class)
+def run_backpressure(factory, probe):
+    scenario = Scenario("backpressure", factory)
     prologue(scenario, FLAT_TOLERANCE)
     grey = shade(0.4)
 
@@ -1032,8 +1120,8 @@ def run_backpressure(model_class, probe):
 # Run 6: resets of each domain alone
 # ----------------------------------------------------------------------------
 
-def run_resets(model_class, probe):
-    scenario = Scenario("resets", model_class)
+def run_resets(factory, probe):
+    scenario = Scenario("resets", factory)
     prologue(scenario, FLAT_TOLERANCE)
     grey = shade(0.4)
 
@@ -1121,7 +1209,7 @@ def run_resets(model_class, probe):
 
     configure_thresholds(scenario, FLAT_TOLERANCE)
     scenario.start_sheet()
-    Row(plain(), length=80).dots(4, 3, 20, DARK).emit(scenario)
+    Row(plain(), length=90).dots(5, 4, 20, grey).emit(scenario)
     scenario.end_sheet()
     scenario.wait_sheet()
     return scenario
@@ -1147,8 +1235,8 @@ def config_sheet(scenario, inside=None):
     scenario.end_sheet()
 
 
-def run_config(model_class, probe):
-    scenario = Scenario("config", model_class)
+def run_config(factory, probe):
+    scenario = Scenario("config", factory)
     tolerances = list(FLAT_TOLERANCE)
     tolerances[3] = tolerance_entry(0x030, 0x20)
     prologue(scenario, tolerances)
@@ -1189,8 +1277,8 @@ def run_config(model_class, probe):
 # Run 8: counter limits and row limits
 # ----------------------------------------------------------------------------
 
-def run_limits(model_class, probe):
-    scenario = Scenario("limits", model_class)
+def run_limits(factory, probe):
+    scenario = Scenario("limits", factory)
     tolerances = severity_tags(probe, {1: 1, 2: 2, 3: 128})
     prologue(scenario, tolerances)
 
@@ -1253,8 +1341,8 @@ def stream_sheet(scenario, inside=None):
     scenario.end_sheet()
 
 
-def run_stream(model_class, probe):
-    scenario = Scenario("stream", model_class)
+def run_stream(factory, probe):
+    scenario = Scenario("stream", factory)
     tolerances = severity_tags(probe, {1: 99, 2: 100, 3: 101})
     prologue(scenario, tolerances, min_area=4, min_peak=100)
 
@@ -1308,10 +1396,22 @@ RUNS = {
 }
 
 
-def load_model(model_root):
+# Every model shares one delta E cache, since most pixels repeat a colour pair.
+def model_factory(model_root):
     sys.path.insert(0, model_root)
+    from model.de2000 import delta_e
     from model.dsu_model import Dsu
-    return Dsu
+    from model.labeler import Labeler
+
+    cache = {}
+
+    def cached(reference, scan, frac_bits):
+        key = (reference, scan, frac_bits)
+        if key not in cache:
+            cache[key] = delta_e(reference, scan, frac_bits)
+        return cache[key]
+
+    return lambda timing: Dsu(frac_bits=FRAC_BITS, delta_e=cached, labeler=Labeler(fifo_timing=timing))
 
 
 def main():
@@ -1321,11 +1421,11 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
 
-    model_class = load_model(arguments.model_root)
-    probe = Probe(model_class)
+    factory = model_factory(arguments.model_root)
+    probe = Probe(factory)
     os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.runs or list(RUNS):
-        scenario = RUNS[name](model_class, probe)
+        scenario = RUNS[name](factory, probe)
         scenario.finish()
         scenario.write(arguments.out)
         blobs = sum(1 for entry in scenario.expected if not entry.user)
