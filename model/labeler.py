@@ -374,6 +374,7 @@ class Labeler:
         self.free = [True] * LABEL_COUNT
         self.candidate = 0
         self.next_item = None
+        self.lookup_item = None
         self.merge_item = None
         self.flush_labels = None
         self.flush_done = False
@@ -398,7 +399,7 @@ class Labeler:
 
     def _quiet(self):
         return (self.runs_out is None and not self.queue and self.next_item is None
-                and self.merge_item is None and self.store_events is None and self.operation is None
+                and self.lookup_item is None and self.merge_item is None and self.store_events is None and self.operation is None
                 and self.compute_line == [None, None] and not self.waiting
                 and not self.send_busy and self.output is None
                 and not (self.summary_pending and self.flush_done)
@@ -491,12 +492,19 @@ class Labeler:
         operation_next, allocated = self._merge_stage()
         self.operation = operation_next
 
-        # lookup stage, the selected item into the merge register; none in
-        # the cycle of a row end, which copies the previous-row map
-        if self.merge_item is None and self.next_item is not None and not row_copy:
-            self.merge_item = self.next_item
-            self.next_item = None
+        # second lookup stage, into the merge register
+        row_in_lookup = self.lookup_item is not None and self.lookup_item[0] == ROW_END
+        if self.merge_item is None and self.lookup_item is not None:
+            self.merge_item = self.lookup_item
+            self.lookup_item = None
             self.flush_labels = None
+
+        # first lookup stage; no read while a row end is in the lookup or
+        # merge stage, because the previous-row map is copied at its merge
+        if (self.lookup_item is None and self.next_item is not None and not row_copy
+                and not row_in_lookup):
+            self.lookup_item = self.next_item
+            self.next_item = None
 
         # select stage, the next item of the queue head
         if self.next_item is None and self.queue:

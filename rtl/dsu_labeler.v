@@ -86,34 +86,55 @@ module dsu_labeler (
     end
   endfunction
 
+  // Lowest set bit of sixteen, by halves
+  function [3:0] lowest_of_16;
+    input [15:0] bits;
+    reg   [7:0]  half;
+    reg   [3:0]  quarter;
+    reg          lowest_bit;
+    reg          upper;
+    reg          upper_quarter;
+    reg          upper_eighth;
+    begin
+      upper = ~|bits[7:0];
+      half = upper ? bits[15:8] : bits[7:0];
+      upper_quarter = ~|half[3:0];
+      quarter = upper_quarter ? half[7:4] : half[3:0];
+      upper_eighth = ~|quarter[1:0];
+      lowest_bit = upper_eighth ? quarter[2] : quarter[0];
+      lowest_of_16 = {upper, upper_quarter, upper_eighth, ~lowest_bit};
+    end
+  endfunction
+
   // Lowest set bit of 256, as {found, index}, from sixteen groups formed in
   // parallel
   function [8:0] lowest_set;
     input [255:0] bits;
     reg   [15:0]  group_any;
     reg   [63:0]  group_low;
-    reg   [3:0]   low;
     reg   [3:0]   group_pick;
     integer       group;
-    integer       position;
     begin
       for (group = 0; group < 16; group = group + 1) begin
         group_any[group] = |bits[16*group +: 16];
-        low = 4'd0;
-        for (position = 15; position >= 0; position = position - 1) begin
-          if (bits[16*group + position]) begin
-            low = position;
-          end
-        end
-        group_low[4*group +: 4] = low;
+        group_low[4*group +: 4] = lowest_of_16(bits[16*group +: 16]);
       end
-      group_pick = 4'd0;
-      for (group = 15; group >= 0; group = group - 1) begin
-        if (group_any[group]) begin
-          group_pick = group;
-        end
-      end
+      group_pick = lowest_of_16(group_any);
       lowest_set = {|group_any, group_pick, group_low[4*group_pick +: 4]};
+    end
+  endfunction
+
+  // More than one bit set of sixteen, from a prefix OR
+  function several_of_16;
+    input [15:0] bits;
+    reg   [15:0] below;
+    integer      position;
+    begin
+      below[0] = 1'b0;
+      for (position = 1; position < 16; position = position + 1) begin
+        below[position] = below[position - 1] | bits[position - 1];
+      end
+      several_of_16 = |(bits & below);
     end
   endfunction
 
@@ -128,9 +149,9 @@ module dsu_labeler (
       for (group = 0; group < 16; group = group + 1) begin
         slice = bits[16*group +: 16];
         group_any[group] = |slice;
-        group_many[group] = |(slice & (slice - 16'd1));
+        group_many[group] = several_of_16(slice);
       end
-      more_than_one = (|(group_any & (group_any - 16'd1))) | (|group_many);
+      more_than_one = several_of_16(group_any) | (|group_many);
     end
   endfunction
 
@@ -245,7 +266,7 @@ module dsu_labeler (
   reg  [8:0]  fetch_index;
   reg         read_pending;
   reg         read_ready;
-  reg  [31:0] line_read_data;
+  reg  [23:0] line_read_data;
   reg  [2:0]  buffer_valid;
   reg  [11:0] buffer_start [0:2];
   reg  [11:0] buffer_last [0:2];
@@ -430,7 +451,7 @@ module dsu_labeler (
 
   // Read data is captured with no logic in front of the register.
   always @(posedge clk) begin
-    line_read_data <= line_port1_read_data;
+    line_read_data <= line_port1_read_data[23:0];
   end
 
   // Prefetch queue, oldest entry first
@@ -544,8 +565,9 @@ module dsu_labeler (
 
   wire        merge_free_next;
   wire        pulling;
+  wire        advancing;
   reg         chosen_valid;
-  wire        selecting = queue_any & (~chosen_valid | pulling);
+  wire        selecting = queue_any & (~chosen_valid | advancing);
   wire        popping   = selecting & (remaining == 6'd0);
 
   always @(posedge clk or negedge rst_n) begin
@@ -594,7 +616,6 @@ module dsu_labeler (
   wire [255:0] index_select;
 
   wire [2047:0] map_previous;
-  wire [2047:0] map_current;
   wire [255:0]  valid_previous;
   wire [255:0]  valid_current;
   wire [255:0]  equal_previous;
@@ -644,7 +665,6 @@ module dsu_labeler (
       end
 
       assign map_previous[8*entry +: 8] = label_previous;
-      assign map_current[8*entry +: 8]  = label_current;
       assign valid_previous[entry]      = valid_previous_bit;
       assign valid_current[entry]       = valid_current_bit;
       assign equal_previous[entry]      = match_previous;
@@ -724,14 +744,12 @@ module dsu_labeler (
   reg  [19:0] chosen_sum;
   reg  [7:0]  chosen_peak;
 
-  assign pulling = chosen_valid & merge_free_next;
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chosen_valid <= 1'b0;
     end else if (selecting) begin
       chosen_valid <= 1'b1;
-    end else if (pulling) begin
+    end else if (advancing) begin
       chosen_valid <= 1'b0;
     end
   end
@@ -752,49 +770,133 @@ module dsu_labeler (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // First lookup stage
+  // --------------------------------------------------------------------------
+
   // One lookup reads run j and run j + 1 from the even and odd entries. A
   // merge from a previous-row run always names two neighbours, and a merge
-  // from the run's own label needs only its second run, read as run j.
+  // from the run's own label needs only its second run, read as run j. The
+  // read spans the whole map, so it takes two cycles: sixteen-way groups
+  // first, then the group.
   wire [7:0]  lookup_index = chosen_first_run ? chosen_second_index : chosen_first_index;
   wire [6:0]  even_index   = lookup_index[7:1] + {6'd0, lookup_index[0]};
   wire [6:0]  odd_index    = lookup_index[7:1];
 
-  wire [1023:0] map_even;
-  wire [1023:0] map_odd;
-  wire [127:0]  valid_even;
-  wire [127:0]  valid_odd;
+  wire [63:0] group_even_label;
+  wire [63:0] group_odd_label;
+  wire [7:0]  group_even_valid;
+  wire [7:0]  group_odd_valid;
 
-  genvar pair;
+  genvar group;
   generate
-    for (pair = 0; pair < 128; pair = pair + 1) begin : lookup_pair
-      assign map_even[8*pair +: 8] = map_previous[16*pair +: 8];
-      assign map_odd[8*pair +: 8]  = map_previous[16*pair + 8 +: 8];
-      assign valid_even[pair]      = valid_previous[2*pair];
-      assign valid_odd[pair]       = valid_previous[2*pair + 1];
+    for (group = 0; group < 8; group = group + 1) begin : lookup_group
+      wire [127:0] even_labels;
+      wire [127:0] odd_labels;
+      wire [15:0]  even_valids;
+      wire [15:0]  odd_valids;
+      genvar slot;
+      for (slot = 0; slot < 16; slot = slot + 1) begin : lookup_slot
+        assign even_labels[8*slot +: 8] = map_previous[8*(32*group + 2*slot) +: 8];
+        assign odd_labels[8*slot +: 8]  = map_previous[8*(32*group + 2*slot + 1) +: 8];
+        assign even_valids[slot]        = valid_previous[32*group + 2*slot];
+        assign odd_valids[slot]         = valid_previous[32*group + 2*slot + 1];
+      end
+      assign group_even_label[8*group +: 8] = even_labels[8*even_index[3:0] +: 8];
+      assign group_odd_label[8*group +: 8]  = odd_labels[8*odd_index[3:0] +: 8];
+      assign group_even_valid[group]        = even_valids[even_index[3:0]];
+      assign group_odd_valid[group]         = odd_valids[odd_index[3:0]];
     end
   endgenerate
 
-  wire [7:0]  even_label = map_even[8*even_index +: 8];
-  wire [7:0]  odd_label  = map_odd[8*odd_index +: 8];
-  wire        even_valid = valid_even[even_index];
-  wire        odd_valid  = valid_odd[odd_index];
+  reg         lookup_valid;
+  reg  [2:0]  lookup_kind;
+  reg         lookup_first_run;
+  reg         lookup_first_used;
+  reg         lookup_odd_first;
+  reg  [2:0]  lookup_even_group;
+  reg  [2:0]  lookup_odd_group;
+  reg  [63:0] lookup_even_label;
+  reg  [63:0] lookup_odd_label;
+  reg  [7:0]  lookup_even_valid;
+  reg  [7:0]  lookup_odd_valid;
+  reg  [7:0]  lookup_item_index;
+  reg  [11:0] lookup_start;
+  reg  [11:0] lookup_last;
+  reg  [12:0] lookup_area;
+  reg  [19:0] lookup_sum;
+  reg  [7:0]  lookup_peak;
 
-  wire [7:0]  run_j_label  = lookup_index[0] ? odd_label : even_label;
-  wire        run_j_valid  = lookup_index[0] ? odd_valid : even_valid;
-  wire [7:0]  run_k_label  = lookup_index[0] ? even_label : odd_label;
-  wire        run_k_valid  = lookup_index[0] ? even_valid : odd_valid;
+  wire        is_row;
+
+  // No read while a row end is in this stage or in the merge stage, because
+  // the previous-row map is copied when the row end merges.
+  wire        lookup_row = lookup_valid & (lookup_kind == ITEM_ROW);
+  assign advancing = chosen_valid & (~lookup_valid | pulling) & ~lookup_row & ~is_row;
+  assign pulling   = lookup_valid & merge_free_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else if (advancing) begin
+      lookup_valid <= 1'b1;
+    end else if (pulling) begin
+      lookup_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (advancing) begin
+      lookup_kind <= chosen_kind;
+      lookup_first_run <= chosen_first_run;
+      lookup_first_used <= chosen_first_used;
+      lookup_odd_first <= lookup_index[0];
+      lookup_even_group <= even_index[6:4];
+      lookup_odd_group <= odd_index[6:4];
+      lookup_even_label <= group_even_label;
+      lookup_odd_label <= group_odd_label;
+      lookup_even_valid <= group_even_valid;
+      lookup_odd_valid <= group_odd_valid;
+      lookup_item_index <= chosen_index;
+      lookup_start <= chosen_start;
+      lookup_last <= chosen_last;
+      lookup_area <= chosen_area;
+      lookup_sum <= chosen_sum;
+      lookup_peak <= chosen_peak;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Second lookup stage
+  // --------------------------------------------------------------------------
+
+  wire [7:0]  even_label = lookup_even_label[8*lookup_even_group +: 8];
+  wire [7:0]  odd_label  = lookup_odd_label[8*lookup_odd_group +: 8];
+  wire        even_valid = lookup_even_valid[lookup_even_group];
+  wire        odd_valid  = lookup_odd_valid[lookup_odd_group];
+
+  wire [7:0]  run_j_label  = lookup_odd_first ? odd_label : even_label;
+  wire        run_j_valid  = lookup_odd_first ? odd_valid : even_valid;
+  wire [7:0]  run_k_label  = lookup_odd_first ? even_label : odd_label;
+  wire        run_k_valid  = lookup_odd_first ? even_valid : odd_valid;
 
   wire [7:0]  first_raw        = run_j_label;
   wire        first_raw_valid  = run_j_valid;
-  wire [7:0]  second_raw       = chosen_first_run ? run_j_label : run_k_label;
-  wire        second_raw_valid = chosen_first_run ? run_j_valid : run_k_valid;
+  wire [7:0]  second_raw       = lookup_first_run ? run_j_label : run_k_label;
+  wire        second_raw_valid = lookup_first_run ? run_j_valid : run_k_valid;
 
+  // The groups were read a cycle ago, so the relabel of the last cycle is
+  // applied first and the relabel of this cycle after it.
   wire [7:0]  winner;
   wire [7:0]  loser;
+  reg         relabel_before;
+  reg  [7:0]  winner_before;
+  reg  [7:0]  loser_before;
 
-  // Relabel broadcast of this cycle applied to the looked-up labels
-  wire [7:0]  first_looked    = (relabel & (first_raw == loser)) ? winner : first_raw;
-  wire [7:0]  second_looked   = (relabel & (second_raw == loser)) ? winner : second_raw;
+  wire [7:0]  first_aged   = (relabel_before & (first_raw == loser_before)) ? winner_before : first_raw;
+  wire [7:0]  second_aged  = (relabel_before & (second_raw == loser_before)) ? winner_before : second_raw;
+  wire [7:0]  first_looked  = (relabel & (first_aged == loser)) ? winner : first_aged;
+  wire [7:0]  second_looked = (relabel & (second_aged == loser)) ? winner : second_aged;
 
   // ==========================================================================
   // Merge stage
@@ -809,7 +911,7 @@ module dsu_labeler (
   wire        is_pass  = merge_valid & (merge_kind == ITEM_PASS);
   wire        is_merge = merge_valid & (merge_kind == ITEM_MERGE);
   wire        is_end   = merge_valid & (merge_kind == ITEM_END);
-  wire        is_row   = merge_valid & (merge_kind == ITEM_ROW);
+  assign      is_row   = merge_valid & (merge_kind == ITEM_ROW);
   wire        is_sheet = merge_valid & (merge_kind == ITEM_SHEET);
 
   wire        first_valid  = merge_first_run ? run_label_valid : merge_first_valid;
@@ -853,7 +955,7 @@ module dsu_labeler (
   // The cycle after a row end carries no lookup, because the previous-row
   // map is copied at that edge.
   wire        merge_done  = ~is_sheet | flush_last;
-  assign merge_free_next = (~merge_valid | merge_done) & ~is_row;
+  assign merge_free_next = ~merge_valid | merge_done;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -866,12 +968,12 @@ module dsu_labeler (
     end else begin
       if (pulling) begin
         merge_valid <= 1'b1;
-        merge_kind <= chosen_kind;
+        merge_kind <= lookup_kind;
       end else if (merge_done) begin
         merge_valid <= 1'b0;
       end
 
-      flush_setup <= pulling & (chosen_kind == ITEM_SHEET);
+      flush_setup <= pulling & (lookup_kind == ITEM_SHEET);
 
       if (is_row) begin
         row <= row + 12'd1;
@@ -901,18 +1003,21 @@ module dsu_labeler (
       flush_any <= flush_next[8];
       flush_more <= more_than_one(flush_scan);
     end
+    relabel_before <= relabel;
+    winner_before <= winner;
+    loser_before <= loser;
     if (pulling) begin
-      merge_first_run <= chosen_first_run;
-      merge_first_valid <= chosen_first_used & first_raw_valid;
+      merge_first_run <= lookup_first_run;
+      merge_first_valid <= lookup_first_used & first_raw_valid;
       merge_first_label <= first_looked;
       merge_second_valid <= second_raw_valid;
       merge_second_label <= second_looked;
-      merge_index <= chosen_index;
-      merge_start <= chosen_start;
-      merge_last <= chosen_last;
-      merge_area <= chosen_area;
-      merge_sum <= chosen_sum;
-      merge_peak <= chosen_peak;
+      merge_index <= lookup_item_index;
+      merge_start <= lookup_start;
+      merge_last <= lookup_last;
+      merge_area <= lookup_area;
+      merge_sum <= lookup_sum;
+      merge_peak <= lookup_peak;
     end
   end
 

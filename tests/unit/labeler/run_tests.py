@@ -455,6 +455,38 @@ def case_large_blob():
     return case, {"reference": True}
 
 
+def case_reset_in_flush():
+    case = Case("reset_px_in_flush")
+    case.start()
+    case.row(spots(range(0, 4096, 16)))
+    case.end()
+    case.idle(60)
+    case.reset_px()
+    case.start()
+    case.row(spots(range(5, 4096, 64)))
+    case.end()
+    return case, {}
+
+
+def case_sum_encoding():
+    case = Case("sum_encoding")
+    case.start()
+    row = blank()
+    span(0, 256, 255, row)
+    span(300, 556, 255, row)
+    row[557] = 1
+    span(600, 1113, 255, row)
+    row[1114] = 1
+    span(1200, 1713, 255, row)
+    row[1714] = 2
+    case.row(row)
+    case.row(span(2000, 4095, 255))
+    case.row(span(2000, 4095, 255))
+    case.row(blank())
+    case.end()
+    return case, {"reference": True}
+
+
 def case_random():
     case = Case("random_dense")
     generator = random.Random(5)
@@ -469,7 +501,7 @@ def case_random():
 CASES = [case_shapes, case_long_run, case_dotted, case_end_after_update, case_streak,
          case_pairs_merged, case_row_pattern, case_full_row_of_blobs, case_flush_then_spots, case_back_pressure,
          case_unlabeled, case_thresholds, case_over_limit, case_no_label, case_reset_px,
-         case_reset_rec, case_random, case_large_blob]
+         case_reset_rec, case_reset_in_flush, case_sum_encoding, case_random, case_large_blob]
 
 
 # ----------------------------------------------------------------------------
