@@ -22,7 +22,7 @@
     "rtl/dsu_score_out.v",
     "rtl/dsu.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {"port": "clk_px", "period_ns": 12.5, "target_ns": 12.5},
     {"port": "clk_rec", "period_ns": 20.0, "target_ns": 20.0}
