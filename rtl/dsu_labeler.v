@@ -731,12 +731,15 @@ module dsu_labeler (
     end
   end
 
+  wire [7:0]  pick_lookup = pick_first_run ? bundle[B_MERGE_SECOND +: 8] : pick_first_index;
+
   // Select stage, the chosen item in registers ahead of the lookup
   reg  [2:0]  chosen_kind;
   reg         chosen_first_run;
   reg         chosen_first_used;
-  reg  [7:0]  chosen_first_index;
-  reg  [7:0]  chosen_second_index;
+  reg         chosen_odd_first;
+  reg  [6:0]  chosen_even_index;
+  reg  [6:0]  chosen_odd_index;
   reg  [7:0]  chosen_index;
   reg  [11:0] chosen_start;
   reg  [11:0] chosen_last;
@@ -759,8 +762,9 @@ module dsu_labeler (
       chosen_kind <= pick_kind;
       chosen_first_run <= pick_first_run;
       chosen_first_used <= pick_first_used;
-      chosen_first_index <= pick_first_index;
-      chosen_second_index <= bundle[B_MERGE_SECOND +: 8];
+      chosen_odd_first <= pick_lookup[0];
+      chosen_even_index <= pick_lookup[7:1] + {6'd0, pick_lookup[0]};
+      chosen_odd_index <= pick_lookup[7:1];
       chosen_index <= pick_index;
       chosen_start <= bundle[B_END_START +: 12];
       chosen_last <= bundle[B_END_LAST +: 12];
@@ -779,9 +783,8 @@ module dsu_labeler (
   // from the run's own label needs only its second run, read as run j. The
   // read spans the whole map, so it takes two cycles: sixteen-way groups
   // first, then the group.
-  wire [7:0]  lookup_index = chosen_first_run ? chosen_second_index : chosen_first_index;
-  wire [6:0]  even_index   = lookup_index[7:1] + {6'd0, lookup_index[0]};
-  wire [6:0]  odd_index    = lookup_index[7:1];
+  wire [6:0]  even_index = chosen_even_index;
+  wire [6:0]  odd_index  = chosen_odd_index;
 
   wire [63:0] group_even_label;
   wire [63:0] group_odd_label;
@@ -850,7 +853,7 @@ module dsu_labeler (
       lookup_kind <= chosen_kind;
       lookup_first_run <= chosen_first_run;
       lookup_first_used <= chosen_first_used;
-      lookup_odd_first <= lookup_index[0];
+      lookup_odd_first <= chosen_odd_first;
       lookup_even_group <= even_index[6:4];
       lookup_odd_group <= odd_index[6:4];
       lookup_even_label <= group_even_label;
@@ -933,7 +936,24 @@ module dsu_labeler (
   wire        no_label   = is_end & ~first_valid & ~candidate_valid;
 
   // Pass of a previous-row run
-  wire        others     = |(valid_previous & equal_previous & ~index_select);
+  // The 256-input match trees end in sixteen group results here, and the
+  // request stage finishes them.
+  wire [255:0] others_bits    = valid_previous & equal_previous & ~index_select;
+  wire [255:0] current_bits   = valid_current & equal_current;
+  wire [255:0] previous_bits  = valid_previous & equal_previous;
+  wire [15:0]  others_groups;
+  wire [15:0]  current_groups;
+  wire [15:0]  previous_groups;
+
+  genvar tree;
+  generate
+    for (tree = 0; tree < 16; tree = tree + 1) begin : match_tree
+      assign others_groups[tree]   = |others_bits[16*tree +: 16];
+      assign current_groups[tree]  = |current_bits[16*tree +: 16];
+      assign previous_groups[tree] = |previous_bits[16*tree +: 16];
+    end
+  endgenerate
+
   wire        pass_check  = is_pass & merge_first_valid;
   assign pass_clear      = is_pass;
 
@@ -944,8 +964,6 @@ module dsu_labeler (
   wire [255:0] flush_rest  = flush_pending & ~flush_one;
   wire [255:0] flush_scan  = flush_setup ? ~free_map : flush_rest;
   wire [8:0]  flush_next   = lowest_set(flush_scan);
-  wire        in_current   = |(valid_current & equal_current);
-  wire        in_previous  = |(valid_previous & equal_previous);
   wire        flush_check  = flush_step & flush_any;
   wire        flush_last   = flush_step & (~flush_any | ~flush_more);
   assign flush_finishing  = flush_last;
@@ -1030,9 +1048,9 @@ module dsu_labeler (
   reg         operation_fixed;
   reg         operation_pass;
   reg         operation_flush;
-  reg         operation_others;
-  reg         operation_in_current;
-  reg         operation_in_previous;
+  reg  [15:0] operation_others;
+  reg  [15:0] operation_in_current;
+  reg  [15:0] operation_in_previous;
   reg  [1:0]  operation_kind;
   reg  [7:0]  operation_label;
   reg         operation_new;
@@ -1059,9 +1077,9 @@ module dsu_labeler (
   end
 
   always @(posedge clk) begin
-    operation_others <= others;
-    operation_in_current <= in_current;
-    operation_in_previous <= in_previous;
+    operation_others <= others_groups;
+    operation_in_current <= current_groups;
+    operation_in_previous <= previous_groups;
     operation_new <= allocating;
     operation_row_now <= row;
     operation_start <= merge_start;
@@ -1087,10 +1105,11 @@ module dsu_labeler (
     end
   end
 
-  wire        operation_valid = operation_fixed
-                              | (operation_pass & ~operation_others)
-                              | (operation_flush & (operation_in_current | operation_in_previous));
-  wire [11:0] operation_y     = (operation_flush & operation_in_current) ? operation_row_now : operation_row;
+  wire        operation_current = |operation_in_current;
+  wire        operation_valid   = operation_fixed
+                                | (operation_pass & ~(|operation_others))
+                                | (operation_flush & (operation_current | (|operation_in_previous)));
+  wire [11:0] operation_y       = (operation_flush & operation_current) ? operation_row_now : operation_row;
 
   // ==========================================================================
   // Free map and next label

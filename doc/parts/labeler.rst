@@ -47,13 +47,14 @@ n        Run builder decides run start and end
 n + 1    Stage-38 event registers, overlap walk, line buffer write, items
          of the pixel written to the item queue
 n + 2    Select stage takes the next item of the queue head
-n + 3    Lookup stage reads the labels the item needs
-n + 4    Merge stage, one item a cycle
-n + 5    Record request to the blob store, record read address
-n + 7    Compute stage with forwarding
-n + 8    Record write, retirement outcome register
-n + 9    A retired blob can be chosen for the FIFO
-n + 12   Earliest cycle in which its record enters the FIFO
+n + 3    First lookup stage reads sixteen-way groups of the previous-row map
+n + 4    Second lookup stage selects the group and applies two relabels
+n + 5    Merge stage, one item a cycle
+n + 6    Record request to the blob store, record read address
+n + 8    Compute stage with forwarding
+n + 9    Record write, retirement outcome register
+n + 10   A retired blob can be chosen for the FIFO
+n + 13   Earliest cycle in which its record enters the FIFO
 ======== ===================================================================
 
 2 Run builder
@@ -206,10 +207,17 @@ because no merged-away label is ever stored.
 5.2 Lookup and merge stages
 ---------------------------
 
-The lookup stage reads the labels and valid bits of the previous-row runs
-the item names, at most two, and corrects them with the relabel of the
-item in the merge stage in the same cycle. The cycle after a row end takes
-no lookup, because the previous-row map is copied at that edge.
+The lookup reads the labels and valid bits of the previous-row runs the
+item names. Every item names at most two, and two only for a merge from a
+previous-row run, which always names neighbours j and j + 1, so one read
+of an even and an odd entry serves every item. The read takes two cycles.
+The first takes the entry within each sixteen-way group and the second
+takes the group, then applies the relabel of the merge stage in the cycle
+of the first read and the relabel of the merge stage in its own cycle, in
+that order. An item does not enter the first lookup stage while a row end
+is in the first lookup or the merge stage, because the previous-row map is
+copied when the row end merges. A row end therefore costs two cycles of
+the merge stage.
 
 The merge stage handles one item a cycle as listed below.
 
@@ -309,9 +317,11 @@ free, and it is written again by a commit before any read.
 -------------------------------
 
 A blob passes when its area is at least the active ``MIN_AREA`` and its
-peak at least the active ``MIN_PEAK``. In cycle r + 3 a passing blob is
-appended to the waiting records and counted in ``blobs_sent``, and any other
-blob returns its label and is counted in ``blobs_suppressed``. The waiting
+peak at least the active ``MIN_PEAK``. The outcome register holds the
+result in cycle r + 3. A passing blob is then appended to the waiting
+records and counted in ``blobs_sent``, and can be sent from cycle r + 4.
+Any other blob returns its label at the end of cycle r + 3 and is counted
+in ``blobs_suppressed``. The waiting
 records hold up to 256 labels in the order they retired. A send takes the
 oldest, when no record is in the record port register or on its way to it,
 so sends start at least 4 cycles apart. The label of a sent blob is held
@@ -410,21 +420,24 @@ FIFO after ``reset_rec()``          Looks full for 12 cycles, then a
 
 With these assumptions the model equals the design bit for bit and cycle
 for cycle whenever the FIFO never looks full to its writer. With
-``rec_tready`` high that holds as long as no more than about 40 records
-leave back to back (the FIFO gains one entry in 24 cycles while records
-leave at the labeler's full rate). Where the FIFO does fill, the cycle in
-which a label returns can differ, and the bounds below apply.
+``rec_tready`` high that holds as long as no more than 30 records leave
+back to back, because the FIFO gains one entry in 24 cycles while records
+leave at the labeler's full rate (32 in the model before it first looked
+full). Where the FIFO does fill, the cycle in which a label returns can differ
+by a few cycles. What stays exact then is listed below.
 
-* Every blob record has the same contents, and the records of one row leave
-  in the same order.
-* The blob records of an end-of-sheet flush leave in label order. When a
-  run of the sheet took a different label, the order within the flush can
-  differ, and the flush holds the same records.
-* ``runs_no_label`` can differ, by no more than the number of labels that
-  were freed within 16 cycles of a run that found none.
-* Whether a start of sheet is labeled can differ only when it reaches stage
-  37 within 16 cycles of the moment the summary enters the FIFO.
-* ``records_lost`` follows the FIFO's own count.
+* The contents of every blob record, and the order of the records of one
+  row, as long as no run is dropped for want of a label.
+* The set of records of an end-of-sheet flush. They leave in label order,
+  and a label taken by a different run can change that order.
+* Every summary count but ``runs_no_label`` and ``records_lost``, as long as
+  no run is dropped for want of a label.
+
+For ``runs_no_label`` and for whether a start of sheet near the end of a
+drain is labeled, a testbench can take the range between the model with
+``fifo_timing`` set to ``"early"`` and to ``"late"``. The unit testbench
+replays the record-ready schedule of the model, so that range has not yet
+been checked against the record FIFO of the design.
 
 10 Ports
 ========
