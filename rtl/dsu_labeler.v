@@ -1122,10 +1122,12 @@ module dsu_labeler (
   wire         blob_accepted = record_accepted & ~send_summary;
   assign summary_accepted  = record_accepted & send_summary;
 
-  wire [255:0] allocate_one = {255'd0, allocating} << candidate;
-  wire [255:0] merge_one    = {255'd0, relabel} << loser;
-  wire [255:0] suppress_one = {255'd0, store_suppress_valid} << store_suppress_label;
-  wire [255:0] accept_one   = {255'd0, blob_accepted} << send_label;
+  // Each decode is gated by its valid before the shift, so an unknown
+  // label with its valid low leaves the free map known in simulation.
+  wire [255:0] allocate_one = allocating ? ({255'd0, 1'b1} << candidate) : 256'd0;
+  wire [255:0] merge_one    = relabel ? ({255'd0, 1'b1} << loser) : 256'd0;
+  wire [255:0] suppress_one = store_suppress_valid ? ({255'd0, 1'b1} << store_suppress_label) : 256'd0;
+  wire [255:0] accept_one   = blob_accepted ? ({255'd0, 1'b1} << send_label) : 256'd0;
   wire [255:0] free_offer   = free_map & ~allocate_one;
 
   wire [8:0]   lowest = lowest_set(free_offer);

@@ -273,11 +273,18 @@ module labeler_tb;
   // --------------------------------------------------------------------------
 
   reg  [63:0] word_now;
+  reg         observing;
+  integer     observed;
 
+  // The edge that ends cycle c reports c, counted here so that the report
+  // does not race the stimulus loop.
   always @(posedge clk) begin
-    if (rst_n & record_valid & record_ready) begin
-      $display("RECORD %0d %08x %08x %08x %0d", cycle, record_data[31:0], record_data[63:32],
-               record_data[95:64], record_summary);
+    if (observing) begin
+      if (rst_n & record_valid & record_ready) begin
+        $display("RECORD %0d %08x %08x %08x %0d", observed, record_data[31:0], record_data[63:32],
+                 record_data[95:64], record_summary);
+      end
+      observed <= observed + 1;
     end
   end
 
@@ -305,7 +312,10 @@ module labeler_tb;
     records_lost_valid = 1'b0;
     records_lost_count = 4'd0;
     cycle = -1;
+    observing = 1'b0;
+    observed = 0;
     repeat (4) @(posedge clk);
+    observing <= 1'b1;
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
       word_now = stimulus[cycle];
       rst_n <= (word_now[2:0] != 3'd5);

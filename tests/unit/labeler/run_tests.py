@@ -6,7 +6,8 @@
 
 """Builds the unit testbench with Verilator and the kit's SRAM models, runs
 every case on the RTL and on model/labeler.py, and compares the records at
-the record port cycle by cycle. The testbench replays the record_ready and
+the record port cycle by cycle. A few short cases run again in Icarus, where
+an unknown value after reset shows. The testbench replays the record_ready and
 records_lost schedule of the model's record FIFO, so the comparison is
 exact even where the FIFO fills. Cases that have no label shortage are
 also checked against a plain connected-component reference.
@@ -16,6 +17,7 @@ also checked against a plain connected-component reference.
 
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -44,21 +46,34 @@ EVENT_RESET   = 5
 # ----------------------------------------------------------------------------
 
 
-def build():
-    os.makedirs(BUILD, exist_ok=True)
+FOUR_STATE = ["dotted_under_run", "end_after_update", "reset_px_in_flush", "sheet_unlabeled"]
 
-    # Quiet run-time copies of the kit models
-    models = []
+
+def kit_copies():
+    """Run-time copies of the kit models: quiet ones for Verilator, and for
+    Icarus ones without the access prints it cannot elaborate."""
+    os.makedirs(BUILD, exist_ok=True)
+    quiet_models = []
+    icarus_models = []
     for name in MACROS:
         with open(os.path.join(KIT_MODELS, name + ".v")) as handle:
             text = handle.read()
         quiet = text.replace("parameter VERBOSE = 1", "parameter VERBOSE = 0")
         if quiet == text:
             raise RuntimeError("kit model %s has no VERBOSE parameter" % name)
-        path = os.path.join(BUILD, name + ".v")
-        with open(path, "w") as handle:
-            handle.write(quiet)
-        models.append(path)
+        bare, count = re.subn(r"if \( *![^)]*VERBOSE *\)\s*\$display\([^;]*;", "", quiet)
+        if count != 3:
+            raise RuntimeError("kit model %s: %d access prints, 3 expected" % (name, count))
+        for folder, body in ((quiet_models, quiet), (icarus_models, bare)):
+            path = os.path.join(BUILD, name + ("" if folder is quiet_models else "_icarus") + ".v")
+            with open(path, "w") as handle:
+                handle.write(body)
+            folder.append(path)
+    return quiet_models, icarus_models
+
+
+def build():
+    models, icarus_models = kit_copies()
 
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-O2", "--top-module", "labeler_tb",
@@ -69,7 +84,16 @@ def build():
     if result.returncode != 0:
         sys.stdout.write(result.stdout + result.stderr)
         raise RuntimeError("verilator build failed")
-    return os.path.join(BUILD, "obj", "labeler_tb")
+
+    icarus = os.path.join(BUILD, "labeler_tb.vvp")
+    command = ["iverilog", "-g2012", "-s", "labeler_tb", "-o", icarus,
+               os.path.join(ROOT, "tests", "unit", "labeler", "labeler_tb.sv")]
+    command += [os.path.join(ROOT, source) for source in SOURCES] + icarus_models
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stdout.write(result.stdout + result.stderr)
+        raise RuntimeError("icarus build failed")
+    return os.path.join(BUILD, "obj", "labeler_tb"), icarus
 
 
 # ----------------------------------------------------------------------------
@@ -508,46 +532,58 @@ CASES = [case_shapes, case_long_run, case_dotted, case_end_after_update, case_st
 # Run and compare
 # ----------------------------------------------------------------------------
 
-def simulate(binary, name, words):
+def simulate(command, name, words):
     path = os.path.join(BUILD, name + ".hex")
     with open(path, "w") as handle:
         for word in words:
             handle.write("%016x\n" % word)
-    result = subprocess.run([binary, "+stimulus=" + path, "+cycles=%d" % len(words)],
+    result = subprocess.run(command + ["+stimulus=" + path, "+cycles=%d" % len(words)],
                             capture_output=True, text=True, timeout=1200)
     records = []
     done = None
+    unknown = []
     for line in result.stdout.splitlines():
         fields = line.split()
         if not fields:
             continue
         if fields[0] == "RECORD":
-            records.append((int(fields[1]), (int(fields[2], 16), int(fields[3], 16), int(fields[4], 16)),
-                            int(fields[5])))
+            try:
+                records.append((int(fields[1]), (int(fields[2], 16), int(fields[3], 16), int(fields[4], 16)),
+                                int(fields[5])))
+            except ValueError:
+                unknown.append(line)
         elif fields[0] == "DONE":
             done = (int(fields[1]), int(fields[2]))
-    return records, done, result
+    return records, done, result, unknown
 
 
-def check(binary, factory):
-    case, expect = factory()
-    words = case.finish()
+def compare(label, records, done, result, unknown, expected):
     problems = []
-    records, done, result = simulate(binary, case.name, words)
     if done is None:
-        problems.append("simulation did not finish: " + result.stdout[-400:] + result.stderr[-400:])
+        problems.append("%s: simulation did not finish: %s%s" % (label, result.stdout[-400:], result.stderr[-400:]))
     elif done[1] != 0:
-        problems.append("%d same-cycle read and write of one record word" % done[1])
-
-    expected = case.lab.pushes
+        problems.append("%s: %d same-cycle read and write of one record word" % (label, done[1]))
+    if unknown:
+        problems.append("%s: unknown bits at the record port: %s" % (label, unknown[0]))
     if records != expected:
         for index in range(max(len(records), len(expected))):
             got = records[index] if index < len(records) else None
             want = expected[index] if index < len(expected) else None
             if got != want:
-                problems.append("record %d: rtl %s model %s" % (index, got, want))
+                problems.append("%s: record %d: rtl %s model %s" % (label, index, got, want))
                 break
-        problems.append("rtl %d records, model %d" % (len(records), len(expected)))
+        problems.append("%s: rtl %d records, model %d" % (label, len(records), len(expected)))
+    return problems
+
+
+def check(binaries, factory):
+    case, expect = factory()
+    words = case.finish()
+    expected = case.lab.pushes
+    verilator, icarus = binaries
+    problems = compare("verilator", *simulate([verilator], case.name, words), expected)
+    if case.name in FOUR_STATE:
+        problems += compare("icarus", *simulate(["vvp", "-n", icarus], case.name, words), expected)
 
     summaries = [decode_summary(beats) for _, beats, user in expected if user]
     if "no_label" in expect:
@@ -595,7 +631,7 @@ def check_queue_depth(width):
 
 def main():
     selected = sys.argv[1:]
-    binary = build()
+    binaries = build()
     passed = 0
     failed = 0
 
@@ -611,7 +647,7 @@ def main():
         name = factory.__name__[len("case_"):]
         if selected and name not in selected:
             continue
-        case, problems, summaries = check(binary, factory)
+        case, problems, summaries = check(binaries, factory)
         if problems:
             failed += 1
             print("FAIL %s" % case.name)
