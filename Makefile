@@ -77,9 +77,13 @@ place: floorplan
 	$(ORFS) 3_3_place_gp
 	$(MAKE) --no-print-directory check-place
 
+MODE_SDCS := constraints/dsu_func.sdc constraints/dsu_shift.sdc
+
 check-place:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_stage.tcl CHECK_DATABASE=3_3_place_gp.odb \
-	  RUN_LOG_NAME_STEM=3_3_check_stage
+	for sdc in $(MODE_SDCS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_stage.tcl CHECK_DATABASE=3_3_place_gp.odb \
+	    CHECK_SDC=$$sdc RUN_LOG_NAME_STEM=3_3_check_$$(basename $$sdc .sdc) || exit 1; \
+	done
 
 # Placed timing at the slow corner, after repair and legalisation
 placed-timing: place

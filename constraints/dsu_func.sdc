@@ -22,8 +22,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 
 # Functional operation holds scan_en and test_mode low. The flow sets
-# FLOW_TEST_PINS_FREE to leave them free, so that placement and repair also
-# see the shift paths and the reset bypass.
+# FLOW_TEST_PINS_FREE to leave them free and untimed, so that placement and
+# repair also see the shift paths and the reset bypass.
 set test_pins_free [expr {[info exists ::env(FLOW_TEST_PINS_FREE)] && $::env(FLOW_TEST_PINS_FREE)}]
 if {!$test_pins_free} {
   # Functional operation with scan and test mode off
@@ -69,14 +69,6 @@ set_input_delay  {*}$outside_rec -max 8.0  [get_ports {scan_in[7]}]
 set_input_delay  {*}$outside_rec -min 0.0  [get_ports {scan_in[7]}]
 set_output_delay {*}$outside_rec -max 8.0  [get_ports {scan_out[7]}]
 set_output_delay {*}$outside_rec -min 0.0  [get_ports {scan_out[7]}]
-
-# Test inputs in the flow
-# Both are static while the clocks run, so they are bounded rather than
-# timed to either clock, and hold is not checked on them.
-if {$test_pins_free} {
-  set_max_delay 10.0 -from [get_ports {scan_en test_mode}]
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
-}
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -31,9 +31,11 @@ set block [ord::get_db_block]
 # Constraints as written
 # ----------------------------------------------------------------------------
 
-# The committed SDC is read, not the flow's copy, because write_sdc drops
-# whatever matched nothing.
-tee -quiet -variable sdc_log [list read_sdc $::env(SDC_FILE)]
+# A committed SDC is read, not the flow's copy, because write_sdc drops
+# whatever matched nothing. Each mode is judged as sign-off reads it, with
+# the test inputs held.
+set ::env(FLOW_TEST_PINS_FREE) 0
+tee -quiet -variable sdc_log [list read_sdc $::env(CHECK_SDC)]
 foreach line [split $sdc_log "\n"] {
   if {[regexp {WARNING STA-\d+.*(not found|no .* matched|matches nothing)} $line]} {
     stage_fail "constraint matches nothing: [string trim $line]"
@@ -128,7 +130,9 @@ foreach net [$block getNets] {
     continue
   }
   incr supplies
-  if {[catch {check_power_grid -net [$net getName]} message]} {
+  # Cells are not on their rows before legalisation, so only the grid and
+  # the macros are judged here.
+  if {[catch {check_power_grid -net [$net getName] -floorplanning} message]} {
     stage_fail "supply [$net getName]: $message"
   }
 }
@@ -141,7 +145,7 @@ if {$supplies == 0} {
 # ----------------------------------------------------------------------------
 
 if {$failures} {
-  puts "check-stage FAIL $failures faults in $database"
+  puts "check-stage FAIL $failures faults in $database with $::env(CHECK_SDC)"
   exit 1
 }
-puts "check-stage PASS [llength $macros] macros, $supplies supply nets, constraints clean"
+puts "check-stage PASS [llength $macros] macros, $supplies supply nets, $::env(CHECK_SDC) clean"
