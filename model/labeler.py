@@ -373,6 +373,7 @@ class Labeler:
         self.run_label_valid = False
         self.free = [True] * LABEL_COUNT
         self.candidate = 0
+        self.allocated_before = False
         self.next_item = None
         self.lookup_item = None
         self.merge_item = None
@@ -407,6 +408,7 @@ class Labeler:
 
     def _skip(self, n):
         self.candidate = next((label for label in range(LABEL_COUNT) if self.free[label]), None)
+        self.allocated_before = False
         end = self.cycle + n
         while self.cycle < end:
             if not self.port.busy():
@@ -526,10 +528,8 @@ class Labeler:
         # free map and next label
         for label in frees:
             self.free[label] = True
-        mask = list(free_now)
-        if allocated is not None:
-            mask[allocated] = False
-        self.candidate = next((label for label in range(LABEL_COUNT) if mask[label]), None)
+        self.allocated_before = allocated is not None
+        self.candidate = next((label for label in range(LABEL_COUNT) if free_now[label]), None)
         self.waiting.extend(pushes)
         self.store_events = events_next
         self.send_busy = busy_next
@@ -747,6 +747,10 @@ class Labeler:
             index, source, run = item[1], item[2], item[3]
             label_valid, label = self._source_label(source)
             new = False
+            if not label_valid and self.allocated_before:
+                # the candidate is one cycle old, so a second allocation in
+                # a row waits a cycle
+                return None, None
             if not label_valid:
                 if self.candidate is not None:
                     label = self.candidate

@@ -678,7 +678,6 @@ module dsu_labeler (
 
   reg         merge_valid;
   reg  [2:0]  merge_kind;
-  reg         merge_first_run;
   reg         merge_first_valid;
   reg  [7:0]  merge_first_label;
   reg         merge_second_valid;
@@ -917,8 +916,9 @@ module dsu_labeler (
   assign      is_row   = merge_valid & (merge_kind == ITEM_ROW);
   wire        is_sheet = merge_valid & (merge_kind == ITEM_SHEET);
 
-  wire        first_valid  = merge_first_run ? run_label_valid : merge_first_valid;
-  wire [7:0]  first_label  = merge_first_run ? run_label : merge_first_label;
+  // The first label arrives resolved, the run's own label included.
+  wire        first_valid  = merge_first_valid;
+  wire [7:0]  first_label  = merge_first_label;
   wire        first_smaller = first_label < merge_second_label;
 
   assign relabel = is_merge & first_valid & merge_second_valid & (first_label != merge_second_label);
@@ -927,13 +927,16 @@ module dsu_labeler (
 
   assign compare_label = is_merge ? loser : (is_sheet ? flush_label : merge_first_label);
 
-  // Run end
-  wire        allocating = is_end & ~first_valid & candidate_valid;
-  wire [7:0]  end_label  = first_valid ? first_label : candidate;
-  assign map_write       = is_end & (first_valid | candidate_valid);
+  // Run end. The candidate is one cycle old, so an end that needs a new
+  // label right after another allocation waits one cycle.
+  reg         allocated_before;
+  wire        alloc_stall = is_end & ~first_valid & allocated_before;
+  wire        allocating  = is_end & ~first_valid & candidate_valid & ~allocated_before;
+  wire [7:0]  end_label   = first_valid ? first_label : candidate;
+  assign map_write        = is_end & (first_valid | (candidate_valid & ~allocated_before));
   assign index_select    = {255'd0, 1'b1} << merge_index;
   assign map_data        = relabel ? winner : end_label;
-  wire        no_label   = is_end & ~first_valid & ~candidate_valid;
+  wire        no_label    = is_end & ~first_valid & ~candidate_valid & ~allocated_before;
 
   // Pass of a previous-row run
   // The 256-input match trees end in sixteen group results here, and the
@@ -972,8 +975,29 @@ module dsu_labeler (
 
   // The cycle after a row end carries no lookup, because the previous-row
   // map is copied at that edge.
-  wire        merge_done  = ~is_sheet | flush_last;
+  wire        merge_done  = (~is_sheet | flush_last) & ~alloc_stall;
   assign merge_free_next = ~merge_valid | merge_done;
+
+  // Next run label, which the lookup stage hands to an item of the same run
+  reg  [7:0]  run_label_next;
+  reg         run_label_valid_next;
+
+  always @(*) begin
+    run_label_next = run_label;
+    run_label_valid_next = run_label_valid;
+    if (relabel) begin
+      run_label_next = winner;
+      run_label_valid_next = 1'b1;
+    end else if (is_merge & first_valid) begin
+      run_label_next = first_label;
+      run_label_valid_next = 1'b1;
+    end else if (is_merge & merge_second_valid) begin
+      run_label_next = merge_second_label;
+      run_label_valid_next = 1'b1;
+    end else if (is_merge | (is_end & ~alloc_stall) | flush_last) begin
+      run_label_valid_next = 1'b0;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -999,18 +1023,8 @@ module dsu_labeler (
         row <= 12'd0;
       end
 
-      if (relabel) begin
-        run_label <= winner;
-        run_label_valid <= 1'b1;
-      end else if (is_merge & first_valid) begin
-        run_label <= first_label;
-        run_label_valid <= 1'b1;
-      end else if (is_merge & merge_second_valid) begin
-        run_label <= merge_second_label;
-        run_label_valid <= 1'b1;
-      end else if (is_merge | is_end | flush_last) begin
-        run_label_valid <= 1'b0;
-      end
+      run_label <= run_label_next;
+      run_label_valid <= run_label_valid_next;
     end
   end
 
@@ -1025,9 +1039,8 @@ module dsu_labeler (
     winner_before <= winner;
     loser_before <= loser;
     if (pulling) begin
-      merge_first_run <= lookup_first_run;
-      merge_first_valid <= lookup_first_used & first_raw_valid;
-      merge_first_label <= first_looked;
+      merge_first_valid <= lookup_first_run ? run_label_valid_next : (lookup_first_used & first_raw_valid);
+      merge_first_label <= lookup_first_run ? run_label_next : first_looked;
       merge_second_valid <= second_raw_valid;
       merge_second_label <= second_looked;
       merge_index <= lookup_item_index;
@@ -1128,19 +1141,19 @@ module dsu_labeler (
   wire [255:0] merge_one    = relabel ? ({255'd0, 1'b1} << loser) : 256'd0;
   wire [255:0] suppress_one = store_suppress_valid ? ({255'd0, 1'b1} << store_suppress_label) : 256'd0;
   wire [255:0] accept_one   = blob_accepted ? ({255'd0, 1'b1} << send_label) : 256'd0;
-  wire [255:0] free_offer   = free_map & ~allocate_one;
-
-  wire [8:0]   lowest = lowest_set(free_offer);
+  wire [8:0]   lowest = lowest_set(free_map);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= {256{1'b1}};
       candidate <= 8'd0;
       candidate_valid <= 1'b1;
+      allocated_before <= 1'b0;
     end else begin
-      free_map <= free_offer | merge_one | suppress_one | accept_one;
+      free_map <= (free_map & ~allocate_one) | merge_one | suppress_one | accept_one;
       candidate <= lowest[7:0];
       candidate_valid <= lowest[8];
+      allocated_before <= allocating;
     end
   end
 

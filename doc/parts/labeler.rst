@@ -186,10 +186,10 @@ one run from 0 to 510 followed by one-pixel runs at 512, 514, ...).
 The items of one pixel form one bundle in the item queue, which holds four
 bundles. The select stage takes one item a cycle, so the walk never waits.
 Merges, passes and ends together come to at most one item for each pixel
-over any stretch of a row. The queue holds at most three bundles on every
-pattern of three rows cut down to six pixels, checked by exhaustive search
-in the model, where row ends come far closer together than in a row of
-4,096 pixels.
+over any stretch of a row. In the model the queue never overflows on any
+pattern of three rows cut down to six pixels (exhaustive search), where
+row ends come far closer together than in a real row, and it holds at most
+two bundles on dense random and regular rows of 4,096 pixels.
 
 5 Label maps and merge
 ======================
@@ -248,10 +248,12 @@ always has a valid entry and is never retired by a pass.
 5.3 Label allocation
 --------------------
 
-An end item takes the candidate register, which holds the lowest label
-that was free in the previous cycle and was not taken in that cycle. A
-label freed at the edge that ends cycle f can therefore be taken from cycle
-f + 2. Labels are freed at these edges:
+An end item that needs a new label takes the candidate register, which
+holds the lowest label that was free in the previous cycle. Because that
+label may have been taken in the previous cycle, an end item that needs a
+new label in the cycle right after another allocation waits one cycle in
+the merge stage. A label freed at the edge that ends cycle f can be taken
+from cycle f + 2. Labels are freed at these edges:
 
 * a merged-away label, at the end of its merge cycle m
 * a suppressed blob, at the end of cycle m + 4 after its retirement in

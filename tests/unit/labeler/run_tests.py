@@ -608,9 +608,10 @@ def check(binaries, factory):
 
 
 def check_queue_depth(width):
-    """Model only: every three-row pattern of the given width, with the
-    row length cut down to it, leaves a spare entry in the item queue. Row
-    ends this close together are a harder load than any 4,096-pixel row."""
+    """Model only: every three-row pattern of the given width, with the row
+    length cut down to it, keeps the item queue within its four bundles
+    (the model stops on an overflow). Row ends this close together are a
+    harder load than any 4,096-pixel row."""
 
     class Narrow(Labeler):
         row_length = width
@@ -629,6 +630,27 @@ def check_queue_depth(width):
     return deepest
 
 
+def check_queue_full_rows():
+    """Model only: dense random and regular rows of 4,096 pixels."""
+    generator = random.Random(1)
+    deepest = 0
+    for trial in range(24):
+        lab = Labeler()
+        lab.sheet_start(1, 0)
+        for y in range(3):
+            if trial % 3 == 0:
+                density = generator.choice([0.3, 0.5, 0.7])
+                row = [1 if generator.random() < density else 0 for _ in range(WIDTH)]
+            elif trial % 3 == 1:
+                row = [1 if x % 2 == (y + trial) % 2 else 0 for x in range(WIDTH)]
+            else:
+                row = [1 if x % 3 == y % 3 else 0 for x in range(WIDTH)]
+            for defect in row:
+                lab.pixel(defect, 1)
+        deepest = max(deepest, lab.max_queue)
+    return deepest
+
+
 def main():
     selected = sys.argv[1:]
     binaries = build()
@@ -636,13 +658,16 @@ def main():
     failed = 0
 
     if not selected or "queue_depth" in selected:
-        deepest = check_queue_depth(6)
-        if deepest < 4:
+        narrow = check_queue_depth(6)
+        full = check_queue_full_rows()
+        if narrow <= 4 and full <= 2:
             passed += 1
-            print("PASS %-24s deepest item queue %d bundles" % ("queue_depth", deepest))
+            print("PASS %-24s deepest item queue %d bundles at 6 pixels, %d at 4,096"
+                  % ("queue_depth", narrow, full))
         else:
             failed += 1
-            print("FAIL queue_depth\n     deepest item queue %d bundles" % deepest)
+            print("FAIL queue_depth\n     deepest item queue %d bundles at 6 pixels, %d at 4,096"
+                  % (narrow, full))
     for factory in CASES:
         name = factory.__name__[len("case_"):]
         if selected and name not in selected:
