@@ -32,9 +32,10 @@ proc scan_swap_flops {enable_port} {
     }
 
     # The twin has two more pins, so the flop is rebuilt under its own name
-    set name  [$inst getName]
-    set group [$inst getGroup]
-    set pins  {}
+    set name   [$inst getName]
+    set group  [$inst getGroup]
+    set module [$inst getModule]
+    set pins   {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
         lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
@@ -49,6 +50,9 @@ proc scan_swap_flops {enable_port} {
     [$flop findITerm SCE] connect $enable_net
     if {$group ne "NULL"} {
       $group addInst $flop
+    }
+    if {$module ne "NULL" && $module ne [$block getTopModule]} {
+      $module addInst $flop
     }
     incr swapped
   }
