@@ -124,17 +124,32 @@ module dsu_labeler (
     end
   endfunction
 
-  // More than one bit set of sixteen, from a prefix OR
+  // More than one bit set of sixteen, by halves
   function several_of_16;
     input [15:0] bits;
-    reg   [15:0] below;
+    reg   [7:0]  pair_many;
+    reg   [7:0]  pair_any;
+    reg   [3:0]  quad_many;
+    reg   [3:0]  quad_any;
+    reg   [1:0]  half_many;
+    reg   [1:0]  half_any;
     integer      position;
     begin
-      below[0] = 1'b0;
-      for (position = 1; position < 16; position = position + 1) begin
-        below[position] = below[position - 1] | bits[position - 1];
+      for (position = 0; position < 8; position = position + 1) begin
+        pair_many[position] = bits[2*position] & bits[2*position + 1];
+        pair_any[position] = bits[2*position] | bits[2*position + 1];
       end
-      several_of_16 = |(bits & below);
+      for (position = 0; position < 4; position = position + 1) begin
+        quad_many[position] = pair_many[2*position] | pair_many[2*position + 1]
+                            | (pair_any[2*position] & pair_any[2*position + 1]);
+        quad_any[position] = pair_any[2*position] | pair_any[2*position + 1];
+      end
+      for (position = 0; position < 2; position = position + 1) begin
+        half_many[position] = quad_many[2*position] | quad_many[2*position + 1]
+                            | (quad_any[2*position] & quad_any[2*position + 1]);
+        half_any[position] = quad_any[2*position] | quad_any[2*position + 1];
+      end
+      several_of_16 = half_many[0] | half_many[1] | (half_any[0] & half_any[1]);
     end
   endfunction
 
@@ -919,11 +934,16 @@ module dsu_labeler (
   // The first label arrives resolved, the run's own label included.
   wire        first_valid  = merge_first_valid;
   wire [7:0]  first_label  = merge_first_label;
-  wire        first_smaller = first_label < merge_second_label;
 
-  assign relabel = is_merge & first_valid & merge_second_valid & (first_label != merge_second_label);
-  assign winner  = first_smaller ? first_label : merge_second_label;
-  assign loser   = first_smaller ? merge_second_label : first_label;
+  // Winner and loser come compared from the lookup stage, so the merge
+  // cycle holds only the broadcast, the equality tests and the writes.
+  reg         merge_differs;
+  reg  [7:0]  merge_winner;
+  reg  [7:0]  merge_loser;
+
+  assign relabel = is_merge & merge_differs;
+  assign winner  = merge_winner;
+  assign loser   = merge_loser;
 
   assign compare_label = is_merge ? loser : (is_sheet ? flush_label : merge_first_label);
 
@@ -999,6 +1019,11 @@ module dsu_labeler (
     end
   end
 
+  // Labels of the item entering the merge stage
+  wire        pair_first_valid   = lookup_first_run ? run_label_valid_next : (lookup_first_used & first_raw_valid);
+  wire [7:0]  pair_first_label   = lookup_first_run ? run_label_next : first_looked;
+  wire        pair_first_smaller = pair_first_label < second_looked;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
@@ -1039,8 +1064,11 @@ module dsu_labeler (
     winner_before <= winner;
     loser_before <= loser;
     if (pulling) begin
-      merge_first_valid <= lookup_first_run ? run_label_valid_next : (lookup_first_used & first_raw_valid);
-      merge_first_label <= lookup_first_run ? run_label_next : first_looked;
+      merge_first_valid <= pair_first_valid;
+      merge_first_label <= pair_first_label;
+      merge_differs <= pair_first_valid & second_raw_valid & (pair_first_label != second_looked);
+      merge_winner <= pair_first_smaller ? pair_first_label : second_looked;
+      merge_loser <= pair_first_smaller ? second_looked : pair_first_label;
       merge_second_valid <= second_raw_valid;
       merge_second_label <= second_looked;
       merge_index <= lookup_item_index;

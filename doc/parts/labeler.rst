@@ -420,6 +420,23 @@ FIFO after ``reset_rec()``          Looks full for 12 cycles, then a
                                     held, the one being sent included
 =================================== =======================================
 
+Besides the calls of the testbench interface (``sheet_start``, ``pixel``,
+``sheet_end``, ``word_dropped``, ``idle``, ``reset_px``, ``reset_rec`` and
+``records``), the model has the calls below.
+
+============================== ===============================================
+Call                           Use
+============================== ===============================================
+``rec_ready(level)``           ``rec_tready`` level from the next cycle on
+``drain()``                    Idle until every record has left
+``Labeler(fifo_timing=...)``   ``"typical"`` (default), ``"early"`` or
+                               ``"late"`` FIFO edges
+``trace``, ``pushes``          Lists that, when set, collect the record-ready
+                               schedule and every record write with its cycle
+``decode_record``,             Field dictionaries of a record's beats
+``decode_summary``
+============================== ===============================================
+
 With these assumptions the model equals the design bit for bit and cycle
 for cycle whenever the FIFO never looks full to its writer. With
 ``rec_tready`` high that holds as long as no more than 30 records leave
