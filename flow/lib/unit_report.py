@@ -19,12 +19,20 @@ def clean(name):
 
 
 def display(name):
-    """Module name without the parameters Yosys appends."""
-    if name.startswith("$paramod"):
-        parts = name.split("\\")
-        if len(parts) > 1:
-            return parts[1]
-    return name
+    """Module name with the parameters Yosys appends, as decimal values."""
+    if not name.startswith("$paramod"):
+        return name
+    head, *parts = name.split("\\")
+    if not parts:
+        return name
+    if head.startswith("$paramod$"):
+        return f"{parts[0]} [{head[len('$paramod$'):][:6]}]"
+    values = []
+    for part in parts[1:]:
+        key, _, value = part.partition("=")
+        match = re.fullmatch(r"s?\d*'([01]+)", value)
+        values.append(f"{key}={int(match.group(1), 2)}" if match else part)
+    return parts[0] + (" " + ",".join(values) if values else "")
 
 
 def count_module(name, modules, memo):
@@ -82,11 +90,12 @@ def main():
            "flops": total["flops"] - sum(row[3] for row in rows)}
     rows.sort(key=lambda row: -row[2])
 
-    lines = [f"{'Unit':<40} {'Copies':>6} {'Cells':>8} {'Flops':>7}"]
+    width = 56
+    lines = [f"{'Unit':<{width}} {'Copies':>6} {'Cells':>8} {'Flops':>7}"]
     for kind, number, cells, flops in rows:
-        lines.append(f"{display(kind)[:40]:<40} {number:>6} {cells:>8} {flops:>7}")
-    lines.append(f"{'(top level glue)':<40} {'':>6} {own['cells']:>8} {own['flops']:>7}")
-    lines.append(f"{'Total':<40} {'':>6} {total['cells']:>8} {total['flops']:>7}")
+        lines.append(f"{display(kind)[:width]:<{width}} {number:>6} {cells:>8} {flops:>7}")
+    lines.append(f"{'(top level)':<{width}} {'':>6} {own['cells']:>8} {own['flops']:>7}")
+    lines.append(f"{'Total':<{width}} {'':>6} {total['cells']:>8} {total['flops']:>7}")
     # Every module, nested ones too
     copies = {arguments.top: 1}
     order = [arguments.top]
@@ -102,10 +111,10 @@ def main():
                     copies[kind] = 0
                 copies[kind] += copies[parent] * number
     lines.append("")
-    lines.append(f"{'Module':<40} {'Copies':>6} {'Each':>8} {'All':>8}")
+    lines.append(f"{'Module':<{width}} {'Copies':>6} {'Each':>8} {'All':>8}")
     for kind in sorted(order[1:], key=lambda name: -memo[name]["cells"] * copies[name]):
         each = memo[kind]["cells"]
-        lines.append(f"{display(kind)[:40]:<40} {copies[kind]:>6} {each:>8} {each * copies[kind]:>8}")
+        lines.append(f"{display(kind)[:width]:<{width}} {copies[kind]:>6} {each:>8} {each * copies[kind]:>8}")
 
     logic = total["cells"] - total["buffers"] - total["ties"]
     lines.append("")
