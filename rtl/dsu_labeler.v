@@ -937,15 +937,18 @@ module dsu_labeler (
 
   // Winner and loser come compared from the lookup stage, so the merge
   // cycle holds only the broadcast, the equality tests and the writes.
-  reg         merge_differs;
+  reg         merge_relabel;
   reg  [7:0]  merge_winner;
   reg  [7:0]  merge_loser;
+  reg  [7:0]  merge_compare;
 
-  assign relabel = is_merge & merge_differs;
+  assign relabel = merge_relabel;
   assign winner  = merge_winner;
   assign loser   = merge_loser;
 
-  assign compare_label = is_merge ? loser : (is_sheet ? flush_label : merge_first_label);
+  // The compare operand is a register of its own: the loser of a merge, the
+  // label of a pass, and during a flush the label being checked.
+  assign compare_label = merge_compare;
 
   // Run end. The candidate is one cycle old, so an end that needs a new
   // label right after another allocation waits one cycle.
@@ -1023,16 +1026,21 @@ module dsu_labeler (
   wire        pair_first_valid   = lookup_first_run ? run_label_valid_next : (lookup_first_used & first_raw_valid);
   wire [7:0]  pair_first_label   = lookup_first_run ? run_label_next : first_looked;
   wire        pair_first_smaller = pair_first_label < second_looked;
+  wire [7:0]  pair_loser         = pair_first_smaller ? second_looked : pair_first_label;
+  wire        pair_relabel       = (lookup_kind == ITEM_MERGE) & pair_first_valid & second_raw_valid
+                                 & (pair_first_label != second_looked);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
+      merge_relabel <= 1'b0;
       merge_kind <= ITEM_PASS;
       flush_setup <= 1'b0;
       row <= 12'd0;
       run_label_valid <= 1'b0;
       run_label <= 8'd0;
     end else begin
+      merge_relabel <= pulling & pair_relabel;
       if (pulling) begin
         merge_valid <= 1'b1;
         merge_kind <= lookup_kind;
@@ -1054,6 +1062,11 @@ module dsu_labeler (
   end
 
   always @(posedge clk) begin
+    if (pulling) begin
+      merge_compare <= (lookup_kind == ITEM_MERGE) ? pair_loser : pair_first_label;
+    end else if (is_sheet) begin
+      merge_compare <= flush_next[7:0];
+    end
     if (is_sheet) begin
       flush_pending <= flush_scan;
       flush_label <= flush_next[7:0];
@@ -1066,9 +1079,8 @@ module dsu_labeler (
     if (pulling) begin
       merge_first_valid <= pair_first_valid;
       merge_first_label <= pair_first_label;
-      merge_differs <= pair_first_valid & second_raw_valid & (pair_first_label != second_looked);
       merge_winner <= pair_first_smaller ? pair_first_label : second_looked;
-      merge_loser <= pair_first_smaller ? second_looked : pair_first_label;
+      merge_loser <= pair_loser;
       merge_second_valid <= second_raw_valid;
       merge_second_label <= second_looked;
       merge_index <= lookup_item_index;
