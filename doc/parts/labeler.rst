@@ -239,11 +239,16 @@ Row end        The maps are copied and the row count y advances.
 Sheet end      Flush, section 6.3.
 ============== ==============================================================
 
-The merge cycle holds only the compare of the two labels, the select of
-winner and loser, the broadcast of the loser to the 512 map entries, the
-512 equality tests and the writes. A touched previous-row run keeps its
-valid bit until the row end, so a blob that continues in the current row
-always has a valid entry and is never retired by a pass.
+The second lookup stage already holds both labels of a merge after both
+relabels, so it compares them and registers the winner, the loser and the
+relabel flag. The merge cycle then holds only the broadcast of the
+registered loser to the 512 map entries, the 512 equality tests and the
+writes. A merge whose first label is the run's own takes it from the
+run-label next state of the merge stage in the same cycle.
+
+A touched previous-row run keeps its valid bit until the row end, so a
+blob that continues in the current row always has a valid entry and is
+never retired by a pass.
 
 5.3 Label allocation
 --------------------
@@ -256,8 +261,8 @@ the merge stage. A label freed at the edge that ends cycle f can be taken
 from cycle f + 2. Labels are freed at these edges:
 
 * a merged-away label, at the end of its merge cycle m
-* a suppressed blob, at the end of cycle m + 4 after its retirement in
-  cycle m
+* a suppressed blob, at the end of cycle m + 4 when its retirement
+  merged in cycle m
 * a sent blob, at the end of the cycle in which its record enters the FIFO
 
 6 Blob records
@@ -379,13 +384,20 @@ sheet
 The 256 labels are shared by open blobs and by retired blobs whose record
 has not yet entered the FIFO. With ``rec_tready`` held high the FIFO drains
 one record per 4.8 cycles, and the labeler sends at most one record every 4
-cycles. Because a blob retires as soon as the walk passes its last run, a
-row whose blobs all end returns their labels across the row, so a row with
-up to 256 blobs that end, followed in the next row by as many new runs,
-loses no run while the row holds fewer than 256 open blobs at any x (the
-A, B, C pattern of 128 blobs each). A row of 256 open blobs that all end
-under a row of new runs drops the first new run only, because all 256
-labels are held when it ends.
+cycles. A blob retires as soon as the walk passes its last run, so the
+labels of a row's ending blobs return across the row rather than at its
+end. A run that ends while all 256 labels are held is dropped. The cases
+below are unit tests with ``rec_tready`` high.
+
+================================================= =========================
+Rows                                              Runs dropped for want of
+                                                  a label
+================================================= =========================
+128 blobs, 128 new blobs that end them, then 128  0
+more at x = 2 to 510 (the A, B, C pattern)
+256 blobs every 16 pixels, then 128 new runs at   1, the first, which ends
+x = 8, 40, ...                                    while 256 labels are held
+================================================= =========================
 
 At an end of sheet with K open blobs and U labels in use, the flush takes
 U + 1 cycles, and the records then leave at the FIFO's rate. With
@@ -572,20 +584,38 @@ cycle a summary is loaded counts in the following summary.
 ----------
 
 The figures below come from a Yosys synthesis of each unit on its own onto
-the ss 1.60 V 100 C library, with no scan replacement.
+the ss 1.60 V 100 C library, before scan replacement.
 
-================== ======== ======== ========================================
+================== ======== ======== ==========================================
 Unit               Cells    Flops    Main contents
-================== ======== ======== ========================================
-``dsu_runs``       TBD      TBD      Run registers, event registers
-``dsu_labeler``    TBD      TBD      Two maps of 256 entries of 9 bits, 512
-                                     comparators, 256 waiting labels, free
-                                     map, item queue
-``dsu_blob_store`` TBD      TBD      Forwarding registers, accumulator,
+================== ======== ======== ==========================================
+``dsu_runs``       554      205      Run registers, event registers
+``dsu_labeler``    31,133   8,812    Two maps of 256 labels with valid bits
+                                     (4,608 flops) and their 512 comparators,
+                                     256 waiting labels (2,048 flops), free
+                                     map, flush set, item queue
+``dsu_blob_store`` 3,159    779      Forwarding registers, accumulator,
                                      record port register
-================== ======== ======== ========================================
+================== ======== ======== ==========================================
+
+The labeler is well above the 12,000 cells of the plan's estimate. The maps
+and their comparators alone take about 13,000 cells, and the waiting labels,
+which keep the record order under back-pressure, about 3,000.
 
 12.2 Timing
 -----------
 
-TBD
+Each unit was placed on its own by OpenROAD global placement with ideal
+clocks, repaired, and timed at ss 1.60 V 100 C with 5% OCV and 0.4 ns of
+uncertainty. The register-to-register paths below are the longest of each
+kind. These are estimates from an unguided placement, not from the flow.
+
+============================================== ========== =========
+Path                                           Arrival    Slack
+============================================== ========== =========
+Second lookup stage to the compare operand     11.64 ns   -0.11 ns
+Free map through the label encoder             11.73 ns   0.17 ns
+Merge broadcast to a map entry enable          9.15 ns    2.50 ns
+Compare operand through a match tree           9.06 ns    2.38 ns
+Blob store compute stage                       \-         0.04 ns
+============================================== ========== =========
