@@ -128,7 +128,6 @@ module dsu_blob_store (
   reg         history1_valid;
   reg  [7:0]  history1_label;
   reg  [95:0] history1_data;
-  reg         history2_valid;
   reg  [95:0] history2_data;
   reg         hit_write;
   reg         hit_history1;
@@ -243,7 +242,7 @@ module dsu_blob_store (
     sum_exponent = 4'd0;
     for (bit_index = 16; bit_index < 28; bit_index = bit_index + 1) begin
       if (base_sum[bit_index]) begin
-        sum_exponent = bit_index - 15;
+        sum_exponent = bit_index[3:0] + 4'd1;
       end
     end
   end
@@ -301,11 +300,9 @@ module dsu_blob_store (
     if (!rst_n) begin
       write_valid <= 1'b0;
       history1_valid <= 1'b0;
-      history2_valid <= 1'b0;
     end else begin
       write_valid <= is_commit | is_retire;
       history1_valid <= write_valid;
-      history2_valid <= history1_valid;
     end
   end
 
