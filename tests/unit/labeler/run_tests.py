@@ -511,6 +511,36 @@ def case_sum_encoding():
     return case, {"reference": True}
 
 
+def case_mixed():
+    case = Case("mixed_traffic")
+    generator = random.Random(23)
+    for sheet in range(4):
+        case.start(min_area=generator.choice([1, 2, 5]), min_peak=generator.choice([0, 0, 100]))
+        for y in range(3):
+            density = generator.choice([0.02, 0.1, 0.3, 0.5])
+            row = [generator.randint(1, 255) if generator.random() < density else 0 for _ in range(WIDTH)]
+            if y == 1:
+                case.ready(False)
+            for x, severity in enumerate(row):
+                if y == 1 and x == 2500:
+                    case.ready(True)
+                if sheet == 1 and y == 2 and x == 1000:
+                    case.reset_rec()
+                case.pixel(severity)
+            if case.sheets:
+                case.sheets[-1]["rows"].append(row)
+        if sheet == 2:
+            row = spots(range(0, 4096, 9), 30)
+            for severity in row[:3000]:
+                case.pixel(severity)
+            case.reset_px()
+            continue
+        case.dropped()
+        case.end()
+        case.idle(generator.choice([5, 300, 2000]))
+    return case, {}
+
+
 def case_random():
     case = Case("random_dense")
     generator = random.Random(5)
@@ -525,7 +555,7 @@ def case_random():
 CASES = [case_shapes, case_long_run, case_dotted, case_end_after_update, case_streak,
          case_pairs_merged, case_row_pattern, case_full_row_of_blobs, case_flush_then_spots, case_back_pressure,
          case_unlabeled, case_thresholds, case_over_limit, case_no_label, case_reset_px,
-         case_reset_rec, case_reset_in_flush, case_sum_encoding, case_random, case_large_blob]
+         case_reset_rec, case_reset_in_flush, case_sum_encoding, case_mixed, case_random, case_large_blob]
 
 
 # ----------------------------------------------------------------------------
