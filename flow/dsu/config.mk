@@ -75,3 +75,12 @@ export SETUP_SLACK_MARGIN    = 0.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = flow/dsu/clock.tcl
 export DSU_SDC               = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The labeler's merge cycle ends at the label map registers. Synthesis names
+# the previous-row map after the lookup wires that it drives.
+export REPORT_NAMED_PATHS = merge_current  u_labeler/*label_current*/D \
+                            merge_previous u_labeler/lookup_group*_labels*/D
