@@ -7,7 +7,8 @@
 
 The synthesized database is read from the same results folder, and the flow
 settings from flow/dsu/config.mk with the files that it includes. The script
-runs itself again inside openroad, and exits 1 on any miss."""
+runs itself again inside openroad, and exits 1 on any miss. Each check is
+seen to fail on a database damaged by tests/faults/damage_placed.py."""
 
 import os
 import re

@@ -30,9 +30,13 @@ export PDN_TCL            = $(DSU_FLOW_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# Timing-driven placement keeps the half-cycle read data and merge paths
+# short. The routability loop is off, because its estimate saw a third of
+# the tiles overflow where a trial global route of the same placement found
+# none, and the loop never reached its target.
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_LIB_DIR)/place_post_global.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_LIB_DIR)/place_pre_detail.tcl
