@@ -78,7 +78,7 @@ class Widths:
         self.chroma_frac = f - 1                 # C*ab and 2 Cbar
         self.g_frac = f + 3                      # G
         self.cordic_frac = f - 6                 # CORDIC fraction below the input LSB
-        self.cordic_bits = f + 12                # CORDIC x and y, with sign
+        self.cordic_bits = f + 12                # CORDIC y with sign, x has f + 11
         self.angle_bits = f + 13                 # hue, units of 2 pi / 2**angle_bits
         self.cprime_frac = f + 2                 # K C' denormalized
         self.product_bits = f + 5                # truncated x for sqrt(x1 x2)
@@ -89,7 +89,7 @@ class Widths:
         self.root_frac = f + 3                   # sqrt mantissas
         self.final_frac = f + 4                  # final sqrt mantissa
         self.lightness_frac = f + 4              # 1 / S_L
-        self.recip_frac = f + 5                  # mantissas of 1 / (K S_C) and 1 / (K S_H)
+        self.recip_frac = f + 5                  # mantissa of 1 / (K S_H)
         self.norm_bits = f + 6                   # block-normalized terms
 
 
@@ -143,7 +143,7 @@ def g_factor(chroma_sum, w):
 
 
 def cordic(front, g, w, angles):
-    """Stages 9 to 16 for one sample: a' scaling, vectoring and residual."""
+    """Stages 9 to 16 for one sample: a' scaling, eight rotations and the residual."""
     frac = w.cordic_frac
     a_ext = front["norm_a"] << frac
     b_ext = front["norm_b"] << frac
@@ -152,7 +152,7 @@ def cordic(front, g, w, angles):
     y = b_ext - a_scaled
     turns = angles[0]
     x7 = None
-    for i in range(1, 11):
+    for i in range(1, 9):
         if i == 7:
             x7 = x
         if y >= 0:
@@ -211,7 +211,7 @@ def pipeline(ref_lab, scan_lab, frac_bits=10):
     chroma_sum = chroma_fixed(front1, w) + chroma_fixed(front2, w)
     values["chroma_sum"] = chroma_sum
 
-    # stages 1 to 5: lightness terms
+    # stages 1 to 6: lightness term
     l1, l2 = ref_lab[0], scan_lab[0]
     delta_l = l2 - l1
     offset = abs(l1 + l2 - 100 * 128)                     # |L'bar - 50|, 8 fraction bits
@@ -248,7 +248,7 @@ def pipeline(ref_lab, scan_lab, frac_bits=10):
         mean_correction = c1["residual"] + c2["residual"]
     mean_hue_base &= (1 << (n + 1)) - 1
 
-    # stage 17: hue difference, mean hue, chroma difference and sum
+    # stages 16 and 17: chroma sum and difference, hue difference, mean hue
     difference = raw_difference + c2["residual"] - c1["residual"]
     if zero:
         difference = 0
@@ -278,7 +278,7 @@ def pipeline(ref_lab, scan_lab, frac_bits=10):
     values.update(root_s=root_s, pair_s=pair_s, exponent_s=exponent_s)
 
     # stages 18 to 20: 2 sin(delta h' / 2), signed
-    phi = abs(difference)
+    phi = ~difference if difference < 0 else difference   # one's complement, no carry chain
     low = n - 8
     sine = table_eval("sin", phi >> low, phi & ((1 << low) - 1), low, f)
     if difference < 0:
@@ -334,7 +334,7 @@ def pipeline(ref_lab, scan_lab, frac_bits=10):
     term_h_full = weighted_h * q
     values["term_h_full"] = term_h_full
 
-    # stage 23: block shift from u, v and W >> octave of 1 + p
+    # stage 23: block shift from u, v and W >> (octave of 1 + p, plus one)
     bound = (abs_ones(term_l) | abs_ones(term_c) | (abs_ones(weighted_h) >> (q_octave + 1)))
     shift_q = max(0, bound.bit_length() + 2 - w.norm_bits)
     values["shift_q"] = shift_q
@@ -426,22 +426,22 @@ def random_pair(rng, near, blue=False):
     return ref, scan
 
 
-SMALL_LIMIT = 16.0
-BOUNDARY_DEGREES = 0.1
+BOUNDARY_DEGREES = 0.5
 
 
 def near_boundary(ref, scan):
     """True when the hue difference is within BOUNDARY_DEGREES of 180 degrees.
 
     The mean-hue rule of the formula jumps there, and the datapath takes its
-    branch from the hues before the residual correction.
+    branch from the hues before the residual correction, which can differ by
+    up to 0.45 degree from the corrected ones.
     """
     l1, a1, b1 = to_lab(ref)
     l2, a2, b2 = to_lab(scan)
-    c7 = ((math.hypot(a1, b1) + math.hypot(a2, b2)) / 2.0) ** 7
-    g = 0.5 * (1.0 - math.sqrt(c7 / (c7 + 25.0 ** 7)))
     if (a1 == 0 and b1 == 0) or (a2 == 0 and b2 == 0):
         return False
+    c7 = ((math.hypot(a1, b1) + math.hypot(a2, b2)) / 2.0) ** 7
+    g = 0.5 * (1.0 - math.sqrt(c7 / (c7 + 25.0 ** 7)))
     h1 = ciede2000_float.hue_degrees((1.0 + g) * a1, b1)
     h2 = ciede2000_float.hue_degrees((1.0 + g) * a2, b2)
     return abs(abs(h1 - h2) - 180.0) < BOUNDARY_DEGREES
@@ -450,9 +450,10 @@ def near_boundary(ref, scan):
 def measure(frac_bits, count, seed=1):
     """Error statistics of one width against the floating-point model.
 
-    Returns the largest and RMS error in output LSB of the pairs whose delta E
-    is below SMALL_LIMIT, the largest relative error of the others, and the
-    largest error of the typed pairs of the supplementary test data.
+    Random pairs come in three kinds of count each: near pairs, pairs over the
+    whole CIELAB range, and near pairs in the blue region. Errors are in output
+    LSB below delta E 4 and relative at or above it; pairs at the half-turn
+    boundary are counted apart.
     """
     rng = random.Random(seed)
     pairs = []
@@ -461,50 +462,40 @@ def measure(frac_bits, count, seed=1):
         pairs.append(random_pair(rng, False))
         pairs.append(random_pair(rng, True, True))
     typed = [(to_code(row[1:4]), to_code(row[4:7])) for row in ciede2000_float.SHARMA_TABLE1]
-    small_worst = 0.0
-    small_square = 0.0
-    small_count = 0
-    large_worst = 0.0
-    typed_worst = 0.0
-    worst_pair = None
-    boundary = 0
+    result = {"small": 0, "small_max": 0.0, "small_square": 0.0, "large": 0, "large_max": 0.0,
+              "all_square": 0.0, "typed_max": 0.0, "boundary": 0, "boundary_max": 0.0}
     for ref, scan in pairs + typed:
-        if (ref, scan) not in typed and near_boundary(ref, scan):
-            boundary += 1
-            continue
         exact = ciede2000_float.delta_e(to_lab(ref), to_lab(scan))
         code = delta_e(ref, scan, frac_bits)
         error = code / 2.0 ** frac_bits - exact
         lsb = error * 2.0 ** frac_bits
+        relative = abs(error) / exact if exact else 0.0
         if (ref, scan) in typed:
-            typed_worst = max(typed_worst, abs(lsb))
-        if exact < SMALL_LIMIT:
-            small_count += 1
-            small_square += lsb * lsb
-            if abs(lsb) > small_worst:
-                small_worst = abs(lsb)
-                worst_pair = (ref, scan, exact, code)
+            result["typed_max"] = max(result["typed_max"], abs(lsb))
+            continue
+        if near_boundary(ref, scan):
+            result["boundary"] += 1
+            result["boundary_max"] = max(result["boundary_max"], relative)
+            continue
+        result["all_square"] += lsb * lsb
+        if exact < 4.0:
+            result["small"] += 1
+            result["small_max"] = max(result["small_max"], abs(lsb))
+            result["small_square"] += lsb * lsb
         else:
-            large_worst = max(large_worst, abs(error) / exact)
-    return {
-        "small_max_lsb": small_worst,
-        "small_rms_lsb": math.sqrt(small_square / max(1, small_count)),
-        "small_count": small_count,
-        "large_max_relative": large_worst,
-        "large_count": len(pairs) + len(typed) - small_count - boundary,
-        "boundary_count": boundary,
-        "typed_max_lsb": typed_worst,
-        "worst_small_pair": worst_pair,
-    }
+            result["large"] += 1
+            result["large_max"] = max(result["large_max"], relative)
+    result["small_rms"] = math.sqrt(result["small_square"] / max(1, result["small"]))
+    result["all_rms"] = math.sqrt(result["all_square"] / max(1, result["small"] + result["large"]))
+    return result
 
 
 if __name__ == "__main__":
     samples = int(sys.argv[1]) if len(sys.argv) > 1 else 20000
-    print(f"{'F':>3s} {'below 16':>10s} {'max LSB':>8s} {'rms LSB':>8s} {'above 16':>9s} "
-          f"{'max rel':>9s} {'typed LSB':>9s} {'boundary':>8s}")
+    print(f"{'F':>3s} {'below 4':>8s} {'max LSB':>8s} {'rms LSB':>8s} {'from 4':>8s} {'max rel':>9s} "
+          f"{'rms LSB':>8s} {'typed LSB':>9s} {'boundary':>8s} {'its max rel':>11s}")
     for frac in range(8, 13):
         r = measure(frac, samples)
-        print(f"{frac:3d} {r['small_count']:10d} {r['small_max_lsb']:8.2f} {r['small_rms_lsb']:8.3f} "
-              f"{r['large_count']:9d} {r['large_max_relative']:9.2e} {r['typed_max_lsb']:9.2f} "
-              f"{r['boundary_count']:8d}")
-        print(f"    worst pair below 16: {r['worst_small_pair']}")
+        print(f"{frac:3d} {r['small']:8d} {r['small_max']:8.2f} {r['small_rms']:8.3f} {r['large']:8d} "
+              f"{r['large_max']:9.2e} {r['all_rms']:8.3f} {r['typed_max']:9.2f} {r['boundary']:8d} "
+              f"{r['boundary_max']:11.2e}")

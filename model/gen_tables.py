@@ -27,7 +27,7 @@ import os
 import sys
 
 FRAC_RANGE = range(8, 13)
-CORDIC_STEPS = 11
+CORDIC_STEPS = 9
 CORDIC_GAIN = 1.0
 for _step in range(CORDIC_STEPS):
     CORDIC_GAIN *= math.sqrt(1.0 + 2.0 ** (-2 * _step))
@@ -88,7 +88,7 @@ SHAPES = {
                               **uniform(32, 256.0, 8.0, 320)},
            lambda x: 1.0 / (CORDIC_GAIN + 0.045 * x)),
     "recip": (6, 5, False, 0.0, octaves(1, 64), lambda y: 1.0 / (CORDIC_GAIN * y)),
-    "tw": (9, 11, False, 0.1, uniform(512, 0.0, 360.0 / 512),
+    "tw": (9, 11, False, 0.35, uniform(512, 0.0, 360.0 / 512),
            lambda h: 0.015 * t_weight(h) / CORDIC_GAIN),
     "rs": (9, 4, False, 0.0, uniform(512, 0.0, 360.0 / 512), rotation_sine),
     "sin": (8, 6, False, 0.0, uniform(160, 0.0, 360.0 / 512), lambda p: 2.0 * math.sin(math.radians(p))),
@@ -222,7 +222,7 @@ def residual_table():
 
 
 def atan_constants(frac_bits):
-    """atan(2**-i), i = 0 .. 10, in units of 2 pi / 2**(frac_bits + 13)."""
+    """atan(2**-i), i = 0 .. 8, in units of 2 pi / 2**(frac_bits + 13)."""
     scale = 2.0 ** (frac_bits + 13) / (2.0 * math.pi)
     return [round(math.atan(2.0 ** -i) * scale) for i in range(CORDIC_STEPS)]
 

@@ -4,8 +4,7 @@
 // =============================================================================
 
 module dsu_cordic #(
-  parameter DE_FRAC_BITS = 10,
-  parameter KEPT_BITS = 15
+  parameter DE_FRAC_BITS = 10
 ) (
   input clk,
   input [DE_FRAC_BITS+10:0] x_start,
@@ -18,14 +17,13 @@ module dsu_cordic #(
   input [3:0] shift,
   output [DE_FRAC_BITS+12:0] hue,
   output hue_zero,
-  output signed [DE_FRAC_BITS+2:0] residual,
-  output [DE_FRAC_BITS+10:0] chroma,
-  output [KEPT_BITS-1:0] chroma_kept,
-  output [3:0] shift_out
+  output [DE_FRAC_BITS+10:0] x_end,
+  output [3:0] shift_end,
+  output signed [DE_FRAC_BITS+3:0] residual
 );
 
-  // hue and hue_zero leave five cycles after the inputs, the other outputs
-  // six cycles after them
+  // hue, hue_zero, x_end and shift_end leave five cycles after the inputs,
+  // residual six cycles after them
 
 `include "dsu_cordic_tables.vh"
 
@@ -33,7 +31,7 @@ module dsu_cordic #(
   localparam X_BITS = F + 11;
   localparam Y_BITS = F + 12;
   localparam ANGLE_BITS = F + 13;
-  localparam RESIDUAL_Y_BITS = F + 3;
+  localparam RESIDUAL_Y_BITS = F + 4;
   localparam RECIP_BITS = 15;
   localparam LINE_BITS = RESIDUAL_BASE_BITS + 8;
 
@@ -41,18 +39,18 @@ module dsu_cordic #(
   // Micro-rotations, two a stage
   // ---------------------------------------------------------------------------
 
-  // x and y after iteration i - 1 enter iteration i; x_chain[k] and
+  // x and y after iteration i - 1 enter iteration i, and x_chain[k] and
   // y_chain[k] hold the values after iteration 2 k.
-  wire [X_BITS-1:0] x_chain [0:5];
-  wire signed [Y_BITS-1:0] y_chain [0:5];
-  wire [1:0] decision_chain [1:5];
+  wire [X_BITS-1:0] x_chain [0:4];
+  wire signed [Y_BITS-1:0] y_chain [0:4];
+  wire [1:0] decision_chain [1:4];
 
   assign x_chain[0] = x_start;
   assign y_chain[0] = y_start;
 
   genvar stage;
   generate
-    for (stage = 1; stage <= 5; stage = stage + 1) begin : rotate
+    for (stage = 1; stage <= 4; stage = stage + 1) begin : rotate
       localparam FIRST = 2 * stage - 1;
       localparam SECOND = 2 * stage;
 
@@ -92,21 +90,21 @@ module dsu_cordic #(
   // Sample flags
   // ---------------------------------------------------------------------------
 
-  reg [5:0] negative_a_delay;
-  reg [5:0] mirror_delay;
-  reg [5:0] zero_delay;
-  reg [5:0] axis_a_delay;
-  reg [5:0] axis_b_delay;
-  reg [4*6-1:0] shift_delay;
+  reg [4:0] negative_a_delay;
+  reg [4:0] mirror_delay;
+  reg [4:0] zero_delay;
+  reg [4:0] axis_a_delay;
+  reg [4:0] axis_b_delay;
+  reg [4*5-1:0] shift_delay;
   wire mirror = negative_a ^ negative_b;
 
   always @(posedge clk) begin
-    negative_a_delay <= {negative_a_delay[4:0], negative_a};
-    mirror_delay <= {mirror_delay[4:0], mirror};
-    zero_delay <= {zero_delay[4:0], zero};
-    axis_a_delay <= {axis_a_delay[4:0], axis_a};
-    axis_b_delay <= {axis_b_delay[4:0], axis_b};
-    shift_delay <= {shift_delay[4*5-1:0], shift};
+    negative_a_delay <= {negative_a_delay[3:0], negative_a};
+    mirror_delay <= {mirror_delay[3:0], mirror};
+    zero_delay <= {zero_delay[3:0], zero};
+    axis_a_delay <= {axis_a_delay[3:0], axis_a};
+    axis_b_delay <= {axis_b_delay[3:0], axis_b};
+    shift_delay <= {shift_delay[4*4-1:0], shift};
   end
 
   // ---------------------------------------------------------------------------
@@ -146,24 +144,16 @@ module dsu_cordic #(
     end
   endgenerate
 
-  // Stage 5 adds d7 and d8 of stage 4, d9 from the stage input and d10 by
-  // selecting between two sums formed before d10 is known.
+  // stage 5 adds d7 and d8 of stage 4
   localparam [ANGLE_BITS-1:0] ANGLE7 = table_angle(4'd7);
   localparam [ANGLE_BITS-1:0] ANGLE8 = table_angle(4'd8);
-  localparam [ANGLE_BITS-1:0] ANGLE9 = table_angle(4'd9);
-  localparam [ANGLE_BITS-1:0] ANGLE10 = table_angle(4'd10);
 
   wire mirror_late = mirror_delay[3];
   wire down7 = decision_chain[4][0] ^ mirror_late;
   wire down8 = decision_chain[4][1] ^ mirror_late;
-  wire down9 = rotate[5].negative0 ^ mirror_late;
-  wire down10 = rotate[5].negative1 ^ mirror_late;
   wire [ANGLE_BITS-1:0] step7 = down7 ? -ANGLE7 : ANGLE7;
   wire [ANGLE_BITS-1:0] step8 = down8 ? -ANGLE8 : ANGLE8;
-  wire [ANGLE_BITS-1:0] step9 = down9 ? -ANGLE9 : ANGLE9;
-  wire [ANGLE_BITS-1:0] hue_up = hue_chain[4] + step7 + step8 + step9 + ANGLE10;
-  wire [ANGLE_BITS-1:0] hue_down = hue_chain[4] + step7 + step8 + step9 - ANGLE10;
-  wire [ANGLE_BITS-1:0] hue_rotated = down10 ? hue_down : hue_up;
+  wire [ANGLE_BITS-1:0] hue_rotated = hue_chain[4] + step7 + step8;
 
   // exact hues on the axes
   wire negative_b_late = mirror_late ^ negative_a_delay[3];
@@ -215,10 +205,17 @@ module dsu_cordic #(
     recip <= line_value >>> 6;
   end
 
-  wire signed [RESIDUAL_Y_BITS-1:0] y_last = y_chain[5][RESIDUAL_Y_BITS-1:0];
+  // x and y after the last iteration, held for the residual and the outputs
+  reg [X_BITS-1:0] x_last;
+  reg signed [RESIDUAL_Y_BITS-1:0] y_last;
+  always @(posedge clk) begin
+    x_last <= x_chain[4];
+    y_last <= y_chain[4][RESIDUAL_Y_BITS-1:0];
+  end
+
   wire signed [RESIDUAL_Y_BITS+RECIP_BITS-1:0] residual_product = y_last * recip;
 
-  reg signed [F+2:0] residual_register;
+  reg signed [F+3:0] residual_register;
   always @(posedge clk) begin
     if (zero_delay[4] | axis_a_delay[4] | axis_b_delay[4])
       residual_register <= 0;
@@ -228,19 +225,11 @@ module dsu_cordic #(
   assign residual = residual_register;
 
   // ---------------------------------------------------------------------------
-  // Chroma
+  // Normalised K C'
   // ---------------------------------------------------------------------------
 
-  wire [X_BITS:0] x_doubled = {x_chain[5], 1'b0};
-  reg [X_BITS-1:0] chroma_register;
-  reg [KEPT_BITS-1:0] kept_register;
-  always @(posedge clk) begin
-    chroma_register <= x_doubled >> shift_delay[4*5-1:4*4];
-    kept_register <= x_chain[5] >> (X_BITS - KEPT_BITS);
-  end
-  assign chroma = chroma_register;
-  assign chroma_kept = kept_register;
+  assign x_end = x_last;
+  assign shift_end = shift_delay[4*5-1:4*4];
   assign hue_zero = zero_delay[4];
-  assign shift_out = shift_delay[4*6-1:4*5];
 
 endmodule

@@ -84,8 +84,6 @@ function [24:0] table_angle;
       4'd6: table_angle = (DE_FRAC_BITS == 8) ? 25'd5215 : (DE_FRAC_BITS == 9) ? 25'd10430 : (DE_FRAC_BITS == 10) ? 25'd20859 : (DE_FRAC_BITS == 11) ? 25'd41718 : (DE_FRAC_BITS == 12) ? 25'd83436 : 25'd0;
       4'd7: table_angle = (DE_FRAC_BITS == 8) ? 25'd2608 : (DE_FRAC_BITS == 9) ? 25'd5215 : (DE_FRAC_BITS == 10) ? 25'd10430 : (DE_FRAC_BITS == 11) ? 25'd20860 : (DE_FRAC_BITS == 12) ? 25'd41721 : 25'd0;
       4'd8: table_angle = (DE_FRAC_BITS == 8) ? 25'd1304 : (DE_FRAC_BITS == 9) ? 25'd2608 : (DE_FRAC_BITS == 10) ? 25'd5215 : (DE_FRAC_BITS == 11) ? 25'd10430 : (DE_FRAC_BITS == 12) ? 25'd20861 : 25'd0;
-      4'd9: table_angle = (DE_FRAC_BITS == 8) ? 25'd652 : (DE_FRAC_BITS == 9) ? 25'd1304 : (DE_FRAC_BITS == 10) ? 25'd2608 : (DE_FRAC_BITS == 11) ? 25'd5215 : (DE_FRAC_BITS == 12) ? 25'd10430 : 25'd0;
-      4'd10: table_angle = (DE_FRAC_BITS == 8) ? 25'd326 : (DE_FRAC_BITS == 9) ? 25'd652 : (DE_FRAC_BITS == 10) ? 25'd1304 : (DE_FRAC_BITS == 11) ? 25'd2608 : (DE_FRAC_BITS == 12) ? 25'd5215 : 25'd0;
       default: table_angle = 25'd0;
     endcase
   end

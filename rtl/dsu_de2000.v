@@ -38,7 +38,7 @@ module dsu_de2000 #(
   localparam X_BITS = F + 11;
   localparam Y_BITS = F + 12;
   localparam ANGLE_BITS = F + 13;
-  localparam RESIDUAL_BITS = F + 3;
+  localparam RESIDUAL_BITS = F + 4;
   localparam KEPT_BITS = F + 5;
   localparam KEPT_LOW = KEPT_BITS / 2;
   localparam PRODUCT_BITS = 2 * KEPT_BITS + 1;
@@ -83,8 +83,8 @@ module dsu_de2000 #(
   wire hue_zero [0:1];
   wire signed [RESIDUAL_BITS-1:0] residual [0:1];
   wire [X_BITS-1:0] chroma_prime [0:1];
-  wire [KEPT_BITS-1:0] chroma_kept [0:1];
-  wire [3:0] chroma_shift [0:1];
+  wire [KEPT_BITS-1:0] stage16_kept [0:1];
+  wire [3:0] stage16_shift [0:1];
 
   genvar sample;
   generate
@@ -229,9 +229,10 @@ module dsu_de2000 #(
       end
 
       // stages 11 to 16: CORDIC
+      wire [X_BITS-1:0] x_end;
+      wire [3:0] shift_end;
       dsu_cordic #(
-        .DE_FRAC_BITS(DE_FRAC_BITS),
-        .KEPT_BITS(KEPT_BITS)
+        .DE_FRAC_BITS(DE_FRAC_BITS)
       ) u_cordic (
         .clk(clk),
         .x_start(stage10_x),
@@ -244,11 +245,23 @@ module dsu_de2000 #(
         .shift(shift_line[4*9-1:4*8]),
         .hue(hue[sample]),
         .hue_zero(hue_zero[sample]),
-        .residual(residual[sample]),
-        .chroma(chroma_prime[sample]),
-        .chroma_kept(chroma_kept[sample]),
-        .shift_out(chroma_shift[sample])
+        .x_end(x_end),
+        .shift_end(shift_end),
+        .residual(residual[sample])
       );
+
+      // stage 16: K C' with F + 2 fraction bits, and the top of x for the
+      // product x1 x2
+      wire [X_BITS:0] x_doubled = {x_end, 1'b0};
+      assign chroma_prime[sample] = x_doubled >> shift_end;
+      reg [KEPT_BITS-1:0] stage16_kept_value;
+      reg [3:0] stage16_shift_value;
+      always @(posedge clk) begin
+        stage16_kept_value <= x_end >> (X_BITS - KEPT_BITS);
+        stage16_shift_value <= shift_end;
+      end
+      assign stage16_kept[sample] = stage16_kept_value;
+      assign stage16_shift[sample] = stage16_shift_value;
 
     end
   endgenerate
@@ -355,8 +368,9 @@ module dsu_de2000 #(
   // Stages 16 and 17: hue difference, mean hue, chroma difference and sum
   // ===========================================================================
 
-  // stage 16: mean hue before the residual correction; its half-turn branch
-  // is taken here, from the hues without the residual
+  // stage 16: mean hue before the residual correction. Its half-turn branch
+  // is taken here, from the hues without the residual, so that the T table
+  // can be addressed in stage 17.
   wire zero_any15 = hue_zero[0] | hue_zero[1];
   wire signed [ANGLE_BITS:0] hue_difference = {1'b0, hue[1]} - {1'b0, hue[0]};
   wire [ANGLE_BITS:0] hue_sum = hue[0] + hue[1];
@@ -367,7 +381,11 @@ module dsu_de2000 #(
   reg [ANGLE_BITS:0] stage16_mean_base;
   reg signed [ANGLE_BITS:0] stage16_hue_difference;
   reg stage16_zero_any;
+  reg signed [X_BITS:0] stage16_delta_c;
+  reg [X_BITS:0] stage16_sum_c;
   always @(posedge clk) begin
+    stage16_delta_c <= {1'b0, chroma_prime[1]} - {1'b0, chroma_prime[0]};
+    stage16_sum_c <= chroma_prime[0] + chroma_prime[1];
     if (zero_any15)
       stage16_mean_base <= {hue_sum[ANGLE_BITS-1:0], 1'b0};
     else
@@ -393,8 +411,8 @@ module dsu_de2000 #(
   always @(posedge clk) begin
     stage17_difference <= stage16_zero_any ? 0 : difference_wrapped;
     stage17_mean_hue <= mean_hue;
-    stage17_delta_c <= {1'b0, chroma_prime[1]} - {1'b0, chroma_prime[0]};
-    stage17_sum_c <= chroma_prime[0] + chroma_prime[1];
+    stage17_delta_c <= stage16_delta_c;
+    stage17_sum_c <= stage16_sum_c;
   end
 
   // ===========================================================================
@@ -406,10 +424,10 @@ module dsu_de2000 #(
   reg [KEPT_BITS+KEPT_LOW-1:0] stage17_product_low;
   reg stage17_odd;
   reg [3:0] stage17_exponent;
-  wire [4:0] shift_total = chroma_shift[0] + chroma_shift[1];
+  wire [4:0] shift_total = stage16_shift[0] + stage16_shift[1];
   always @(posedge clk) begin
-    stage17_product_high <= chroma_kept[0] * chroma_kept[1][KEPT_BITS-1:KEPT_LOW];
-    stage17_product_low <= chroma_kept[0] * chroma_kept[1][KEPT_LOW-1:0];
+    stage17_product_high <= stage16_kept[0] * stage16_kept[1][KEPT_BITS-1:KEPT_LOW];
+    stage17_product_low <= stage16_kept[0] * stage16_kept[1][KEPT_LOW-1:0];
     stage17_odd <= shift_total[0];
     stage17_exponent <= (shift_total + shift_total[0]) >> 1;
   end
@@ -450,7 +468,9 @@ module dsu_de2000 #(
   end
 
   // stages 18 to 20: 2 sin(phi) with phi = |delta h'| / 2, signed
-  wire [ANGLE_BITS:0] phi = stage17_difference[ANGLE_BITS] ? -stage17_difference : stage17_difference;
+  // one's complement of a negative difference, which saves a carry chain
+  // ahead of the table
+  wire [ANGLE_BITS:0] phi = stage17_difference ^ {(ANGLE_BITS+1){stage17_difference[ANGLE_BITS]}};
   wire signed [SINE_BITS-1:0] sine;
 
   dsu_de_terms #(
@@ -592,14 +612,22 @@ module dsu_de2000 #(
     .value(rotation)
   );
 
-  // stages 18 and 19: R_C / (K S_C), segments of 1/2 in K C'bar below 128,
-  // of 2 below 256 and of 8 above
-  wire rc_far = stage17_sum_c[F+11];
-  wire rc_middle = stage17_sum_c[F+10];
-  wire [8:0] rc_index = rc_far ? 9'd288 + stage17_sum_c[F+11:F+6] :
-                        (rc_middle ? 9'd192 + stage17_sum_c[F+10:F+4] : {1'b0, stage17_sum_c[F+9:F+2]});
-  wire [F+6:0] rc_fraction = rc_far ? {1'b0, stage17_sum_c[F+5:0]} :
-                             (rc_middle ? {1'b0, stage17_sum_c[F+3:0], 2'b00} : {1'b0, stage17_sum_c[F+1:0], 4'b0000});
+  // stage 17: segment of K C'bar for R_C and S_C, of 1/2 below 128, of 2
+  // below 256 and of 8 above
+  wire rc_far = stage16_sum_c[F+11];
+  wire rc_middle = stage16_sum_c[F+10];
+  wire [8:0] rc_segment = rc_far ? 9'd288 + stage16_sum_c[F+11:F+6] :
+                          (rc_middle ? 9'd192 + stage16_sum_c[F+10:F+4] : {1'b0, stage16_sum_c[F+9:F+2]});
+  wire [F+6:0] rc_offset = rc_far ? {1'b0, stage16_sum_c[F+5:0]} :
+                           (rc_middle ? {1'b0, stage16_sum_c[F+3:0], 2'b00} : {1'b0, stage16_sum_c[F+1:0], 4'b0000});
+  reg [8:0] rc_index;
+  reg [F+6:0] rc_fraction;
+  always @(posedge clk) begin
+    rc_index <= rc_segment;
+    rc_fraction <= rc_offset;
+  end
+
+  // stages 18 and 19: R_C / (K S_C)
   wire signed [RATIO_BITS-1:0] ratio;
 
   dsu_de_terms #(
@@ -690,8 +718,8 @@ module dsu_de2000 #(
   // Stages 23 to 26: block shift, w = W q and the sum of squares
   // ===========================================================================
 
-  // stage 23: common right shift that keeps every term within NORM_BITS;
-  // w is bounded by W >> (octave + 1) times 1.22
+  // stage 23: common right shift that keeps every term within NORM_BITS.
+  // w is bounded by 1.22 times W >> (octave + 1), and R_T v by 1.73 v.
   wire [TERM_BITS-1:0] bound_l = stage22_term_l ^ {TERM_BITS{stage22_term_l[TERM_BITS-1]}};
   wire [TERM_BITS-1:0] bound_c = stage22_term_c ^ {TERM_BITS{stage22_term_c[TERM_BITS-1]}};
   wire [WEIGHTED_BITS-1:0] bound_w_full = stage22_weighted ^ {WEIGHTED_BITS{stage22_weighted[WEIGHTED_BITS-1]}};

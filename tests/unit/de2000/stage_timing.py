@@ -10,7 +10,7 @@ import sys
 # register stage of each unit instance, for its table and result registers
 UNIT_STAGES = {
     "u_sl": (3, 4), "u_g": (7, 8), "u_tw": (17, 18), "u_rs": (18, 19), "u_rc": (18, 19),
-    "u_sc": (19, 20), "u_q": (21, 22), "u_sin": (18, 20), "u_chroma_root": (4, 5),
+    "u_sc": (18, 19), "u_q": (21, 22), "u_sin": (18, 20), "u_chroma_root": (4, 5),
     "u_product_root": (19, 20), "u_final_root": (28, 29),
 }
 
@@ -18,12 +18,13 @@ UNIT_STAGES = {
 NET_STAGES = {
     "beta_product": 17, "rc_far": 17, "phi": 17, "product_sum": 17, "sh_y": 20, "g_clamp": 6,
     "high_l": 24, "high_c": 24, "high_h": 24, "low_l": 24, "low_c": 24, "low_h": 24,
-    "high_a": 1, "high_b": 1, "low_a": 1, "low_b": 1, "delta_e": 30,
+    "high_a": 1, "high_b": 1, "low_a": 1, "low_b": 1, "delta_e": 30, "rc_index": 17,
+    "rc_fraction": 17, "rc_middle": 16, "stage16_kept_value": 16, "stage16_shift_value": 16,
 }
 
 CORDIC_NETS = {
-    "hue": 15, "hue_zero": 15, "hue_axis_b": 15, "hue_chain": 11, "residual": 16, "chroma": 16,
-    "chroma_kept": 16, "shift_out": 16, "coarse": 13, "line_base": 14, "line_slope": 14,
+    "hue": 15, "hue_zero": 15, "hue_axis_b": 15, "hue_chain": 11, "residual": 16,
+    "x_end": 15, "shift_end": 15, "x_last": 15, "y_last": 15, "coarse": 13, "line_base": 14, "line_slope": 14,
     "line_step": 14, "recip": 15, "mirror_late": 14,
 }
 
