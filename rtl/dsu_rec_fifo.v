@@ -27,7 +27,7 @@ module dsu_rec_fifo (
     // Edges for which a requester ignores the acknowledge after its reset,
     // so that a restart never takes the answer to an earlier request. Three
     // on each side are the least that pass the clear's state check, and
-    // these values leave more than twice that.
+    // these values leave twice that or more.
     localparam [3:0] HOLD_PX  = 4'd8;
     localparam [2:0] HOLD_REC = 3'd6;
 

@@ -681,10 +681,21 @@ module recpath_tb;
             repeat (200) @(posedge clk_px);
             figure_min = 1000;
             figure_max = 0;
+            lost_min = 1000;
+            lost_max = 0;
             for (event_index = 0; event_index < 40; event_index = event_index + 1) begin
                 random_delay(300);
                 rst_px_n = 1'b0;
-                random_delay(50);
+                // clk_rec edges until the reader has stopped for request A
+                measured = 0;
+                while (u_fifo.rec_running === 1'b1 && measured < 100) begin
+                    @(posedge clk_rec);
+                    #0.1;
+                    measured = measured + 1;
+                end
+                if (measured < lost_min) lost_min = measured;
+                if (measured > lost_max) lost_max = measured;
+                #30;
                 rst_px_n = 1'b1;
                 @(posedge px_reset_n);
                 measured = 0;
@@ -696,6 +707,7 @@ module recpath_tb;
                 if (measured > figure_max) figure_max = measured;
             end
             $display("FIGURE px_release_to_ready_px_edges min %0d max %0d", figure_min, figure_max);
+            $display("FIGURE px_reset_to_reader_stop_rec_edges min %0d max %0d", lost_min, lost_max);
         end
     endtask
 
