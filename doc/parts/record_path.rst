@@ -350,14 +350,17 @@ Instance in ``dsu_rec_fifo`` Clock     Source register                  Use
 ``u_write_pointer_rec``      clk_rec   ``write_pointer_published``      Records that can be read
 ============================ ========= ================================ =========================
 
+A path into a ``stage_1_reg`` must be shorter than one ``clk_px`` period
+(12.5 ns). That keeps the bits of a Gray pointer within one period of each
+other, and a flag behind the pointer that it follows by one edge.
+
 The storage words (``storage_entry[0..7].entry_word``) reach the
 transmitter's record register through the read multiplexer and are
-qualified by ``u_write_pointer_rec``. An entry is written at least one
-``clk_px`` period before the published pointer shows it, and the pointer
-takes at least one more ``clk_rec`` edge to pass its synchronizer, so every
-path that crosses between the domains in the FIFO must be bounded to
-12.5 ns. The bound also keeps the bits of each Gray pointer within one
-period of its source clock. No scan chain may end on a ``stage_1_reg``.
+qualified by ``u_write_pointer_rec``. A word is taken at the earliest one
+``clk_px`` period and two ``clk_rec`` periods after its write, so its path
+must be shorter than 52.5 ns. No scan chain may end on a ``stage_1_reg``,
+and this includes the two reset views, whose first stage takes its input
+from the domain's own synchronized reset.
 
 6 Sizes and timing
 ==================
