@@ -578,39 +578,42 @@ module dsu #(
 
   wire         fifo_read_valid;
   wire         fifo_read_take;
+  wire         fifo_read_done;
   wire [95:0]  fifo_read_data;
   wire         fifo_read_summary;
 
   dsu_rec_fifo u_rec_fifo (
-    .wr_clk             (clk_px),
-    .wr_rst_n           (px_reset_n),
-    .rd_clk             (clk_rec),
-    .rd_rst_n           (rec_reset_n),
-    .scan_en            (scan_en),
+    .clk_px             (clk_px),
+    .rst_px_sync_n      (px_reset_n),
     .record_valid       (record_valid),
     .record_ready       (record_ready),
     .record_data        (record_data),
     .record_summary     (record_summary),
     .records_lost_valid (records_lost_valid),
     .records_lost_count (records_lost_count),
+    .clk_rec            (clk_rec),
+    .rst_rec_sync_n     (rec_reset_n),
     .read_valid         (fifo_read_valid),
     .read_take          (fifo_read_take),
+    .read_done          (fifo_read_done),
     .read_data          (fifo_read_data),
-    .read_summary       (fifo_read_summary)
+    .read_summary       (fifo_read_summary),
+    .scan_en            (scan_en)
   );
 
   dsu_rec_tx u_rec_tx (
-    .clk          (clk_rec),
-    .rst_n        (rec_reset_n),
-    .read_valid   (fifo_read_valid),
-    .read_take    (fifo_read_take),
-    .read_data    (fifo_read_data),
-    .read_summary (fifo_read_summary),
-    .rec_tvalid   (rec_tvalid),
-    .rec_tready   (rec_tready),
-    .rec_tdata    (rec_tdata),
-    .rec_tlast    (rec_tlast),
-    .rec_tuser    (rec_tuser)
+    .clk_rec        (clk_rec),
+    .rst_rec_sync_n (rec_reset_n),
+    .read_valid     (fifo_read_valid),
+    .read_take      (fifo_read_take),
+    .read_done      (fifo_read_done),
+    .read_data      (fifo_read_data),
+    .read_summary   (fifo_read_summary),
+    .rec_tvalid     (rec_tvalid),
+    .rec_tready     (rec_tready),
+    .rec_tdata      (rec_tdata),
+    .rec_tlast      (rec_tlast),
+    .rec_tuser      (rec_tuser)
   );
 
 endmodule
