@@ -7,7 +7,7 @@ VARIANT ?= base
 RESULTS ?= build/flow/results/sky130hd/dsu/$(VARIANT)
 CHECKS  ?= build/checks
 
-.PHONY: checks scan-shift xcheck xcheck-netlist
+.PHONY: checks scan-shift xcheck xcheck-netlist clock-report
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -15,6 +15,21 @@ CHECKS  ?= build/checks
 
 SCAN_NETLIST   ?= $(RESULTS)/6_final.v
 XCHECK_NETLIST ?= $(RESULTS)/6_final.v
+CLOCK_DATABASE ?= $(RESULTS)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# Registers are held to the figure that sign-off sets for port registers,
+# 300 ps, so that no inner path pays more for the tree than a port path.
+CLOCK_REGISTER_SKEW ?= 0.30
+# Macro clock pins hang on the register tree and are held to the register
+# mean by 500 ps, sign-off's figure for port paths that touch a macro.
+CLOCK_MACRO_OFFSET  ?= 0.50
+# At 5% early and late derate a 4 ns tree costs at most 0.4 ns of a path,
+# the setup uncertainty.
+CLOCK_LATENCY       ?= 4.00
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -29,8 +44,12 @@ xcheck:
 xcheck-netlist:
 	scripts/xcheck --netlist $(XCHECK_NETLIST) --out $(CHECKS)/xcheck/netlist
 
+clock-report:
+	tclsh scripts/clock_report.tcl $(CLOCK_DATABASE) -register_skew $(CLOCK_REGISTER_SKEW) \
+	  -macro_offset $(CLOCK_MACRO_OFFSET) -latency $(CLOCK_LATENCY) -out $(CHECKS)/clock_report
+
 # Every check runs and counts, whatever the others give.
-CHECK_TARGETS := scan-shift xcheck xcheck-netlist
+CHECK_TARGETS := scan-shift xcheck xcheck-netlist clock-report
 
 checks:
 	@passed=0; failed=0; \
