@@ -7,7 +7,7 @@ VARIANT ?= base
 RESULTS ?= build/flow/results/sky130hd/dsu/$(VARIANT)
 CHECKS  ?= build/checks
 
-.PHONY: checks scan-shift xcheck xcheck-netlist clock-report
+.PHONY: checks scan-shift xcheck xcheck-netlist clock-report rc-correlation
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -16,6 +16,7 @@ CHECKS  ?= build/checks
 SCAN_NETLIST   ?= $(RESULTS)/6_final.v
 XCHECK_NETLIST ?= $(RESULTS)/6_final.v
 CLOCK_DATABASE ?= $(RESULTS)/6_final.odb
+RC_DATABASE    ?= $(RESULTS)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -30,6 +31,10 @@ CLOCK_MACRO_OFFSET  ?= 0.50
 # At 5% early and late derate a 4 ns tree costs at most 0.4 ns of a path,
 # the setup uncertainty.
 CLOCK_LATENCY       ?= 4.00
+
+RC_PATHS           ?= 500
+RC_CAPACITANCE_PCT ?= 10
+RC_DELAY_PCT       ?= 3
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -48,8 +53,12 @@ clock-report:
 	tclsh scripts/clock_report.tcl $(CLOCK_DATABASE) -register_skew $(CLOCK_REGISTER_SKEW) \
 	  -macro_offset $(CLOCK_MACRO_OFFSET) -latency $(CLOCK_LATENCY) -out $(CHECKS)/clock_report
 
+rc-correlation:
+	tclsh scripts/rc_correlation.tcl $(RC_DATABASE) -paths $(RC_PATHS) \
+	  -capacitance_pct $(RC_CAPACITANCE_PCT) -delay_pct $(RC_DELAY_PCT) -out $(CHECKS)/rc_correlation
+
 # Every check runs and counts, whatever the others give.
-CHECK_TARGETS := scan-shift xcheck xcheck-netlist clock-report
+CHECK_TARGETS := scan-shift xcheck xcheck-netlist clock-report rc-correlation
 
 checks:
 	@passed=0; failed=0; \
