@@ -108,12 +108,13 @@ finish: route
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-function place ci-early check-floorplan
+CI_STEPS := place ci-early check-floorplan
 
-# Every step runs and counts. Steps after a failed placement have nothing to
-# judge, so they count as failed.
+# The bench runs beside the flow. Every step runs and counts, and the steps
+# after a failed placement have nothing to judge, so they count as failed.
 ci:
-	@passed=0; failed=0; placed=1; \
+	@mkdir -p $(SIGNOFF); passed=0; failed=0; placed=1; \
+	$(MAKE) --no-print-directory ci-function > $(SIGNOFF)/ci_function.log 2>&1 & bench=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: step $$step"; \
 	  if [ $$placed = 1 ] && $(MAKE) --no-print-directory $$step; then \
@@ -123,6 +124,9 @@ ci:
 	    if [ $$step = place ]; then placed=0; fi; \
 	  fi; \
 	done; \
+	echo "ci: step ci-function"; \
+	if wait $$bench; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step ci-function failed"; fi; \
+	cat $(SIGNOFF)/ci_function.log; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 

@@ -31,3 +31,41 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 # The kit copies of the SRAM views drop the 0.04 ns limit of the address and
 # mask pins, which no kit cell meets at the slow corner. This limit holds them.
 set_max_transition 1.0 [current_design]
+
+# ----------------------------------------------------------------------------
+# Record FIFO crossings
+# ----------------------------------------------------------------------------
+
+# Handshake flags and Gray pointers reach the other clock only through the
+# first stage of a synchronizer. The clocks have no phase relation, so each
+# such path is bounded to 10 ns, under one clk_px period, which keeps the
+# bits of a pointer within one cycle of each other, and hold is not checked.
+set into_px [get_pins {
+  u_rec_fifo/u_rec_request_px/stage_1*/D
+  u_rec_fifo/u_rec_acknowledge_px/stage_1*/D
+  u_rec_fifo/u_read_pointer_px/stage_1*/D
+}]
+set into_rec [get_pins {
+  u_rec_fifo/u_px_request_rec/stage_1*/D
+  u_rec_fifo/u_px_acknowledge_rec/stage_1*/D
+  u_rec_fifo/u_write_pointer_rec/stage_1*/D
+}]
+
+# Flags and read pointer into clk_px are bounded, as said above.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_rec] -to $into_px
+# Hold is not checked, because the two clocks are unrelated.
+set_false_path -hold -from [get_clocks clk_rec] -to $into_px
+
+# Flags and write pointer into clk_rec are bounded, as said above.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_px] -to $into_rec
+# Hold is not checked, because the two clocks are unrelated.
+set_false_path -hold -from [get_clocks clk_px] -to $into_rec
+
+# A FIFO word is taken into the transmitter only after its write pointer has
+# passed both clk_rec synchronizer stages, so the word's own path is bounded
+# to one clk_rec period. Only paths from clk_px are meant, so every register
+# of the transmitter can be named.
+set words [get_pins u_rec_tx/*/D]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_px] -to $words
+# Hold is not checked, because the two clocks are unrelated.
+set_false_path -hold -from [get_clocks clk_px] -to $words

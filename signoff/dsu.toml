@@ -78,6 +78,31 @@ name   = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
 reason = "the SRAM views limit these pins to 0.04 ns, which no kit cell meets at the slow corner; the SDC's 1.0 ns limit holds them"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rec_fifo/px_request", "u_rec_fifo/px_acknowledge", "u_rec_fifo/write_pointer_published"]
+reason = "record FIFO clear handshake and Gray write pointer, into clk_rec"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rec_fifo/rec_request", "u_rec_fifo/rec_acknowledge", "u_rec_fifo/read_pointer", "u_rec_fifo/read_binary"]
+reason = "record FIFO clear handshake and Gray read pointer, into clk_px; synthesis names the pointer's top bit after its binary alias"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rec_fifo/storage*"]
+reason = "record FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_px_n", "rst_rec_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each released through its own reset synchronizer"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
