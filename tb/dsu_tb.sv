@@ -385,8 +385,8 @@ module dsu_tb;
   task automatic drive_word(logic [55:0] word);
     px_in_valid <= 1'b1;
     px_in_data  <= word;
-    word_index++;
     expect_score(word);
+    word_index++;
   endtask
 
   task automatic step_stimulus();
@@ -796,9 +796,12 @@ module dsu_tb;
     lost_in_window = 0;
   endtask
 
-  // A reset of the pixel domain may cut a sheet's records short, never reorder them.
+  // A reset of the pixel domain may cut a sheet's records short, never
+  // reorder them. The flags field numbers the reset that cut the group.
   task automatic skip_prefix_group();
-    while (entry_class(record_index) == RECORD_PREFIX) begin
+    logic [7:0] group;
+    group = records[record_index][247:240];
+    while (entry_class(record_index) == RECORD_PREFIX && records[record_index][247:240] == group) begin
       prefix_missing++;
       record_index++;
     end

@@ -307,6 +307,7 @@ class Scenario:
         self.tolerance = [tolerance_entry(0xFFF, 0x10)] * 16
         self.tolerance_active = list(self.tolerance)
         self.sheet_begin = 0
+        self.resets = 0
         self.notes = []
 
     # ------------------------------------------------------------------------
@@ -496,10 +497,13 @@ class Scenario:
         self.harvest()
 
         # Records of the cut sheet may arrive in part, never its summary.
+        self.resets += 1
+        group = self.resets & 0xFF
         kept = self.expected[:self.sheet_begin]
         for entry in self.expected[self.sheet_begin:]:
             if not entry.user:
                 entry.kind = RECORD_PREFIX
+                entry.flags = group
                 kept.append(entry)
         self.expected = kept
 
@@ -508,7 +512,7 @@ class Scenario:
         shadow.idle(20000)
         for record in shadow.records[known:]:
             if not record[3]:
-                self.expected.append(Expected(RECORD_PREFIX, record[:3], 0))
+                self.expected.append(Expected(RECORD_PREFIX, record[:3], 0, flags=group))
 
         self.models.reset_px()
         self.harvested = len(self.model.records)
