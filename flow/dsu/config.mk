@@ -57,6 +57,11 @@ export ABC_AREA              = 1
 export ADDER_MAP_FILE        =
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
+# Delay target of the default mapping, below the period to leave room for
+# wires, scan muxes and OCV, and the modules that need the sized script.
+export SYNTH_MAP_TARGET_PS   = 8000
+export SYNTH_SIZED_MODULES   = dsu_cordic
+
 # ----------------------------------------------------------------------------
 # Floorplan, power grid and placement
 # ----------------------------------------------------------------------------

@@ -66,18 +66,21 @@ opt
 
 setundef -zero
 
-set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_area.script \
-  {*}$liberty_args {*}$dont_use_args]
-if {[info exists ::env(ABC_CLOCK_PERIOD_IN_PS)] && $::env(ABC_CLOCK_PERIOD_IN_PS) ne ""} {
-  lappend abc_args -D $::env(ABC_CLOCK_PERIOD_IN_PS)
-}
 set constraints [open $::env(OBJECTS_DIR)/abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
-lappend abc_args -constr $::env(OBJECTS_DIR)/abc.constr
+set abc_common [list {*}$liberty_args {*}$dont_use_args -constr $::env(OBJECTS_DIR)/abc.constr]
 
-abc {*}$abc_args
+# The flow's sized script gives about 1.8 times the cells of ABC's own
+# delay-driven one. Only the modules named in SYNTH_SIZED_MODULES, whose
+# stages missed the period with the smaller mapping, take it.
+foreach module $::env(SYNTH_SIZED_MODULES) {
+  abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$abc_common \
+    -D $::env(ABC_CLOCK_PERIOD_IN_PS) *${module}*
+}
+
+abc {*}$abc_common -D $::env(SYNTH_MAP_TARGET_PS)
 
 splitnets
 opt_clean -purge
