@@ -37,7 +37,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=labels", "+test=forwarding", "+test=capacity", "+test=backpressure",
-                 "+test=resets", "+test=config", "+test=limits", "+test=stream"]
+                 "+test=resets", "+test=config", "+test=limits", "+test=stream",
+                 "+test=colours"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dsu_model.py",

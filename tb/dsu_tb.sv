@@ -27,11 +27,13 @@ module dsu_tb;
   localparam logic [7:0] OP_WORDS       = 8'h01;
   localparam logic [7:0] OP_IDLE        = 8'h02;
   localparam logic [7:0] OP_NOISE       = 8'h03;
+  localparam logic [7:0] OP_NOISE_PAIR  = 8'h04;
   localparam logic [7:0] OP_PX_RESET    = 8'h10;
   localparam logic [7:0] OP_REC_RESET   = 8'h11;
   localparam logic [7:0] OP_READY       = 8'h12;
   localparam logic [7:0] OP_WAIT_SHEET  = 8'h13;
   localparam logic [7:0] OP_WAIT_RECORD = 8'h14;
+  localparam logic [7:0] OP_TEST_MODE   = 8'h15;
   localparam logic [7:0] OP_LIMIT       = 8'h20;
 
   // score entries
@@ -334,7 +336,7 @@ module dsu_tb;
         stimulus_done = 1'b1;
         op_left = 0;
       end
-      OP_WORDS, OP_IDLE, OP_NOISE: begin
+      OP_WORDS, OP_IDLE, OP_NOISE, OP_NOISE_PAIR: begin
       end
       OP_WAIT_SHEET: begin
         wait_target = op_arg;
@@ -366,6 +368,10 @@ module dsu_tb;
       end
       OP_LIMIT: begin
         watchdog_limit = op_left;
+        op_left = 0;
+      end
+      OP_TEST_MODE: begin
+        test_mode <= op_arg[0];
         op_left = 0;
       end
       default: begin
@@ -412,6 +418,16 @@ module dsu_tb;
         noise_state = xorshift(noise_state);
         random_bits[31:0] = noise_state;
         drive_word(op_data ^ (random_bits[55:0] & op_arg[55:0]));
+        op_left--;
+      end
+      // One random colour on both sides, with its own offset on the scan side
+      OP_NOISE_PAIR: begin
+        noise_state = xorshift(noise_state);
+        random_bits[63:32] = noise_state;
+        noise_state = xorshift(noise_state);
+        random_bits[31:0] = noise_state;
+        drive_word(op_data ^ {8'd0, random_bits[55:32] & op_arg[23:0], random_bits[55:32] & op_arg[23:0]}
+                           ^ {8'd0, random_bits[23:0] & op_arg[47:24], 24'd0});
         op_left--;
       end
       OP_IDLE: begin

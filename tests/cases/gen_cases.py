@@ -8,6 +8,7 @@ import argparse
 import copy
 import math
 import os
+import random
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -28,11 +29,13 @@ OP_END = 0x00
 OP_WORDS = 0x01
 OP_IDLE = 0x02
 OP_NOISE = 0x03
+OP_NOISE_PAIR = 0x04
 OP_PX_RESET = 0x10
 OP_REC_RESET = 0x11
 OP_READY = 0x12
 OP_WAIT_SHEET = 0x13
 OP_WAIT_RECORD = 0x14
+OP_TEST_MODE = 0x15
 OP_LIMIT = 0x20
 
 SCORE_END = 0x0
@@ -412,6 +415,19 @@ class Scenario:
             bits = ((high << 32) | self.noise_state) & ((1 << 56) - 1)
             self._cycle_word(base ^ (bits & mask))
 
+    # One random colour on both sides, the scan side offset by its own bits
+    def noise_pair(self, base, common, scan_only, count):
+        self._operation(OP_NOISE_PAIR, count, common | (scan_only << 24), base)
+        for _ in range(count):
+            self.noise_state = xorshift(self.noise_state)
+            colour = self.noise_state & 0xFFFFFF & common
+            self.noise_state = xorshift(self.noise_state)
+            offset = self.noise_state & 0xFFFFFF & scan_only
+            self._cycle_word(base ^ (colour << 24) ^ colour ^ (offset << 24))
+
+    def test_mode(self, level):
+        self._operation(OP_TEST_MODE, 0, level)
+
     def idle(self, count):
         if count <= 0:
             return
@@ -459,6 +475,7 @@ class Scenario:
         self._operation(OP_WAIT_SHEET, MINIMUM_WAIT, self.bench_summaries)
         self.cycle += 10 ** 6
         self.harvest()
+        self.sheet_begin = len(self.expected)
 
     # ------------------------------------------------------------------------
     # Sheets
@@ -643,7 +660,7 @@ class Scenario:
     def cycle_estimate(self):
         total = 0
         for (code, count, argument, data) in self.operations:
-            if code in (OP_WORDS, OP_IDLE, OP_NOISE):
+            if code in (OP_WORDS, OP_IDLE, OP_NOISE, OP_NOISE_PAIR):
                 total += count
             elif code in (OP_WAIT_SHEET, OP_WAIT_RECORD):
                 total += 3000
@@ -948,6 +965,40 @@ def run_labels(factory, probe):
     Row(plain(), length=24).emit(scenario)
     scenario.end_sheet()
     scenario.wait_sheet()
+
+    # a chain of merges: every previous-row entry is relabelled, then read
+    scenario.start_sheet()
+    Row(plain()).dots(0, 4, 256, DARK).emit(scenario)
+    row = Row(plain())
+    for k in range(255):
+        row.paint(4 * k + 1, 4 * k + 3, DARK)
+    row.emit(scenario)
+    Row(plain(), length=40).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+
+    # a merge relabels a run stored earlier in the same row
+    scenario.start_sheet()
+    motifs = range(0, 2400, 40)
+    row = Row(plain())
+    for offset in motifs:
+        row.paint(offset + 20, offset + 20, DARK)
+    row.emit(scenario)
+    row = Row(plain())
+    for offset in motifs:
+        row.paint(offset + 10, offset + 10, DARK).paint(offset + 20, offset + 20, DARK)
+    row.emit(scenario)
+    row = Row(plain())
+    for offset in motifs:
+        row.paint(offset + 8, offset + 9, DARK).paint(offset + 11, offset + 21, DARK)
+    row.emit(scenario)
+    row = Row(plain())
+    for offset in motifs:
+        row.paint(offset + 8, offset + 8, DARK)
+    row.emit(scenario)
+    Row(plain(), length=40).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
     return scenario
 
 
@@ -1062,6 +1113,15 @@ def run_capacity(factory, probe):
 
     scenario.start_sheet()
     Row(plain(), length=64).dots(10, 9, 5, DARK).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+
+    # new runs while 256 blobs are open, then a run over the dropped ones
+    scenario.start_sheet()
+    Row(plain()).dots(100, 2, 256, DARK).emit(scenario)
+    Row(plain()).dots(0, 2, 3, DARK).dots(100, 2, 253, DARK).emit(scenario)
+    Row(plain()).paint(0, 5, DARK).emit(scenario)
+    Row(plain(), length=20).emit(scenario)
     scenario.end_sheet()
     scenario.wait_sheet()
     return scenario
@@ -1216,6 +1276,38 @@ def run_resets(factory, probe):
     Row(plain(), length=90).dots(5, 4, 20, grey).emit(scenario)
     scenario.end_sheet()
     scenario.wait_sheet()
+
+    # thresholds return to their reset values
+    faint = shade(0.1)
+    scenario.words(config_word(ADDRESS_MIN_AREA, 5))
+    scenario.words(config_word(ADDRESS_MIN_PEAK, 250))
+    scenario.idle(4)
+    scenario.px_reset_assert(0.45)
+    scenario.idle(3)
+    scenario.px_reset_release(0.7)
+    scenario.idle(2)
+    for tag, entry in enumerate(FLAT_TOLERANCE):
+        scenario.words(config_word(ADDRESS_TOL + tag, entry))
+    scenario.start_sheet()
+    Row(plain(), length=60).dots(3, 6, 8, faint).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+
+    # resets straight from their ports in test mode
+    scenario.test_mode(1)
+    scenario.idle(4)
+    scenario.px_reset_assert(0.4)
+    scenario.rec_reset(REC_RESET_ASSERT, 0.3)
+    scenario.idle(6)
+    scenario.px_reset_release(0.5)
+    scenario.rec_reset(REC_RESET_RELEASE, 0.6)
+    scenario.idle(12)
+    configure_thresholds(scenario, FLAT_TOLERANCE)
+    scenario.start_sheet()
+    Row(plain(), length=60).dots(4, 5, 10, DARK).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+    scenario.test_mode(0)
     return scenario
 
 
@@ -1380,6 +1472,66 @@ def run_stream(factory, probe):
     configure_thresholds(scenario, tolerances, 1, 0)
     stream_sheet(scenario)
     scenario.wait_sheet()
+
+    # dropped-word count saturates
+    scenario.words(reserved_word(6, 0xABCDE), 65540)
+    scenario.start_sheet()
+    Row(plain(BACKGROUND_TAG), length=50).dots(10, 5, 3, DARK).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# Run 10: colour space
+# ----------------------------------------------------------------------------
+
+COLOUR_SEED = 0x5EED
+
+
+def random_table(generator):
+    return [(generator.randrange(1024) << 20) | (generator.randrange(1024) << 10) | generator.randrange(1024)
+            for _ in range(729)]
+
+
+def run_colours(factory, probe):
+    scenario = Scenario("colours", factory)
+    prologue(scenario, [tolerance_entry(0x200, 0x10)] * 16)
+
+    # random colours, scan offsets from one code to seven bits
+    offsets = [0x010101, 0x030303, 0x070707, 0x0F0F0F, 0x1F1F1F, 0x3F3F3F, 0x7F7F7F, 0x000000]
+    scenario.start_sheet()
+    for y in range(2):
+        for segment in range(16):
+            base = pixel_word(segment, (0, 0, 0), (0, 0, 0))
+            scenario.noise_pair(base, 0xFFFFFF, offsets[segment % len(offsets)], 256)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+
+    # greys, where both hue angles are undefined
+    scenario.start_sheet()
+    for value in range(256):
+        scenario.words(pixel_word(value & 15, (value, value, value), (value, value, value)))
+    for value in range(256):
+        scenario.words(pixel_word(value & 15, (value, value, min(255, value + 3)), (value, value, value)))
+    scenario.end_sheet()
+    scenario.wait_sheet()
+
+    # random nodes over the whole node format, delta E up to saturation
+    generator = random.Random(COLOUR_SEED)
+    scan_nodes = random_table(generator)
+    reference_nodes = random_table(generator)
+    for n in range(729):
+        scenario.words(config_word(ADDRESS_SCAN_NODE + n, scan_nodes[n]))
+        scenario.words(config_word(ADDRESS_REF_NODE + n, reference_nodes[n]))
+    tolerances = [tolerance_entry(0xFFF, 0x10)] * 8 + [tolerance_entry(0xFFE, 0xFF)] * 8
+    configure_thresholds(scenario, tolerances)
+    scenario.start_sheet()
+    for y in range(2):
+        for segment in range(16):
+            scenario.noise(pixel_word(segment, (0, 0, 0), (0, 0, 0)), (1 << 48) - 1, 256)
+    scenario.end_sheet()
+    scenario.wait_sheet()
     return scenario
 
 
@@ -1397,6 +1549,7 @@ RUNS = {
     "config": run_config,
     "limits": run_limits,
     "stream": run_stream,
+    "colours": run_colours,
 }
 
 
