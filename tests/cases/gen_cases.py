@@ -562,6 +562,7 @@ class Scenario:
                                (self.name, len(summaries), self.model_summaries))
         for sheet, flags in self.summary_flags.items():
             self.expected[summaries[sheet]].flags |= flags
+        self._keep_exact_without_drops()
         self._compare_timings()
         for sheet in sorted(self.optional_sheets, reverse=True):
             self._make_optional(sheet, *self.optional_sheets[sheet])
@@ -614,6 +615,16 @@ class Scenario:
                     set_summary_field(summary.low, name, min(summary_field(summary.low, name), min(values)))
                     set_summary_field(summary.high, name, max(summary_field(summary.high, name), max(values)))
                     self.notes.append("sheet %d: %s from %d to %d" % (sheet, name, min(values), max(values)))
+
+    # A sheet planned with optional records stays exact when no FIFO timing
+    # leaves a run without a label.
+    def _keep_exact_without_drops(self):
+        timings = [self._segments(records) for records in self.models.final_records()]
+        for sheet in list(self.optional_sheets):
+            counts = [summary_field(segments[sheet][1], "runs_no_label") for segments in timings]
+            if max(counts) == 0:
+                del self.optional_sheets[sheet]
+                self.notes.append("sheet %d: no run without a label under any FIFO timing, records exact" % sheet)
 
     def _segments(self, records):
         segments = []
@@ -1113,6 +1124,14 @@ def run_capacity(factory, probe):
 
     scenario.start_sheet()
     Row(plain(), length=64).dots(10, 9, 5, DARK).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+
+    # a flush of a few open labels far apart
+    scenario.start_sheet()
+    Row(plain()).dots(0, 2, 200, DARK).emit(scenario)
+    Row(plain()).dots(0, 2, 1, DARK).dots(368, 2, 1, DARK).dots(398, 2, 1, DARK).dots(1000, 2, 1, DARK).emit(scenario)
+    Row(plain(), length=30).emit(scenario)
     scenario.end_sheet()
     scenario.wait_sheet()
 
