@@ -1,0 +1,188 @@
+.. ===========================================================================
+.. design_review.rst
+.. Findings of the plan's design review and their cover
+.. ===========================================================================
+
+====================================
+DSU design review findings
+====================================
+
+1 Review
+========
+
+The architecture plan was reviewed against the requirements before any
+design work, from three sides: ordinary operation, limits and mode changes,
+and the budgets. Each finding below was shown with a concrete failing case,
+and the plan was corrected before the specification was written. A second
+reading of the corrected plan found six more cases (section 3).
+
+2 Findings of the first review
+==============================
+
+The table gives each finding, its severity, the fix taken into the plan and
+the bench run or flow run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Merged-away labels were freed only when their whole blob ended, so a
+       streak with a speck every four rows held one label per speck and ran
+       out of labels with one blob open.
+     - high
+     - Labels name blobs only. The label maps hold each stored run's blob, so
+       a merged-away label is free once its record is folded into the winner.
+     - Bench run ``labels``
+   * - 2
+     - With labels stored in the line buffer, 128 open blobs and 128 stale
+       labels filled the 256 labels, and the next isolated run was dropped.
+     - high
+     - As for finding 1. The line buffer holds start and end only, and both
+       label maps are rewritten on every merge.
+     - Bench run ``labels``
+   * - 3
+     - Record updates forwarded only between adjacent cycles, while a write
+       lands two edges after its read, so dotted runs under one run kept one
+       update of three.
+     - high
+     - Every record read is compared with all pending writes and the newest
+       is forwarded. A port 1 read never addresses the word written on port 0
+       in the same cycle.
+     - Bench run ``forwarding``
+   * - 4
+     - Ended blobs kept their labels until their record left, so rows of 128
+       blobs ending and starting dropped runs with fewer than 256 open.
+     - high
+     - A blob ends as soon as the walk passes its last previous-row run
+       untouched. The specification states the label capacity and the drain
+       rate.
+     - Bench run ``capacity``
+   * - 5
+     - Under back-pressure longer than a row, records were dropped after a
+       row, and the summary record with them.
+     - high
+     - Records are never dropped. Waiting blobs keep their labels, new runs
+       are dropped and counted, and the summary has its own register.
+     - Bench run ``backpressure``
+   * - 6
+     - A clk_px reset mid-sheet misframed the rest of the sheet, and a clk_rec
+       reset made the FIFO look empty, so records vanished uncounted.
+     - high
+     - A start-of-sheet kind frames sheets. While the reader is in reset the
+       FIFO looks full to the writer, and records lost to a reset are counted.
+     - Bench run ``resets``
+   * - 7
+     - A tolerance write right after an end of sheet was applied while the
+       sheet's last pixels were still in the pipeline.
+     - medium
+     - Tolerance, severity and threshold writes go to shadow copies, made
+       active by a sheet marker at the stage that reads them.
+     - Bench run ``config``
+   * - 8
+     - A 20-bit severity sum saturated on an ordinary two-row line.
+     - medium
+     - Records hold a 28-bit sum, sent as a 4-bit exponent and a 16-bit
+       mantissa.
+     - Bench run ``limits``
+   * - 9
+     - The one-cycle merge as first planned took about 15.1 ns at ss with OCV.
+     - high
+     - Both labels are read a cycle ahead into registers that the relabel
+       also rewrites, so the merge cycle holds only compare, select,
+       broadcast, equality and write.
+     - Placed timing at ss of the merge path, in the placement run record
+   * - 10
+     - The macro rows could not be both flush with the core edge and 40 um
+       in, and row-end macros had no channel for their side pins.
+     - medium
+     - Macros sit 40 um in from the core edge with a 60 um channel on both
+       sides, row ends included.
+     - Floorplan check in CI (``scripts/check_floorplan.tcl``) and the placed layout picture
+   * - 11
+     - The planned size differed from the locked figure, with no tally by
+       unit.
+     - medium
+     - The plan gives a tally by unit, and the locked figure is a ceiling at
+       twice the estimate.
+     - Cells by unit at the first synthesis, in the synthesis run record
+   * - 12
+     - The latency budget left out the macro's input register and the first
+       square root, so L was at least 38.
+     - medium
+     - L is 38 at every DE_FRAC_BITS setting, with 2 cycles of reserve under
+       40.
+     - Bench figure ``latency_cycles`` (38), and the delta E unit test at DE_FRAC_BITS 8, 10 and 12 (30 stages each)
+
+3 Cases of the second reading
+=============================
+
+A second reading of the corrected plan found the six cases below. Each was
+fixed in the specification and the RTL before the units were written, and
+each has a directed test that runs on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Shadow copies made active by the end-of-sheet marker let a tolerance
+       written between sheets take effect one sheet late, or half on the
+       next sheet when the writes straddle the marker.
+     - high
+     - The copies become active when the start-of-sheet marker reaches the
+       stage that reads them, so a sheet is judged with every value written
+       before its start.
+     - Bench run ``config``; front-end unit test
+   * - S2
+     - With every word ignored until a start of sheet after reset, the first
+       sheet after a reset could not be configured and was scored from
+       unknown tables.
+     - high
+     - After a reset the block is outside a sheet, so configuration writes
+       are accepted at once and only pixels and end-of-sheet words are
+       dropped until a start of sheet.
+     - Bench runs ``config`` and ``resets``
+   * - S3
+     - A long run over 256 one-pixel runs took 256 walk cycles after its
+       end, and the runs that ended meanwhile were lost with no run queue.
+     - high
+     - The walk runs in step with x and retires each overlap while the run is
+       still open, and the run's totals are added when it ends.
+     - Bench run ``limits``; labeler unit test ``long_run_overlaps``
+   * - S4
+     - y_max was taken from the row counter when a blob left, so a blob that
+       waited for the FIFO got a later row.
+     - medium
+     - When the walk finds a blob ended, its record is rewritten in the
+       96-bit output format with y_max, and the label waits with it.
+     - Bench run ``backpressure``; labeler unit test ``back_pressure``
+   * - S5
+     - A crossed asynchronous reset cleared the FIFO read pointer while the
+       transmitter captured a record, which could then be corrupt or stale.
+     - high
+     - The FIFO pointers have no asynchronous reset. A reset requests a
+       clear, the other domain stops and acknowledges, and both pointers are
+       then cleared in their own domains.
+     - Bench run ``resets`` (eight resets while the transmitter loads);
+       record path unit tests and state search
+   * - S6
+     - A second sheet that ended while the first sheet's summary waited
+       overwrote the one summary register, and blobs of both sheets shared
+       the labels with no sheet mark.
+     - high
+     - A start of sheet that finds a summary waiting begins an unlabeled
+       sheet, scored but not labeled and counted in ``sheets_unlabeled`` of
+       the next summary.
+     - Bench run ``backpressure``; labeler unit test ``sheet_unlabeled``
