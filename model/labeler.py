@@ -19,35 +19,43 @@
 Each call except idle(n) is one clk_px cycle in which the event stands in
 the stage-37 registers. Every clk_px register of the three units is
 modelled at the cycle it changes, so label numbers, label reuse, record
-order and every count are exact as long as the record FIFO never looks
-full to its writer.
+order and every count are exact at the model's clock phase, and at any
+phase as long as the record FIFO never looks full to its writer.
 
-The record FIFO and the transmitter are the only approximate part. The
-model assumes 8 entries, an entry held until the third beat of its record
-has been transferred, clk_rec edges every 20 ns, and with the default
-fifo_timing "typical" a record seen by the transmitter at the second
-clk_rec edge after it was written and a freed entry seen by the writer at
-the third clk_px edge after the beat. With rec_tready high a record
-therefore leaves every 4.8 clk_px cycles. Labeler(fifo_timing="early") and
-Labeler(fifo_timing="late") take one edge less and one edge more each way.
-rec_ready(level) sets the rec_tready level the model assumes from the next
-cycle on (high after construction). Where the FIFO fills, the cycle in
-which a label returns to the free map can differ from the design, so which
-label a later run takes, the order within an end-of-sheet flush, the
-number of runs dropped for want of a label and whether a start of sheet
-is labeled can differ. The labeler specification, section 9, gives what
-stays exact.
+The record FIFO and the transmitter follow the RTL's synchronizer chains at
+an assumed clock phase, clk_rec edges every 20 ns with the first one 7 ns
+after the first clk_px edge. With the default fifo_timing "typical" every
+crossing takes two destination edges, as the RTL's synchronizers do, so
+the transmitter takes a record at the third clk_rec edge after the write
+pointer is published and the writer sees a freed entry after the second
+clk_px edge that follows the last beat. Labeler(fifo_timing="early") and
+Labeler(fifo_timing="late") take one edge less and one edge more at every
+crossing, and "late" puts clk_rec 10 ns later. rec_ready(level) sets the
+rec_tready level the model assumes from the next cycle on (high after
+construction). Where the design's clock phase differs from the model's and
+the FIFO fills, the cycle in which a label returns to the free map can
+differ from the design, so which label a later run takes, the order within
+an end-of-sheet flush, the number of runs dropped for want of a label and
+whether a start of sheet is labeled can differ. The labeler specification,
+section 9, gives what stays exact.
 
-reset_px() and reset_rec() act between two calls. After reset_rec() the
-FIFO looks full to the writer for RECORD_CLEAR_CYCLES cycles, and the
-records it held, the one being sent included, are counted in records_lost
-of the next summary. After reset_px() a record already in the transmitter
-is still sent whole.
+reset_px() and reset_rec() stand for a short reset pulse that falls just
+after the clk_px edge starting the next call's cycle. After reset_px() the
+record being sent and the records that the transmitter takes until the
+reset reaches the clk_rec side (at most two, chosen at the rec_tready level
+of the call) are still sent whole, every other record in the FIFO is
+dropped, and the writer waits for the clear. After reset_rec() the writer
+goes on until the reset reaches the clk_px side, then the FIFO looks full
+until the clear is done, and every record it held, the one being sent
+included, is counted in records_lost of the next summary, unless the
+clk_px side is still in its own clear when the reset reaches it.
 
 records lists every record that has entered the record FIFO and is not
 lost, in order. Records still inside the labeler appear after enough
 idle() cycles (drain() runs them out and returns the cycle count).
 """
+
+import math
 
 # ----------------------------------------------------------------------------
 # Sizes
@@ -69,16 +77,19 @@ COUNT8_LIMIT   = 0xFF
 # Record FIFO assumptions
 # ----------------------------------------------------------------------------
 
-PX_PERIOD           = 12.5
-REC_PERIOD          = 20.0
-RECORD_CLEAR_CYCLES = 12
+PX_PERIOD  = 12.5
+REC_PERIOD = 20.0
+HOLD_PX    = 8
+HOLD_REC   = 6
 
-# Offset of the first clk_rec edge (ns), clk_rec edges until the reader sees
-# a record, clk_px edges until the writer sees a freed entry
+# Offset of the first clk_rec edge (ns) and destination edges of every
+# synchronizer crossing. "typical" is the RTL with two-flop synchronizers at
+# the model's clock phase; "early" and "late" bracket it by one edge less and
+# one edge more at every crossing, "late" also with a later clk_rec phase.
 FIFO_TIMINGS = {
-    "typical": (7.0, 2, 3),
-    "early":   (7.0, 1, 2),
-    "late":    (17.0, 3, 4),
+    "typical": (7.0, 2),
+    "early":   (7.0, 1),
+    "late":    (17.0, 3),
 }
 
 # ----------------------------------------------------------------------------
@@ -155,43 +166,82 @@ def saturate(value, limit):
 # ----------------------------------------------------------------------------
 
 class RecordPort:
-    """Record FIFO, transmitter and port, in clk_px cycles."""
+    """Record FIFO, transmitter and port, in clk_px cycles.
+
+    Cycle c of the model lies between the clk_px edges at c and c + 1 times
+    PX_PERIOD, and a record pushed in cycle c is written at the second of
+    them. The clk_rec edges lie at offset + k REC_PERIOD."""
 
     def __init__(self, timing):
-        self.offset, self.write_to_read, self.read_to_write = FIFO_TIMINGS[timing]
+        self.offset, self.sync_edges = FIFO_TIMINGS[timing]
         self.sent = []
         self.entries = []
         self.ready_level = True
         self.next_edge = self.offset
-        self.clear_until = -1
-        self.lost_pending = None
-        self.reset()
-
-    def reset(self):
-        self.entries = []
-        self.beats_done = 0
         self.loaded = False
+        self.beats_done = 0
+        self.px_ready_cycle = 0
+        self.rec_stop_cycle = None
+        self.rec_clear_cycle = 0
+        self.rec_ready_cycle = 0
+        self.reader_blocked = None
+        self.px_pending_cycle = 0
+        self.lost_pending = None
+
+    # ------------------------------------------------------------------------
+    # Clock edges
+    # ------------------------------------------------------------------------
+
+    def rec_edge_after(self, time, count=1):
+        """Time of the count-th clk_rec edge after time."""
+        first = math.floor((time - self.offset) / REC_PERIOD) + 1
+        return self.offset + (first + count - 1) * REC_PERIOD
+
+    @staticmethod
+    def px_edge_after(time, count=1):
+        """Index of the count-th clk_px edge after time."""
+        return math.floor(time / PX_PERIOD) + count
+
+    # ------------------------------------------------------------------------
+    # Write side
+    # ------------------------------------------------------------------------
 
     def writer_count(self, cycle):
         """Entries the writer sees as taken in this cycle."""
         count = 0
         for entry in self.entries:
+            if entry["stale"]:
+                continue
             if entry["freed_seen"] is None or entry["freed_seen"] > cycle:
                 count += 1
         return count
 
     def ready(self, cycle):
-        if cycle < self.clear_until:
+        if cycle < self.px_ready_cycle:
+            return False
+        if self.rec_stop_cycle is not None and cycle >= self.rec_stop_cycle:
+            return False
+        if self.rec_clear_cycle <= cycle < self.rec_ready_cycle:
             return False
         return self.writer_count(cycle) < FIFO_DEPTH
 
+    # The write pointer is published at the edge after the write, and the
+    # transmitter takes the record at the edge after the synchronizer has
+    # passed it.
     def push(self, cycle, beats, user):
-        time = (cycle + 1) * PX_PERIOD
-        self.entries.append({"record": beats + (user,), "written": time, "freed_seen": None,
-                             "done": False})
+        published = (cycle + 2) * PX_PERIOD
+        self.entries.append({"record": beats + (user,), "published": published,
+                             "visible": self.rec_edge_after(published, self.sync_edges + 1),
+                             "freed_seen": None, "done": False, "stale": False})
+
+    # ------------------------------------------------------------------------
+    # Read side
+    # ------------------------------------------------------------------------
 
     def advance(self, cycle):
         """Run the clk_rec edges that fall in clk_px cycle `cycle`."""
+        if self.rec_stop_cycle is not None and cycle >= self.rec_stop_cycle:
+            self._rec_stop(cycle)
         limit = (cycle + 1) * PX_PERIOD
         while self.next_edge <= limit:
             self._edge(self.next_edge)
@@ -209,7 +259,7 @@ class RecordPort:
             return
         head = waiting[0]
         if not self.loaded:
-            if self._visible(head, time):
+            if self._takes(head, time):
                 self.loaded = True
                 self.beats_done = 0
             return
@@ -220,17 +270,17 @@ class RecordPort:
             return
         head["done"] = True
         self.sent.append(head["record"])
-        edge_cycle = int(time // PX_PERIOD)
-        head["freed_seen"] = edge_cycle + self.read_to_write
+        head["freed_seen"] = int(time // PX_PERIOD) + self.sync_edges
         self.loaded = False
-        if len(waiting) > 1 and self._visible(waiting[1], time):
+        if len(waiting) > 1 and self._takes(waiting[1], time):
             self.loaded = True
             self.beats_done = 0
 
-    def _visible(self, entry, time):
-        written = (entry["written"] - self.offset) // REC_PERIOD
-        now = (time - self.offset) // REC_PERIOD
-        return now - written >= self.write_to_read
+    def _takes(self, entry, time):
+        blocked = self.reader_blocked
+        if blocked is not None and blocked[0] < time <= blocked[1]:
+            return False
+        return time >= entry["visible"]
 
     def pending(self):
         return [entry["record"] for entry in self.entries if not entry["done"]]
@@ -238,20 +288,106 @@ class RecordPort:
     def busy(self):
         return any(not entry["done"] for entry in self.entries)
 
-    def reset_rec(self, cycle):
-        lost = len(self.pending())
-        self.reset()
-        self.clear_until = cycle + RECORD_CLEAR_CYCLES
-        self.lost_pending = (self.clear_until, lost)
+    def settled(self, cycle):
+        """No clear, stop or records_lost pulse still to come."""
+        return (self.lost_pending is None and self.rec_stop_cycle is None
+                and cycle >= self.px_ready_cycle and cycle >= self.rec_ready_cycle)
 
-    def reset_px(self):
-        waiting = [entry for entry in self.entries if not entry["done"]]
-        keep = []
-        if self.loaded and waiting:
-            keep = [waiting[0]]
-        self.entries = keep
-        if not keep:
+    # ------------------------------------------------------------------------
+    # Resets, each a short pulse that falls just after the clk_px edge that
+    # starts cycle `cycle`
+    # ------------------------------------------------------------------------
+
+    # The reader goes on taking records until request A reaches it, and those
+    # it takes are sent whole. The records it takes are chosen here at the
+    # current rec_tready level, and every other entry is dropped. A record
+    # written at the edge before the reset is never published.
+    def reset_px(self, cycle):
+        sync = self.sync_edges
+        request = cycle + sync + 1
+        stop = self.rec_edge_after(request * PX_PERIOD, sync + 1)
+
+        taken = set()
+        waiting = [entry for entry in self.entries
+                   if not entry["done"] and entry["published"] <= cycle * PX_PERIOD]
+        loaded = self.loaded
+        beats = self.beats_done
+        if loaded and waiting:
+            taken.add(id(waiting[0]))
+        position = 0
+        edge = self.next_edge
+        while edge < stop and position < len(waiting):
+            if not loaded:
+                if self._takes(waiting[position], edge):
+                    loaded = True
+                    beats = 0
+                    taken.add(id(waiting[position]))
+            elif self.ready_level:
+                beats += 1
+                if beats == 3:
+                    loaded = False
+                    position += 1
+                    if position < len(waiting) and self._takes(waiting[position], edge):
+                        loaded = True
+                        beats = 0
+                        taken.add(id(waiting[position]))
+            edge += REC_PERIOD
+
+        kept = []
+        for entry in waiting:
+            if id(entry) in taken:
+                entry["stale"] = True
+                kept.append(entry)
+        self.entries = kept
+        if not kept:
             self.loaded = False
+
+        # clear of both pointers, handshake A
+        release = cycle + 2
+        hold_done = release + sync + HOLD_PX
+        seen = self.rec_edge_after(request * PX_PERIOD, sync)
+        acknowledge = seen + 2 * REC_PERIOD
+        grant = max(hold_done + 1, self.px_edge_after(acknowledge, sync) + 1)
+        request_low = self.rec_edge_after((grant + 1) * PX_PERIOD, sync)
+        self.px_ready_cycle = self.px_edge_after(request_low + REC_PERIOD, sync)
+        self.px_pending_cycle = grant + 1
+
+        # counters of the clk_px side restart, so a pending count is dropped
+        self.lost_pending = None
+
+    # The transmitter stops at once. The writer goes on until request B
+    # reaches it, and every record in the FIFO then is lost and counted. A
+    # record left over from a clk_px reset is held by the transmitter alone,
+    # so it is lost without a count.
+    def reset_rec(self, cycle):
+        sync = self.sync_edges
+        fall = cycle * PX_PERIOD
+        self.loaded = False
+        self.beats_done = 0
+        self.entries = [entry for entry in self.entries if not entry["stale"]]
+        request = self.rec_edge_after(fall, sync + 1)
+        stop = self.px_edge_after(request, sync)
+        self.rec_stop_cycle = stop
+        self.rec_clear_cycle = stop
+
+        # clear of both pointers, handshake B
+        release = self.rec_edge_after(fall, 2)
+        hold_done = release + (sync + HOLD_REC) * REC_PERIOD
+        acknowledge = (stop + 2) * PX_PERIOD
+        grant = max(hold_done + REC_PERIOD, self.rec_edge_after(acknowledge, sync) + REC_PERIOD)
+        request_low = grant + REC_PERIOD
+        running = self.px_edge_after(request_low, sync) + 1
+        self.rec_ready_cycle = running
+        self.reader_blocked = (fall, self.rec_edge_after(running * PX_PERIOD, sync))
+
+    # No count is reported while the clk_px side still runs its own clear.
+    def _rec_stop(self, cycle):
+        lost = len(self.pending())
+        self.entries = []
+        self.loaded = False
+        self.rec_stop_cycle = None
+        if cycle >= self.px_pending_cycle:
+            self.lost_pending = (cycle + 1, lost)
 
     def take_lost(self, cycle):
         """records_lost pulse, as (count) in the cycle it reaches the writer."""
@@ -321,7 +457,7 @@ class Labeler:
         self.port.ready_level = bool(level)
 
     def reset_px(self):
-        self.port.reset_px()
+        self.port.reset_px(self.cycle)
         self._reset_px_state()
 
     def reset_rec(self):
@@ -404,7 +540,7 @@ class Labeler:
                 and self.compute_line == [None, None] and not self.waiting
                 and not self.send_busy and self.output is None
                 and not (self.summary_pending and self.flush_done)
-                and self.port.lost_pending is None and self.port.clear_until <= self.cycle)
+                and self.port.settled(self.cycle))
 
     def _skip(self, n):
         self.candidate = next((label for label in range(LABEL_COUNT) if self.free[label]), None)

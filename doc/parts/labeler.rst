@@ -412,25 +412,45 @@ stage 37. A start of sheet that reaches stage 37 later is labeled.
 that decides a label number, a free-map change, an item, a request or a
 record is modelled at the cycle it changes, and the unit testbench checks
 the records of the model and of the design against each other cycle by
-cycle. The record FIFO and the transmitter are approximate. The model takes
-them as listed below.
+cycle. The record FIFO and the transmitter are modelled through their
+synchronizer chains at an assumed clock phase, as listed below for the
+default timing ``"typical"``.
 
 =================================== =======================================
 Assumption                          Value
 =================================== =======================================
 FIFO depth                          8 records, an entry held until the third
                                     beat of its record is transferred
-Record seen by the transmitter      At the second ``clk_rec`` edge after the
-                                    write
-Entry freed as seen by the writer   At the third ``clk_px`` edge after the
-                                    last beat
 ``clk_rec`` edges                   Every 20 ns, 7 ns after the first
                                     ``clk_px`` edge
-Drain with ``rec_tready`` high      One record per 4.8 ``clk_px`` cycles
-FIFO after ``reset_rec()``          Looks full for 12 cycles, then a
-                                    ``records_lost`` pulse with the records it
-                                    held, the one being sent included
+Crossing                            Two destination edges, as ``dsu_sync``
+Record taken by the transmitter     At the third ``clk_rec`` edge after the
+                                    write pointer is published, one
+                                    ``clk_px`` edge after the write
+Entry freed as seen by the writer   From the cycle after the second
+                                    ``clk_px`` edge that follows the last
+                                    beat
+``reset_px()``                      A short pulse. The record being sent and
+                                    those the transmitter takes until
+                                    request A reaches it are sent, and the
+                                    writer waits for the clear
+``reset_rec()``                     A short pulse. The writer goes on until
+                                    request B reaches it, the FIFO then looks
+                                    full until the clear is done, and one
+                                    ``records_lost`` pulse counts every
+                                    record it held
 =================================== =======================================
+
+The timings ``"early"`` and ``"late"`` take one destination edge less and
+one more at every crossing, and ``"late"`` puts ``clk_rec`` 10 ns later. The
+record path's unit test ``model_timing`` replays 60,000 cycles of writes,
+``rec_tready`` levels and resets of each domain, alone and in pairs up to 40
+cycles apart, through the RTL and through the model's FIFO with the typical
+timing. ``record_ready``, every write, every ``records_lost`` pulse and count
+and the edge of every record's last beat agree in every cycle. The model
+picks the records that the transmitter still takes after a ``clk_px`` reset
+at the ``rec_tready`` level of the call, so the test holds ``rec_tready``
+still around each ``clk_px`` reset.
 
 Besides the calls of the testbench interface (``sheet_start``, ``pixel``,
 ``sheet_end``, ``word_dropped``, ``idle``, ``reset_px``, ``reset_rec`` and
@@ -449,13 +469,15 @@ Call                           Use
 ``decode_summary``
 ============================== ===============================================
 
-With these assumptions the model equals the design bit for bit and cycle
-for cycle whenever the FIFO never looks full to its writer. With
-``rec_tready`` high that holds as long as no more than 30 records leave
-back to back, because the FIFO gains one entry in 24 cycles while records
-leave at the labeler's full rate (32 in the model before it first looked
-full). Where the FIFO does fill, the cycle in which a label returns can differ
-by a few cycles. What stays exact then is listed below.
+At the model's clock phase the model therefore equals the design bit for
+bit and cycle for cycle, whether or not the FIFO fills. A testbench whose
+``clk_rec`` phase against the model's cycles is not known, as after waiting
+for a record, can rely on the model alone while the FIFO never looks full
+to its writer. With ``rec_tready`` high that holds for the first 33 records
+written at the labeler's full rate, because the FIFO gains one entry in 24
+cycles while records leave at that rate. Where the FIFO does fill, the cycle
+in which a label returns can differ by a few cycles. What stays exact then
+is listed below.
 
 * The contents of every blob record, and the order of the records of one
   row, as long as no run is dropped for want of a label.
@@ -466,9 +488,9 @@ by a few cycles. What stays exact then is listed below.
 
 For ``runs_no_label`` and for whether a start of sheet near the end of a
 drain is labeled, a testbench can take the range between the model with
-``fifo_timing`` set to ``"early"`` and to ``"late"``. The unit testbench
-replays the record-ready schedule of the model, so that range has not yet
-been checked against the record FIFO of the design.
+``fifo_timing`` set to ``"early"`` and to ``"late"``. That range rests on
+the bracket of one edge at every crossing and has not been checked against
+the design at every clock phase.
 
 10 Ports
 ========
@@ -570,11 +592,13 @@ discarded, a waiting summary is discarded, the counters are cleared, and
 the active thresholds return to 1 and 0. The labeler is then outside a
 sheet until the next start of sheet.
 
-A ``clk_rec`` reset alone reaches the labeler only through the FIFO. While
-the FIFO clears it looks full, so a record waits in the port register with
-its label held, retired blobs keep their labels and the walk goes on. The
-records the FIFO lost arrive as one ``records_lost_valid`` pulse, whose
-count goes into ``records_lost`` of the next summary loaded. A pulse in the
+A ``clk_rec`` reset alone reaches the labeler only through the FIFO. The
+FIFO still takes records for 5 to 8 ``clk_px`` edges after ``rst_rec_n``
+falls, and these are lost with the rest. While the FIFO then clears it
+looks full, so a record waits in the port register with its label held,
+retired blobs keep their labels and the walk goes on. The records the FIFO
+lost arrive as one ``records_lost_valid`` pulse, whose count goes into
+``records_lost`` of the next summary loaded. A pulse in the
 cycle a summary is loaded counts in the following summary.
 
 12 Sizes and timing
