@@ -49,14 +49,15 @@ the record being sent still counts as held by the FIFO.
 Eight entries cover the round trip at the port's full rate with room for
 the labeler's bursts. With ``rec_tready`` held high, a record written into
 an empty FIFO is offered 3 or 4 ``clk_rec`` edges later, its three beats
-take three more, and the writer sees the freed entry 2 to 4 ``clk_px``
-edges after the last beat. An entry is therefore busy for about 190 ns
-while records leave every 60 ns, and four entries would keep the port
-busy. The labeler writes at most one record every 4 ``clk_px`` cycles, so
-at its full rate the FIFO gains one entry in every six records, and the
-eight entries take about 30 records in a row before the FIFO first looks
-full. A ``clk_rec`` reset discards at most eight records, which
-``records_lost_count`` holds in 4 bits.
+take three more, and the writer sees the freed entry after the second
+``clk_px`` edge that follows the last beat. An entry is therefore busy for
+138 to 150 ns while records leave every 60 ns, and three entries keep the
+port busy. The labeler writes at most one record every 4 ``clk_px``
+cycles, so at its full rate the FIFO gains one entry in every six records.
+The writer first has to wait after 33 to 35 records written at that rate,
+depending on the phase of the burst against ``clk_rec``. A ``clk_rec``
+reset discards at most eight records, which ``records_lost_count`` holds in
+4 bits.
 
 2.2 Pointers
 ------------
@@ -154,7 +155,8 @@ edges at which the internal ``clk_px`` and ``clk_rec`` resets end
 Event                                                Count
 ==================================================== ===========================
 ``rst_px_n`` falls to ``record_ready`` low           At once
-``rst_px_n`` falls to the reader stopped             3 to 5 ``clk_rec`` edges
+``rst_px_n`` falls to the last take of a record      3 or 4 ``clk_rec`` edges, 5
+                                                     with ``sync_jitter.sv``
 E2 to ``record_ready`` high, reader idle             18 to 20 ``clk_px`` edges
 E2 to ``record_ready`` high at power-up              18 to 21 ``clk_px`` edges
 ``rst_rec_n`` falls to ``rec_tvalid`` low            At once
@@ -165,8 +167,14 @@ Write to ``rec_tvalid``, FIFO empty                  3 or 4 ``clk_rec`` edges
 Last beat to a freed entry seen by the writer        2 to 4 ``clk_px`` edges
 ==================================================== ===========================
 
-After a px reset the reader takes records until request A reaches it, and
-the transmitter may take up to two records in that time.
+After a px reset the reader takes records until request A reaches it. The
+last edge at which it can take one is the third or fourth ``clk_rec`` edge
+after the fall with ``dsu_sync``, and the fifth when a first stage takes a
+change one edge late, as ``sync_jitter.sv`` does and as the 12.5 ns bound
+on a path into a first stage (section 5) allows. The transmitter can take
+two records in that time, at the first and fourth edge or at the second
+and fifth. The interface specification, section 10.2, states the fifth
+edge as the bound.
 
 2.5 Reset of one domain alone
 -----------------------------
@@ -180,7 +188,8 @@ Records in the FIFO      Discarded, not counted             Discarded and counte
                                                             being sent included
 Record being sent        Sent whole                         Cut, ``rec_tvalid`` low at once
 Records taken before     Sent whole, at most two more than  None, the transmitter is in reset
-the request arrives      the record being sent
+the request arrives      the record being sent, the last by
+                         the fifth ``clk_rec`` edge
 Records written before   None, ``record_ready`` is low at   Discarded and counted
 the writer stops         once
 ``records_lost_valid``   No pulse                           One pulse, with the count
@@ -418,7 +427,15 @@ Case             Contents
                  high in the cycle that R2 starts, 24 times each
 ``reset_pairs``  480 pairs of resets with the second 0 to 600 ns after the first
 ``timing``       The counts of section 2.4
+``model_timing`` A schedule of 20,000 ``clk_px`` cycles of writes, ``rec_tready``
+                 levels and resets, some in pairs, replayed through
+                 ``timing_tb.sv`` and through the record FIFO of the labeler
+                 model, which must agree in every cycle (``dsu_sync`` only)
 ================ ==================================================================
+
+In every case the testbench also requires that no record written before a
+px reset has its first beat first offered later than the fifth ``clk_rec``
+edge after the fall.
 
 ``clear_states.cpp`` searches every state of the clear of section 2.3, with
 two entries, any interleaving of the two clocks with a ratio between one and

@@ -291,7 +291,21 @@ module recpath_tb;
     reg        have_last;
     integer    beats_transferred;
 
+    // First offer of beat 0 in clk_rec edges after the last px reset fell
+    integer    px_fall_edges;
+    reg        first_beat_seen;
+    integer    first_beat_epoch;
+    integer    first_beat_edge;
+    integer    old_first_beat_latest;
+
     always @(posedge clk_rec) begin
+        px_fall_edges = px_fall_edges + 1;
+        if (rec_reset_n && rec_tvalid && beat_count == 0 && !first_beat_seen) begin
+            first_beat_seen = 1'b1;
+            first_beat_epoch = px_reset_count;
+            first_beat_edge = px_fall_edges - 1;
+        end
+
         // held beat must not change until it is transferred
         if (held_valid && rec_reset_n) begin
             if (rec_tvalid !== 1'b1) fail("rec_tvalid fell before its beat was transferred");
@@ -313,6 +327,7 @@ module recpath_tb;
             beat_word[beat_count] = rec_tdata;
             if (beat_count == 2) begin
                 beat_count = 0;
+                first_beat_seen = 1'b0;
                 if ({beat_word[2], beat_word[1], beat_word[0]} !== record_word(beat_word[0]))
                     fail("record corrupt");
                 else if (beat_user !== record_flag(beat_word[0]))
@@ -331,6 +346,15 @@ module recpath_tb;
                             old_after_px_reset = old_after_px_reset + 1;
                             if (old_after_px_reset > old_after_px_reset_worst)
                                 old_after_px_reset_worst = old_after_px_reset;
+                            if (first_beat_epoch == px_reset_count) begin
+                                if (first_beat_edge > old_first_beat_latest)
+                                    old_first_beat_latest = first_beat_edge;
+                                if (first_beat_edge > 5) begin
+                                    $display("%0t ns record %0d first offered at clk_rec edge %0d after the px reset",
+                                             $time, beat_word[0], first_beat_edge);
+                                    fail("older record offered after the fifth clk_rec edge of a px reset");
+                                end
+                            end
                         end
                         expect_index = expect_index + 1;
                     end
@@ -352,11 +376,13 @@ module recpath_tb;
         if (rec_tvalid !== 1'b0) fail("rec_tvalid not low at once in a clk_rec reset");
         beat_count = 0;
         held_valid = 1'b0;
+        first_beat_seen = 1'b0;
     end
 
     always @(negedge rst_px_n) begin
         px_reset_count = px_reset_count + 1;
         px_reset_time = $realtime;
+        px_fall_edges = 0;
         px_reset_mark = accepted_count;
         old_after_px_reset = 0;
     end
@@ -862,6 +888,11 @@ module recpath_tb;
         held_valid = 1'b0;
         have_last = 1'b0;
         beats_transferred = 0;
+        px_fall_edges = 0;
+        first_beat_seen = 1'b0;
+        first_beat_epoch = -1;
+        first_beat_edge = 0;
+        old_first_beat_latest = -1;
         scan_en = 1'b0;
         test_mode = 1'b0;
         rec_tready = 1'b0;
@@ -897,6 +928,8 @@ module recpath_tb;
 
         $display("FIGURE records_accepted %0d records_received %0d records_missing %0d",
                  accepted_count, received_count, skipped_count);
+        if (px_reset_count > 1)
+            $display("FIGURE latest_older_first_beat_rec_edge %0d", old_first_beat_latest);
         if (received_count == 0) fail("no record received");
         if (errors == 0) $display("TEST PASS %0s", test_name);
         else $display("TEST FAIL %0s with %0d errors", test_name, errors);

@@ -12,8 +12,11 @@ time. clear_states.cpp searches every state of the clear handshake at the
 hold counts of rtl/dsu_rec_fifo.v, and once more at 3 and 2, where it must
 find the fault that a short hold allows. Each record path test runs twice, once with rtl/dsu_sync.v and once
 with sync_jitter.sv, a testbench model of the synchronizer whose first stage
-takes a late edge either way. A run passes only when it prints TEST PASS and
-no ERROR. A missing tool or file, a failed build or a run without its last
+takes a late edge either way. model_timing replays a schedule of writes,
+rec_tready levels and resets through the record FIFO of model/labeler.py
+and through timing_tb.sv, and requires record_ready, every write, every
+records_lost pulse and the edge of every record's last beat to agree in
+every cycle. A run passes only when it prints TEST PASS and no ERROR. A missing tool or file, a failed build or a run without its last
 line is a failure.
 
 With --synth, the FIFO and the transmitter are also synthesized with the
@@ -32,6 +35,8 @@ import subprocess
 import sys
 import time
 
+import model_timing
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 HERE = os.path.join(ROOT, "tests", "unit", "recpath")
 BUILD = os.path.join(ROOT, "build", "recpath", "unit")
@@ -40,7 +45,8 @@ CELL_MODELS = [os.path.join(CELLS, "primitives.v"), os.path.join(CELLS, "sky130_
 WRAPPERS = ["rtl/dsu_sync.v", "rtl/dsu_reset_sync.v", "rtl/dsu_clock_gate.v"]
 UNITS = WRAPPERS + ["rtl/dsu_rec_fifo.v", "rtl/dsu_rec_tx.v"]
 TESTS = ["stream", "full", "backpressure", "px_reset", "rec_reset", "both_resets", "first_cycle", "reset_pairs",
-         "timing"]
+         "timing", "model_timing"]
+TIMING_CYCLES = 20000
 WORKERS = 4
 RUN_SECONDS = 900
 SHORT_HOLD = (3, 2)
@@ -145,6 +151,33 @@ def run(binary, plusargs, log):
     return passed, detail, figures, time.time() - start
 
 
+def timing_replay(binary, seed, log):
+    """The labeler model's record FIFO against the RTL on one schedule."""
+    start = time.time()
+    words = model_timing.make_schedule(seed, TIMING_CYCLES)
+    schedule = os.path.join(BUILD, "timing_schedule_%d.hex" % seed)
+    model_timing.write_schedule(words, schedule)
+    try:
+        result = subprocess.run(["vvp", "-n", binary, "+cycles=%d" % len(words), "+schedule=%s" % schedule],
+                                cwd=BUILD, capture_output=True, text=True, timeout=RUN_SECONDS)
+        output = result.stdout + result.stderr
+    except subprocess.TimeoutExpired:
+        output = "time-out after %d s\n" % RUN_SECONDS
+    problems, counts = model_timing.compare(words, output)
+    with open(log, "w") as handle:
+        handle.write(output)
+        handle.write("".join("MISMATCH %s\n" % problem for problem in problems))
+    lines = [line for line in output.splitlines() if line.startswith("TEST ")]
+    passed = (bool(lines) and lines[-1].startswith("TEST PASS") and "ERROR" not in output and not problems)
+    if problems:
+        detail = "model differs: %s" % problems[0]
+    else:
+        detail = lines[-1] if lines else "no output"
+    figures = ["schedule_cycles %d records %d resets %d cycles_not_ready %d" %
+               (counts["cycles"], counts["records"], counts["resets"], counts["not_ready"])]
+    return passed, detail, figures, time.time() - start
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -185,6 +218,8 @@ def main():
                   + [os.path.join(HERE, "wrappers_tb.sv")], wrappers_binary)
     error = error or build("recpath_tb", CELL_MODELS + units + bench, binaries[""])
     error = error or build("recpath_tb", CELL_MODELS + jitter_units + bench, binaries[" jitter"])
+    timing_binary = os.path.join(BUILD, "timing.vvp")
+    error = error or build("timing_tb", CELL_MODELS + units + [os.path.join(HERE, "timing_tb.sv")], timing_binary)
     if error:
         print("FAIL  build: %s" % error)
         return 1
@@ -199,6 +234,11 @@ def main():
 
     jobs = [("wrappers", wrappers_binary, [], os.path.join(BUILD, "wrappers.log"))]
     for name in tests:
+        if name == "model_timing":
+            for seed in range(1, args.seeds + 1):
+                label = "model_timing seed %d" % seed
+                jobs.append((label, timing_binary, seed, os.path.join(BUILD, label.replace(" ", "_") + ".log")))
+            continue
         for variant, binary in binaries.items():
             for seed in range(1, args.seeds + 1):
                 label = "%s%s seed %d" % (name, variant, seed)
@@ -209,7 +249,8 @@ def main():
         searches = [(counts, True, pool.submit(states, states_binary, counts, os.path.join(BUILD, "states.log"))),
                     (list(SHORT_HOLD), False, pool.submit(states, states_binary, SHORT_HOLD,
                                                           os.path.join(BUILD, "states_short.log")))]
-        futures = [(job[0], pool.submit(run, job[1], job[2], job[3])) for job in jobs]
+        futures = [(job[0], pool.submit(timing_replay if job[0].startswith("model_timing") else run,
+                                        job[1], job[2], job[3])) for job in jobs]
         for name, future in futures:
             passed, detail, figures, seconds = future.result()
             print("%-4s  %-28s %6.1f s  %s" % ("pass" if passed else "FAIL", name, seconds, detail), flush=True)
