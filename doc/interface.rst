@@ -297,8 +297,9 @@ Beat   Bits    Field               Count
 2      31:24   sheets_unlabeled    Sheets scored but not labeled
 ====== ======= =================== =========================================
 
-Records are never dropped. Every record of a sheet leaves before its
-summary, and the summary before any record of a later sheet.
+Outside a reset (section 10.2) records are never dropped. Every record of a
+sheet leaves before its summary, and the summary before any record of a
+later sheet.
 
 7.3 Handshake
 -------------
@@ -409,8 +410,8 @@ Open blobs         Discarded, labels freed              Kept; ended blobs wait
 Waiting summary    Discarded                            Kept; waits
 Counters           Cleared                              Unaffected; FIFO records lost are
                                                         counted in ``records_lost``
-Record FIFO        Emptied; a record that the           Emptied, the record being sent
-                   transmitter has taken is sent whole  included; it looks full to the
+Record FIFO        Emptied, except for the records      Emptied, the record being sent
+                   that leave after the reset (below)   included; it looks full to the
                                                         writer until the reader is out of
                                                         reset
 Record port        Unaffected                           ``rec_tvalid`` low at once
@@ -418,6 +419,21 @@ TOL, MIN_AREA,     Reset values                         Unaffected
 MIN_PEAK
 Colour tables      Kept                                 Unaffected
 ================== ==================================== ==================================
+
+A ``clk_px`` reset reaches the record side through a synchronizer, so the
+transmitter can still take records from the FIFO for a few ``clk_rec``
+cycles after ``rst_px_n`` falls. It takes none from the sixth rising edge of
+``clk_rec`` after the fall on, and at most two before it, because each
+record holds the transmitter for three edges. Those records and the record
+being sent when ``rst_px_n`` falls are sent whole and in FIFO order, so at
+most three records written before the reset leave the record port after
+it. The first beat of each is offered from the fifth edge after the fall
+at the latest, and a record whose first beat is first offered later was
+written after the reset. Every other record in the FIFO is discarded and
+is not counted. Every record written after the reset leaves after all of
+them, so no record of a sheet that the reset cut appears among the records
+of a later sheet. With ``rec_tready`` held high the last of them leaves by
+the eighth edge after the fall.
 
 The FIFO pointers are never cleared by an asynchronous reset. A reset of
 either side requests the clear, the other side stops its own use of the
