@@ -4,7 +4,7 @@
 // ===========================================================================
 
 module dsu #(
-  parameter DE_FRAC_BITS = 10
+  parameter DE_FRAC_BITS = 8
 ) (
   input  wire        clk_px,
   input  wire        clk_rec,
