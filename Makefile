@@ -131,7 +131,7 @@ ci:
 	[ $$failed = 0 ]
 
 ci-function:
-	signoff run signoff/dsu.toml --only lock,design,bench --out $(SIGNOFF)/ci_function
+	signoff run signoff/dsu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF)/ci_function
 
 ci-early:
 	signoff run signoff/dsu.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF)/ci_early
