@@ -189,7 +189,8 @@ module xcheck_tb;
     configure(MIN_AREA, 32'd4);
     configure(MIN_PEAK, 32'd1);
 
-    // Both colour tables, every node
+    // Both colour tables, every node. Reset does not clear the tables, so a
+    // read of a node never written would carry unknowns into the scores.
     for (r = 0; r < 9; r = r + 1)
       for (g = 0; g < 9; g = g + 1)
         for (b = 0; b < 9; b = b + 1) begin
