@@ -208,7 +208,8 @@ with a line of passed and failed steps.
 =================== ============================================================
 Step                Fails on
 =================== ============================================================
-``ci-function``     Sign-off lock, design and bench checks
+``ci-function``     Sign-off lock, design, bench and mutant checks, run beside
+                    the flow
 ``place``           View checks, netlist check, and in the stage gate an
                     unconstrained endpoint, a constraint that matches nothing,
                     a macro outside the core, off grid or overlapping, or a
