@@ -44,9 +44,10 @@ proc check_in_openroad {} {
   return [expr {[info commands ord::get_db] ne ""}]
 }
 
+# A session that hangs is cut after two hours and counts as failed.
 proc check_session {script options log threads} {
   set ::env(CHECK_OPTIONS) $options
-  set status [catch {exec openroad -exit -no_init -no_splash -threads $threads $script >& $log} message]
+  set status [catch {exec timeout 7200 openroad -exit -no_init -no_splash -threads $threads $script >& $log}]
   unset ::env(CHECK_OPTIONS)
   return $status
 }
