@@ -24,7 +24,7 @@ LOGS    := $(WORK)/logs/sky130hd/dsu/$(VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
-       PYTHON=$(PYTHON) $(if $(DE_FRAC_BITS),DE_FRAC_BITS=$(DE_FRAC_BITS))
+       PYTHON=$(PYTHON) $(if $(DE_FRAC_BITS),DE_FRAC_BITS=$(DE_FRAC_BITS)) $(FLOW_ARGS)
 
 KIT_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 
@@ -110,6 +110,11 @@ finish: route
 
 CI_STEPS := place ci-early check-floorplan
 
+# CI places in a flow variant of its own without timing weights, because the
+# repair inside timing-driven global placement takes about 48 minutes at this
+# size. Everything that CI judges is there without them.
+CI_FLOW := VARIANT=ci FLOW_ARGS=GPL_TIMING_DRIVEN=0
+
 # The bench runs beside the flow. Every step runs and counts, and the steps
 # after a failed placement have nothing to judge, so they count as failed.
 ci:
@@ -117,7 +122,7 @@ ci:
 	$(MAKE) --no-print-directory ci-function > $(SIGNOFF)/ci_function.log 2>&1 & bench=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: step $$step"; \
-	  if [ $$placed = 1 ] && $(MAKE) --no-print-directory $$step; then \
+	  if [ $$placed = 1 ] && $(MAKE) --no-print-directory $$step $(CI_FLOW); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: step $$step failed"; \
