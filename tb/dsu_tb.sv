@@ -19,6 +19,9 @@ module dsu_tb;
   localparam int  DRAIN_LIMIT    = 60000;
   localparam int  WAIT_LIMIT     = 100000;
   localparam int  LOST_LIMIT     = 10;
+  localparam int  KEPT_LIMIT     = 3;
+  localparam int  OFFER_EDGE     = 5;
+  localparam int  LEAVE_EDGE     = 8;
   localparam real REC_PERIOD_NS  = 20.0;
   localparam real REC_PHASE_NS   = 7.3;
 
@@ -526,6 +529,7 @@ module dsu_tb;
       #(px_reset_delay_ns);
       rst_px_n = px_reset_level;
       if (!px_reset_level) begin
+        open_reset_window();
         #(0.2);
         if (score_out_valid)
           report_error("score_out_valid high while rst_px_n is low");
@@ -624,6 +628,7 @@ module dsu_tb;
   always @(posedge clk_rec) begin
     if (started && !finished) begin
       rec_edges++;
+      count_reset_edge();
       if (rec_edges > 2)
         monitor_record_port();
       drive_ready();
@@ -650,7 +655,14 @@ module dsu_tb;
         rec_release_guard--;
       beat_count   = 0;
       hold_pending = 1'b0;
+      offer_seen   = 1'b0;
       return;
+    end
+
+    if (rec_tvalid && beat_count == 0 && !offer_seen) begin
+      offer_seen  = 1'b1;
+      offer_epoch = px_resets;
+      offer_edge  = fall_edges - 1;
     end
 
     if (hold_pending) begin
@@ -682,7 +694,92 @@ module dsu_tb;
     beat_count++;
     if (beat_count == 3 || rec_tlast) begin
       beat_count = 0;
+      offer_seen = 1'b0;
       match_record();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Records kept by a pixel-domain reset
+  // --------------------------------------------------------------------------
+
+  // Edges count from the fall of rst_px_n, and a beat seen at edge n was
+  // offered from edge n - 1. The epoch of an entry counts the resets before
+  // its record was written.
+  int  px_resets;
+  int  fall_edges;
+  int  kept_count;
+  bit  later_seen;
+  bit  ready_held;
+  bit  offer_seen;
+  int  offer_epoch;
+  int  offer_edge;
+  int  kept_worst;
+  int  offer_worst;
+  int  leave_worst;
+
+  initial begin
+    px_resets   = 0;
+    fall_edges  = 0;
+    kept_count  = 0;
+    later_seen  = 1'b0;
+    ready_held  = 1'b0;
+    offer_seen  = 1'b0;
+    offer_epoch = 0;
+    offer_edge  = 0;
+    kept_worst  = 0;
+    offer_worst = -1;
+    leave_worst = -1;
+  end
+
+  task automatic open_reset_window();
+    px_resets++;
+    fall_edges = 0;
+    kept_count = 0;
+    later_seen = 1'b0;
+    ready_held = 1'b1;
+  endtask
+
+  task automatic count_reset_edge();
+    fall_edges++;
+    if (fall_edges <= LEAVE_EDGE && (!rec_tready || !rst_rec_n))
+      ready_held = 1'b0;
+  endtask
+
+  function automatic int entry_epoch(int unsigned index);
+    return records[index][207:192];
+  endfunction
+
+  task automatic check_reset_window(int unsigned index);
+    if (px_resets == 0)
+      return;
+    if (entry_epoch(index) >= px_resets) begin
+      later_seen = 1'b1;
+      return;
+    end
+
+    kept_count++;
+    if (kept_count > kept_worst)
+      kept_worst = kept_count;
+    if (later_seen)
+      report_error($sformatf("record %0d, written before px reset %0d, left after a record written after it",
+                             records_received, px_resets));
+    if (kept_count > KEPT_LIMIT)
+      report_error($sformatf("record %0d is record %0d written before px reset %0d to leave after it, at most %0d",
+                             records_received, kept_count, px_resets, KEPT_LIMIT));
+    if (offer_epoch == px_resets) begin
+      if (offer_edge > offer_worst)
+        offer_worst = offer_edge;
+      if (offer_edge > OFFER_EDGE)
+        report_error($sformatf("record %0d, written before px reset %0d, first offered from clk_rec edge %0d after the fall",
+                               records_received, px_resets, offer_edge));
+    end
+    if (ready_held) begin
+      if (fall_edges > leave_worst)
+        leave_worst = fall_edges;
+      if (fall_edges > LEAVE_EDGE)
+        report_error($sformatf("record %0d, written before px reset %0d, left at clk_rec edge %0d with rec_tready high",
+                               records_received, px_resets, fall_edges));
     end
   endtask
 
@@ -735,6 +832,7 @@ module dsu_tb;
       if (record_user) begin
         if (kind == RECORD_SUMMARY) begin
           close_lost_window();
+          check_reset_window(record_index);
           check_summary(record_index);
           record_index++;
           matched = 1'b1;
@@ -756,11 +854,13 @@ module dsu_tb;
         end
       end else begin
         if ((kind == RECORD_EXACT || kind == RECORD_OPTIONAL || kind == RECORD_PREFIX) && entry_equal(record_index)) begin
+          check_reset_window(record_index);
           record_index++;
           blobs_since_summary++;
           close_lost_window();
           matched = 1'b1;
         end else if (kind == RECORD_ANY_ORDER && take_from_group()) begin
+          check_reset_window(group_match);
           blobs_since_summary++;
           close_lost_window();
           matched = 1'b1;
@@ -787,6 +887,8 @@ module dsu_tb;
 
   // The records of an end-of-sheet flush leave in label order, which can
   // differ from the model's once the FIFO has filled, so they match as a set.
+  int unsigned group_match;
+
   function automatic bit take_from_group();
     int unsigned index;
     bit          found;
@@ -795,6 +897,7 @@ module dsu_tb;
     while (!found && entry_class(index) == RECORD_ANY_ORDER) begin
       if (!record_taken[index] && entry_equal(index)) begin
         record_taken[index] = 1'b1;
+        group_match = index;
         found = 1'b1;
       end
       index++;
@@ -934,6 +1037,9 @@ module dsu_tb;
 
     $display("words %0d, scores %0d, records %0d, summaries %0d, optional records missing %0d, cut by reset %0d",
              word_index, scores_seen, records_received, summaries_received, optional_missing, prefix_missing);
+    if (px_resets > 0)
+      $display("px resets %0d: at most %0d earlier records after one, first offered by edge %0d, left by edge %0d",
+               px_resets, kept_worst, offer_worst, leave_worst);
     $display("FIGURE cycles %0d", cycle);
     if (test_name == "workload" && first_score_cycle >= 0) begin
       window = last_score_cycle - first_score_cycle + 1;

@@ -196,17 +196,20 @@ def blend(colour, other, weight):
 # Expected records
 # ----------------------------------------------------------------------------
 
+# The epoch of a record is the number of rst_px_n pulses before it was
+# written, so the bench can tell the records that a reset may still send.
 class Expected:
-    def __init__(self, kind, beats, user, flags=0, high=None, model_index=None):
+    def __init__(self, kind, beats, user, epoch, flags=0, high=None, model_index=None):
         self.kind = kind
         self.model_index = model_index
         self.low = list(beats)
         self.high = list(high) if high is not None else list(beats)
         self.user = user
+        self.epoch = epoch
         self.flags = flags
 
     def line(self):
-        value = (self.kind << 248) | (self.flags << 240)
+        value = (self.kind << 248) | (self.flags << 240) | ((self.epoch & 0xFFFF) << 192)
         value |= (self.low[0] << 160) | (self.low[1] << 128) | (self.low[2] << 96)
         value |= (self.high[0] << 64) | (self.high[1] << 32) | self.high[2]
         return "%064x" % value
@@ -529,7 +532,7 @@ class Scenario:
         shadow.idle(20000)
         for record in shadow.records[known:]:
             if not record[3]:
-                self.expected.append(Expected(RECORD_PREFIX, record[:3], 0, flags=group))
+                self.expected.append(Expected(RECORD_PREFIX, record[:3], 0, self.resets - 1, flags=group))
 
         self.models.reset_px()
         self.harvested = len(self.model.records)
@@ -548,9 +551,9 @@ class Scenario:
         for index in range(self.harvested, len(records)):
             beats = list(records[index][:3])
             if records[index][3]:
-                self.expected.append(Expected(RECORD_SUMMARY, beats, 1, model_index=index))
+                self.expected.append(Expected(RECORD_SUMMARY, beats, 1, self.resets, model_index=index))
             else:
-                self.expected.append(Expected(RECORD_EXACT, beats, 0, model_index=index))
+                self.expected.append(Expected(RECORD_EXACT, beats, 0, self.resets, model_index=index))
         self.harvested = len(records)
 
     def finish(self):
@@ -661,7 +664,7 @@ class Scenario:
         set_summary_field(summary.high, "runs_no_label", bounds[1])
         set_summary_field(summary.low, "blobs_sent", 0)
         set_summary_field(summary.high, "blobs_sent", 0xFFFF)
-        optional = [Expected(RECORD_OPTIONAL, beats, 0) for beats in candidates]
+        optional = [Expected(RECORD_OPTIONAL, beats, 0, summary.epoch) for beats in candidates]
         self.expected[begin:end] = kept + optional
 
     # ------------------------------------------------------------------------
@@ -1135,6 +1138,18 @@ def run_capacity(factory, probe):
     scenario.end_sheet()
     scenario.wait_sheet()
 
+    # flushes of two open labels four apart and of 185 open labels
+    scenario.start_sheet()
+    Row(plain()).dots(0, 2, 200, DARK).emit(scenario)
+    Row(plain()).dots(360, 8, 2, DARK).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+
+    scenario.start_sheet()
+    Row(plain()).dots(0, 2, 185, DARK).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+
     # new runs while 256 blobs are open, then a run over the dropped ones
     scenario.start_sheet()
     Row(plain()).dots(100, 2, 256, DARK).emit(scenario)
@@ -1288,6 +1303,27 @@ def run_resets(factory, probe):
         scenario.px_reset_assert(phase)
         scenario.idle(3)
         scenario.px_reset_release(0.5)
+        scenario.idle(2)
+
+    # rst_px_n while the FIFO is full, rec_tready high, stalling or low
+    settings = [(READY_HIGH, 0, 0), (READY_HIGH, 0, 1), (READY_HIGH, 0, 3), (READY_HIGH, 0, 4),
+                (READY_RANDOM, 128, 2), (READY_LOW, 0, 2)]
+    for mode, fraction, delay in settings:
+        configure_thresholds(scenario, FLAT_TOLERANCE)
+        scenario.start_sheet()
+        Row(plain(), length=60).dots(4, 2, 24, DARK).emit(scenario)
+        scenario.end_sheet(SHEET_ABORTED)
+        scenario.idle(2)
+        scenario.wait_record()
+        scenario.ready(READY_LOW)
+        scenario.idle(150)
+        scenario.ready(mode, fraction)
+        scenario.idle(delay)
+        scenario.px_reset_assert(0.4)
+        scenario.idle(3)
+        scenario.px_reset_release(0.5)
+        scenario.idle(40)
+        scenario.ready(READY_HIGH)
         scenario.idle(2)
 
     configure_thresholds(scenario, FLAT_TOLERANCE)
