@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+
+set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "3_place.odb"}]
+load_design $database 2_floorplan.sdc
 
 source $::env(FASTROUTE_TCL)
 
