@@ -202,14 +202,14 @@ No false path covers a whole clock and no clock group is declared.
 ========================
 
 ``.ci/run`` installs its packages and runs ``make ci``, which runs the steps
-below. A step after a failed placement counts as failed, and the run ends
-with a line of passed and failed steps.
+below. The function step runs beside the flow. A step after a failed
+placement counts as failed, and the run ends with a line of passed and
+failed steps.
 
 =================== ============================================================
 Step                Fails on
 =================== ============================================================
-``ci-function``     Sign-off lock, design, bench and mutant checks, run beside
-                    the flow
+``ci-function``     Sign-off lock, design, bench, coverage and mutant checks
 ``place``           View checks, netlist check, and in the stage gate an
                     unconstrained endpoint, a constraint that matches nothing,
                     a macro outside the core, off grid or overlapping, or a
@@ -217,3 +217,22 @@ Step                Fails on
 ``ci-early``        Sign-off's early run on the placed database
 ``check-floorplan`` Floorplan and scan targets of the placed database
 =================== ============================================================
+
+CI places in a flow variant of its own (``ci``) with global placement that
+is not timing-driven. At about 100,000 cells the repair inside
+timing-driven global placement took 48 minutes, and what CI judges does not
+depend on it. The table gives the time of each part of one whole run of
+``make ci`` on the shared machine.
+
+=================================== ==========
+Part                                Minutes
+=================================== ==========
+Synthesis                           3.6
+Floorplan, macros, pins, grid       2.0
+Global placement and scan stitch    4.5
+Stage gate, both modes              0.9
+Early sign-off run                  2.9
+Floorplan check                     0.2
+Function step, beside the flow      4.9
+Whole run                           14.2
+=================================== ==========
