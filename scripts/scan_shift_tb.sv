@@ -137,6 +137,7 @@ module scan_shift_tb;
   // ------------------------------------------------------------------------
 
   integer total_errors;
+  integer short_chains;
   integer longest;
 
   initial begin
@@ -148,21 +149,24 @@ module scan_shift_tb;
     #(PERIOD * (longest + 4));
 
     total_errors = 0;
+    short_chains = 0;
     for (chain_index = 0; chain_index < CHAINS; chain_index++) begin
-      $display("chain %0d length %0d shifts %0d checked %0d misses %0d", chain_index,
+      $display("chain %0d length %0d shifts %0d checked %0d wrong %0d", chain_index,
                length[chain_index], shifts[chain_index], checked[chain_index], errors[chain_index]);
       if (!done[chain_index] || checked[chain_index] != shifts[chain_index] - length[chain_index] + 1) begin
-        $display("scan-shift FAIL chain %0d checked %0d bits of %0d", chain_index,
+        $display("scan-shift miss chain %0d checked %0d bits of %0d", chain_index,
                  checked[chain_index], shifts[chain_index] - length[chain_index] + 1);
-        total_errors++;
+        short_chains++;
       end
       total_errors += errors[chain_index];
     end
 
-    if (total_errors == 0) begin
-      $display("scan-shift PASS %0d chains, each pattern seen after exactly its chain length", CHAINS);
+    if (total_errors != 0) begin
+      $display("scan-shift FAIL %0d shifted bits differ from the pattern", total_errors);
+    end else if (short_chains != 0) begin
+      $display("scan-shift FAIL %0d chains were not shifted to the end", short_chains);
     end else begin
-      $display("scan-shift FAIL %0d misses", total_errors);
+      $display("scan-shift PASS %0d chains, each pattern seen after exactly its chain length", CHAINS);
     end
     $finish;
   end
