@@ -65,7 +65,12 @@ set_false_path -hold -from [get_clocks clk_px] -to $into_rec
 # passed both clk_rec synchronizer stages, so the word's own path is bounded
 # to one clk_rec period. Only paths from clk_px are meant, so every register
 # of the transmitter can be named.
-set words [get_pins u_rec_tx/*/D]
+set words {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {[string match u_rec_tx/* [get_full_name $pin]]} {
+    lappend words $pin
+  }
+}
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_px] -to $words
 # Hold is not checked, because the two clocks are unrelated.
 set_false_path -hold -from [get_clocks clk_px] -to $words
