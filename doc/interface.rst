@@ -157,7 +157,10 @@ the next start-of-sheet word reaches the stage that reads it: the tolerance
 stage for ``TOL`` and the labeler for ``MIN_AREA`` and ``MIN_PEAK``. A sheet
 is therefore judged with every value written before its start-of-sheet word,
 and the last pixels of the previous sheet are still judged with that sheet's
-values.
+values. The one exception is a sheet of fewer than 36 words, start and end
+included: a write that follows it can reach the shadow copy before the
+sheet's start-of-sheet word reaches the reading stage, and then applies to
+that sheet too.
 
 4.3 Colour tables
 -----------------
@@ -371,6 +374,15 @@ sheet reaches the labeler, that next sheet is scored but not labeled. Its
 pixels still appear on the score stream, it produces no blob records and no
 summary, and it is counted in ``sheets_unlabeled`` of the next summary that
 is sent. Its dropped words and runs are counted there too.
+
+The summary of a sheet waits until every open blob of the sheet has been
+sent, so a start of sheet that follows an end of sheet too closely begins
+an unlabeled sheet. With ``rec_tready`` high the summary enters the FIFO no
+later than 5 K + U + 40 ``clk_px`` cycles after the end-of-sheet word
+reaches the labeler, where K is the number of blobs open at the end of the
+sheet and U the number of labels in use, and never sooner than 10 cycles
+after it. A host that needs every sheet labeled leaves at least that gap
+between an end of sheet and the next start of sheet.
 
 10 Resets
 =========
