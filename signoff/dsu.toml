@@ -6,13 +6,18 @@
 include = "signoff/dsu.limits.toml"
 design  = "design.json"
 
+# A stage database other than the final one can be judged while the flow is
+# incomplete, for example with -D stage=3_place.
+[vars]
+stage = "6_final"
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
 [files]
 synth = "build/flow/results/sky130hd/dsu/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/dsu/base/6_final.odb"
+odb   = "build/flow/results/sky130hd/dsu/base/$stage.odb"
 gds   = "build/flow/results/sky130hd/dsu/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
