@@ -198,6 +198,27 @@ FIFO words to the transmitter   20 ns     A word is taken only after its pointer
 Every bound ignores clock latency, and hold is not checked on these paths.
 No false path covers a whole clock and no clock group is declared.
 
+4.4 Clock tree and repair
+-------------------------
+
+Port delays are written with ``at_mean_arrival``, which gives the clock
+alone before the tree and adds the register clock arrival after it. The
+flow therefore builds the tree without repair (``SKIP_CTS_REPAIR_TIMING``),
+and the hook ``flow/dsu/clock.tcl`` reads the SDC again with
+``clock_tree_built`` set before it repairs setup and hold and legalizes.
+Hold is repaired with a margin of 0.15 ns at the fast corner, with the
+three kept delay cells.
+
+4.5 Timing report
+-----------------
+
+``make placed-timing`` times ``3_place.odb`` at the slow corner with
+placement parasitics and writes ``timing_placed.txt`` to the flow's report
+folder: WNS and TNS for each clock, the worst setup path by the unit of its
+endpoint, the worst read-data path of each SRAM port, and the paths named
+in ``REPORT_NAMED_PATHS`` (the labeler's merge cycle). The full worst path
+of each unit goes to ``timing_placed_paths.txt``.
+
 5 Continuous integration
 ========================
 
