@@ -206,8 +206,8 @@ alone before the tree and adds the register clock arrival after it. The
 flow therefore builds the tree without repair (``SKIP_CTS_REPAIR_TIMING``),
 and the hook ``flow/dsu/clock.tcl`` reads the SDC again with
 ``clock_tree_built`` set before it repairs setup and hold and legalizes.
-Hold is repaired with a margin of 0.15 ns at the fast corner, with the
-three kept delay cells.
+Hold is repaired at both corners with a margin of 0.15 ns, and the three
+delay cells kept in the cell lists are available to that repair.
 
 4.5 Timing report
 -----------------
