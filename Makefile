@@ -53,10 +53,10 @@ check-liberty:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The flow tracks its own inputs only, so a change to the synthesis script or
-# the block settings starts synthesis afresh.
+# The flow tracks its own inputs only, so a change to the synthesis script,
+# the block settings or any constraint file starts synthesis afresh.
 synth: setup
-	@if [ -f $(RESULTS)/1_2_yosys.v ] && [ -n "$$(find flow/lib/synth.tcl $(CONFIG) -newer $(RESULTS)/1_2_yosys.v)" ]; then \
+	@if [ -f $(RESULTS)/1_2_yosys.v ] && [ -n "$$(find flow/lib/synth.tcl $(CONFIG) constraints -newer $(RESULTS)/1_2_yosys.v)" ]; then \
 	  $(ORFS) clean_synth; fi
 	$(ORFS) synth
 	$(PYTHON) flow/lib/unit_report.py $(REPORTS)/synth_stat.json dsu --out $(REPORTS)/synth_units.txt

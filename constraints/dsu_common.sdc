@@ -40,6 +40,9 @@ set_max_transition 1.0 [current_design]
 # first stage of a synchronizer. The clocks have no phase relation, so each
 # such path is bounded to 10 ns, under one clk_px period, which keeps the
 # bits of a pointer within one cycle of each other, and hold is not checked.
+# Every bound names both clocks as well as its pins, because the scan swap
+# replaces the registers and the flow's own copy of the SDC then loses the
+# pins, so the bound stays between the two clocks only.
 set into_px [get_pins {
   u_rec_fifo/u_rec_request_px/stage_1*/D
   u_rec_fifo/u_rec_acknowledge_px/stage_1*/D
@@ -52,14 +55,14 @@ set into_rec [get_pins {
 }]
 
 # Flags and read pointer into clk_px are bounded, as said above.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_rec] -to $into_px
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_rec] -through $into_px -to [get_clocks clk_px]
 # Hold is not checked, because the two clocks are unrelated.
-set_false_path -hold -from [get_clocks clk_rec] -to $into_px
+set_false_path -hold -from [get_clocks clk_rec] -through $into_px -to [get_clocks clk_px]
 
 # Flags and write pointer into clk_rec are bounded, as said above.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_px] -to $into_rec
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_px] -through $into_rec -to [get_clocks clk_rec]
 # Hold is not checked, because the two clocks are unrelated.
-set_false_path -hold -from [get_clocks clk_px] -to $into_rec
+set_false_path -hold -from [get_clocks clk_px] -through $into_rec -to [get_clocks clk_rec]
 
 # A FIFO word is taken into the transmitter only after its write pointer has
 # passed both clk_rec synchronizer stages, so the word's own path is bounded
@@ -71,6 +74,6 @@ foreach pin [all_registers -edge_triggered -data_pins] {
     lappend words $pin
   }
 }
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_px] -to $words
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_px] -through $words -to [get_clocks clk_rec]
 # Hold is not checked, because the two clocks are unrelated.
-set_false_path -hold -from [get_clocks clk_px] -to $words
+set_false_path -hold -from [get_clocks clk_px] -through $words -to [get_clocks clk_rec]

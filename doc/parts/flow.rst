@@ -196,7 +196,11 @@ FIFO words to the transmitter   20 ns     A word is taken only after its pointer
 =============================== ========= ========================================
 
 Every bound ignores clock latency, and hold is not checked on these paths.
-No false path covers a whole clock and no clock group is declared.
+No false path covers a whole clock and no clock group is declared. Each
+FIFO bound names both clocks as well as its pins, because the scan swap
+replaces the registers and the flow's own copy of the SDC then loses the
+pins. The bound then stays between the two clocks instead of widening to
+every path from one clock.
 
 4.4 Clock tree and repair
 -------------------------
@@ -204,8 +208,11 @@ No false path covers a whole clock and no clock group is declared.
 Port delays are written with ``at_mean_arrival``, which gives the clock
 alone before the tree and adds the register clock arrival after it. The
 flow therefore builds the tree without repair (``SKIP_CTS_REPAIR_TIMING``),
-and the hook ``flow/dsu/clock.tcl`` reads the SDC again with
-``clock_tree_built`` set before it repairs setup and hold and legalizes.
+and the hook ``flow/dsu/clock.tcl`` reads the port budgets
+(``constraints/dsu_func_ports.sdc``) again with ``clock_tree_built`` set
+before it repairs setup and hold and legalizes. The exceptions are not read
+again, since a second reading merges them into one bound on every path from
+both clocks.
 Hold is repaired at both corners with a margin of 0.15 ns, and the three
 delay cells kept in the cell lists are available to that repair.
 

@@ -4,9 +4,11 @@
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival at the registers, which
-# exists only once the tree is built, so the SDC is read again before repair.
+# exists only once the tree is built, so the port delays are read again
+# before repair. Only the port file is read, because a second reading of the
+# crossing bounds would merge them into one bound on every path.
 set ::clock_tree_built 1
-read_sdc $::env(DSU_SDC)
+read_sdc $::env(DSU_PORT_SDC)
 estimate_parasitics -placement
 
 # Repair

@@ -76,10 +76,11 @@ export CTS_BUF_LIST          = $(KIT_CLOCK_BUFFERS)
 export HOLD_SLACK_MARGIN     = 0.15
 export SETUP_SLACK_MARGIN    = 0.0
 
-# Repair waits for the hook, which reads the SDC again with the tree built.
+# Repair waits for the hook, which reads the port budgets again with the
+# tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = flow/dsu/clock.tcl
-export DSU_SDC               = $(SDC_FILE)
+export DSU_PORT_SDC          = constraints/dsu_func_ports.sdc
 
 # ----------------------------------------------------------------------------
 # Reports
