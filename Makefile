@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 KIT_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 
 .PHONY: all setup check-lef check-liberty synth check-netlist floorplan place check-place \
-        placed-timing cts route finish ci ci-function ci-early check-floorplan signoff clean
+        placed-timing cts cts-timing route finish ci ci-function ci-early check-floorplan signoff clean
 
 all: place
 
@@ -97,6 +97,10 @@ placed-timing: place
 
 cts: place
 	$(ORFS) cts
+
+cts-timing: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_timing.tcl CHECK_DATABASE=4_cts.odb \
+	  REPORT_TREE_BUILT=1 REPORT_NAME=timing_cts.txt RUN_LOG_NAME_STEM=4_timing_report
 
 route: cts
 	$(ORFS) route

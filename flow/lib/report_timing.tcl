@@ -14,8 +14,10 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(CHECK_DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
 
-# The report is of functional operation, with the test inputs held.
+# The report is of functional operation, with the test inputs held. A
+# database with its clock tree is timed with propagated clocks.
 set ::env(FLOW_TEST_PINS_FREE) 0
+set ::clock_tree_built [expr {[info exists ::env(REPORT_TREE_BUILT)] && $::env(REPORT_TREE_BUILT)}]
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
@@ -45,7 +47,8 @@ proc path_text {path_end} {
 # Clocks
 # ----------------------------------------------------------------------------
 
-line "Database  $::env(CHECK_DATABASE), corner slow, placement parasitics"
+set clocks_kind [expr {$::clock_tree_built ? "propagated" : "ideal"}]
+line "Database  $::env(CHECK_DATABASE), corner slow, placement parasitics, $clocks_kind clocks"
 line ""
 line [format "%-10s %10s %12s %10s" Clock "WNS (ns)" "TNS (ns)" Failing]
 foreach clock [get_clocks *] {
