@@ -7,7 +7,7 @@ VARIANT ?= base
 RESULTS ?= build/flow/results/sky130hd/dsu/$(VARIANT)
 CHECKS  ?= build/checks
 
-.PHONY: checks scan-shift xcheck xcheck-netlist clock-report rc-correlation
+.PHONY: checks scan-shift xcheck xcheck-netlist clock-report rc-correlation stage-margins
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -17,6 +17,7 @@ SCAN_NETLIST   ?= $(RESULTS)/6_final.v
 XCHECK_NETLIST ?= $(RESULTS)/6_final.v
 CLOCK_DATABASE ?= $(RESULTS)/6_final.odb
 RC_DATABASE    ?= $(RESULTS)/6_final.odb
+ROUTED_STAGE   ?= 6_final.odb
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -57,8 +58,12 @@ rc-correlation:
 	tclsh scripts/rc_correlation.tcl $(RC_DATABASE) -paths $(RC_PATHS) \
 	  -capacitance_pct $(RC_CAPACITANCE_PCT) -delay_pct $(RC_DELAY_PCT) -out $(CHECKS)/rc_correlation
 
+stage-margins:
+	tclsh scripts/stage_margins.tcl $(RESULTS) -routed $(ROUTED_STAGE) -table flow/dsu/margins.tcl \
+	  -out $(CHECKS)/stage_margins
+
 # Every check runs and counts, whatever the others give.
-CHECK_TARGETS := scan-shift xcheck xcheck-netlist clock-report rc-correlation
+CHECK_TARGETS := scan-shift xcheck xcheck-netlist clock-report rc-correlation stage-margins
 
 checks:
 	@passed=0; failed=0; \
