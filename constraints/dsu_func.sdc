@@ -24,8 +24,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Functional operation holds scan_en and test_mode low. The flow sets
 # FLOW_TEST_PINS_FREE to leave them free and untimed, so that placement and
 # repair also see the shift paths and the reset bypass.
-set test_pins_free [expr {[info exists ::env(FLOW_TEST_PINS_FREE)] && $::env(FLOW_TEST_PINS_FREE)}]
-if {!$test_pins_free} {
+set flow_session [expr {[info exists ::env(FLOW_TEST_PINS_FREE)] && $::env(FLOW_TEST_PINS_FREE)}]
+if {!$flow_session} {
   # Functional operation with scan and test mode off
   set_case_analysis 0 [get_ports scan_en]
   # Functional operation with the reset synchronizers in use

@@ -157,9 +157,9 @@ Uncertainty is 0.4 ns for setup and 0.05 ns for hold on every clock. Cell
 and net delays are derated by 5% early and late, and the SRAMs, which have
 a typical view only, by 10%. Every port is driven by
 ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF, and the transition limit
-is 1.0 ns. The flow sets ``FLOW_TEST_PINS_FREE``, which leaves ``scan_en``
-and ``test_mode`` free, so that placement and repair also see the shift
-paths and the reset bypass.
+is 1.0 ns. The flow sets ``FLOW_TEST_PINS_FREE``, which leaves ``scan_en`` and
+``test_mode`` free, so that placement and repair also see the shift paths
+and the reset bypass.
 
 4.2 Port budgets
 ----------------
@@ -196,11 +196,11 @@ FIFO words to the transmitter   20 ns     A word is taken only after its pointer
 =============================== ========= ========================================
 
 Every bound ignores clock latency, and hold is not checked on these paths.
-No false path covers a whole clock and no clock group is declared. Each
-FIFO bound names both clocks as well as its pins, because the scan swap
-replaces the registers and the flow's own copy of the SDC then loses the
-pins. The bound then stays between the two clocks instead of widening to
-every path from one clock.
+No false path covers a whole clock and no clock group is declared. The
+flow's own copy of the SDC loses these pins when the scan swap replaces
+the registers, which widened each bound to every path from one clock, so
+the flow (``FLOW_TEST_PINS_FREE``) bounds every path between the two clocks to
+10 ns instead. Those are the same paths.
 
 4.4 Clock tree and repair
 -------------------------
