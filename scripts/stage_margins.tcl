@@ -76,8 +76,11 @@ if {![check_in_openroad]} {
   set lines [list [format $format Stage Database Parasitics Clocks "WNS (ns)" "Margin" "Less" "Routed" Verdict]]
   foreach {stage database estimate clocks margin} $stage_margins {
     if {![info exists slack($stage)] || ![info exists slack(routed)]} {
-      set measured [expr {[info exists slack($stage)] ? [format %.3f $slack($stage)] : "-"}]
-      lappend lines [format $format $stage $database $estimate $clocks $measured $margin - - -]
+      set measured -
+      if {[info exists slack($stage)]} {
+        set measured [format %.3f $slack($stage)]
+      }
+      lappend lines [format $format $stage $database $estimate $clocks $measured [format %.3f $margin] - - -]
       continue
     }
     set less [expr {$slack($stage) - $margin}]
