@@ -80,7 +80,8 @@ the Debian packages it needs on top.
 | `make setup` | Run-time kit views in `build/kit` and their checks |
 | `make synth`, `make floorplan`, `make place` | The flow through global placement, one database a stage |
 | `make placed-timing` | Repair, legalisation and the slow-corner timing report |
-| `make signoff` | The whole flow to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | The whole flow to GDS, then `signoff run` (the later stages are not yet run at this size) |
+| `make -f flow/checks.mk checks` | The project's own checks: scan shift through every chain, four-state reset run, clock skew and insertion delay, RC correlation, stage margins |
 | `python3 tests/cases/gen_cases.py` | Regenerates the bench's case files from the reference model |
 | `python3 tests/unit/<unit>/run*.py` | Unit tests against the model |
 
