@@ -52,7 +52,9 @@ Verdict                            4 passed   4 passed
 
 Both runs shared the machine with other flow runs, so the minutes are not
 exact. The function step (lock, design, bench, coverage and mutants) took
-about five minutes beside the flow in the second run.
+about five minutes beside the flow in the second run. A later run of
+``.ci/run`` in a fresh clone, with no ``HOME``, ``CI=true`` and no standard
+input, passed all four steps in 13.3 minutes, package check included.
 
 3 Open
 ======
