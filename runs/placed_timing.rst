@@ -72,9 +72,35 @@ other ports are not read). The labeler's merge cycle, from
 ``merge_relabel`` to the label maps, has +5.55 ns to ``label_current`` and
 +4.67 ns to the previous-row map.
 
-3 Not run
+3 After the clock tree
+======================
+
+The F8 block was then taken through the clock tree with ``make cts``, whose
+hook reads the port budgets again with the tree built and repairs setup and
+hold, and timed with propagated clocks (``make cts-timing``). Repair found
+44 setup endpoints and 1,019 hold endpoints, inserted 935 hold buffers and
+left the figures below (RTL of commit 0ebaf14 with the constraints of
+commit 186eb37).
+
+=================== ============ ============
+Figure              F8 placed    F8 with tree
+=================== ============ ============
+clk_px WNS          -0.510 ns    -0.329 ns
+clk_px TNS          -11.99 ns    -6.07 ns
+Failing endpoints   33           24
+Worst hold, ss      +0.58 ns     +0.43 ns
+=================== ============ ============
+
+Of the 24 endpoints, 21 are in the labeler (``lookup_odd_group[0]`` to
+``compare_label[3]``, -0.329 ns) and 3 are pixel inputs into
+``u_ingress/scan_order`` (-0.131 ns). The delta E and tolerance paths met
+after repair (+0.008 and +0.019 ns). SRAM read data keeps +4.69 to
++5.16 ns and the merge cycle +4.57 ns.
+
+4 Not run
 =========
 
 These figures rest on the typical SRAM view derated by 10%, so those paths
-are estimates. Clock skew, setup repair, hold at the fast corner, routing
-and extraction were not run on these placements.
+are estimates. The flow's skew report gave 2.47 ns for setup, which takes
+in the macro clock pins and was not examined. Hold at the fast corner,
+routing and extraction were not run on these placements.
