@@ -102,5 +102,6 @@ after repair (+0.008 and +0.019 ns). SRAM read data keeps +4.69 to
 
 These figures rest on the typical SRAM view derated by 10%, so those paths
 are estimates. The flow's skew report gave 2.47 ns for setup, which takes
-in the macro clock pins and was not examined. Hold at the fast corner,
-routing and extraction were not run on these placements.
+in the macro clock pins and was not examined. Hold was repaired at both
+corners but timed here at the slow corner only. Routing and extraction were
+not run on these placements.
