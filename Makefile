@@ -152,8 +152,14 @@ check-floorplan:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# Sign-off and the project's own checks both run, whatever the other gives.
 signoff: finish
-	signoff run signoff/dsu.toml --out $(SIGNOFF)/dsu
+	@status=0; \
+	signoff run signoff/dsu.toml --out $(SIGNOFF)/dsu || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+include flow/checks.mk
 
 clean:
 	rm -rf $(KIT) $(WORK) $(SIGNOFF)

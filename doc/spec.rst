@@ -235,8 +235,11 @@ South  MX            ``u_table_ref_0``, ``u_table_ref_1``, gap,
                      ``u_line_buffer``, ``u_blob_rec_2``
 ====== ============= =====================================================
 
-Each macro's top edge is moved onto 1.1 um above a multiple of 6.9 um, the
-offset at which columns of these SRAMs routed on this flow. The channels
+Each macro's top edge is moved onto a fixed offset above a multiple of
+6.9 um, the global routing cell. The offset is 1.1 um in the north row and
+0.5 um in the south row, whose top edge carries the pins. At 1.1 um the
+south row's pin edge overflowed 88 times in global routing, and at 0.5 um
+it did not. The channels
 carry no rows and a placement blockage, so only wires pass beside a macro.
 
 The data flows along the band from west to east. The ingress sits at the

@@ -36,7 +36,7 @@ STRIP_SLACK = 6.9
 CHANNEL = 60.0
 CAPTURE_REACH = 100.0
 TOP_GRID = 6.9
-TOP_LIFT = (0.8, 1.5)
+TOP_LIFT = {"north": (0.8, 1.5), "south": (0.3, 0.8)}
 TOP_SIGNAL_LAYER = "met4"
 
 ROWS = {
@@ -251,7 +251,7 @@ for row, (orient, wrappers) in ROWS.items():
             problems.append(f"{wrapper} is out of the row's west to east order")
         previous_east = x1
         lift = y1 % TOP_GRID
-        if not TOP_LIFT[0] - 1e-6 <= lift <= TOP_LIFT[1] + 1e-6:
+        if not TOP_LIFT[row][0] - 1e-6 <= lift <= TOP_LIFT[row][1] + 1e-6:
             problems.append(f"{wrapper} top edge {y1:.3f} um is {lift:.3f} um above the {TOP_GRID} um grid")
 if len(block_insts) != len(macros):
     problems.append(f"{len(block_insts)} macros in the database, {len(macros)} in the rows")

@@ -63,24 +63,10 @@ export SYNTH_MAP_TARGET_PS   = 8000
 export SYNTH_SIZED_MODULES   = dsu_cordic
 
 # ----------------------------------------------------------------------------
-# Floorplan, power grid and placement
+# Floorplan, placement, clock tree and routing
 # ----------------------------------------------------------------------------
 
 -include flow/dsu/physical.mk
-
-# ----------------------------------------------------------------------------
-# Clock tree and repair
-# ----------------------------------------------------------------------------
-
-export CTS_BUF_LIST          = $(KIT_CLOCK_BUFFERS)
-export HOLD_SLACK_MARGIN     = 0.15
-export SETUP_SLACK_MARGIN    = 0.0
-
-# Repair waits for the hook, which reads the port budgets again with the
-# tree built.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL          = flow/dsu/clock.tcl
-export DSU_PORT_SDC          = constraints/dsu_func_ports.sdc
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -27,8 +27,10 @@ set ::site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] get
 
 # SRAM columns routed only with each macro's top edge just above a multiple
 # of 6.9 um, so every top edge is moved onto that grid, away from the strip.
+# In the south row the top edge carries the pins, and global routing found
+# no overflow there at 0.5 um above the grid, against 88 at 1.1 um.
 set ::top_grid   6.9
-set ::top_lift   1.1
+set ::top_lift   {R0 1.1 MX 0.5}
 
 proc find_macro {block wrapper} {
   foreach inst [$block getInsts] {
@@ -45,8 +47,9 @@ proc snap {value step direction} {
   return [expr {$steps * $step}]
 }
 
-proc top_edge_on_grid {value direction} {
-  return [expr {[snap [expr {$value - $::top_lift}] $::top_grid $direction] + $::top_lift}]
+proc top_edge_on_grid {value direction orient} {
+  set lift [dict get $::top_lift $orient]
+  return [expr {[snap [expr {$value - $lift}] $::top_grid $direction] + $lift}]
 }
 
 proc place_group {block wrappers orient start_x direction} {
@@ -56,9 +59,9 @@ proc place_group {block wrappers orient start_x direction} {
     set width  [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     if {$orient eq "R0"} {
-      set top [top_edge_on_grid [expr {$::core_north - $::strip}] down]
+      set top [top_edge_on_grid [expr {$::core_north - $::strip}] down R0]
     } else {
-      set top [top_edge_on_grid [expr {$::core_south + $::strip + $height}] up]
+      set top [top_edge_on_grid [expr {$::core_south + $::strip + $height}] up MX]
     }
     if {$direction eq "east"} {
       set west [expr {$::core_west + [snap [expr {$x - $::core_west}] $::site_width up]}]

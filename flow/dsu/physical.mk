@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # physical.mk
-# DSU floorplan, power grid and placement settings
+# DSU floorplan, placement, clock tree and routing
 # ----------------------------------------------------------------------------
 
 DSU_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -60,3 +60,28 @@ export SCAN_PORT_BUFFER = sky130_fd_sc_hd__buf_2 A X
 export MIN_ROUTING_LAYER     = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_LIST          = $(KIT_CLOCK_BUFFERS)
+export PRE_CTS_TCL           = flow/lib/clock_pre.tcl
+export HOLD_SLACK_MARGIN     = 0.15
+export SETUP_SLACK_MARGIN    = 0.0
+
+# Repair waits for the hook, which reads the port budgets again with the
+# tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = flow/dsu/clock.tcl
+export DSU_PORT_SDC          = constraints/dsu_func_ports.sdc
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# A few overflowing cells in the logic are left to detailed routing rather
+# than failing the step. The overflow is read from the step's log.
+export PRE_GLOBAL_ROUTE_TCL  = flow/lib/route_pre_global.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/lib/route_post_global.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose

@@ -535,9 +535,13 @@ def write_rc_tcl(path, rc_files):
                 handle.write(f"      {line}\n")
             handle.write("    }\n")
         handle.write("  }\n}\n")
+        # Without -corner, set_wire_rc averages the technology LEF's values
+        # and ignores the corner RC above.
         handle.write("\n# Wire estimate\n")
-        handle.write("set_wire_rc -signal -layers {met2 met3}\n")
-        handle.write("set_wire_rc -clock  -layers {met3 met4}\n")
+        handle.write("foreach corner [sta::scenes] {\n")
+        handle.write("  set_wire_rc -corner $corner -signal -layers {met2 met3}\n")
+        handle.write("  set_wire_rc -corner $corner -clock  -layers {met3 met4}\n")
+        handle.write("}\n")
 
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# route_pre_global.tcl
+# Global routing capacity and layers
+# ----------------------------------------------------------------------------
+
+# The stock 0.2 on every layer left met1 and met2 crowded near the cell pins
+# and met3 and met4 under-used, so capacity is taken mostly from the lower
+# layers. These are set here, not at the floorplan, because the placer reads
+# them too and would inflate cells.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# conb_1 abutting some cells breaks npc.2, so it keeps one site free on each
+# side in every legalisation of this step.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
