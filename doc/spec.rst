@@ -344,3 +344,25 @@ Run              Covers
                  over the row limit (finding 8)
 ``stream``       Word outcomes, dropped words, thresholds
 ================ ===========================================================
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 0ebaf14, with ``DE_FRAC_BITS`` at 8. Its
+synthesized netlist and the outline that it gives at 46% starting
+utilization are listed below, from the synthesis and floorplan of
+``make signoff`` (``runs/first_pass.rst``).
+
+================================== ========================================
+Item                               Value
+================================== ========================================
+Cells, macros aside                98,499, of which 16,584 flip-flops
+Synthesized area                   2,938,091 um2, of which 1,994,837 um2 in
+                                   the eight macros
+Core                               3,574.20 x 1,784.32 um at (10.12, 10.88)
+Utilization                        46.1%
+================================== ========================================
+
+From the freeze on, every RTL change names the report, review finding or
+failing test that calls for it, in its commit and in the run record that
+follows it.

@@ -14,9 +14,11 @@ Two placements of the whole block were timed with ``make placed-timing``,
 which takes the flow through timing-driven global placement, buffering and
 detailed placement (``3_place.odb``) and then runs
 ``flow/lib/report_timing.tcl``. The timer reads the functional SDC with the
-test inputs held, the ss 1.60 V 100 C library, placement parasitics from
-the layer RC of the maximum extraction rules, 5% OCV (10% on the SRAMs) and
-0.4 ns of setup uncertainty. Clocks are ideal, and no setup repair has run
+test inputs held, the ss 1.60 V 100 C library, placement parasitics, 5% OCV
+(10% on the SRAMs) and 0.4 ns of setup uncertainty. The placement estimate
+of these runs took the technology LEF's layer RC, not the maximum
+extraction rules' that the kit set-up meant to give it, so these figures
+are optimistic (``runs/clock_route_trials.rst``, section 3). Clocks are ideal, and no setup repair has run
 yet, since the flow repairs timing after the clock tree.
 
 ============== ================ ============ ======== =============

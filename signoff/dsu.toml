@@ -146,3 +146,17 @@ build   = "bash tests/faults/netlist_latch.sh"
 command = "make check-netlist"
 says    = "netlist FAIL latch"
 needs   = ["build/flow/results/sky130hd/dsu/base/1_2_yosys.v"]
+
+# The project's own checks, each failing on a planted bug
+[[fault]]
+name    = "control_reset"
+build   = "bash tests/faults/control_reset.sh"
+command = "make xcheck"
+says    = "xcheck FAIL rtl"
+
+[[fault]]
+name    = "scan_enable"
+build   = "bash tests/faults/scan_enable.sh"
+command = "make scan-shift"
+says    = "scan-shift FAIL"
+needs   = ["build/flow/results/sky130hd/dsu/base/6_final.v"]

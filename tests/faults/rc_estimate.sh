@@ -6,5 +6,5 @@
 
 set -euo pipefail
 layer_rc=${1:-build/kit/rc/layer_rc.tcl}
-sed -i 's/^set_wire_rc -signal .*$/set_wire_rc -signal -layer li1/' "$layer_rc"
-grep -q '^set_wire_rc -signal -layer li1$' "$layer_rc"
+sed -i 's/^\( *\)set_wire_rc -corner \$corner -signal .*$/\1set_wire_rc -corner $corner -signal -layer li1/' "$layer_rc"
+grep -q 'set_wire_rc -corner \$corner -signal -layer li1$' "$layer_rc"
