@@ -18,3 +18,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # conb_1 abutting some cells breaks npc.2, so it keeps one site free on each
 # side in every legalisation of this step.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The flow passes GLOBAL_ROUTE_ARGS to the first route only, and its
+# incremental routes after each repair stop on any overflow left. Every
+# later route of this step allows it too, so that the few overflowing cells
+# are left to detailed routing and read from the log.
+if {[info commands ::dsu_stock_global_route] eq ""} {
+  rename ::global_route ::dsu_stock_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::dsu_stock_global_route {*}$args
+  }
+}
