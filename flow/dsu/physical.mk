@@ -85,3 +85,5 @@ export DSU_PORT_SDC          = constraints/dsu_func_ports.sdc
 export PRE_GLOBAL_ROUTE_TCL  = flow/lib/route_pre_global.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/lib/route_post_global.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+export PRE_DETAIL_ROUTE_TCL  = flow/lib/route_pre_detail.tcl
+export DSU_ROUTE_THREADS     = 14
