@@ -83,7 +83,14 @@ export DSU_PORT_SDC          = constraints/dsu_func_ports.sdc
 # A few overflowing cells in the logic are left to detailed routing rather
 # than failing the step. The overflow is read from the step's log.
 export PRE_GLOBAL_ROUTE_TCL  = flow/lib/route_pre_global.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/lib/route_post_global.tcl
+
+# The step's repairs on global-route parasitics took 55 minutes, and its
+# antenna repair then stopped in its own incremental route (GRT-0232, with
+# 1,656 diodes and 225 jumpers placed). Until the congestion behind that is
+# found, global routing neither repairs nor inserts diodes, and antennas are
+# left to the repair after detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL  = flow/lib/route_pre_detail.tcl
 export DSU_ROUTE_THREADS     = 14
