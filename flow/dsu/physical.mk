@@ -87,10 +87,12 @@ export PRE_GLOBAL_ROUTE_TCL  = flow/lib/route_pre_global.tcl
 # The step's repairs on global-route parasitics took 55 minutes, and its
 # antenna repair then stopped in its own incremental route (GRT-0232, with
 # 1,656 diodes and 225 jumpers placed). Until the congestion behind that is
-# found, global routing neither repairs nor inserts diodes, and antennas are
-# left to the repair after detailed routing.
-export SKIP_INCREMENTAL_REPAIR = 1
-export SKIP_ANTENNA_REPAIR     = 1
+# found, global routing neither repairs nor inserts diodes. The repair after
+# detailed routing ends in the same incremental route, so it is left out as
+# well, and antenna violations stand in the routed database.
+export SKIP_INCREMENTAL_REPAIR       = 1
+export SKIP_ANTENNA_REPAIR           = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL  = flow/lib/route_pre_detail.tcl
 export DSU_ROUTE_THREADS     = 14
