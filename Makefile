@@ -155,7 +155,7 @@ check-floorplan:
 # Sign-off and the project's own checks both run, whatever the other gives.
 signoff: finish
 	@status=0; \
-	signoff run signoff/dsu.toml --out $(SIGNOFF)/dsu || status=1; \
+	signoff run signoff/dsu.toml --record --out $(SIGNOFF)/dsu || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

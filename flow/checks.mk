@@ -59,7 +59,7 @@ rc-correlation:
 	  -capacitance_pct $(RC_CAPACITANCE_PCT) -delay_pct $(RC_DELAY_PCT) -out $(CHECKS)/rc_correlation
 
 stage-margins:
-	tclsh scripts/stage_margins.tcl $(RESULTS) -routed $(ROUTED_STAGE) -table flow/dsu/margins.tcl \
+	tclsh scripts/stage_margins.tcl $(RESULTS) -routed $(ROUTED_STAGE) -table flow/lib/margins.tcl \
 	  -out $(CHECKS)/stage_margins
 
 # Every check runs and counts, whatever the others give.

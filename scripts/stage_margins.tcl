@@ -4,14 +4,14 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: tclsh scripts/stage_margins.tcl RESULTS_DIR [-routed 6_final.odb]
-#          [-table flow/dsu/margins.tcl] [-spef FILE] [-out DIR]
+#          [-table flow/lib/margins.tcl] [-spef FILE] [-out DIR]
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow lib check_session.tcl]
 
 set defaults {
   routed   6_final.odb
-  table    flow/dsu/margins.tcl
+  table    flow/lib/margins.tcl
   spef     ""
   corner   slow
   sdc      constraints/dsu_func.sdc

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # margins.tcl
-# DSU setup margin of each flow stage
+# Setup margin of each flow stage
 # ----------------------------------------------------------------------------
 
 # A stage's worst setup slack at the slow corner, less its margin, must not
