@@ -7,7 +7,8 @@
 """Front-end unit tests: python3 tests/unit/front/run.py from the project root.
 
 Every check that cannot run (a missing tool or file, a failed build, a run
-without its last line) is reported as failed.
+without its last line) is reported as failed. The clock gates take the
+kit's functional model of the cell, read from the installed PDK.
 """
 
 import argparse
@@ -29,6 +30,9 @@ BUILD = os.path.join(ROOT, "build", "unit_front")
 RTL = os.path.join(ROOT, "rtl")
 KIT_MODELS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_sram_macros", "verilog")
 MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
+CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "verilog")
+CELL_MODELS = [os.path.join(CELLS, "primitives.v"), os.path.join(CELLS, "sky130_fd_sc_hd.v")]
+CELL_DEFINES = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
 FRAC_BITS = (8, 10, 12)
 THREADS = "4"
 
@@ -74,7 +78,7 @@ def build_icarus(name, top, sources):
     binary = os.path.join(BUILD, name + ".vvp")
     log = os.path.join(BUILD, name + ".build.log")
     with open(log, "w") as output:
-        result = subprocess.run(["iverilog", "-g2012", "-s", top, "-o", binary] + sources,
+        result = subprocess.run(["iverilog", "-g2012"] + CELL_DEFINES + ["-s", top, "-o", binary] + sources,
                                 stdout=output, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         return None, "build failed, see %s" % log
@@ -84,7 +88,7 @@ def build_icarus(name, top, sources):
 def build(name, top, sources, parameters=()):
     folder = os.path.join(BUILD, "obj_" + name)
     command = ["verilator", "--binary", "--timing", "-j", THREADS, "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", top, "-Mdir", folder]
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", top, "-Mdir", folder] + CELL_DEFINES
     command += ["-G%s=%s" % item for item in parameters] + sources
     log = os.path.join(BUILD, name + ".build.log")
     with open(log, "w") as output:
@@ -156,13 +160,15 @@ def main():
         return report(results)
 
     rtl = {name: os.path.join(RTL, name) for name in FRONT_RTL + ["dsu_sram_256x32.v"]}
+    cells = CELL_MODELS
     if args.clock_gate:
         rtl["dsu_clock_gate.v"] = os.path.abspath(args.clock_gate)
-    missing = [path for path in rtl.values() if not os.path.exists(path)]
+        cells = []
+    missing = [path for path in list(rtl.values()) + cells if not os.path.exists(path)]
     if missing:
         record("benches", False, "missing: %s" % ", ".join(missing), 0.0)
         return report(results)
-    front_sources = [rtl[name] for name in FRONT_RTL] + [kit[MACROS[0]]]
+    front_sources = cells + [rtl[name] for name in FRONT_RTL] + [kit[MACROS[0]]]
 
     # front end against the model, at three fraction widths
     for frac_bits in FRAC_BITS:
