@@ -86,6 +86,16 @@ and ideal clocks; a dash is a figure the run did not produce.
      - \-
      - 98,499
      - placed_timing
+   * - Function check
+     - efac91f
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant_survivors
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). No
