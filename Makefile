@@ -152,11 +152,14 @@ check-floorplan:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Sign-off and the project's own checks both run, whatever the other gives.
+# Sign-off and the project's own checks run side by side, and each counts
+# whatever the other gives.
 signoff: finish
-	@status=0; \
-	signoff run signoff/dsu.toml --record --out $(SIGNOFF)/dsu || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	@mkdir -p $(SIGNOFF); status=0; \
+	$(MAKE) --no-print-directory checks > $(SIGNOFF)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/dsu.toml --record -j 10 --out $(SIGNOFF)/dsu || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF)/checks.log; \
 	exit $$status
 
 include flow/checks.mk

@@ -6,6 +6,10 @@
 include = "signoff/dsu.limits.toml"
 design  = "design.json"
 
+# At 98,000 cells on 6.4 mm2 the decks and extraction run far longer than
+# on a small block, so every tool's time-out is stretched.
+patience = 4
+
 # A stage database other than the final one can be judged while the flow is
 # incomplete, for example with -D stage=3_place.
 [vars]
@@ -160,3 +164,24 @@ build   = "bash tests/faults/scan_enable.sh"
 command = "make scan-shift"
 says    = "scan-shift FAIL"
 needs   = ["build/flow/results/sky130hd/dsu/base/6_final.v"]
+
+[[fault]]
+name    = "clock_off_tree"
+build   = "bash tests/faults/clock_off_tree.sh"
+command = "make clock-report"
+says    = "clock-report FAIL"
+needs   = ["build/flow/results/sky130hd/dsu/base/6_final.odb"]
+
+[[fault]]
+name    = "rc_estimate"
+build   = "bash tests/faults/rc_estimate.sh"
+command = "make rc-correlation"
+says    = "rc-correlation FAIL"
+needs   = ["build/flow/results/sky130hd/dsu/base/6_final.odb"]
+
+[[fault]]
+name    = "routed_slow"
+build   = "bash tests/faults/routed_slow.sh"
+command = "make stage-margins"
+says    = "stage-margins FAIL"
+needs   = ["build/flow/results/sky130hd/dsu/base/3_place.odb", "build/flow/results/sky130hd/dsu/base/4_cts.odb", "build/flow/results/sky130hd/dsu/base/5_1_grt.odb", "build/flow/results/sky130hd/dsu/base/6_final.odb"]
