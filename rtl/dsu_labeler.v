@@ -795,8 +795,8 @@ module dsu_labeler (
   // One lookup reads run j and run j + 1 from the even and odd entries. A
   // merge from a previous-row run always names two neighbours, and a merge
   // from the run's own label needs only its second run, read as run j. The
-  // read spans the whole map, so it takes two cycles: sixteen-way groups
-  // first, then the group.
+  // group is selected here as well, so the compare path of the second stage
+  // starts at the two label registers.
   wire [6:0]  even_index = chosen_even_index;
   wire [6:0]  odd_index  = chosen_odd_index;
 
@@ -826,17 +826,25 @@ module dsu_labeler (
     end
   endgenerate
 
+  // Group, then run j and the second run
+  wire [7:0]  even_label = group_even_label[8*even_index[6:4] +: 8];
+  wire [7:0]  odd_label  = group_odd_label[8*odd_index[6:4] +: 8];
+  wire        even_valid = group_even_valid[even_index[6:4]];
+  wire        odd_valid  = group_odd_valid[odd_index[6:4]];
+
+  wire [7:0]  run_j_label  = chosen_odd_first ? odd_label : even_label;
+  wire        run_j_valid  = chosen_odd_first ? odd_valid : even_valid;
+  wire [7:0]  run_k_label  = chosen_odd_first ? even_label : odd_label;
+  wire        run_k_valid  = chosen_odd_first ? even_valid : odd_valid;
+
   reg         lookup_valid;
   reg  [2:0]  lookup_kind;
   reg         lookup_first_run;
   reg         lookup_first_used;
-  reg         lookup_odd_first;
-  reg  [2:0]  lookup_even_group;
-  reg  [2:0]  lookup_odd_group;
-  reg  [63:0] lookup_even_label;
-  reg  [63:0] lookup_odd_label;
-  reg  [7:0]  lookup_even_valid;
-  reg  [7:0]  lookup_odd_valid;
+  reg  [7:0]  lookup_first_label;
+  reg         lookup_first_valid;
+  reg  [7:0]  lookup_second_label;
+  reg         lookup_second_valid;
   reg  [7:0]  lookup_item_index;
   reg  [11:0] lookup_start;
   reg  [11:0] lookup_last;
@@ -867,13 +875,10 @@ module dsu_labeler (
       lookup_kind <= chosen_kind;
       lookup_first_run <= chosen_first_run;
       lookup_first_used <= chosen_first_used;
-      lookup_odd_first <= chosen_odd_first;
-      lookup_even_group <= even_index[6:4];
-      lookup_odd_group <= odd_index[6:4];
-      lookup_even_label <= group_even_label;
-      lookup_odd_label <= group_odd_label;
-      lookup_even_valid <= group_even_valid;
-      lookup_odd_valid <= group_odd_valid;
+      lookup_first_label <= run_j_label;
+      lookup_first_valid <= run_j_valid;
+      lookup_second_label <= chosen_first_run ? run_j_label : run_k_label;
+      lookup_second_valid <= chosen_first_run ? run_j_valid : run_k_valid;
       lookup_item_index <= chosen_index;
       lookup_start <= chosen_start;
       lookup_last <= chosen_last;
@@ -887,22 +892,7 @@ module dsu_labeler (
   // Second lookup stage
   // --------------------------------------------------------------------------
 
-  wire [7:0]  even_label = lookup_even_label[8*lookup_even_group +: 8];
-  wire [7:0]  odd_label  = lookup_odd_label[8*lookup_odd_group +: 8];
-  wire        even_valid = lookup_even_valid[lookup_even_group];
-  wire        odd_valid  = lookup_odd_valid[lookup_odd_group];
-
-  wire [7:0]  run_j_label  = lookup_odd_first ? odd_label : even_label;
-  wire        run_j_valid  = lookup_odd_first ? odd_valid : even_valid;
-  wire [7:0]  run_k_label  = lookup_odd_first ? even_label : odd_label;
-  wire        run_k_valid  = lookup_odd_first ? even_valid : odd_valid;
-
-  wire [7:0]  first_raw        = run_j_label;
-  wire        first_raw_valid  = run_j_valid;
-  wire [7:0]  second_raw       = lookup_first_run ? run_j_label : run_k_label;
-  wire        second_raw_valid = lookup_first_run ? run_j_valid : run_k_valid;
-
-  // The groups were read a cycle ago, so the relabel of the last cycle is
+  // The labels were read a cycle ago, so the relabel of the last cycle is
   // applied first and the relabel of this cycle after it.
   wire [7:0]  winner;
   wire [7:0]  loser;
@@ -910,8 +900,8 @@ module dsu_labeler (
   reg  [7:0]  winner_before;
   reg  [7:0]  loser_before;
 
-  wire [7:0]  first_aged   = (relabel_before & (first_raw == loser_before)) ? winner_before : first_raw;
-  wire [7:0]  second_aged  = (relabel_before & (second_raw == loser_before)) ? winner_before : second_raw;
+  wire [7:0]  first_aged   = (relabel_before & (lookup_first_label == loser_before)) ? winner_before : lookup_first_label;
+  wire [7:0]  second_aged  = (relabel_before & (lookup_second_label == loser_before)) ? winner_before : lookup_second_label;
   wire [7:0]  first_looked  = (relabel & (first_aged == loser)) ? winner : first_aged;
   wire [7:0]  second_looked = (relabel & (second_aged == loser)) ? winner : second_aged;
 
@@ -1023,11 +1013,11 @@ module dsu_labeler (
   end
 
   // Labels of the item entering the merge stage
-  wire        pair_first_valid   = lookup_first_run ? run_label_valid_next : (lookup_first_used & first_raw_valid);
+  wire        pair_first_valid   = lookup_first_run ? run_label_valid_next : (lookup_first_used & lookup_first_valid);
   wire [7:0]  pair_first_label   = lookup_first_run ? run_label_next : first_looked;
   wire        pair_first_smaller = pair_first_label < second_looked;
   wire [7:0]  pair_loser         = pair_first_smaller ? second_looked : pair_first_label;
-  wire        pair_relabel       = (lookup_kind == ITEM_MERGE) & pair_first_valid & second_raw_valid
+  wire        pair_relabel       = (lookup_kind == ITEM_MERGE) & pair_first_valid & lookup_second_valid
                                  & (pair_first_label != second_looked);
 
   always @(posedge clk or negedge rst_n) begin
@@ -1081,7 +1071,7 @@ module dsu_labeler (
       merge_first_label <= pair_first_label;
       merge_winner <= pair_first_smaller ? pair_first_label : second_looked;
       merge_loser <= pair_loser;
-      merge_second_valid <= second_raw_valid;
+      merge_second_valid <= lookup_second_valid;
       merge_second_label <= second_looked;
       merge_index <= lookup_item_index;
       merge_start <= lookup_start;

@@ -47,8 +47,8 @@ n        Run builder decides run start and end
 n + 1    Stage-38 event registers, overlap walk, line buffer write, items
          of the pixel written to the item queue
 n + 2    Select stage takes the next item of the queue head
-n + 3    First lookup stage reads sixteen-way groups of the previous-row map
-n + 4    Second lookup stage selects the group and applies two relabels
+n + 3    First lookup stage reads both labels from the previous-row map
+n + 4    Second lookup stage applies two relabels and compares the labels
 n + 5    Merge stage, one item a cycle
 n + 6    Record request to the blob store, record read address
 n + 8    Compute stage with forwarding
@@ -210,14 +210,22 @@ because no merged-away label is ever stored.
 The lookup reads the labels and valid bits of the previous-row runs the
 item names. Every item names at most two, and two only for a merge from a
 previous-row run, which always names neighbours j and j + 1, so one read
-of an even and an odd entry serves every item. The read takes two cycles.
-The first takes the entry within each sixteen-way group and the second
-takes the group, then applies the relabel of the merge stage in the cycle
-of the first read and the relabel of the merge stage in its own cycle, in
-that order. An item does not enter the first lookup stage while a row end
-is in the first lookup or the merge stage, because the previous-row map is
-copied when the row end merges. A row end therefore costs two cycles of
-the merge stage.
+of an even and an odd entry serves every item. The first lookup stage
+takes the entry within each sixteen-way group and then the group, and
+registers the two labels. The second lookup stage applies the relabel of
+the merge stage in the cycle of the read and then the relabel of the merge
+stage in its own cycle. The group select is kept in the first stage so
+that the compare path of the second stage starts at the label registers.
+
+An item stays in the second lookup stage for more than one cycle only
+behind an end item that waits for a label. That end follows another end,
+so no relabel happens in the cycle of the read or during the wait, and the
+two relabels still cover every change to the map since the read.
+
+An item does not enter the first lookup stage while a row end is in the
+first lookup or the merge stage, because the previous-row map is copied
+when the row end merges. A row end therefore costs two cycles of the merge
+stage.
 
 The merge stage handles one item a cycle as listed below.
 
@@ -633,11 +641,13 @@ Each unit was placed on its own by OpenROAD global placement with ideal
 clocks, repaired, and timed at ss 1.60 V 100 C with 5% OCV and 0.4 ns of
 uncertainty. The register-to-register paths below are the longest of each
 kind. These are estimates from an unguided placement, not from the flow.
+The two lookup rows come from a later placement of the same kind.
 
 ============================================== ========== =========
 Path                                           Arrival    Slack
 ============================================== ========== =========
-Second lookup stage to the compare operand     11.64 ns   -0.11 ns
+Select stage through the first lookup stage    10.35 ns   1.35 ns
+Second lookup stage to the compare operand     11.01 ns   0.48 ns
 Free map through the label encoder             11.73 ns   0.17 ns
 Merge broadcast to a map entry enable          9.15 ns    2.50 ns
 Compare operand through a match tree           9.06 ns    2.38 ns
