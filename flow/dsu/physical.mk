@@ -84,15 +84,17 @@ export DSU_PORT_SDC          = constraints/dsu_func_ports.sdc
 # than failing the step. The overflow is read from the step's log.
 export PRE_GLOBAL_ROUTE_TCL  = flow/lib/route_pre_global.tcl
 
-# The step's repairs on global-route parasitics took 55 minutes, and its
-# antenna repair then stopped in its own incremental route (GRT-0232, with
-# 1,656 diodes and 225 jumpers placed). Until the congestion behind that is
-# found, global routing neither repairs nor inserts diodes. The repair after
-# detailed routing ends in the same incremental route, so it is left out as
-# well, and antenna violations stand in the routed database.
+# The step's repairs on global-route parasitics took 55 minutes and ended in
+# overflow, so global routing does not repair timing. The flow's own antenna
+# repair is replaced by the hook, which allows congestion in the diodes'
+# incremental route (GRT-0232 without it) and keeps a 30% margin. A trial on
+# the first pass's global routes took 784 violating nets to 7 in 15 minutes.
+# The repair after detailed routing stays off until that trial has been
+# taken through detailed routing.
 export SKIP_INCREMENTAL_REPAIR       = 1
 export SKIP_ANTENNA_REPAIR           = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+export POST_GLOBAL_ROUTE_TCL = flow/lib/route_post_global.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL  = flow/lib/route_pre_detail.tcl
 export DSU_ROUTE_THREADS     = 14
