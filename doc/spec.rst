@@ -366,3 +366,8 @@ Utilization                        46.1%
 From the freeze on, every RTL change names the report, review finding or
 failing test that calls for it, in its commit and in the run record that
 follows it.
+
+The first change after the freeze moves the labeler's group select into
+the first lookup stage (commit e0afd72). It is called for by the first
+full pass run record, in which the path from the lookup group register to
+the compare label is the worst ``clk_px`` path at every stage.

@@ -10,7 +10,8 @@ DSU runs
 Each run that decided something has a record in this folder. The table
 gives the stage each reached and its main figures. Timing is at ss 1.60 V
 100 C with 5% OCV and 0.4 ns setup uncertainty, on placement parasitics
-and ideal clocks; a dash is a figure the run did not produce.
+and ideal clocks unless the text below the table says otherwise. A dash
+is a figure the run did not produce.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +87,26 @@ and ideal clocks; a dash is a figure the run did not produce.
      - \-
      - 98,499
      - placed_timing
+   * - Clock and route trials
+     - 0ebaf14
+     - Clock tree, trial global route
+     - \-
+     - \-
+     - \-
+     - 3 to 88 (trial route)
+     - \-
+     - 98,499
+     - clock_route_trials
+   * - First full pass
+     - 0ebaf14
+     - Detailed route, unfinished
+     - -1.78
+     - -211.9
+     - +0.121
+     - 0
+     - 1,073 after 9 passes
+     - 98,499
+     - first_pass
    * - Function check
      - efac91f
      - RTL simulation
@@ -98,5 +119,7 @@ and ideal clocks; a dash is a figure the run did not produce.
      - mutant_survivors
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
-them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). No
-run has reached the clock tree, routing or extraction yet.
+them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
+first full pass gives its figures at global route, with the tree built and
+propagated clocks. Its detailed routing did not end, so no run has been
+extracted or judged by sign-off yet.
