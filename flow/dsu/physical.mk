@@ -34,7 +34,14 @@ export PDN_TCL            = $(DSU_FLOW_DIR)/pdn.tcl
 # short. The routability loop is off, because its estimate saw a third of
 # the tiles overflow where a trial global route of the same placement found
 # none, and the loop never reached its target.
-export PLACE_DENSITY          = 0.60
+#
+# The first pass placed at a density of 0.60, though its cells fill only 28%
+# of the free area. In 20 um bins of its global-routed database, 935 of 5,737
+# bins were above 70% cell area and the densest held 1.2 pins per square um,
+# three times the mean. Detailed routing began with 58,741 violations and
+# its last markers sat in those bins of the delta E unit. At 0.45 the cells
+# take about 70% of the free area, and every bin gets a quarter more room.
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
