@@ -157,7 +157,7 @@ check-floorplan:
 signoff: finish
 	@mkdir -p $(SIGNOFF); status=0; \
 	$(MAKE) --no-print-directory checks > $(SIGNOFF)/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/dsu.toml --record -j 10 --out $(SIGNOFF)/dsu || status=1; \
+	signoff run signoff/dsu.toml -D variant=$(VARIANT) --record -j 10 --out $(SIGNOFF)/dsu || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF)/checks.log; \
 	exit $$status

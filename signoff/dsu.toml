@@ -11,18 +11,20 @@ design  = "design.json"
 patience = 4
 
 # A stage database other than the final one can be judged while the flow is
-# incomplete, for example with -D stage=3_place.
+# incomplete, for example with -D stage=3_place, and another flow variant
+# with -D variant=NAME.
 [vars]
-stage = "6_final"
+stage   = "6_final"
+variant = "base"
 
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/sky130hd/dsu/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/dsu/base/$stage.odb"
-gds   = "build/flow/results/sky130hd/dsu/base/6_final.gds"
+synth = "build/flow/results/sky130hd/dsu/$variant/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/dsu/$variant/$stage.odb"
+gds   = "build/flow/results/sky130hd/dsu/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -142,14 +144,14 @@ name    = "netlist_generic_cell"
 build   = "bash tests/faults/netlist_generic.sh"
 command = "make check-netlist"
 says    = "unmapped generic cell"
-needs   = ["build/flow/results/sky130hd/dsu/base/1_2_yosys.v"]
+needs   = ["build/flow/results/sky130hd/dsu/$variant/1_2_yosys.v"]
 
 [[fault]]
 name    = "netlist_latch"
 build   = "bash tests/faults/netlist_latch.sh"
 command = "make check-netlist"
 says    = "netlist FAIL latch"
-needs   = ["build/flow/results/sky130hd/dsu/base/1_2_yosys.v"]
+needs   = ["build/flow/results/sky130hd/dsu/$variant/1_2_yosys.v"]
 
 # The project's own checks, each failing on a planted bug
 [[fault]]
@@ -161,27 +163,27 @@ says    = "xcheck FAIL rtl"
 [[fault]]
 name    = "scan_enable"
 build   = "bash tests/faults/scan_enable.sh"
-command = "make scan-shift"
+command = "make scan-shift VARIANT=$variant"
 says    = "scan-shift FAIL"
-needs   = ["build/flow/results/sky130hd/dsu/base/6_final.v"]
+needs   = ["build/flow/results/sky130hd/dsu/$variant/6_final.v"]
 
 [[fault]]
 name    = "clock_off_tree"
 build   = "bash tests/faults/clock_off_tree.sh"
-command = "make clock-report"
+command = "make clock-report VARIANT=$variant"
 says    = "clock-report FAIL"
-needs   = ["build/flow/results/sky130hd/dsu/base/6_final.odb"]
+needs   = ["build/flow/results/sky130hd/dsu/$variant/6_final.odb"]
 
 [[fault]]
 name    = "rc_estimate"
 build   = "bash tests/faults/rc_estimate.sh"
-command = "make rc-correlation"
+command = "make rc-correlation VARIANT=$variant"
 says    = "rc-correlation FAIL"
-needs   = ["build/flow/results/sky130hd/dsu/base/6_final.odb"]
+needs   = ["build/flow/results/sky130hd/dsu/$variant/6_final.odb"]
 
 [[fault]]
 name    = "routed_slow"
 build   = "bash tests/faults/routed_slow.sh"
-command = "make stage-margins"
+command = "make stage-margins VARIANT=$variant"
 says    = "stage-margins FAIL"
-needs   = ["build/flow/results/sky130hd/dsu/base/3_place.odb", "build/flow/results/sky130hd/dsu/base/4_cts.odb", "build/flow/results/sky130hd/dsu/base/5_1_grt.odb", "build/flow/results/sky130hd/dsu/base/6_final.odb"]
+needs   = ["build/flow/results/sky130hd/dsu/$variant/3_place.odb", "build/flow/results/sky130hd/dsu/$variant/4_cts.odb", "build/flow/results/sky130hd/dsu/$variant/5_1_grt.odb", "build/flow/results/sky130hd/dsu/$variant/6_final.odb"]
