@@ -6,11 +6,15 @@
 # The stock 0.2 on every layer left met1 and met2 crowded near the cell pins
 # and met3 and met4 under-used, so capacity is taken mostly from the lower
 # layers. These are set here, not at the floorplan, because the placer reads
-# them too and would inflate cells.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# them too and would inflate cells. On the first pass's clock-tree database,
+# 0.60, 0.45, 0.20 and 0.15 in place of 0.45, 0.35, 0.1 and 0.1 took the
+# first detailed-routing pass from 58,741 to 43,579 violations, though
+# global routing then reported 540 overflows, 249 of them in one 250 um
+# square of the delta E unit's term tables.
+set_global_routing_layer_adjustment met1 0.60
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.20
+set_global_routing_layer_adjustment met4 0.15
 
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
