@@ -189,7 +189,7 @@ proc scan_drive_port {bterm net last} {
   if {$load eq $bterm} {
     lassign $::env(SCAN_PORT_BUFFER) cell input output
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] \
-      "[$bterm getName]_scan_buffer"]
+      "[regsub -all {\[([0-9]+)\]} [$bterm getName] {_\1}]_scan_buffer"]
     $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
     $buffer setPlacementStatus PLACED
     if {$tie ne "NULL"} {
