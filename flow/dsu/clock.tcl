@@ -3,8 +3,8 @@
 # DSU clock tree hook: budgets from the built tree
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. lib clock_post.tcl]
 source [file join [file dirname [info script]] .. lib clock_ports.tcl]
+source [file join [file dirname [info script]] .. lib clock_post.tcl]
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the port delays are read again

@@ -11,6 +11,10 @@
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
+# insert_buffer stops with EST-0104 on parasitics older than the last netlist
+# edit, so they are estimated afresh first.
+estimate_parasitics -placement
+
 foreach port {clk_px clk_rec} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
