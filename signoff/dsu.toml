@@ -141,15 +141,15 @@ says    = "nom_temperature 100 against 25"
 
 [[fault]]
 name    = "netlist_generic_cell"
-build   = "bash tests/faults/netlist_generic.sh"
-command = "make check-netlist"
+build   = "bash tests/faults/netlist_generic.sh build/flow/results/sky130hd/dsu/$variant/1_2_yosys.v"
+command = "make check-netlist VARIANT=$variant"
 says    = "unmapped generic cell"
 needs   = ["build/flow/results/sky130hd/dsu/$variant/1_2_yosys.v"]
 
 [[fault]]
 name    = "netlist_latch"
-build   = "bash tests/faults/netlist_latch.sh"
-command = "make check-netlist"
+build   = "bash tests/faults/netlist_latch.sh build/flow/results/sky130hd/dsu/$variant/1_2_yosys.v"
+command = "make check-netlist VARIANT=$variant"
 says    = "netlist FAIL latch"
 needs   = ["build/flow/results/sky130hd/dsu/$variant/1_2_yosys.v"]
 
@@ -162,14 +162,14 @@ says    = "xcheck FAIL rtl"
 
 [[fault]]
 name    = "scan_enable"
-build   = "bash tests/faults/scan_enable.sh"
+build   = "bash tests/faults/scan_enable.sh build/flow/results/sky130hd/dsu/$variant/6_final.v"
 command = "make scan-shift VARIANT=$variant"
 says    = "scan-shift FAIL"
 needs   = ["build/flow/results/sky130hd/dsu/$variant/6_final.v"]
 
 [[fault]]
 name    = "clock_off_tree"
-build   = "bash tests/faults/clock_off_tree.sh"
+build   = "bash tests/faults/clock_off_tree.sh build/flow/results/sky130hd/dsu/$variant/6_final.odb"
 command = "make clock-report VARIANT=$variant"
 says    = "clock-report FAIL"
 needs   = ["build/flow/results/sky130hd/dsu/$variant/6_final.odb"]
@@ -183,7 +183,7 @@ needs   = ["build/flow/results/sky130hd/dsu/$variant/6_final.odb"]
 
 [[fault]]
 name    = "routed_slow"
-build   = "bash tests/faults/routed_slow.sh"
+build   = "bash tests/faults/routed_slow.sh build/flow/results/sky130hd/dsu/$variant/6_final.odb"
 command = "make stage-margins VARIANT=$variant"
 says    = "stage-margins FAIL"
 needs   = ["build/flow/results/sky130hd/dsu/$variant/3_place.odb", "build/flow/results/sky130hd/dsu/$variant/4_cts.odb", "build/flow/results/sky130hd/dsu/$variant/5_1_grt.odb", "build/flow/results/sky130hd/dsu/$variant/6_final.odb"]

@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 
 set -euo pipefail
-netlist=build/flow/results/sky130hd/dsu/base/1_2_yosys.v
+netlist=${1:-build/flow/results/sky130hd/dsu/base/1_2_yosys.v}
 python3 - "$netlist" <<'PYTHON'
 import re, sys
 path = sys.argv[1]
