@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 KIT_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 
 .PHONY: all setup check-lef check-liberty synth check-netlist floorplan place check-place \
-        placed-timing cts cts-timing route finish ci ci-function ci-early check-floorplan signoff clean
+        placed-timing cts cts-timing route finish eco ci ci-function ci-early check-floorplan signoff clean
 
 all: place
 
@@ -109,6 +109,48 @@ finish: route
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+
+# The repair reads the finished database of VARIANT and writes a variant of
+# its own, which the final report, GDS and sign-off then take.
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(WORK)/results/sky130hd/dsu/$(ECO_VARIANT)
+# The later FLOW_VARIANT on the command line wins.
+ECO_ORFS     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SCRIPTS := $(addprefix flow/lib/,route_eco.tcl route_extract.tcl route_pre_global.tcl check_session.tcl)
+
+# Sign-off reads the synthesized netlist, and the stage-margin check the
+# placed, clock tree and global route databases, from the variant that they
+# judge. The repair variant holds copies of the base run's files, which make
+# renews whenever the base run writes them again. Links would dangle in the
+# copy of the project in which sign-off plants its faults, because that copy
+# holds only the large files that the variant's checks read.
+ECO_STAGES := $(addprefix $(ECO_RESULTS)/,1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb)
+
+eco: finish
+	$(MAKE) --no-print-directory $(ECO_STAGES) $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds
+
+$(ECO_STAGES): $(ECO_RESULTS)/%: $(RESULTS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
+	  RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.sdc: $(ECO_RESULTS)/6_1_fill.sdc
+	cp $< $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -152,12 +194,12 @@ check-floorplan:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Sign-off and the project's own checks run side by side, and each counts
-# whatever the other gives.
-signoff: finish
+# Sign-off and the project's own checks run side by side on the repaired
+# variant, and each counts whatever the other gives.
+signoff: eco
 	@mkdir -p $(SIGNOFF); status=0; \
-	$(MAKE) --no-print-directory checks > $(SIGNOFF)/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/dsu.toml -D variant=$(VARIANT) --record -j 10 --out $(SIGNOFF)/dsu || status=1; \
+	$(MAKE) --no-print-directory checks VARIANT=$(ECO_VARIANT) > $(SIGNOFF)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/dsu.toml -D variant=$(ECO_VARIANT) --record -j 10 --out $(SIGNOFF)/dsu || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF)/checks.log; \
 	exit $$status

@@ -105,3 +105,11 @@ export POST_GLOBAL_ROUTE_TCL = flow/lib/route_post_global.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL  = flow/lib/route_pre_detail.tcl
 export DSU_ROUTE_THREADS     = 14
+
+# ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+
+# A trial on a routed database that still has violations can cut detailed
+# routing short with DSU_ECO_ROUTE_PASSES. The flow leaves it unset.
+export DSU_ECO_THREADS       = 8

@@ -1,0 +1,339 @@
+# ----------------------------------------------------------------------------
+# route_eco.tcl
+# Post-route timing and electrical repair
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] check_session.tcl]
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(DSU_ECO_SOURCE)/6_final.odb
+read_sdc $::env(DSU_ECO_SOURCE)/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set_thread_count $::env(DSU_ECO_THREADS)
+
+set block [ord::get_db_block]
+if {![check_is_routed]} {
+  utl::error FLW 920 "$::env(DSU_ECO_SOURCE)/6_final.odb has no routed signal net"
+}
+
+# Layers, capacities, conb padding and congestion as in global routing
+source [file join [file dirname [info script]] route_pre_global.tcl]
+set_placement_padding -global \
+  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+proc eco_figures {title} {
+  set hold {}
+  foreach corner $::env(CORNERS) {
+    lappend hold [format "%s %.3f" $corner [sta::worst_slack -min -scene $corner]]
+  }
+  utl::info FLW 921 [format "%-22s setup WNS %.3f ns TNS %.1f ns %d endpoints, hold %s ns, %d slew %d capacitance" \
+    $title [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::endpoint_violation_count max] [join $hold ", "] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Every corner is extracted from the routed wires with the rules that
+# sign-off takes for it (max at slow, min at fast). The platform's single
+# rule set in the final report sits between the two and would hide part of
+# a setup or hold miss. Nets that repair adds or changes have no extracted
+# values, so the timer gives them the library's wire load (EST-0027) until
+# they are routed and extracted again.
+#
+# Extraction runs in a session of its own and is read back as SPEF, because
+# it leaves the wires of the database in an order that detailed routing
+# later rejects (DRT-1010, non-orthogonal wire).
+set eco_extract_script [file join [file dirname [info script]] route_extract.tcl]
+
+proc eco_extract {database stem} {
+  set ::env(EXTRACT_DATABASE) $database
+  set ::env(EXTRACT_STEM)     $::env(RESULTS_DIR)/$stem
+  log_cmd exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(DSU_ECO_THREADS) \
+    $::eco_extract_script >& $::env(LOG_DIR)/${stem}_extract.log
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+
+eco_extract $::env(DSU_ECO_SOURCE)/6_final.odb 6_eco_routed
+eco_figures "routed"
+
+# ----------------------------------------------------------------------------
+# Netlist snapshot
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+# Each cell's master, place and pin nets, so that changed cells and the nets
+# on their pins can be found after repair.
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] $nets]
+  }
+  return $cells
+}
+
+set original [eco_snapshot]
+
+proc eco_unroute {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Buffering builds a net's tree from its global route, and the router has
+# no whole global route for a net that already has detailed wires (RSZ-0074,
+# or a crash in buffer removal). Every net on a path within 0.2 ns of the
+# setup margin or below the hold margin, and every net over its slew or
+# capacitance limit, therefore loses its wires first. Global routing takes
+# only nets without wires, so it routes just these.
+proc eco_repair_nets {} {
+  set nets [dict create]
+  set pins {}
+
+  # Path objects last only until the next path search
+  set setup_limit [expr {$::env(SETUP_SLACK_MARGIN) + 0.2}]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_limit \
+                      -group_path_count 1000000 -endpoint_path_count 3] {
+    lappend pins {*}[[$path_end path] pins]
+  }
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend pins {*}[[$path_end path] pins]
+  }
+
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $report "\n"] {
+    if {[string match "*VIOLATED*" $line] && [regexp {^\s*(\S+)} $line -> name]} {
+      lappend pins {*}[get_pins -quiet $name]
+    }
+  }
+
+  # A port's net is reached through the cell pin on the same net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+set repair_nets [eco_repair_nets]
+utl::info FLW 925 "[llength $repair_nets] nets on failing paths or limits, [eco_unroute $repair_nets] of them unrouted"
+
+# The routed wires of the rest take most of the capacity. Fifty rounds of
+# congestion repair for 2,696 nets on the trial database were still running
+# after eight minutes, so ten rounds are run here, and any overflow is left
+# to detailed routing as in the flow.
+log_cmd global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_start.rpt
+global_route -start_incremental
+
+repair_design_helper
+eco_figures "after repair_design"
+
+repair_timing_helper -setup
+eco_figures "after setup repair"
+
+repair_timing_helper -hold
+eco_figures "after hold repair"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that only new and resized cells move and
+# the routes of the rest stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original $name]} {
+    continue
+  }
+  set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {$place eq [lindex [dict get $original $name] 0]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 922 "[llength $locked] unchanged cells locked for legalization"
+
+# Where a changed cell finds no room between locked neighbours (DPL-0036),
+# legalization is repeated with every cell free. More nets then lose their
+# wires, but the placement stays legal.
+if {[catch {log_cmd detailed_placement} message]} {
+  utl::warn FLW 926 "legalization around locked cells failed ($message), repeated with every cell free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# Every net on a pin of a new, resized, moved or reconnected cell loses its
+# detailed wires, and so does every net that a removed cell was on.
+proc eco_touched_nets {original} {
+  set block   [ord::get_db_block]
+  set current [eco_snapshot]
+  set names   [dict create]
+  dict for {name state} $current {
+    if {![dict exists $original $name] || [dict get $original $name] ne $state} {
+      foreach {pin net} [lindex $state 1] {
+        dict set names $net 1
+      }
+    }
+  }
+  dict for {name state} $original {
+    if {![dict exists $current $name]} {
+      foreach {pin net} [lindex $state 1] {
+        dict set names $net 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set touched [eco_touched_nets $original]
+utl::info FLW 923 "[llength $touched] nets changed, [eco_unroute $touched] of them unrouted"
+
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_end.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas and detailed routing
+# ----------------------------------------------------------------------------
+
+# The router can stop on a pin without access point (DRT-1231) on a net that
+# repair did not touch, next to a changed cell. That net's wires are removed
+# as well and the route is started again, at most three times.
+proc eco_blocked_nets {log} {
+  set block [ord::get_db_block]
+  set nets  {}
+  set handle [open $log]
+  set lines [lsearch -all -inline [split [read $handle] "\n"] *DRT-1231*]
+  close $handle
+  foreach line $lines {
+    foreach word [regexp -all -inline {[^\s()'",:]+} $line] {
+      set word [string trimright $word .]
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc eco_detailed_route {stem} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DSU_ECO_ROUTE_PASSES]} {
+    lappend arguments -droute_end_iter $::env(DSU_ECO_ROUTE_PASSES)
+  }
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set log $::env(LOG_DIR)/${stem}_$attempt.log
+    if {![catch {tee -file $log [list log_cmd detailed_route {*}$arguments]} message]} {
+      return
+    }
+    set blocked [eco_blocked_nets $log]
+    if {$attempt == 4 || [llength $blocked] == 0} {
+      error $message
+    }
+    utl::warn FLW 924 "route $attempt stopped on [llength $blocked] nets without pin access, [eco_unroute $blocked] unrouted"
+  }
+}
+
+eco_detailed_route 6_eco_route
+
+# Antenna repair waits until every net is routed, because repair_antennas on
+# a database with unrouted nets left wire pieces behind, which detailed
+# routing then counted as violations before it stopped on DRT-1231. Rerouted
+# nets can break the rule again, so repair and routing repeat up to twice
+# while check_antennas finds violations. A trial with shortened routing
+# leaves routing violations anyway and takes no rounds.
+grt::set_allow_congestion 1
+set rounds [expr {[env_var_exists_and_non_empty DSU_ECO_ROUTE_PASSES] ? 0 : 2}]
+for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 30
+  eco_detailed_route 6_eco_antenna_$round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# ----------------------------------------------------------------------------
+# Fill and results
+# ----------------------------------------------------------------------------
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The database takes its final name last, because make takes that file as
+# the sign that the step is complete.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+
+eco_extract $::env(RESULTS_DIR)/6_eco_repaired.odb 6_eco_repaired
+eco_figures "repaired and routed"
+
+file rename -force $::env(RESULTS_DIR)/6_eco_repaired.odb $::env(RESULTS_DIR)/6_1_fill.odb
