@@ -113,7 +113,8 @@ the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` in
 | `make synth`, `make floorplan`, `make place` | The flow through global placement, one database a stage |
 | `make placed-timing`, `make cts-timing` | Slow-corner timing reports after placement and after the clock tree |
 | `make finish` | The whole flow to the final database and GDS |
-| `make signoff` | `make finish`, then `signoff run signoff/dsu.toml --record` beside the project's own checks |
+| `make eco` | `make finish`, then the post-route repair of the finished database, with its final report and GDS in the flow variant `eco` |
+| `make signoff` | `make eco`, then `signoff run signoff/dsu.toml --record` on the `eco` variant beside the project's own checks |
 | `make checks` | The project's own checks: scan shift through every chain, four-state reset runs on RTL and final netlist, clock skew and insertion delay, RC correlation, stage margins |
 | `python3 tests/cases/gen_cases.py` | Regenerates the bench's case files from the reference model |
 | `python3 tests/unit/<unit>/run*.py` | Unit tests against the model |
