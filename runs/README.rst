@@ -107,6 +107,16 @@ is a figure the run did not produce.
      - 1,073 after 9 passes
      - 98,499
      - first_pass
+   * - Post-route repair trial
+     - 0ebaf14
+     - Repair and one routing pass on a trial database
+     - -2.255
+     - -54.4
+     - +0.027
+     - 506 (2,696 nets)
+     - 19,276 after 1 pass
+     - \-
+     - route_eco
    * - Function check
      - efac91f
      - RTL simulation
@@ -121,5 +131,7 @@ is a figure the run did not produce.
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
 first full pass gives its figures at global route, with the tree built and
-propagated clocks. Its detailed routing did not end, so no run has been
-extracted or judged by sign-off yet.
+propagated clocks. Its detailed routing did not end. The post-route repair
+trial gives extracted figures (max calibre at ss, min calibre at ff) of a
+database whose routing was cut short, so they describe no finished block,
+and no run has been judged by sign-off yet.
