@@ -176,3 +176,8 @@ fallback to legalization with every cell free were not reached. The
 ``eco`` target itself, which starts from ``make finish``, was not run, nor
 were ``make signoff`` on the ``eco`` variant and the stage-margin check on
 the copied stage databases.
+
+The trial's ``global_route -start_incremental`` wrote its congestion report
+into the project root, in a file named after the command. The call now
+names its report file under the reports folder. That form ran only on the
+small block, which has no congestion to report.

@@ -169,7 +169,11 @@ utl::info FLW 925 "[llength $repair_nets] nets on failing paths or limits, [eco_
 # to detailed routing as in the flow.
 log_cmd global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_start.rpt
-global_route -start_incremental
+
+# Without a report file of its own, the start of the incremental route left
+# its congestion report in the project root, under the command's text.
+global_route -start_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_incremental.rpt
 
 repair_design_helper
 eco_figures "after repair_design"
