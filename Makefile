@@ -121,12 +121,13 @@ ECO_ORFS     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SCRIPTS := $(addprefix flow/lib/,route_eco.tcl route_extract.tcl route_pre_global.tcl check_session.tcl)
 
 # Sign-off reads the synthesized netlist, and the stage-margin check the
-# placed, clock tree and global route databases, from the variant that they
-# judge. The repair variant holds copies of the base run's files, which make
-# renews whenever the base run writes them again. Links would dangle in the
-# copy of the project in which sign-off plants its faults, because that copy
-# holds only the large files that the variant's checks read.
-ECO_STAGES := $(addprefix $(ECO_RESULTS)/,1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb)
+# synthesis, placement, clock tree and global route databases, from the
+# variant that they judge. The repair variant holds copies of the base
+# run's files, which make renews whenever the base run writes them again.
+# Links would dangle in the copy of the project in which sign-off plants
+# its faults, because that copy holds only the large files that the
+# variant's checks read.
+ECO_STAGES := $(addprefix $(ECO_RESULTS)/,1_2_yosys.v 1_synth.odb 3_place.odb 4_cts.odb 5_1_grt.odb)
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_STAGES) $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds
