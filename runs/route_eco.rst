@@ -12,12 +12,15 @@ Post-route repair trials
 
 Global routing repairs nothing in this flow, so the first pass carried
 1,231 slew and 62 capacitance violations and a ``clk_px`` WNS of -1.78 ns
-into detailed routing. The post-route repair closes them on the routed
+into detailed routing. The post-route repair takes them on in the routed
 database. ``make eco`` reads the finished database of the base run and
 writes its result as ``6_1_fill.odb`` and ``6_1_fill.sdc`` of the flow
 variant ``eco``. The flow's own final report and GDS steps then build
 ``6_final.odb``, ``.v``, ``.def``, ``.sdc`` and ``.gds`` there, and
-``make signoff`` judges that variant. One round of
+``make signoff`` judges that variant. The variant also holds copies of the
+base run's ``1_2_yosys.v``, ``1_synth.odb``, ``3_place.odb``,
+``4_cts.odb`` and ``5_1_grt.odb``, because sign-off and the stage-margin
+check read them from the variant that they judge. One round of
 ``flow/lib/route_eco.tcl`` does the following:
 
 #. Both corners are extracted from the routed wires with sign-off's rules
@@ -121,6 +124,18 @@ final report, which reads one SPEF from the platform's rules for both
 corners, gave a setup worst slack of -1.868 ns and a hold worst slack of
 -0.016 ns on the same database.
 
+The project's stage-margin check then ran on the repair variant with
+``make stage-margins VARIANT=trial_eco`` in 8.7 minutes. It found the
+copied stage databases and read the same routed slack as the round.
+
+.. code-block:: text
+
+   Stage      Database      Parasitics      Clocks      WNS (ns)    Margin      Less    Routed  Verdict
+   synthesis  1_synth.odb   none            ideal        -84.923     0.000   -84.923    -2.255  PASS
+   placement  3_place.odb   placement       ideal         -1.496     3.900    -5.396    -2.255  PASS
+   clock      4_cts.odb     placement       propagated    -0.626     3.350    -3.976    -2.255  PASS
+   route      5_1_grt.odb   global_routing  propagated    -5.421     0.400    -5.821    -2.255  PASS
+
 3 Repair on global routes
 =========================
 
@@ -174,8 +189,7 @@ repair had reckoned +0.008 ns, so whether one round closes a clean
 database is open. On the block, DRT-1231, the antenna rounds and the
 fallback to legalization with every cell free were not reached. The
 ``eco`` target itself, which starts from ``make finish``, was not run, nor
-were ``make signoff`` on the ``eco`` variant and the stage-margin check on
-the copied stage databases.
+was ``make signoff`` on the ``eco`` variant.
 
 The trial's ``global_route -start_incremental`` wrote its congestion report
 into the project root, in a file named after the command. The call now
