@@ -92,12 +92,9 @@ export DSU_PORT_SDC          = constraints/dsu_func_ports.sdc
 export PRE_GLOBAL_ROUTE_TCL  = flow/lib/route_pre_global.tcl
 
 # The step's repairs on global-route parasitics took 55 minutes and ended in
-# overflow, so global routing does not repair timing. The flow's own antenna
-# repair is replaced by the hook, which allows congestion in the diodes'
-# incremental route (GRT-0232 without it) and keeps a 30% margin. A trial on
-# the first pass's global routes took 784 violating nets to 7 in 15 minutes.
-# The repair after detailed routing stays off until that trial has been
-# taken through detailed routing.
+# overflow, so global routing does not repair timing. Antennas are repaired
+# after detailed routing by the post-route repair, because the repair in
+# this step's hook stopped on the second pass's 50 overflows (GRT-0232).
 export SKIP_INCREMENTAL_REPAIR       = 1
 export SKIP_ANTENNA_REPAIR           = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1

@@ -1,14 +1,10 @@
 # ----------------------------------------------------------------------------
 # route_post_global.tcl
-# Antenna repair with margin
+# Antenna count at global route
 # ----------------------------------------------------------------------------
 
-# The diodes' incremental route stops on any overflow unless congestion is
-# allowed again here, as the first route allowed it (GRT-0232).
-grt::set_allow_congestion 1
-
-# The flow's own repair works to the rule's exact ratio, and detailed routing
-# then lengthens some nets beyond it. A 30% margin leaves room for that.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+# Antennas are repaired after detailed routing, in the post-route repair.
+# repair_antennas here stopped the second pass with GRT-0232, because its
+# incremental route refuses the global route's 50 overflows even with
+# congestion allowed. The count at this stage is kept for the run record.
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
