@@ -1,0 +1,111 @@
+.. ===========================================================================
+.. second_pass.rst
+.. Run record: second make signoff, in progress
+.. ===========================================================================
+
+=============================
+Second full pass, in progress
+=============================
+
+1 Run
+=====
+
+``make signoff`` was started on commit c0094c4 with the RTL of commit
+e0afd72 (the labeler change after the freeze) and an empty stage folder.
+Synthesis, floorplan and placement ran on the inputs of that commit. The
+clock tree, global routing and detailed routing read the flow library as
+later commits left it, because each stage reads its hooks when it starts.
+The table names the commit whose hooks each stage ran with. Every figure
+is ``clk_px`` at ss 1.60 V 100 C with 5% OCV and 0.4 ns setup uncertainty,
+on the flow's own estimates.
+
+2 Changes from the first pass
+=============================
+
+The changes below were made from the first pass's reports and the routing
+trial (``runs/routing_trial.rst``).
+
+============================ ========== =============================================
+Change                       Commit     Cause
+============================ ========== =============================================
+Labeler group select one     e0afd72    Lookup-to-compare path, the first pass's
+stage earlier                           worst (-0.938 ns after the tree)
+Placement density 0.45       c0094c4    935 of 5,737 20 um bins above 70% cell area,
+(was 0.60)                              58,741 violations in the first routing pass
+Clock port buffers           2ff5e3e    1.85 and 1.94 ns of slew at the tree roots
+Capacity adjustments 0.60,   b222c57    Trial: 43,579 violations in the first
+0.45, 0.20, 0.15                        routing pass, against 58,741
+Names without inner bus      13f6a11    Trial: SPEF names stopped power, IR and RC
+index                                   correlation
+Antenna repair after         this run   GRT-0232 in the global-route hook
+detailed routing
+============================ ========== =============================================
+
+3 Stages
+========
+
+The table gives each stage's time and the timing that the flow reported.
+The clock-tree row is after the hook's repair.
+
+========================== ========== ========== ========== =========== ==========
+Stage                      WNS (ns)   TNS (ns)   Endpoints  Time (min)  Hooks of
+========================== ========== ========== ========== =========== ==========
+Synthesis                  \-         \-         \-         3           c0094c4
+Floorplan and power grid   \-         \-         \-         3           c0094c4
+Global placement           \-         \-         \-         87          c0094c4
+Buffering (repair_design)  \-         \-         \-         14          c0094c4
+Detailed placement         -0.97      -15.73     \-         8           c0094c4
+Clock tree and repair      -0.084     -0.9       3          10          19ab18f
+========================== ========== ========== ========== =========== ==========
+
+Synthesis gave 99,198 cells (93,739 without buffers) with 16,451 flip-flops,
+against 98,499 at the freeze. At 46% starting utilization the core is
+3,572.36 x 1,784.32 um. Buffering repaired 354 slew and 9 capacitance
+violations with 236 buffers and 333 resized cells. Against the first pass,
+detailed placement read -0.97 ns where it had read -1.50 ns, and the clock
+tree's repair left 3 endpoints where it had left 22. Hold needed 549
+buffers, against 866.
+
+The project's clock report on the tree database gave the figures below.
+The port buffers took about 1 ns off the latest arrival, but the register
+skew at ss is still about twice the target.
+
+====== ======= ========= ======= ======= ======= ========= =======
+Corner Clock   Sinks     Min     Mean    Max     Skew      Result
+====== ======= ========= ======= ======= ======= ========= =======
+ss     clk_px  registers 4.329   4.624   4.925   0.596     FAIL
+ss     clk_px  SRAMs     4.480   4.668   4.926   0.446     FAIL
+ss     clk_rec registers 2.240   2.341   2.894   0.654     FAIL
+ff     clk_px  registers 1.597   1.717   1.824   0.227     PASS
+ff     clk_rec registers 0.831   0.873   1.112   0.281     PASS
+====== ======= ========= ======= ======= ======= ========= =======
+
+4 Failures on the way
+=====================
+
+The first clock-tree attempt stopped after 8 minutes with
+``[ERROR EST-0104] inconsistent parasitics state`` at the first
+``insert_buffer`` of the port buffers. The hook had just reconnected the
+SRAM clock pins through OpenDB, which leaves the estimator's state behind.
+The port buffers now go in first, on freshly estimated parasitics, and the
+second attempt ran through.
+
+Global routing left 50 overflows, all along the north core edge over the
+north SRAM row, and none in the delta E term tables where the first pass
+and the trial had crowded.
+
+.. code-block:: text
+
+   met1            464624        169946           36.58%             1 /  0 /  1
+   met2            645530        249172           38.60%             0 /  1 / 22
+   met3            696963        182385           26.17%             1 /  1 / 15
+   met4            459261         83032           18.08%             1 /  1 / 12
+   Total          2266378        684535           30.20%             3 /  3 / 50
+
+Its antenna hook then found 1,345 violating nets, inserted 4,129 diodes
+over two rounds, and stopped 43 minutes into the step with
+``[ERROR GRT-0232] Routing congestion too high``, although congestion was
+allowed. The first pass's global routes had had no overflow, so the
+earlier trial of the hook had not met this. The hook now only counts
+antennas, and the post-route repair (``runs/route_eco.rst``) repairs them
+after detailed routing. Global routing was run again without the repair.
