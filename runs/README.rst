@@ -107,6 +107,26 @@ is a figure the run did not produce.
      - 1,073 after 9 passes
      - 98,499
      - first_pass
+   * - Routing trial on the first tree
+     - 0ebaf14
+     - Two routing passes, fill, GDS, sign-off
+     - -5.17
+     - -81.4
+     - +0.026
+     - 540
+     - 18,157 after 2 passes
+     - 98,499
+     - routing_trial
+   * - Second full pass
+     - e0afd72
+     - Detailed route, running at the record's commit
+     - -1.39
+     - -222.0
+     - \-
+     - 50
+     - \-
+     - 99,198
+     - second_pass
    * - Post-route repair trial
      - 0ebaf14
      - Repair and one routing pass on a trial database
@@ -133,5 +153,7 @@ them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
 first full pass gives its figures at global route, with the tree built and
 propagated clocks. Its detailed routing did not end. The post-route repair
 trial gives extracted figures (max calibre at ss, min calibre at ff) of a
-database whose routing was cut short, so they describe no finished block,
-and no run has been judged by sign-off yet.
+database whose routing was cut short, so they describe no finished block.
+The routing trial's figures are sign-off's own, extracted, on routing cut
+short on purpose, with hold at ff. The second pass gives its figures at
+global route, where no hold violation was reported.

@@ -3,9 +3,9 @@
 .. Run record: routing and sign-off trial on the first tree
 .. ===========================================================================
 
-==========================================
+============================================
 Routing and sign-off trial on the first tree
-==========================================
+============================================
 
 1 Run
 =====

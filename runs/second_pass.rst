@@ -56,6 +56,8 @@ Global placement           \-         \-         \-         87          c0094c4
 Buffering (repair_design)  \-         \-         \-         14          c0094c4
 Detailed placement         -0.97      -15.73     \-         8           c0094c4
 Clock tree and repair      -0.084     -0.9       3          10          19ab18f
+Global route (second try)  -1.39      -222.0     400         20          3e77df9
+Detailed route             \-         \-         \-         47          3e77df9
 ========================== ========== ========== ========== =========== ==========
 
 Synthesis gave 99,198 cells (93,739 without buffers) with 16,451 flip-flops,
@@ -108,4 +110,74 @@ over two rounds, and stopped 43 minutes into the step with
 allowed. The first pass's global routes had had no overflow, so the
 earlier trial of the hook had not met this. The hook now only counts
 antennas, and the post-route repair (``runs/route_eco.rst``) repairs them
-after detailed routing. Global routing was run again without the repair.
+after detailed routing. Global routing was run again without the repair,
+and gave the same 50 overflows in 11 minutes of routing. Without any
+repair after the tree's hook, its parasitics left 400 setup endpoints
+(worst ``u_blob_store/read_data[68]`` to ``acc_sum[4]``), 1,110 slew and
+60 capacitance violations, and no hold violation. ``check_antennas`` found
+857 violating nets, and the pre-routing hook rewrote the names of the
+eight scan port buffers.
+
+5 Detailed routing
+==================
+
+Detailed routing on 14 threads reached no violation after 14 passes in
+42 minutes, where the first pass still had 149 after 16 passes and 190
+minutes. The table gives the violations after each pass of both.
+
+====== ============ =============
+Pass   First pass   Second pass
+====== ============ =============
+0      58,741       41,359
+1      30,938       15,020
+2      29,010       12,660
+3      7,879        1,982
+4      3,759        495
+5      2,530        244
+6      1,819        138
+7      1,462        100
+8      1,355        34
+9      1,073        28
+10     531          11
+11     406          1
+12     282          1
+13     209          0
+====== ============ =============
+
+Lower placement density spread the delta E term tables, and the capacity
+adjustments kept global routes off the crowded met1 and met2 tracks, so
+the router no longer fought over one cluster of pins.
+
+6 Final report and post-route repair
+====================================
+
+Fill, the final report and the GDS took 12 minutes. The flow's final
+report, which reads one SPEF from the platform's rules for both corners,
+gave the figures below.
+
+.. code-block:: text
+
+   finish report_wns     wns max -0.68
+   finish report_tns     tns max -6.33
+   setup violation count 35
+   hold violation count  0
+   max slew violation count 1147
+   max cap violation count  47
+
+The post-route repair (``make eco``) then started on the finished database.
+It extracts both corners with sign-off's rules (max at ss, min at ff),
+which read worse than the flow's report. Its log gives the rounds below.
+
+======================= ========== ========== ========== =========== =========== ======= =====
+Point                   WNS (ns)   TNS (ns)   Endpoints  Hold ss     Hold ff     Slew    Cap
+======================= ========== ========== ========== =========== =========== ======= =====
+Routed, extracted       -0.933     -21.8      116        +0.390      +0.066      1,388   53
+After repair_design     -0.270     -0.8       10         +0.277      +0.032      10      0
+After setup repair      +0.013     0.0        0          +0.277      +0.032      10      0
+After hold repair       +0.013     0.0        0          +0.475      +0.150      10      0
+======================= ========== ========== ========== =========== =========== ======= =====
+
+The three repair rows rest on the library's wire load for the 2,305 nets
+whose wires were removed before repair, so they are the repair's own
+estimate, not an extracted figure. 2,632 nets changed and were routed
+again.

@@ -25,8 +25,11 @@ Target            Result
 ``floorplan``     Floorplan, macros, pins and power grid
 ``place``         Global placement with scan stitched, and the stage gate
 ``placed-timing`` Repair, legalisation and the slow-corner timing report
+``finish``        Clock tree, routing, fill, final report and GDS
+``eco``           Post-route repair of the finished database, in the variant
+                  ``eco``, with its own final report and GDS
 ``ci``            The CI test command (section 5)
-``signoff``       The whole flow and the sign-off run
+``signoff``       The whole flow, the post-route repair and the sign-off run
 ================= ============================================================
 
 2 Technology set-up

@@ -8,21 +8,22 @@ three-beat AXI4-Stream records. It is one flat block on sky130hd with eight
 kit SRAM macros: the pixel path and labeler on `clk_px` at 80 MHz, records
 on `clk_rec` at 50 MHz.
 
-The design is not signed off. The first full pass of `make signoff`, from
-a clean checkout of commit 006c9e6, reached detailed routing and was
-stopped there with 1,073 routing violations left after nine passes
-(`runs/first_pass.rst`). No GDS, extraction or `signoff run` of the
-routed block exists yet. Every miss stands in `signoff/pending` with its
-figure.
+The design is not signed off. The second pass of `make signoff` (RTL of
+commit e0afd72) routed the block with no detailed-routing violation in 42
+minutes and wrote its GDS. Its post-route repair was running at the commit
+that gives these figures (FIGCOMMIT), so no `signoff run` of a routed
+block of the current RTL exists yet (`runs/second_pass.rst`). A routing
+trial on the first pass's clock tree, cut short on purpose, was taken
+through a whole `signoff run` and the project's own checks
+(`runs/routing_trial.rst`), and found the faults that the second pass now
+avoids. Every miss stands in `signoff/pending` with its figure.
 
-![Placed DSU](runs/images/placed.png)
+![Routed DSU](runs/images/routed.png)
 
-Detailed placement of DE_FRAC_BITS 8 (RTL of commit 0ebaf14): cell density
-in grey, SRAM macros in blue, ports in red. North row, west to east: scan
-colour table, gap, blob records; south row: reference colour table, gap,
-line buffer and the third record macro. The picture is drawn by
-`scripts/layout_image.py` from the placed DEF. `scripts/routed_image.py`
-draws the routed block from its GDS once a pass reaches it.
+GDS of the second pass before the post-route repair (RTL of commit
+e0afd72), drawn by `scripts/routed_image.py`: detailed routing ended with
+no violation. The logic still fills only the middle band between the
+macro rows at a placement density of 0.45.
 
 ## Targets and measured results
 
@@ -35,20 +36,20 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload`, commit 3abd62d (CI) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -1.78 ns (TNS -211.9 ns, 342 endpoints) at global route, flow estimate, no repair after the tree's hook | first full pass, commit 006c9e6 |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.933 ns (TNS -21.8 ns, 116 endpoints) routed and extracted with sign-off's rules, before the post-route repair; the repair's own estimate afterwards +0.013 ns | second pass, `make eco` log |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | +0.121 ns at global route, ss | first full pass |
-| Cells | at most 114,000 synthesized (1.5 x 76,000) | 98,499 | first full pass, synthesis |
+| Hold | no negative slack | +0.066 ns at ff, routed and extracted, before repair | second pass, `make eco` log |
+| Cells | at most 114,000 synthesized (1.5 x 76,000) | 99,198 | second pass, synthesis |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
-| Outline | 2:1, 46% starting utilization | 3,574 x 1,784 um core, 46.1%; 50.5% after the tree | first full pass |
+| Outline | 2:1, 46% starting utilization | 3,572.36 x 1,784.32 um core, 46% | second pass |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI at commit 3abd62d |
-| Routing | no overflow, no DRC violation | global route: no overflow; detailed route: 1,073 violations after 9 passes, unfinished | first full pass |
-| Antennas | no violation | 784 nets at global route; 7 after the new hook's repair on a copy | first full pass and its trial |
+| Routing | no overflow, no DRC violation | global route: 50 overflows on the north core edge; detailed route: no violation after 14 passes | second pass |
+| Antennas | no violation | 857 nets at global route, left to the post-route repair | second pass |
 | Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | sign-off function checks, commit efac91f |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; the four survivors change no output (`runs/mutant_survivors.rst`) | sign-off function checks, commit efac91f |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | 0.643 ns and 4.19 ns on the first tree (flow estimate) | clock tree trials |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | 0.596 ns and 4.925 ns (`clk_px`), 0.654 ns (`clk_rec`), flow estimate | second pass, clock tree |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | not run: no routed database | |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | not run on the second pass; on the routing trial the RC session stopped on the SPEF's names and stage margins failed | routing trial |
 
 ## RTL freeze
 
@@ -60,6 +61,11 @@ From the freeze on, every RTL change names the report, review finding or
 failing test that calls for it, in its commit and in the run record that
 follows it (specification, section 11).
 
+One change has followed: commit e0afd72 moves the labeler's group select
+into the first lookup stage, called for by the first pass's worst path
+(`runs/first_pass.rst`). With it the netlist has 99,198 cells (16,451
+flip-flops), and the core is 3,572.36 x 1,784.32 um.
+
 ## Status
 
 Closed: the specification, interface and review table; the bit-accurate
@@ -68,34 +74,42 @@ self-checking testbench (ten runs) with coverage and mutants above their
 bars; the unit tests; constraints for the modes `func` and `shift`; the
 technology set-up with its view checks; synthesis, floorplan, power grid,
 scan insertion and stitching of eight chains, placement and the clock
-trees; the project's own check scripts (scan shift, four-state reset run,
-clock report, RC correlation, stage margins), each with a planted fault
-in the sign-off configuration, though the clock, RC and stage-margin
-faults and those checks wait for a final database; and CI,
-which passed on a clean checkout of commit 3abd62d.
+trees; global and detailed routing, fill and GDS (second pass); the
+post-route repair stage (`make eco`, tried on a dirty trial database and
+running on the second pass at the stop); the project's own check scripts
+(scan shift, four-state reset run, clock report, RC correlation, stage
+margins), each run on the routing trial's routed database, the first
+four on the second pass's too; and CI, which passed on a clean checkout
+of commit a336c63.
 
 Open, each listed in `signoff/pending` with its figure:
-- Detailed routing of the first pass did not end. Its last violations lie
-  in one dense cluster of the delta E pipeline near (1,450, 625) um, which
-  global routing does not show as overflow.
-- No GDS, extraction, `signoff run` of the routed block or own check on
-  it exists yet, so every layout, deck, power and routed timing check is
-  open, and `runs/signoff.csv` is not written.
-- Setup misses by 1.78 ns at global route, in the labeler's
-  lookup-to-compare path first. Commit e0afd72, the first RTL change after
-  the freeze, shortens that path by about 2 ns at unit level. Nothing
-  repairs timing, slew or capacitance after the tree's hook yet, which
-  leaves 1,231 slew and 62 capacitance misses at global route.
-- Antenna repair runs in a global-route hook from commit 3abd62d on. Its
-  trial on the first pass's global routes has not been taken through
-  detailed routing.
-- Clock skew between `clk_px` registers is about twice its 0.30 ns
-  target at ss on every tree built so far.
+- The second pass's post-route repair had not finished at the stop, so
+  no `signoff run` and no RC-correlation or stage-margin figure of a
+  routed block of the current RTL exists, and `runs/signoff.csv` is not
+  written. Its saved stages let `make signoff` go on from the last one
+  finished.
+- Setup misses by 0.933 ns (116 endpoints) on the routed, extracted
+  database before repair, with 1,388 slew and 53 capacitance misses. The
+  repair's own estimate closes them, but its rerouted result has not been
+  extracted or judged yet (`runs/second_pass.rst`, `runs/route_eco.rst`).
+- Antennas: 857 nets at global route. Repair in the global-route hook
+  stopped with GRT-0232 on the second pass's 50 overflows, so it moved to
+  the post-route repair, which has not yet run on a finished pass.
+- Clock skew is about twice its 0.30 ns target at ss (0.596 ns), and
+  insertion is 4.9 ns against 4.0. The `clk_rec` reset synchronizer stands
+  2 mm from its leaf buffers, which gave 567 ps of clock slew at tt on the
+  routing trial.
+- The clock, RC-correlation and stage-margin faults can only be shown once
+  those checks pass on the design.
 - The labeler model is exact only while the record FIFO never looks full.
   Under back-pressure the bench accepts the outcomes the model brackets.
 - The whole of `make signoff` takes longer than one working block of six
-  hours on this machine (global placement 82 minutes, detailed routing
-  over 150), so a pass must be resumed from its saved stages.
+  hours on this machine (global placement 87 minutes, global routing 20,
+  detailed routing 47, the post-route repair about an hour, sign-off
+  about 80 minutes on six jobs), so a pass must be resumed from its saved
+  stages.
+- `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`, so make
+  starts the flow and sign-off for real.
 
 ## Build and test
 
