@@ -119,12 +119,12 @@ is a figure the run did not produce.
      - routing_trial
    * - Second full pass
      - e0afd72
-     - Detailed route, running at the record's commit
-     - -1.39
-     - -222.0
-     - \-
+     - GDS; post-route repair running at the record's commit
+     - -0.933
+     - -21.8
+     - +0.066
      - 50
-     - \-
+     - 0 (router)
      - 99,198
      - second_pass
    * - Post-route repair trial
@@ -155,5 +155,7 @@ propagated clocks. Its detailed routing did not end. The post-route repair
 trial gives extracted figures (max calibre at ss, min calibre at ff) of a
 database whose routing was cut short, so they describe no finished block.
 The routing trial's figures are sign-off's own, extracted, on routing cut
-short on purpose, with hold at ff. The second pass gives its figures at
-global route, where no hold violation was reported.
+short on purpose, with hold at ff. The second pass gives its routed
+figures before the post-route repair, extracted with sign-off's rules by
+that repair (max calibre at ss, min calibre at ff), and the detailed
+router's own violation count.

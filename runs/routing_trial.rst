@@ -110,7 +110,7 @@ scan-shift      PASS      8 chains, 16,533 scan flops, no wrong bit
 xcheck (RTL)    PASS      no unknown control output after reset
 xcheck (final)  PASS      same, on the routed netlist
 clock-report    FAIL      clk_px register skew 0.960 ns, insertion 6.012 ns, ss
-rc-correlation  FAIL      no verdict: the session stopped on the SPEF's names
+rc-correlation  FAIL      no verdict: the session stopped at a port's net
 stage-margins   FAIL      clock stage -0.626 ns less 3.350 margin is above -5.115
 =============== ========= =====================================================
 
@@ -120,8 +120,7 @@ stage-margins   FAIL      clock stage -0.626 ns less 3.350 margin is above -5.11
 Names with a bus index inside them. The scan port buffers were named after
 their port (``scan_out[0]_scan_buffer``). The flow's extraction escaped the
 brackets, and OpenSTA then found neither the instance nor its nets, so the
-power and IR checks stopped, 16 nets read as unextracted, and the RC
-correlation session ended without a verdict. Commit 13f6a11 names the
+power and IR checks stopped and 16 nets read as unextracted. Commit 13f6a11 names the
 buffers ``scan_out_0_scan_buffer``, and the pre-routing hook rewrites any
 such top-level name left in a database, so that the second pass, placed
 before the fix, is corrected too.
@@ -138,6 +137,10 @@ Reset synchronizer of clk_rec. Its two flops stand beside the reset pin at
 near (3,120, 870) um, about 2 mm away. That is where the 567 ps clock slew
 at tt and the latest clk_rec arrivals come from. The second pass's tree has
 the same fault, and no fix is in yet.
+
+RC correlation. Its session stopped on a path from an input port, whose
+pin gives no net through ``get_nets -of_objects``. The script now takes
+the port's net by name and stops with a message where it finds none.
 
 Planted faults. Three of the nine faults were caught (SRAM pin layer,
 SRAM view corner, control reset). The two netlist faults and the scan

@@ -181,3 +181,27 @@ The three repair rows rest on the library's wire load for the 2,305 nets
 whose wires were removed before repair, so they are the repair's own
 estimate, not an extracted figure. 2,632 nets changed and were routed
 again.
+
+7 Project checks on the routed database
+=======================================
+
+The project's own checks ran on the base variant's routed database, before
+the post-route repair. The table gives their results.
+
+=============== ========= =====================================================
+Check           Result    Figure
+=============== ========= =====================================================
+scan-shift      PASS      8 chains, 16,400 scan flops
+xcheck (RTL)    PASS      no unknown control output after reset
+xcheck (final)  PASS      same, on the routed netlist
+clock-report    FAIL      clk_px register skew 0.963 ns, insertion 5.170 ns, ss
+rc-correlation  FAIL      208 of 500 paths outside the bounds at ss
+stage-margins   PASS      every stage less its margin at or below -0.933 ns
+=============== ========= =====================================================
+
+The placement estimate reads 20 to 39% less wire capacitance than the
+extraction with the max rules on the worst paths (for example 338 fF
+against 220 fF on ``flush_label[3]`` to ``flush_more``), and up to 13% less
+delay on the worst ones. The estimate's wire RC needs calibrating against
+this extraction. Routed clock wires also widened the register skew from
+0.596 ns (estimate) to 0.963 ns.

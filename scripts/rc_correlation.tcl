@@ -88,7 +88,16 @@ proc path_record {path_end} {
     set is_port   [get_property $pin is_port]
     set direction [get_property $pin direction]
     if {(!$is_port && $direction eq "output") || ($is_port && $direction eq "input")} {
-      lappend nets [get_nets -of_objects $pin]
+      # A top-level port's pin returns no net through -of_objects; the
+      # port's net carries its name.
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || $net eq "NULL"} {
+        set net [get_nets -quiet [get_full_name $pin]]
+      }
+      if {$net eq "" || $net eq "NULL"} {
+        error "no net at [get_full_name $pin]"
+      }
+      lappend nets $net
     }
   }
   set launch ""

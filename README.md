@@ -11,7 +11,7 @@ on `clk_rec` at 50 MHz.
 The design is not signed off. The second pass of `make signoff` (RTL of
 commit e0afd72) routed the block with no detailed-routing violation in 42
 minutes and wrote its GDS. Its post-route repair was running at the commit
-that gives these figures (FIGCOMMIT), so no `signoff run` of a routed
+that gives these figures (the README's own commit), so no `signoff run` of a routed
 block of the current RTL exists yet (`runs/second_pass.rst`). A routing
 trial on the first pass's clock tree, cut short on purpose, was taken
 through a whole `signoff run` and the project's own checks
@@ -49,7 +49,7 @@ the SRAMs are estimates.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; the four survivors change no output (`runs/mutant_survivors.rst`) | sign-off function checks, commit efac91f |
 | Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | 0.596 ns and 4.925 ns (`clk_px`), 0.654 ns (`clk_rec`), flow estimate | second pass, clock tree |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | not run on the second pass; on the routing trial the RC session stopped on the SPEF's names and stage margins failed | routing trial |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 208 of 500 paths outside, the estimate 20 to 39% under the extracted wire capacitance; stage margins pass | second pass, routed, before repair |
 
 ## RTL freeze
 
@@ -78,15 +78,14 @@ trees; global and detailed routing, fill and GDS (second pass); the
 post-route repair stage (`make eco`, tried on a dirty trial database and
 running on the second pass at the stop); the project's own check scripts
 (scan shift, four-state reset run, clock report, RC correlation, stage
-margins), each run on the routing trial's routed database, the first
-four on the second pass's too; and CI, which passed on a clean checkout
+margins), each run on the routing trial's routed database and on the
+second pass's before its repair; and CI, which passed on a clean checkout
 of commit a336c63.
 
 Open, each listed in `signoff/pending` with its figure:
 - The second pass's post-route repair had not finished at the stop, so
-  no `signoff run` and no RC-correlation or stage-margin figure of a
-  routed block of the current RTL exists, and `runs/signoff.csv` is not
-  written. Its saved stages let `make signoff` go on from the last one
+  no `signoff run` of a routed block of the current RTL exists, and
+  `runs/signoff.csv` is not written. Its saved stages let `make signoff` go on from the last one
   finished.
 - Setup misses by 0.933 ns (116 endpoints) on the routed, extracted
   database before repair, with 1,388 slew and 53 capacitance misses. The
@@ -95,10 +94,13 @@ Open, each listed in `signoff/pending` with its figure:
 - Antennas: 857 nets at global route. Repair in the global-route hook
   stopped with GRT-0232 on the second pass's 50 overflows, so it moved to
   the post-route repair, which has not yet run on a finished pass.
-- Clock skew is about twice its 0.30 ns target at ss (0.596 ns), and
-  insertion is 4.9 ns against 4.0. The `clk_rec` reset synchronizer stands
+- Clock skew is over three times its 0.30 ns target at ss on the routed
+  block (0.963 ns), and insertion is 5.2 ns against 4.0. The `clk_rec` reset synchronizer stands
   2 mm from its leaf buffers, which gave 567 ps of clock slew at tt on the
   routing trial.
+- RC correlation fails: the placement estimate reads 20 to 39% less wire
+  capacitance than extraction on the worst paths, so its wire RC needs
+  calibrating.
 - The clock, RC-correlation and stage-margin faults can only be shown once
   those checks pass on the design.
 - The labeler model is exact only while the record FIFO never looks full.
