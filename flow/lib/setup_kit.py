@@ -38,6 +38,16 @@ RC_RULES = "rules.openrcx.sky130A.{}.calibre"
 RC_TECH_LEF = LIBRARY + "__{}.tlef"
 RC_OF_ROLE = {"slow": "max", "typical": "nom", "fast": "min"}
 
+# Signal wire estimate
+# Routed signal length by layer on the second pass (RTL e0afd72, routed base
+# variant). Capacitance is scaled so that the median of the 500 worst setup
+# paths meets extraction with the max rules. On that path routed wire
+# carries 6% more capacitance per micron than the layer mix and runs 3%
+# longer than its Steiner tree. Resistance takes the mix unscaled, which
+# puts the paths' wire delay at 66 ps mean against 67 ps extracted.
+SIGNAL_LAYER_SHARE = {"met1": 0.284, "met2": 0.370, "met3": 0.240, "met4": 0.105}
+SIGNAL_CAPACITANCE_FACTOR = 1.09
+
 PROCESS_OF_ROLE = {"slow": "ss", "typical": "tt", "fast": "ff"}
 
 RULE = "# " + "-" * 76 + "\n"
@@ -453,15 +463,17 @@ def build(arguments):
         tables = read_rc_rules(rules)
         vias = via_resistances(os.path.join(pdk, "libs.ref", LIBRARY, "techlef", RC_TECH_LEF.format(rc)))
         lines = []
+        values = {}
         for level, layer in enumerate(routing, start=1):
             resistance, capacitance = layer_rc(tables, level, pitches[layer])
+            values[layer] = (resistance, capacitance)
             lines.append(f"set_layer_rc -corner $corner -layer {layer:<5} "
                          f"-resistance {resistance:.4e} -capacitance {capacitance:.4e}")
         for cut in cuts:
             if cut in vias:
                 lines.append(f"set_layer_rc -corner $corner -via   {cut:<5} "
                              f"-resistance {vias[cut] / 1000:.4e}")
-        rc_files[role] = (rc, os.path.basename(rules), lines)
+        rc_files[role] = (rc, os.path.basename(rules), lines, signal_wire_rc(values))
     rc_path = os.path.join(kit, "rc", "layer_rc.tcl")
     write_rc_tcl(rc_path, rc_files)
 
@@ -516,6 +528,14 @@ def build(arguments):
 
 
 
+def signal_wire_rc(values):
+    """Resistance and capacitance per micron of Steiner length on signal nets."""
+    total = sum(SIGNAL_LAYER_SHARE.values())
+    resistance = sum(share * values[layer][0] for layer, share in SIGNAL_LAYER_SHARE.items()) / total
+    capacitance = sum(share * values[layer][1] for layer, share in SIGNAL_LAYER_SHARE.items()) / total
+    return resistance, capacitance * SIGNAL_CAPACITANCE_FACTOR
+
+
 def tech_pitches(path):
     return {name: layer["pitch"] for name, layer in read_tech_lef(path)["layers"].items()}
 
@@ -527,7 +547,7 @@ def write_rc_tcl(path, rc_files):
         handle.write("foreach corner [sta::scenes] {\n")
         handle.write("  switch -- $corner {\n")
         for role in ("slow", "fast", "typical"):
-            rc, rules, lines = rc_files[role]
+            rc, rules, lines, _ = rc_files[role]
             pattern = "default" if role == "typical" else role
             handle.write(f"    {pattern} {{\n")
             handle.write(f"      # {rules}\n")
@@ -538,8 +558,19 @@ def write_rc_tcl(path, rc_files):
         # Without -corner, set_wire_rc averages the technology LEF's values
         # and ignores the corner RC above.
         handle.write("\n# Wire estimate\n")
+        handle.write("# Signal wire takes the routed layer mix of the second pass (RTL e0afd72,\n")
+        handle.write(f"# routed base variant), with capacitance times {SIGNAL_CAPACITANCE_FACTOR:.2f} "
+                     "for coupling and detour.\n")
         handle.write("foreach corner [sta::scenes] {\n")
-        handle.write("  set_wire_rc -corner $corner -signal -layers {met2 met3}\n")
+        handle.write("  switch -- $corner {\n")
+        for role in ("slow", "fast", "typical"):
+            resistance, capacitance = rc_files[role][3]
+            pattern = "default" if role == "typical" else role
+            handle.write(f"    {pattern} {{\n")
+            handle.write(f"      set_wire_rc -corner $corner -signal -resistance {resistance:.4e} "
+                         f"-capacitance {capacitance:.4e}\n")
+            handle.write("    }\n")
+        handle.write("  }\n")
         handle.write("  set_wire_rc -corner $corner -clock  -layers {met3 met4}\n")
         handle.write("}\n")
 
