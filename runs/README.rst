@@ -137,6 +137,16 @@ is a figure the run did not produce.
      - 19,276 after 1 pass
      - \-
      - route_eco
+   * - RC calibration on the second pass
+     - e0afd72
+     - RC correlation check on the routed database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rc_calibration
    * - Function check
      - efac91f
      - RTL simulation

@@ -88,8 +88,17 @@ met4   2.322e-04    1.577e-04    1.270e-04    1.278e-04
 met5   2.416e-05    2.014e-04    1.436e-05    1.423e-04
 ====== ============ ============ ============ ============
 
-Wire estimates before routing use met2 and met3 for signals and met3 and
-met4 for clocks. Their agreement with extraction is not measured yet.
+Wire estimates before routing use met3 and met4 for clocks. Signal wire
+takes the layers in the proportions that routed signal wire used on the
+second pass (RTL e0afd72): met1 28.4%, met2 37.0%, met3 24.0% and met4
+10.5% of its length. Its capacitance is scaled by 1.09, which puts the
+median of the 500 worst setup paths on extraction, and its resistance is
+that of the mix. This gives 1.170e-03 kOhm and 1.802e-04 pF per micron at
+the slow corner, and 6.571e-04 kOhm and 1.476e-04 pF at the fast corner.
+On the second pass's routed database 137 of the 500 paths still fall
+outside the correlation bounds, because single nets there were routed at
+up to eight times their Steiner length and isolated wires carry far less
+coupling than the mix (``runs/rc_calibration.rst``).
 
 2.4 View checks
 ---------------

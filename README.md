@@ -49,7 +49,7 @@ the SRAMs are estimates.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; the four survivors change no output (`runs/mutant_survivors.rst`) | sign-off function checks, commit efac91f |
 | Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | 0.596 ns and 4.925 ns (`clk_px`), 0.654 ns (`clk_rec`), flow estimate | second pass, clock tree |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 208 of 500 paths outside, the estimate 20 to 39% under the extracted wire capacitance; stage margins pass | second pass, routed, before repair |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 137 of 500 paths outside with the calibrated signal estimate (208 before), from detoured and isolated nets; stage margins pass | second pass, routed, before repair |
 
 ## RTL freeze
 
@@ -98,9 +98,12 @@ Open, each listed in `signoff/pending` with its figure:
   block (0.963 ns), and insertion is 5.2 ns against 4.0. The `clk_rec` reset synchronizer stands
   2 mm from its leaf buffers, which gave 567 ps of clock slew at tt on the
   routing trial.
-- RC correlation fails: the placement estimate reads 20 to 39% less wire
-  capacitance than extraction on the worst paths, so its wire RC needs
-  calibrating.
+- RC correlation fails: with the signal estimate calibrated on the second
+  pass, 137 of 500 paths are outside the bounds (208 before). Single nets
+  were routed at up to eight times their Steiner length, one of them round
+  a blob-record macro on 56 of the paths, and isolated port wires read
+  38 to 52% high, a spread that no per-micron wire RC holds
+  (`runs/rc_calibration.rst`).
 - The clock, RC-correlation and stage-margin faults can only be shown once
   those checks pass on the design.
 - The labeler model is exact only while the record FIFO never looks full.
