@@ -118,7 +118,8 @@ ECO_VARIANT ?= eco
 ECO_RESULTS := $(WORK)/results/sky130hd/dsu/$(ECO_VARIANT)
 # The later FLOW_VARIANT on the command line wins.
 ECO_ORFS     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_SCRIPTS := $(addprefix flow/lib/,route_eco.tcl route_extract.tcl route_pre_global.tcl check_session.tcl)
+ECO_SCRIPTS := $(addprefix flow/lib/,route_eco.tcl route_eco_figures.tcl route_extract.tcl route_pre_global.tcl \
+                 check_session.tcl)
 
 # Sign-off reads the synthesized netlist, and the stage-margin check the
 # synthesis, placement, clock tree and global route databases, from the
@@ -136,9 +137,17 @@ $(ECO_STAGES): $(ECO_RESULTS)/%: $(RESULTS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
+# Repair and routing save their database before fill, so that a failure in
+# the short fill step costs no routing.
+$(ECO_RESULTS)/6_eco_unfilled.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
 	  RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_RESULTS)/6_eco_unfilled.sdc: $(ECO_RESULTS)/6_eco_unfilled.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_unfilled.odb $(ECO_RESULTS)/6_eco_unfilled.sdc \
+                             flow/lib/route_fill.tcl flow/lib/route_eco_figures.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_fill.tcl RUN_LOG_NAME_STEM=6_0_fill
 
 $(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_1_fill.odb
 

@@ -31,45 +31,10 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # ----------------------------------------------------------------------------
-# Figures
+# Figures and parasitics
 # ----------------------------------------------------------------------------
 
-proc eco_figures {title} {
-  set hold {}
-  foreach corner $::env(CORNERS) {
-    lappend hold [format "%s %.3f" $corner [sta::worst_slack -min -scene $corner]]
-  }
-  utl::info FLW 921 [format "%-22s setup WNS %.3f ns TNS %.1f ns %d endpoints, hold %s ns, %d slew %d capacitance" \
-    $title [sta::worst_slack -max] [sta::total_negative_slack -max] \
-    [sta::endpoint_violation_count max] [join $hold ", "] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# Every corner is extracted from the routed wires with the rules that
-# sign-off takes for it (max at slow, min at fast). The platform's single
-# rule set in the final report sits between the two and would hide part of
-# a setup or hold miss. Nets that repair adds or changes have no extracted
-# values, so the timer gives them the library's wire load (EST-0027) until
-# they are routed and extracted again.
-#
-# Extraction runs in a session of its own and is read back as SPEF, because
-# it leaves the wires of the database in an order that detailed routing
-# later rejects (DRT-1010, non-orthogonal wire).
-set eco_extract_script [file join [file dirname [info script]] route_extract.tcl]
-
-proc eco_extract {database stem} {
-  set ::env(EXTRACT_DATABASE) $database
-  set ::env(EXTRACT_STEM)     $::env(RESULTS_DIR)/$stem
-  log_cmd exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(DSU_ECO_THREADS) \
-    $::eco_extract_script >& $::env(LOG_DIR)/${stem}_extract.log
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
-  }
-}
+source [file join [file dirname [info script]] route_eco_figures.tcl]
 
 eco_extract $::env(DSU_ECO_SOURCE)/6_final.odb 6_eco_routed
 eco_figures "routed"
@@ -325,19 +290,13 @@ for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # ----------------------------------------------------------------------------
-# Fill and results
+# Routed result
 # ----------------------------------------------------------------------------
 
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The database takes its final name last, because make takes that file as
-# the sign that the step is complete.
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
-
-eco_extract $::env(RESULTS_DIR)/6_eco_repaired.odb 6_eco_repaired
-eco_figures "repaired and routed"
-
-file rename -force $::env(RESULTS_DIR)/6_eco_repaired.odb $::env(RESULTS_DIR)/6_1_fill.odb
+# Fill, the placement check and extraction follow in a session of their own
+# (route_fill.tcl), because the legalization padding of this session fails
+# the check once fillers abut the cells, and a failure there must not cost
+# the routing above.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_unfilled.sdc
+write_db $::env(RESULTS_DIR)/6_eco_writing.odb
+file rename -force $::env(RESULTS_DIR)/6_eco_writing.odb $::env(RESULTS_DIR)/6_eco_unfilled.odb
