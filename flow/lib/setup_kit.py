@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import io
 import json
 import os
 import re
@@ -371,6 +372,29 @@ def via_resistances(path):
 # Build
 # ----------------------------------------------------------------------------
 
+# The flow's stages go by file dates, so a view is written again only when
+# its content changes. A fresh set-up then leaves every finished stage valid.
+class KeptFile(io.StringIO):
+    def __init__(self, path):
+        super().__init__()
+        self.path = path
+
+    def __exit__(self, *failure):
+        if failure[0] is None:
+            text = self.getvalue()
+            if os.path.islink(self.path):
+                os.remove(self.path)
+            try:
+                with open(self.path) as handle:
+                    unchanged = handle.read() == text
+            except OSError:
+                unchanged = False
+            if not unchanged:
+                with open(self.path, "w") as handle:
+                    handle.write(text)
+        return super().__exit__(*failure)
+
+
 def copy_sram_lef(source, target):
     with open(source) as handle:
         lines = handle.readlines()
@@ -383,14 +407,14 @@ def copy_sram_lef(source, target):
             direction = match.group(2)
             if direction == "INPUT":
                 output.append(f"{match.group(1)}ANTENNAGATEAREA {ANTENNA_GATE_AREA} ;\n")
-    with open(target, "w") as handle:
+    with KeptFile(target) as handle:
         handle.writelines(output)
 
 
 def copy_sram_liberty(source, target):
     limit = re.compile(r"^\s*max_transition\s*:\s*" + re.escape(SRAM_PIN_SLEW_LIMIT) + r"\s*;")
     removed = 0
-    with open(source) as handle, open(target, "w") as output:
+    with open(source) as handle, KeptFile(target) as output:
         for line in handle:
             if limit.match(line):
                 removed += 1
@@ -427,7 +451,7 @@ def build(arguments):
     lists = {"dont_use": dont_use, "clock_buffers": clock_buffers,
              "clock_inverters": clock_inverters, "hold": HOLD_CELLS}
     for name, values in lists.items():
-        with open(os.path.join(kit, f"{name}.txt"), "w") as handle:
+        with KeptFile(os.path.join(kit, f"{name}.txt")) as handle:
             handle.write("".join(value + "\n" for value in values))
 
     # SRAM views
@@ -484,17 +508,20 @@ def build(arguments):
     os.makedirs(copy, exist_ok=True)
     for entry in sorted(os.listdir(platform)):
         target = os.path.join(copy, entry)
+        if entry == "setRC.tcl":
+            with open(rc_path) as source, KeptFile(target) as handle:
+                handle.write(source.read())
+            continue
+        link = os.path.join(platform, entry)
+        if os.path.islink(target) and os.readlink(target) == link:
+            continue
         if os.path.lexists(target):
             os.remove(target)
-        if entry == "setRC.tcl":
-            with open(rc_path) as source, open(target, "w") as handle:
-                handle.write(source.read())
-        else:
-            os.symlink(os.path.join(platform, entry), target)
+        os.symlink(link, target)
 
     # Make fragment
     fragment = os.path.join(kit, "kit.mk")
-    with open(fragment, "w") as handle:
+    with KeptFile(fragment) as handle:
         handle.write(RULE + "# kit.mk\n# Run-time kit views, written by setup_kit.py\n" + RULE + "\n")
         handle.write(f"export KIT_TECH_LEF        = {os.path.join(copy, 'lef', LIBRARY + '.tlef')}\n")
         handle.write(f"export KIT_CELL_LEF        = {os.path.join(copy, 'lef', LIBRARY + '_merged.lef')}\n")
@@ -519,7 +546,7 @@ def build(arguments):
                        "kind": "macro"} for item in sram_libs],
         "dont_use": dont_use,
     }
-    with open(os.path.join(kit, "views.json"), "w") as handle:
+    with KeptFile(os.path.join(kit, "views.json")) as handle:
         json.dump(views, handle, indent=2)
         handle.write("\n")
     print(f"setup done {len(cells)} cells, {len(dont_use)} dont-use, "
@@ -541,7 +568,7 @@ def tech_pitches(path):
 
 
 def write_rc_tcl(path, rc_files):
-    with open(path, "w") as handle:
+    with KeptFile(path) as handle:
         handle.write(RULE + "# layer_rc.tcl\n# Layer RC by corner, written by setup_kit.py\n" + RULE)
         handle.write("\n# Corners without a role of their own take the nominal rules.\n")
         handle.write("foreach corner [sta::scenes] {\n")
