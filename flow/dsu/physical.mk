@@ -73,6 +73,18 @@ export MAX_ROUTING_LAYER     = met4
 # ----------------------------------------------------------------------------
 
 export CTS_BUF_LIST          = $(KIT_CLOCK_BUFFERS)
+
+# The tree builder cuts the core into equal areas, and the labeler's registers
+# stand about five times as dense as the delta E unit's. On the second pass
+# the last H-tree level therefore drove from 3 to 23 clkbuf_16 leaf buffers,
+# with edges of 0.12 to 0.48 ns at ss, and the leaf delay follows that edge.
+# clkbuf_8 leaves (half the input capacitance) and an unbalance ratio of
+# 0.52 in place of 0.6 give every last-level buffer 6 to 10 leaves. CTS_ARGS
+# replaces the flow's own arguments, so the buffer list is repeated.
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
+                               -buf_list {$(KIT_CLOCK_BUFFERS)} \
+                               -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
+                               -clustering_unbalance_ratio 0.52
 export PRE_CTS_TCL           = flow/lib/clock_pre.tcl
 export HOLD_SLACK_MARGIN     = 0.15
 export SETUP_SLACK_MARGIN    = 0.0
