@@ -127,6 +127,16 @@ is a figure the run did not produce.
      - 0 (router)
      - 99,198
      - second_pass
+   * - Clock tree trials
+     - e0afd72
+     - Clock tree, trial global route
+     - -0.143
+     - -1.2
+     - \-
+     - 50 (trial route)
+     - \-
+     - \-
+     - clock_trial
    * - Post-route repair trial
      - 0ebaf14
      - Repair and one routing pass on a trial database
@@ -158,4 +168,5 @@ The routing trial's figures are sign-off's own, extracted, on routing cut
 short on purpose, with hold at ff. The second pass gives its routed
 figures before the post-route repair, extracted with sign-off's rules by
 that repair (max calibre at ss, min calibre at ff), and the detailed
-router's own violation count.
+router's own violation count. The clock tree trials give the committed tree step's slack after its own
+repair, on the placement estimate with the tree built.

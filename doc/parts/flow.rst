@@ -89,7 +89,12 @@ met5   2.416e-05    2.014e-04    1.436e-05    1.423e-04
 ====== ============ ============ ============ ============
 
 Wire estimates before routing use met2 and met3 for signals and met3 and
-met4 for clocks. Their agreement with extraction is not measured yet.
+met4 for clocks. On the second pass's routed clock nets, extraction at ss
+gave 0.167 fF/um on the leaf nets and 0.185 fF/um on the tree above them,
+against 0.171 fF/um in the estimate. Resistance was 2.6 times the estimate
+above the leaves and 15 times on the leaf nets, which global routing keeps
+on met1 and met2, but the leaf wires delay no register by more than 17 ps.
+The signal estimate's agreement is measured by the RC correlation check.
 
 2.4 View checks
 ---------------
@@ -218,6 +223,16 @@ again, since a second reading merges them into one bound on every path from
 both clocks.
 Hold is repaired at both corners with a margin of 0.15 ns, and the three
 delay cells kept in the cell lists are available to that repair.
+
+The tree builder cuts the core into equal areas, while the labeler's
+registers stand several times as dense as the delta E unit's. Its leaves
+are therefore ``clkbuf_8`` cells, and an unbalance ratio of 0.52 spreads
+them over the last H-tree level, 6 to 10 to a buffer. Before repair,
+``flow/lib/clock_gates.tcl`` puts clock buffers ahead of each clock gate
+whose registers arrive more than half a buffer delay before the earliest
+ungated register. After global placement, each reset synchronizer is moved
+into the box of its clock's other registers, because the placer pulls it to
+its reset and scan ports on the south edge.
 
 4.5 Timing report
 -----------------
