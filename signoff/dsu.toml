@@ -186,4 +186,4 @@ name    = "routed_slow"
 build   = "bash tests/faults/routed_slow.sh build/flow/results/sky130hd/dsu/$variant/6_final.odb"
 command = "make stage-margins VARIANT=$variant"
 says    = "stage-margins FAIL"
-needs   = ["build/flow/results/sky130hd/dsu/$variant/3_place.odb", "build/flow/results/sky130hd/dsu/$variant/4_cts.odb", "build/flow/results/sky130hd/dsu/$variant/5_1_grt.odb", "build/flow/results/sky130hd/dsu/$variant/6_final.odb"]
+needs   = ["build/flow/results/sky130hd/dsu/$variant/1_synth.odb", "build/flow/results/sky130hd/dsu/$variant/3_place.odb", "build/flow/results/sky130hd/dsu/$variant/4_cts.odb", "build/flow/results/sky130hd/dsu/$variant/5_1_grt.odb", "build/flow/results/sky130hd/dsu/$variant/6_final.odb"]
