@@ -119,10 +119,10 @@ is a figure the run did not produce.
      - routing_trial
    * - Second full pass
      - e0afd72
-     - GDS; post-route repair running at the record's commit
-     - -0.933
-     - -21.8
-     - +0.066
+     - GDS and sign-off before repair; post-route repair running at the record's commit
+     - -0.935
+     - -22.27
+     - +0.069
      - 50
      - 0 (router)
      - 99,198
@@ -175,8 +175,7 @@ propagated clocks. Its detailed routing did not end. The post-route repair
 trial gives extracted figures (max calibre at ss, min calibre at ff) of a
 database whose routing was cut short, so they describe no finished block.
 The routing trial's figures are sign-off's own, extracted, on routing cut
-short on purpose, with hold at ff. The second pass gives its routed
-figures before the post-route repair, extracted with sign-off's rules by
-that repair (max calibre at ss, min calibre at ff), and the detailed
-router's own violation count. The clock tree trials give the committed tree step's slack after its own
+short on purpose, with hold at ff. The second pass gives sign-off's own
+figures of its routed database before the post-route repair, with the
+detailed router's violation count, which DRC confirmed at 0. The clock tree trials give the committed tree step's slack after its own
 repair, on the placement estimate with the tree built.

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. second_pass.rst
-.. Run record: second make signoff, in progress
+.. Run record: second make signoff
 .. ===========================================================================
 
-=============================
-Second full pass, in progress
-=============================
+=================
+Second full pass
+=================
 
 1 Run
 =====
@@ -205,3 +205,99 @@ against 220 fF on ``flush_label[3]`` to ``flush_more``), and up to 13% less
 delay on the worst ones. The estimate's wire RC needs calibrating against
 this extraction. Routed clock wires also widened the register skew from
 0.596 ns (estimate) to 0.963 ns.
+
+8 Post-route repair, first run
+==============================
+
+The first run of ``make eco`` on the finished database repaired and
+routed for 2.5 hours and then wrote nothing. Repair and the first
+detailed route left no routing violation, and two antenna rounds took the
+antenna count from 721 nets to 64 and then 18. The placement check after
+fill then stopped the session.
+
+.. code-block:: text
+
+   [INFO DPL-0001] Placed 410480 filler instances.
+   [WARNING DPL-0011] Padding check failed (4).
+    u_reset_rec/stage_1_reg$_DFF_PN0__107
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The session had set the legalization padding of detailed placement, and
+the check holds the abutting fillers to it. The stock flow places fillers
+in a session without padding. The repair now writes its routed database
+before fill (``6_eco_unfilled.odb``), and fill, the placement check and
+extraction run in a session of their own (``flow/lib/route_fill.tcl``,
+commit bea682e). The new fill session passed its placement check on a copy
+of the base variant's routed, unfilled database. The second run of the
+repair started at once on the same inputs and was in its antenna rounds at
+the record's commit.
+
+9 Sign-off of the routed database before repair
+===============================================
+
+With the repair not finished, ``signoff run signoff/dsu.toml -D
+variant=base --record -j 8`` judged the base variant's finished database,
+its GDS and its synthesized netlist, before post-route repair. The run took
+98 minutes on eight jobs. DRC took 89 of them beside the other checks, and
+the faults ran last. It wrote
+``runs/signoff.csv``. The verdict was ``SIGNOFF FAIL``. The table gives it
+by check. A check marked *stale row* found nothing to fail and failed only
+because ``signoff/pending`` still held a row for it from before any routed
+database existed. Those rows are removed.
+
+=========== ============ ===================================================
+Check       Verdict      Figure
+=========== ============ ===================================================
+lock        PASS         2 of 2
+design      PASS         14 of 14
+size        PASS         2 of 2
+bench       PASS         14 of 14
+coverage    PASS         3 of 3
+mutants     PASS         2 of 2
+gatesim     stale row    20 of 21
+equiv       stale row    6 of 7, scan_en held at 0
+rtl         stale row    7 of 8
+structure   stale row    6 of 7
+crossings   stale row    6 of 7
+placement   stale row    4 of 5
+macros      stale row    11 of 12
+grid        stale row    7 of 8
+routing     stale row    6 of 7
+power       stale row    229 mW at tt on the workload (macros 95.5, clock 49.5)
+ir          stale row    VSS 0.246%, VDD 0.186% (3% limit)
+drc         stale row    0 violations, 236 rules, density not checked
+lvs         stale row    573,926 instances, 108,872 nets, no open or short
+corners     stale row    12 of 13
+parasitics  stale row    3 of 4
+sdc         stale row    23 of 24
+constrained stale row    19 of 20
+exceptions  stale row    3 of 4
+goals       stale row    3 of 4
+record      stale row    16 figures written
+antenna     open         751 nets, worst ratio 1,816 against 400
+slack       open         setup at ss -0.935 ns, 116 of 40,914 endpoints;
+                         hold +0.069 ns
+clocks      open         19 clk_rec pins over 150 ps clock slew at tt
+                         (521 ps at u_reset_rec)
+electrical  open         1,391 slew and 53 capacitance pins at ss
+faults      open         6 of 9; see below
+frozen,     N/A          nothing frozen, no rebuilt view, no hardened block
+rebuilt,
+levels
+=========== ============ ===================================================
+
+Sign-off's slack equals the repair's own extraction of the same database
+(-0.935 against -0.933 ns), so the repair's per-corner extraction stands
+for sign-off's. The clk_rec slew comes from the reset synchronizer that
+stands 1.2 mm from the other clk_rec registers (``runs/clock_trial.rst``).
+Every open item is one that the post-route repair or the next pass's
+placement addresses.
+
+Three faults could not be shown. ``clock_off_tree`` and ``rc_estimate``
+need the clock report and RC correlation to pass on the design first.
+``routed_slow`` failed its clean run because the fault's copy of the
+project lacked ``1_synth.odb``, which the stage-margin check reads, and
+not because of the margins, which passed (placement -4.868, clock -3.450
+and global route -1.787 ns after their margins, against -0.933 ns routed).
+The synthesis database is now among the fault's needs in
+``signoff/dsu.toml``.

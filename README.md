@@ -9,14 +9,15 @@ kit SRAM macros: the pixel path and labeler on `clk_px` at 80 MHz, records
 on `clk_rec` at 50 MHz.
 
 The design is not signed off. The second pass of `make signoff` (RTL of
-commit e0afd72) routed the block with no detailed-routing violation in 42
-minutes and wrote its GDS. Its post-route repair was running at the commit
-that gives these figures (the README's own commit), so no `signoff run` of a routed
-block of the current RTL exists yet (`runs/second_pass.rst`). A routing
-trial on the first pass's clock tree, cut short on purpose, was taken
-through a whole `signoff run` and the project's own checks
-(`runs/routing_trial.rst`), and found the faults that the second pass now
-avoids. Every miss stands in `signoff/pending` with its figure.
+commit e0afd72) routed the block with no detailed-routing violation and
+wrote its GDS. A whole `signoff run` of that routed block, before its
+post-route repair, passed DRC and LVS with no violation, IR drop, power,
+routing, equivalence, crossings and every function check. It failed on
+setup (-0.935 ns at ss), slew and capacitance, 751 antenna nets and 19
+`clk_rec` clock pins (`runs/second_pass.rst`, `runs/signoff.csv`). The
+post-route repair that addresses the first three was in its antenna rounds
+at the commit that carries this README, which is the commit these figures
+describe. Every miss stands in `signoff/pending` with its figure.
 
 ![Routed DSU](runs/images/routed.png)
 
@@ -36,19 +37,19 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload`, commit 3abd62d (CI) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.933 ns (TNS -21.8 ns, 116 endpoints) routed and extracted with sign-off's rules, before the post-route repair; the repair's own estimate afterwards +0.013 ns | second pass, `make eco` log |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.935 ns (116 of 40,914 endpoints, 22.27 ns in all) before the post-route repair; the repair's own estimate afterwards +0.013 ns, not yet extracted | second pass, `signoff run` on the base variant |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | +0.066 ns at ff, routed and extracted, before repair | second pass, `make eco` log |
+| Hold | no negative slack | +0.069 ns, before repair | second pass, `signoff run` on the base variant |
 | Cells | at most 114,000 synthesized (1.5 x 76,000) | 99,198 | second pass, synthesis |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
 | Outline | 2:1, 46% starting utilization | 3,572.36 x 1,784.32 um core, 46% | second pass |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI at commit 3abd62d |
-| Routing | no overflow, no DRC violation | global route: 50 overflows on the north core edge; detailed route: no violation after 14 passes | second pass |
-| Antennas | no violation | 857 nets at global route, left to the post-route repair | second pass |
+| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: 50 overflows on the north core edge; detailed route: no violation; DRC 0 of 236 rules; LVS clean (573,926 instances, 108,872 nets) | second pass, `signoff run` on the base variant |
+| Antennas | no violation | 751 nets before repair; the repair's first run took them to 18 in two rounds before it stopped at fill | second pass, `signoff run` and `make eco` log |
 | Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | sign-off function checks, commit efac91f |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; the four survivors change no output (`runs/mutant_survivors.rst`) | sign-off function checks, commit efac91f |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | 0.596 ns and 4.925 ns (`clk_px`), 0.654 ns (`clk_rec`), flow estimate | second pass, clock tree |
-| Static IR drop | at most 3% per rail | not measured yet | |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | 0.963 ns and 5.170 ns (`clk_px`), 0.564 ns (`clk_rec`), routed and extracted; the tree settings of commit 4208e87 and 284c321 read 0.500 ns at the tree step (0.596 before), not yet routed | second pass, routed; `runs/clock_trial.rst` |
+| Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.186% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | second pass, `signoff run` on the base variant |
 | RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 137 of 500 paths outside with the calibrated signal estimate (208 before), from detoured and isolated nets; stage margins pass | second pass, routed, before repair |
 
 ## RTL freeze
@@ -74,45 +75,53 @@ self-checking testbench (ten runs) with coverage and mutants above their
 bars; the unit tests; constraints for the modes `func` and `shift`; the
 technology set-up with its view checks; synthesis, floorplan, power grid,
 scan insertion and stitching of eight chains, placement and the clock
-trees; global and detailed routing, fill and GDS (second pass); the
-post-route repair stage (`make eco`, tried on a dirty trial database and
-running on the second pass at the stop); the project's own check scripts
-(scan shift, four-state reset run, clock report, RC correlation, stage
-margins), each run on the routing trial's routed database and on the
-second pass's before its repair; and CI, which passed on a clean checkout
-of commit a336c63.
+trees; global and detailed routing, fill and GDS (second pass); a whole
+`signoff run` of the second pass's routed block before repair, with DRC,
+LVS, IR drop, power, routing, equivalence and crossings passing; the
+project's own check scripts (scan shift, four-state reset run, clock
+report, RC correlation, stage margins), each run on the second pass's
+routed database; and CI, which passed on a clean checkout of commit
+3745f39.
 
 Open, each listed in `signoff/pending` with its figure:
-- The second pass's post-route repair had not finished at the stop, so
-  no `signoff run` of a routed block of the current RTL exists, and
-  `runs/signoff.csv` is not written. Its saved stages let `make signoff` go on from the last one
-  finished.
-- Setup misses by 0.933 ns (116 endpoints) on the routed, extracted
-  database before repair, with 1,388 slew and 53 capacitance misses. The
-  repair's own estimate closes them, but its rerouted result has not been
-  extracted or judged yet (`runs/second_pass.rst`, `runs/route_eco.rst`).
-- Antennas: 857 nets at global route. Repair in the global-route hook
-  stopped with GRT-0232 on the second pass's 50 overflows, so it moved to
-  the post-route repair, which has not yet run on a finished pass.
-- Clock skew is over three times its 0.30 ns target at ss on the routed
-  block (0.963 ns), and insertion is 5.2 ns against 4.0. The `clk_rec` reset synchronizer stands
-  2 mm from its leaf buffers, which gave 567 ps of clock slew at tt on the
-  routing trial.
+- The post-route repair (`make eco`) has not finished on the second pass.
+  Its first run repaired, routed and cut antennas to 18 nets, then stopped
+  at its placement check after fill, and wrote nothing. Fill now runs in a
+  session of its own after the routed database is saved. Its second run
+  was in its antenna rounds at this commit, so the repaired block has not
+  been judged, and `make signoff` has not run end to end.
+- Before repair, setup misses by 0.935 ns at ss (116 endpoints), with
+  1,391 slew and 53 capacitance misses, among them an SRAM output
+  (`u_blob_rec_1` `dout1[24]`, 51.69 fF against 27.56 fF).
+- Antennas: 751 nets before repair.
+- Clock skew at ss is 0.963 ns on the routed block against 0.30 ns, and
+  insertion 5.2 ns against 4.0. The tree settings merged from the clock
+  trials (`clkbuf_8` leaves, an unbalance ratio of 0.52, buffers ahead of
+  early clock gates) read 0.500 ns at the tree step, still over the
+  target, and have not been routed.
+- 19 `clk_rec` register clock pins break the 150 ps clock slew at tt (521
+  ps), because the reset synchronizer stands 1.2 mm from the other
+  `clk_rec` registers. The placement step now moves it into their box
+  (`runs/clock_trial.rst`), which no routed pass has taken yet.
 - RC correlation fails: with the signal estimate calibrated on the second
   pass, 137 of 500 paths are outside the bounds (208 before). Single nets
   were routed at up to eight times their Steiner length, one of them round
   a blob-record macro on 56 of the paths, and isolated port wires read
   38 to 52% high, a spread that no per-micron wire RC holds
   (`runs/rc_calibration.rst`).
-- The clock, RC-correlation and stage-margin faults can only be shown once
-  those checks pass on the design.
+- The clock and RC-correlation faults can only be shown once those checks
+  pass on the design. The stage-margin fault failed its clean run for a
+  missing database in the fault's copy, now listed among its needs.
+- The flow settings merged after the second pass (tree settings, reset
+  synchronizer placement, calibrated signal estimate) change placement and
+  the tree, so the next pass starts again from placement.
 - The labeler model is exact only while the record FIFO never looks full.
   Under back-pressure the bench accepts the outcomes the model brackets.
 - The whole of `make signoff` takes longer than one working block of six
   hours on this machine (global placement 87 minutes, global routing 20,
-  detailed routing 47, the post-route repair about an hour, sign-off
-  about 80 minutes on six jobs), so a pass must be resumed from its saved
-  stages.
+  detailed routing 47, the post-route repair about 2.5 hours with its
+  antenna rounds, sign-off 98 minutes on eight jobs), so a pass must be
+  resumed from its saved stages.
 - `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`, so make
   starts the flow and sign-off for real.
 
