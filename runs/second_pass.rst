@@ -280,7 +280,7 @@ slack       open         setup at ss -0.935 ns, 116 of 40,914 endpoints;
 clocks      open         19 clk_rec pins over 150 ps clock slew at tt
                          (521 ps at u_reset_rec)
 electrical  open         1,391 slew and 53 capacitance pins at ss
-faults      open         6 of 9; see below
+faults      open         6 of 9, then 7 of 9; see below
 frozen,     N/A          nothing frozen, no rebuilt view, no hardened block
 rebuilt,
 levels
@@ -300,4 +300,6 @@ project lacked ``1_synth.odb``, which the stage-margin check reads, and
 not because of the margins, which passed (placement -4.868, clock -3.450
 and global route -1.787 ns after their margins, against -0.933 ns routed).
 The synthesis database is now among the fault's needs in
-``signoff/dsu.toml``.
+``signoff/dsu.toml`` (commit d489c2c). A run of the faults alone on the
+same database (``signoff run --only faults -j 4``, 26 minutes) then showed
+``routed_slow`` failing the stage-margin check, 7 of 9 faults in all.

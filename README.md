@@ -81,7 +81,7 @@ LVS, IR drop, power, routing, equivalence and crossings passing; the
 project's own check scripts (scan shift, four-state reset run, clock
 report, RC correlation, stage margins), each run on the second pass's
 routed database; and CI, which passed on a clean checkout of commit
-3745f39.
+a5a1a1b.
 
 Open, each listed in `signoff/pending` with its figure:
 - The post-route repair (`make eco`) has not finished on the second pass.
@@ -110,8 +110,8 @@ Open, each listed in `signoff/pending` with its figure:
   38 to 52% high, a spread that no per-micron wire RC holds
   (`runs/rc_calibration.rst`).
 - The clock and RC-correlation faults can only be shown once those checks
-  pass on the design. The stage-margin fault failed its clean run for a
-  missing database in the fault's copy, now listed among its needs.
+  pass on the design. The other seven faults are caught, the stage-margin
+  fault since its copy of the project holds the synthesis database.
 - The flow settings merged after the second pass (tree settings, reset
   synchronizer placement, calibrated signal estimate) change placement and
   the tree, so the next pass starts again from placement.
