@@ -229,8 +229,23 @@ before fill (``6_eco_unfilled.odb``), and fill, the placement check and
 extraction run in a session of their own (``flow/lib/route_fill.tcl``,
 commit bea682e). The new fill session passed its placement check on a copy
 of the base variant's routed, unfilled database. The second run of the
-repair started at once on the same inputs and was in its antenna rounds at
-the record's commit.
+repair started at once on the same inputs. It saved its routed database
+after 2 hours 40 minutes, with no routing violation and 18 antenna nets
+left after two rounds, and its fill session then extracted it.
+
+.. code-block:: text
+
+   [INFO FLW-0921] repaired and routed    setup WNS -5.661 ns TNS -33.9 ns 136 endpoints, hold slow 0.445, fast 0.084 ns, 882 slew 8 capacitance
+
+The repair made setup worse. Its worst path ends at
+``u_ingress/tolerance_write`` through ``u_ingress/wire27814``, a
+``buf_1`` that repair_design added to drive 23 loads, which routed at
+0.289 pF with a 5.28 ns edge. The session had read extracted parasitics,
+and nets that repair creates get none from them, so repair judged every
+new buffer on the library's wire load, and its own estimate of +0.013 ns
+did not hold. The repair must estimate its new and changed nets from
+their global routes before the next run. The repaired variant is not
+judged by sign-off.
 
 9 Sign-off of the routed database before repair
 ===============================================

@@ -15,9 +15,10 @@ post-route repair, passed DRC and LVS with no violation, IR drop, power,
 routing, equivalence, crossings and every function check. It failed on
 setup (-0.935 ns at ss), slew and capacitance, 751 antenna nets and 19
 `clk_rec` clock pins (`runs/second_pass.rst`, `runs/signoff.csv`). The
-post-route repair that addresses the first three was in its antenna rounds
-at the commit that carries this README, which is the commit these figures
-describe. Every miss stands in `signoff/pending` with its figure.
+post-route repair that should address the first three does not work
+yet. It extracted worse than before (-5.661 ns), because its new buffers
+were judged on wire load. These figures stand at the commit that carries
+this README. Every miss stands in `signoff/pending` with its figure.
 
 ![Routed DSU](runs/images/routed.png)
 
@@ -84,12 +85,14 @@ routed database; and CI, which passed on a clean checkout of commit
 a5a1a1b.
 
 Open, each listed in `signoff/pending` with its figure:
-- The post-route repair (`make eco`) has not finished on the second pass.
-  Its first run repaired, routed and cut antennas to 18 nets, then stopped
-  at its placement check after fill, and wrote nothing. Fill now runs in a
-  session of its own after the routed database is saved. Its second run
-  was in its antenna rounds at this commit, so the repaired block has not
-  been judged, and `make signoff` has not run end to end.
+- The post-route repair (`make eco`) does not work yet. Its first run
+  stopped at its placement check after fill and wrote nothing, so fill now
+  runs in a session of its own. Its second run routed cleanly with 18
+  antenna nets left, but extracted at -5.661 ns (136 endpoints, 882 slew
+  pins), worse than before repair: its new buffers were judged on the
+  library's wire load, among them a `buf_1` driving 23 loads at 0.289 pF
+  (`runs/second_pass.rst`, section 8). The repaired block has not been
+  judged by sign-off, and `make signoff` has not run end to end.
 - Before repair, setup misses by 0.935 ns at ss (116 endpoints), with
   1,391 slew and 53 capacitance misses, among them an SRAM output
   (`u_blob_rec_1` `dout1[24]`, 51.69 fF against 27.56 fF).
