@@ -28,6 +28,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 KIT_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 
+# make and the flow compare dates. Each tracked file takes back the date it
+# had when make last saw the same content (flow/lib/restamp.py, record in
+# build/), so that a fresh checkout redoes only the stages whose inputs
+# changed. It runs once, in the make that the command line started.
+ifeq ($(MAKELEVEL),0)
+RESTAMP := $(shell $(PYTHON) flow/lib/restamp.py build/restamp.json >&2)
+endif
+
 .PHONY: all setup check-lef check-liberty synth check-netlist floorplan place check-place \
         placed-timing cts cts-timing route finish eco ci ci-function ci-early check-floorplan signoff clean
 

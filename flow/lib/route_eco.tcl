@@ -140,6 +140,22 @@ log_cmd global_route -allow_congestion -congestion_iterations 10 -verbose \
 global_route -start_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_incremental.rpt
 
+# The resizer estimates each net that it adds or changes from its
+# parasitics source. With none set, the second pass's repair gave such nets
+# the library's wire load (EST-0027): a buf_1 that repair_design added on
+# u_ingress/tolerance_write drove 23 loads, which routed at 0.289 pF and a
+# 5.28 ns slew, and the repaired block extracted at -5.661 ns against the
+# repair's own +0.013 ns. The global-route source needs a whole global route
+# for every net that repair_design checks, and routed nets have none: a
+# trial on the second pass stopped at once on RSZ-0074, and gave routed
+# nets no wire capacitance. The placement estimate is therefore made the
+# source (Steiner trees at the calibrated per-corner wire RC), and the
+# extracted values are read again over it, so that every unchanged net
+# keeps them; the trial read them back to the same -0.933 ns.
+log_cmd estimate_parasitics -placement
+eco_read_spef 6_eco_routed
+eco_figures "extracted, estimate set"
+
 repair_design_helper
 eco_figures "after repair_design"
 

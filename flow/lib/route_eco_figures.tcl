@@ -22,8 +22,8 @@ proc eco_figures {title} {
 # sign-off takes for it (max at slow, min at fast). The platform's single
 # rule set in the final report sits between the two and would hide part of
 # a setup or hold miss. Nets that repair adds or changes have no extracted
-# values, so the timer gives them the library's wire load (EST-0027) until
-# they are routed and extracted again.
+# values; the repair estimates them from its parasitics source until they
+# are routed and extracted again (route_eco.tcl).
 #
 # Extraction runs in a session of its own and is read back as SPEF, because
 # it leaves the wires of the database in an order that detailed routing
@@ -35,6 +35,10 @@ proc eco_extract {database stem} {
   set ::env(EXTRACT_STEM)     $::env(RESULTS_DIR)/$stem
   log_cmd exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(DSU_ECO_THREADS) \
     $::eco_extract_script >& $::env(LOG_DIR)/${stem}_extract.log
+  eco_read_spef $stem
+}
+
+proc eco_read_spef {stem} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
