@@ -122,3 +122,8 @@ export DSU_ROUTE_THREADS     = 14
 # A trial on a routed database that still has violations can cut detailed
 # routing short with DSU_ECO_ROUTE_PASSES. The flow leaves it unset.
 export DSU_ECO_THREADS       = 8
+# Antennas are repaired once before the first detailed route of the repair,
+# and then in at most this many rounds of repair and detailed routing. On
+# the second pass, two rounds after routing took 721 nets to 64 and 18, at
+# about 50 minutes a round.
+export DSU_ECO_ANTENNA_ROUNDS = 1

@@ -45,6 +45,15 @@ eco_figures "routed"
 
 remove_fillers
 
+# Antennas are repaired once on the routed wires before timing repair, so
+# that the first detailed route connects the diodes with the rest and a
+# whole antenna round of detailed routing (about 50 minutes here) is saved.
+# Every net is routed at this point, as in the rounds after detailed
+# routing below.
+if {[check_antennas]} {
+  log_cmd repair_antennas -ratio_margin 30
+}
+
 # Each cell's master, place and pin nets, so that changed cells and the nets
 # on their pins can be found after repair.
 proc eco_snapshot {} {
@@ -294,11 +303,12 @@ eco_detailed_route 6_eco_route
 # Antenna repair waits until every net is routed, because repair_antennas on
 # a database with unrouted nets left wire pieces behind, which detailed
 # routing then counted as violations before it stopped on DRT-1231. Rerouted
-# nets can break the rule again, so repair and routing repeat up to twice
-# while check_antennas finds violations. A trial with shortened routing
-# leaves routing violations anyway and takes no rounds.
+# nets can break the rule again, so repair and routing repeat up to
+# DSU_ECO_ANTENNA_ROUNDS times while check_antennas finds violations. A
+# trial with shortened routing leaves routing violations anyway and takes
+# no rounds.
 grt::set_allow_congestion 1
-set rounds [expr {[env_var_exists_and_non_empty DSU_ECO_ROUTE_PASSES] ? 0 : 2}]
+set rounds [expr {[env_var_exists_and_non_empty DSU_ECO_ROUTE_PASSES] ? 0 : $::env(DSU_ECO_ANTENNA_ROUNDS)}]
 for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 30
   eco_detailed_route 6_eco_antenna_$round
