@@ -146,18 +146,20 @@ $(ECO_STAGES): $(ECO_RESULTS)/%: $(RESULTS)/%
 	cp $< $@
 
 # Repair and routing save their database before fill, so that a failure in
-# the short fill step costs no routing.
+# the short fill step costs no routing. Each SDC is written by the session
+# that writes its database, and its empty recipe makes make read its date
+# again, which a rule without one skipped, so that 6_final.sdc stayed old.
 $(ECO_RESULTS)/6_eco_unfilled.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
 	  RUN_LOG_NAME_STEM=6_0_eco
 
-$(ECO_RESULTS)/6_eco_unfilled.sdc: $(ECO_RESULTS)/6_eco_unfilled.odb
+$(ECO_RESULTS)/6_eco_unfilled.sdc: $(ECO_RESULTS)/6_eco_unfilled.odb ;
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_unfilled.odb $(ECO_RESULTS)/6_eco_unfilled.sdc \
                              flow/lib/route_fill.tcl flow/lib/route_eco_figures.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_fill.tcl RUN_LOG_NAME_STEM=6_0_fill
 
-$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_1_fill.odb ;
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) do-6_report

@@ -318,3 +318,52 @@ The synthesis database is now among the fault's needs in
 ``signoff/dsu.toml`` (commit d489c2c). A run of the faults alone on the
 same database (``signoff run --only faults -j 4``, 26 minutes) then showed
 ``routed_slow`` failing the stage-margin check, 7 of 9 faults in all.
+
+10 Post-route repair, third run
+===============================
+
+The third run of the repair (commit faeb7b8) read the same base
+database. The resizer estimates each net that it adds or changes from its
+parasitics source, and the second run had set none. A trial showed that
+the global-route source cannot serve on a routed database: it gave every
+routed net no wire capacitance (``u_blob_store/hit_write`` 0.0674 pF
+extracted, 0.0000 estimated), and repair_design stopped at once on
+RSZ-0074, since routed nets have no global route. The repair therefore
+sets the placement estimate (the calibrated per-corner wire RC on Steiner
+trees) as its source and reads the extracted SPEF again over it. The
+figures after that read equal the extraction's (-0.933 ns), so every
+unchanged net kept its extracted values.
+
+The table gives the repair's own figures at each step, and the figures of
+the extraction after routing, antenna rounds and fill.
+
+========================= ========= ======== ========= ============ ======= =====
+Step                      WNS (ns)  TNS (ns) Endpoints Hold ss/ff   Slew    Cap
+========================= ========= ======== ========= ============ ======= =====
+Routed, extracted         -0.933    -21.8    116       0.390/0.066  1,388   53
+After repair_design       -0.631    -9.9     74        0.390/0.066  21      1
+After setup repair        -0.201    -0.5     6         0.390/0.066  21      1
+After hold repair         -0.201    -0.5     6         0.497/0.150  21      1
+Routed again, extracted   -0.666    -4.0     29        0.492/0.128  204     1
+========================= ========= ======== ========= ============ ======= =====
+
+Repair added 67 buffers in repair_design, 45 in setup repair and 136
+hold buffers, and resized 398 cells. 3,469 nets changed, and 2,437 of
+them lost their wires. The first detailed route stopped once on a pin
+without access point (DRT-1231 at
+``u_tolerance/line[67]$_DFF_PN0_/RESET_B``) and ran through on its second
+attempt in 25 minutes with no violation. The antenna rounds took
+1,154 violations found by the router's check (700 nets) to 59 nets and
+then 17, at 64 and 28 minutes of detailed routing. Against the second
+run, the placement estimate kept the repair from judging new buffers as
+free, and setup at ss improved by 0.27 ns, but the estimate still reads
+0.47 ns short of the extraction on the worst path. A second repair round
+on this database, with its own extraction, is the next step.
+
+The session then stopped with an error after it had written its routed
+database. The script had been edited while the session ran, and OpenROAD
+reads its script as it goes, so the session read the longer file's last
+lines past the end of the one it had started with. The database and its
+SDC were complete (written after the last antenna check), and fill, the
+final report and GDS ran from them. Flow scripts are not to be edited
+while a run reads them.
