@@ -6,9 +6,9 @@
 # The tree builder puts the clock gates on a tree of their own and matches
 # its latency to the register tree with delay buffers, so a gate's registers
 # can arrive well ahead of the ungated ones. Each gate whose earliest
-# register leads the earliest ungated register by more than half a buffer
-# delay gets clock buffers ahead of its clock pin, one at a time, as long as
-# its latest register stays behind the latest ungated one.
+# register leads the earliest ungated register gets clock buffers ahead of
+# its clock pin, one at a time, as long as its latest register stays behind
+# the latest ungated one.
 
 # Clock pin of the gate that a register hangs from, through clock buffers
 proc clock_gate_pin {pin} {
@@ -69,7 +69,7 @@ foreach clock [get_clocks *] {
     set delay 0.25
     for {set step 0} {$step < 4} {incr step} {
       lassign [clock_gate_range $registers] gate_first gate_last
-      if {$first - $gate_first < $delay / 2 || $gate_last + $delay > $last} {
+      if {$gate_first >= $first || $gate_last + $delay > $last} {
         break
       }
       set before [get_property $gate_pin arrival_max_rise]

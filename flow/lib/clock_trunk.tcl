@@ -189,6 +189,9 @@ proc clock_ungated_range {} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# A gate may come out up to one gate buffer early, since the gate buffers
+# that follow put it back.
+set gate_buffer_delay 0.25
 set removed 0
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
@@ -205,7 +208,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest   [tcl::mathfunc::max {*}$arrivals]
-    if {$earliest - $delay >= $first && $latest > $last} {
+    if {$earliest - $delay >= $first - $gate_buffer_delay && $latest > $last} {
       lappend candidates $inst
     }
   }
