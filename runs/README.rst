@@ -137,6 +137,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - clock_trial
+   * - Clock trunk trials
+     - e0afd72
+     - Clock tree
+     - -0.159
+     - -3.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock_trial2
    * - Post-route repair trial
      - 0ebaf14
      - Repair and one routing pass on a trial database
@@ -178,4 +188,5 @@ The routing trial's figures are sign-off's own, extracted, on routing cut
 short on purpose, with hold at ff. The second pass gives sign-off's own
 figures of its routed database before the post-route repair, with the
 detailed router's violation count, which DRC confirmed at 0. The clock tree trials give the committed tree step's slack after its own
-repair, on the placement estimate with the tree built.
+repair, on the placement estimate with the tree built. So do the clock trunk
+trials, for trial c2.

@@ -49,7 +49,7 @@ the SRAMs are estimates.
 | Antennas | no violation | 751 nets before repair; the repair's first run took them to 18 in two rounds before it stopped at fill | second pass, `signoff run` and `make eco` log |
 | Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | sign-off function checks, commit efac91f |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; the four survivors change no output (`runs/mutant_survivors.rst`) | sign-off function checks, commit efac91f |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | 0.963 ns and 5.170 ns (`clk_px`), 0.564 ns (`clk_rec`), routed and extracted; the tree settings of commit 4208e87 and 284c321 read 0.500 ns at the tree step (0.596 before), not yet routed | second pass, routed; `runs/clock_trial.rst` |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | 0.963 ns and 5.170 ns (`clk_px`), 0.564 ns (`clk_rec`), routed and extracted; the tree step with the inverter trunk reads 0.349 ns and 4.084 ns (0.500 ns and 4.864 ns before), not yet routed | second pass, routed; `runs/clock_trial.rst` |
 | Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.186% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | second pass, `signoff run` on the base variant |
 | RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 137 of 500 paths outside with the calibrated signal estimate (208 before), from detoured and isolated nets; stage margins pass | second pass, routed, before repair |
 
@@ -100,8 +100,11 @@ Open, each listed in `signoff/pending` with its figure:
 - Clock skew at ss is 0.963 ns on the routed block against 0.30 ns, and
   insertion 5.2 ns against 4.0. The tree settings merged from the clock
   trials (`clkbuf_8` leaves, an unbalance ratio of 0.52, buffers ahead of
-  early clock gates) read 0.500 ns at the tree step, still over the
-  target, and have not been routed.
+  early clock gates) read 0.500 ns at the tree step. With the register
+  trunk's top levels made inverters, the gate tree's delay buffers
+  trimmed and the slowest last-level nets split, the tree step reads
+  0.349 ns and 4.084 ns (`runs/clock_trial2.rst`), still over both
+  targets, and has not been routed.
 - 19 `clk_rec` register clock pins break the 150 ps clock slew at tt (521
   ps), because the reset synchronizer stands 1.2 mm from the other
   `clk_rec` registers. The placement step now moves it into their box
