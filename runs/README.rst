@@ -127,6 +127,26 @@ is a figure the run did not produce.
      - 0 (router)
      - 99,198
      - second_pass
+   * - Post-route repair of the second pass, third run
+     - e0afd72
+     - Repair, detailed routing, two antenna rounds, fill, GDS
+     - -0.666
+     - -4.0
+     - +0.128
+     - \-
+     - 0 (router)
+     - \-
+     - second_pass
+   * - Third full pass
+     - e0afd72
+     - Global route (tree without the inverter trunk)
+     - -0.415
+     - \-
+     - \-
+     - 40
+     - \-
+     - 99,198
+     - third_pass
    * - Clock tree trials
      - e0afd72
      - Clock tree, trial global route
@@ -187,6 +207,9 @@ database whose routing was cut short, so they describe no finished block.
 The routing trial's figures are sign-off's own, extracted, on routing cut
 short on purpose, with hold at ff. The second pass gives sign-off's own
 figures of its routed database before the post-route repair, with the
-detailed router's violation count, which DRC confirmed at 0. The clock tree trials give the committed tree step's slack after its own
+detailed router's violation count, which DRC confirmed at 0. Its
+post-route repair's third run gives the repair's own extraction of the
+repaired block (max rules at ss, min at ff). The third pass gives the tree
+step's slack after its own repair, on the placement estimate. The clock tree trials give the committed tree step's slack after its own
 repair, on the placement estimate with the tree built. So do the clock trunk
 trials, for trial c2.
