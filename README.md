@@ -8,17 +8,20 @@ three-beat AXI4-Stream records. It is one flat block on sky130hd with eight
 kit SRAM macros: the pixel path and labeler on `clk_px` at 80 MHz, records
 on `clk_rec` at 50 MHz.
 
-The design is not signed off. The second pass of `make signoff` (RTL of
-commit e0afd72) routed the block with no detailed-routing violation and
-wrote its GDS. A whole `signoff run` of that routed block, before its
-post-route repair, passed DRC and LVS with no violation, IR drop, power,
-routing, equivalence, crossings and every function check. It failed on
-setup (-0.935 ns at ss), slew and capacitance, 751 antenna nets and 19
-`clk_rec` clock pins (`runs/second_pass.rst`, `runs/signoff.csv`). The
-post-route repair that should address the first three does not work
-yet. It extracted worse than before (-5.661 ns), because its new buffers
-were judged on wire load. These figures stand at the commit that carries
-this README. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. The second pass (RTL of commit e0afd72)
+routed the block with no violation. Its post-route repair (variant `eco`,
+`runs/second_pass.rst`, section 10) now estimates new nets from placement
+with the extraction read over it, and took setup at ss from -0.935 to
+-0.669 ns (30 endpoints), slew pins from 1,391 to 204, capacitance from 53
+to 1 and antenna nets from 751 to 17 (all on SRAM inputs). A partial
+`signoff run` of the repaired block passed LVS, IR drop, power, routing,
+placement, macros, grid, crossings, corners, parasitics, SDC, constrained
+and exceptions. Setup, slew, antennas, `clk_rec` clock slew and skew stay
+open; DRC, the faults and the RTL-level checks were not run on it. The
+third pass (`runs/third_pass.rst`) has reached global route, and the
+inverter trunk (`runs/clock_trial2.rst`) is merged but not yet routed.
+`make signoff` has not yet run end to end. These figures stand at the
+commit that carries this README, and every miss is in `signoff/pending`.
 
 ![Routed DSU](runs/images/routed.png)
 
