@@ -49,8 +49,12 @@ remove_fillers
 # that the first detailed route connects the diodes with the rest and a
 # whole antenna round of detailed routing (about 50 minutes here) is saved.
 # Every net is routed at this point, as in the rounds after detailed
-# routing below.
-if {[check_antennas]} {
+# routing below. On the second pass's routed database the repair added
+# 4,399 diodes and removed the wires of the 4,341 nets that took them, so
+# that the global and detailed routes below connect them.
+source [file join [file dirname [info script]] route_eco_macro.tcl]
+set antenna_report $::env(REPORTS_DIR)/6_eco_antennas_routed.log
+if {[check_antennas -report_file $antenna_report]} {
   log_cmd repair_antennas -ratio_margin 30
 }
 
@@ -88,6 +92,21 @@ proc eco_unroute {nets} {
   }
   return $count
 }
+
+# SRAM inputs whose nets broke the rule on the routed database get a buffer
+# beside the macro (route_eco_macro.tcl), whatever the diodes above did. The
+# nets that lose the pin lose their wires. The macros keep their place in
+# the snapshot, so that their other nets keep their wires.
+set macro_nets [eco_buffer_macro_pins [eco_macro_antenna_pins $antenna_report] \
+                  sky130_fd_sc_hd__buf_4 2.0]
+utl::info FLW 933 "[llength $macro_nets] nets off SRAM inputs, [eco_unroute $macro_nets] of them unrouted"
+set current [eco_snapshot]
+foreach inst [$block getInsts] {
+  if {[string match BLOCK* [[$inst getMaster] getType]]} {
+    dict set original [$inst getName] [dict get $current [$inst getName]]
+  }
+}
+unset current
 
 # ----------------------------------------------------------------------------
 # Repair
