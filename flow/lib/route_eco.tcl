@@ -45,19 +45,6 @@ eco_figures "routed"
 
 remove_fillers
 
-# Antennas are repaired once on the routed wires before timing repair, so
-# that the first detailed route connects the diodes with the rest and a
-# whole antenna round of detailed routing (about 50 minutes here) is saved.
-# Every net is routed at this point, as in the rounds after detailed
-# routing below. On the second pass's routed database the repair added
-# 4,399 diodes and removed the wires of the 4,341 nets that took them, so
-# that the global and detailed routes below connect them.
-source [file join [file dirname [info script]] route_eco_macro.tcl]
-set antenna_report $::env(REPORTS_DIR)/6_eco_antennas_routed.log
-if {[check_antennas -report_file $antenna_report]} {
-  log_cmd repair_antennas -ratio_margin 30
-}
-
 # Each cell's master, place and pin nets, so that changed cells and the nets
 # on their pins can be found after repair.
 proc eco_snapshot {} {
@@ -91,6 +78,23 @@ proc eco_unroute {nets} {
     }
   }
   return $count
+}
+
+# Antennas are repaired once on the routed wires before timing repair, so
+# that the first detailed route connects the diodes with the rest and a
+# whole antenna round of detailed routing (about 50 minutes here) is saved.
+# Every net is routed at this point, as in the rounds after detailed
+# routing below. On the second pass's routed database the repair added
+# 4,399 diodes and removed the wires of the 4,341 nets that took them, so
+# that the global and detailed routes below connect them. The diodes come
+# after the snapshot, as new cells: repair_antennas places them without the
+# legalization padding, and locked as unchanged cells they failed the
+# placement check after repair (DPL-0033, four of them against an SRAM or
+# a register).
+source [file join [file dirname [info script]] route_eco_macro.tcl]
+set antenna_report $::env(REPORTS_DIR)/6_eco_antennas_routed.log
+if {[check_antennas -report_file $antenna_report]} {
+  log_cmd repair_antennas -ratio_margin 30
 }
 
 # SRAM inputs whose nets broke the rule on the routed database get a buffer
@@ -227,7 +231,15 @@ if {[catch {log_cmd detailed_placement} message]} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+
+# Where the placement check still fails, for cells that came in before the
+# snapshot was taken or sat too close together already, legalization is
+# repeated once with every cell free.
+if {[catch {check_placement -verbose} message]} {
+  utl::warn FLW 927 "placement check after legalization failed ($message), legalization repeated with every cell free"
+  detailed_placement
+  check_placement -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Changed nets
