@@ -13,6 +13,13 @@ recorded date back; a file that is new or changed keeps its date and is
 recorded with it. A stage is then redone when its inputs' content changes,
 and not when only their dates do.
 
+In scripts, settings and constraints (Tcl, make, SDC, Python, shell), whole
+comment lines and blank lines do not count as content: a file whose code
+matches the record takes the recorded date back although its comments
+changed. Such an edit changes no result, and each one would otherwise start
+the flow again from the stage that reads the file (a comment added to the
+global-route hook would have redone global and detailed routing).
+
 Usage: restamp.py RECORD
 """
 
@@ -35,6 +42,24 @@ def content_hash(path):
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
+    return digest.hexdigest()
+
+
+SCRIPT_SUFFIXES = (".tcl", ".mk", ".sdc", ".py", ".sh")
+
+
+def code_hash(path):
+    """Hash of a script without whole comment lines and blank lines, or None
+    for a file that is not a script."""
+    name = os.path.basename(path)
+    if not (name.endswith(SCRIPT_SUFFIXES) or name == "Makefile"):
+        return None
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            text = line.rstrip()
+            if text and not text.lstrip().startswith(b"#"):
+                digest.update(text + b"\n")
     return digest.hexdigest()
 
 
@@ -62,13 +87,19 @@ def main(arguments):
         if not os.path.isfile(name) or os.path.islink(name):
             continue
         digest = content_hash(name)
+        code = code_hash(name)
         seen = record.get(name)
-        if seen and seen["sha256"] == digest:
+        same = seen is not None and (seen["sha256"] == digest or
+                                     (code is not None and seen.get("code") == code))
+        if same:
             if os.stat(name).st_mtime_ns != seen["mtime_ns"]:
                 os.utime(name, ns=(seen["mtime_ns"], seen["mtime_ns"]))
                 restored += 1
+            seen["sha256"] = digest
+            seen["code"] = code
         else:
-            record[name] = {"sha256": digest, "mtime_ns": os.stat(name).st_mtime_ns}
+            record[name] = {"sha256": digest, "code": code,
+                            "mtime_ns": os.stat(name).st_mtime_ns}
             recorded += 1
 
     os.makedirs(os.path.dirname(record_path) or ".", exist_ok=True)
