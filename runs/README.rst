@@ -134,17 +134,27 @@ is a figure the run did not produce.
      - -4.0
      - +0.128
      - \-
-     - 0 (router)
+     - 4,261 (router)
+     - \-
+     - second_pass
+   * - Post-route repair of the second pass, fourth run
+     - e0afd72
+     - Antenna repair and SRAM input buffers, repair, detailed routing, one antenna round, fill, GDS, sign-off
+     - -0.706
+     - -3.4
+     - +0.141
+     - \-
+     - 7,621 (router)
      - \-
      - second_pass
    * - Third full pass
      - e0afd72
-     - Global route (tree without the inverter trunk)
-     - -0.415
-     - \-
-     - \-
-     - 40
-     - \-
+     - Detailed route, final report (tree with the inverter trunk)
+     - -0.748
+     - -8.7
+     - +0.082
+     - 53
+     - 0 (router)
      - 99,198
      - third_pass
    * - Clock tree trials
@@ -208,8 +218,10 @@ The routing trial's figures are sign-off's own, extracted, on routing cut
 short on purpose, with hold at ff. The second pass gives sign-off's own
 figures of its routed database before the post-route repair, with the
 detailed router's violation count, which DRC confirmed at 0. Its
-post-route repair's third run gives the repair's own extraction of the
-repaired block (max rules at ss, min at ff). The third pass gives the tree
-step's slack after its own repair, on the placement estimate. The clock tree trials give the committed tree step's slack after its own
+post-route repair's third and fourth runs give the repair's own
+extraction of the repaired block (max rules at ss, min at ff), with the
+detailed router's own violation count at the end of the last route. The
+third pass gives the repair's extraction of its routed block before
+repair (ss, ff), with its global-route overflow and the router's count. The clock tree trials give the committed tree step's slack after its own
 repair, on the placement estimate with the tree built. So do the clock trunk
 trials, for trial c2.

@@ -352,7 +352,11 @@ hold buffers, and resized 398 cells. 3,469 nets changed, and 2,437 of
 them lost their wires. The first detailed route stopped once on a pin
 without access point (DRT-1231 at
 ``u_tolerance/line[67]$_DFF_PN0_/RESET_B``) and ran through on its second
-attempt in 25 minutes with no violation. The antenna rounds took
+attempt in 25 minutes. Its own violation report listed 4,261 violations
+at the end, nearly all shorts between signal nets, and both antenna
+rounds ended at the same 4,261; an earlier version of this record said
+that the route had ended with no violation, which was wrong (section 11).
+The antenna rounds took
 1,154 violations found by the router's check (700 nets) to 59 nets and
 then 17, at 64 and 28 minutes of detailed routing. Against the second
 run, the placement estimate kept the repair from judging new buffers as
@@ -367,3 +371,74 @@ lines past the end of the one it had started with. The database and its
 SDC were complete (written after the last antenna check), and fill, the
 final report and GDS ran from them. Flow scripts are not to be edited
 while a run reads them.
+
+11 Post-route repair, fourth run
+================================
+
+The fourth run of the repair (commits 5b5e110 and 85bdd35, started by
+``make signoff``) read the same base database. It repairs antennas once
+on the routed wires before timing repair, and puts a ``buf_4`` beside
+each SRAM input whose net broke the antenna rule there, because diodes
+had left 17 such nets in the third run. The first try stopped at the
+placement check after legalization (DPL-0033, padding, four cells beside
+two SRAMs and a register): the diodes had been placed by the antenna
+repair without the legalization padding, after the snapshot of unchanged
+cells, so they were locked. The snapshot now comes before the antenna
+repair, and a failed placement check repeats legalization once with
+every cell free.
+
+========================= ========= ======== ========= ============ ======= =====
+Step                      WNS (ns)  TNS (ns) Endpoints Hold ss/ff   Slew    Cap
+========================= ========= ======== ========= ============ ======= =====
+Routed, extracted         -0.933    -21.8    116       0.390/0.066  1,388   53
+After repair_design       -0.631    -9.9     74        0.390/0.066  17      1
+After setup repair        -0.201    -0.6     7         0.390/0.066  17      1
+After hold repair         -0.201    -0.6     7         0.497/0.150  17      1
+Routed again, extracted   -0.706    -3.4     22        0.491/0.141  177     2
+========================= ========= ======== ========= ============ ======= =====
+
+The antenna repair on the routed wires added 4,399 diodes and removed
+the wires of the nets that took them; 96 SRAM inputs were buffered.
+Repair added 65 buffers in repair_design, 46 in setup repair and 25 hold
+buffers. 4,405 nets changed. The first detailed route stopped once on
+the same pin without access point as before and ran through on its
+second attempt in 33 minutes; the router's check then found 101 antenna
+nets, and one round (1,305 diodes, 29 minutes of detailed routing) left
+11.
+
+Both detailed routes ended with 7,621 violations in the router's own
+report: 6,266 shorts and 1,347 spacing violations, nearly all between two
+signal nets, on met1 to met4. The third run's routes had ended the same
+way with 4,261 (section 10). In each route the router assigned tracks for
+the whole design (about 810,000 wires, as in the base run's route), not
+only for the nets that had lost their wires, and the count fell only in
+the first dozen passes. Why the routes of unchanged nets and the new
+routes overlap has not been found. A trial that removed the wires of
+every signal net of the repaired database (107,657 nets with guides; 152
+nets without guides had no wires) and routed the whole design again from
+its guides on 4 threads reached 43,462 violations after its first pass,
+against 41,359 in the base run's route, and was cut off with the machine
+(section 12) before it ended. It gave no result.
+
+12 Sign-off run of the fourth run, cut off
+==========================================
+
+``make signoff`` started at the content of commit 85bdd35 reused the base
+stages, built the repair variant (final database and GDS) and started
+``signoff run`` on it with 10 jobs. The machine it ran on was shut down
+about 75 minutes into the sign-off run, and every build result was lost
+with it. Until then the log showed PASS for lock, design, size, bench,
+structure, crossings, equiv, mutants, gatesim, placement, grid, power,
+macros, coverage, parasitics, corners, ir, exceptions, constrained, sdc,
+routing, rtl and lvs. LVS passed although the router's report listed the
+shorts of section 11. The checks drc, antenna, slack, electrical, clocks,
+faults and goals had given no verdict, so the run has no verdict.
+
+The project's own checks beside it had ended: scan shift, the four-state
+runs on RTL and netlist and the stage margins passed (synthesis -84.4 ns
+on the ideal-clock estimate, placement -1.022 ns, clock tree -0.254 ns,
+global route -1.387 ns against -0.706 ns routed); the clock report failed
+(ss ``clk_px`` register skew 0.934 ns, insertion 5.199 ns, macro
+insertion 5.126 ns, ``clk_rec`` skew 0.797 ns; ff ``clk_px`` 0.347 ns,
+``clk_rec`` 0.367 ns), and RC correlation failed on 83 of 500 paths (81
+on wire capacitance, worst 36.3%; 27 on delay, worst 7.3%).

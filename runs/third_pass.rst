@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. third_pass.rst
-.. Run record: third pass, placement to global route
+.. Run record: third pass, placement to the routed block
 .. ===========================================================================
 
 ================
@@ -72,9 +72,59 @@ The calibrated estimate placed the design differently, and the settings
 were tuned on the older placement. The tree step is to be run again with
 the inverter trunk, before global routing is repeated.
 
-4 Not done
+4 Tree with the inverter trunk, routing
+=======================================
+
+The tree step then ran again on the same placement with the inverter
+trunk and the gate tree trims of ``runs/clock_trial2.rst`` (commit
+232e693, 8 threads, 19 minutes), and the later stages followed from it:
+
+==================== ========== =====================================================
+Stage                Time       Result
+==================== ========== =====================================================
+Clock tree           19 min     9 trunk buffers made ``clkinv_16`` in 4 levels, 7
+                                gate tree delay buffers removed, 11 last-level nets
+                                split; ungated ``clk_px`` registers 3.567 to 4.125 ns
+                                at the tree step; WNS -0.415 ns after repair, 819
+                                hold buffers
+Global route         28 min     53 overflows (40 with the first tree); 871 antenna
+                                nets
+Detailed route       90 min     no violation after the last pass (6 threads,
+                                beside the repair of the second pass); 757 antenna
+                                nets
+Final report         10 min     WNS -0.55 ns, TNS -4.58 ns on the flow's own
+                                extraction; 51% utilization
+==================== ========== =====================================================
+
+Extracted at ss in the post-route repair's first step, the routed block
+reads -0.748 ns, -8.7 ns over 37 endpoints, hold 0.346 ns at ss and
+0.082 ns at ff, 1,243 slew and 47 capacitance pins; the second pass read
+-0.933 ns over 116 endpoints at the same step.
+
+The project's clock report on the routed database (``make clock-report
+VARIANT=pass3``):
+
+.. code-block:: text
+
+   slow   clk_px   register   16271     3.592     3.957     4.687     1.096     0.730     0.300  FAIL
+   slow   clk_px   macro         16     3.827     4.026     4.209     0.382     0.252     0.500  FAIL
+   slow   clk_rec  register     129     1.895     1.910     1.948     0.053     0.038     0.300  PASS
+   fast   clk_px   register   16271     1.385     1.505     1.690     0.305     0.185     0.300  FAIL
+   fast   clk_px   macro         16     1.472     1.542     1.614     0.141     0.108     0.500  PASS
+   fast   clk_rec  register     129     0.721     0.728     0.744     0.023     0.016     0.300  PASS
+
+The trunk brought the latest register from 5.120 ns (second pass after
+repair) to 4.687 ns, and ``clk_rec`` stays at 0.053 ns, but the
+``clk_px`` register skew grew to 1.096 ns: the earliest register is at
+3.592 ns, 0.53 ns before the tree step's earliest ungated register, so
+gated or repaired branches now come early. This was read from the summary
+only; the early registers have not yet been traced.
+
+5 Not done
 ==========
 
-Detailed routing, the post-route repair and sign-off of this pass have
-not run. The tree step and global route above are kept as a reference
-and are to be replaced.
+The post-route repair of this pass (variant ``pass3_eco``) was started
+and stopped after its repair_design step, to leave the cores to the
+sign-off of the second pass; its detailed routes would have met the
+overlap problem of ``runs/second_pass.rst``, section 11. Sign-off of this
+pass has not run.
