@@ -280,6 +280,23 @@ utl::info FLW 923 "[llength $touched] nets changed, [eco_unroute $touched] of th
 
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_end.rpt
 
+# The first detailed route is a whole route from the guides. With the wires
+# of unchanged nets kept, the repair's detailed routes of the second pass
+# ended with 4,261 (third run) and 7,621 (fourth run) violations in the
+# router's own report, nearly all shorts between signal nets on met1 to
+# met4, and the antenna rounds after them ended at the same counts. The same
+# sequence on a small block (the flow's gcd, 68 nets unrouted after repair)
+# routed clean, so the cause lies in this block and has not been found. The
+# base run's whole route from its guides reached no violation in 14 passes,
+# so every signal net loses its wires here, keeps its guide, and the route
+# runs on the base route's thread count.
+set signal_nets {}
+foreach net [$block getNets] {
+  lappend signal_nets $net
+}
+utl::info FLW 934 "wires of every signal net removed for a whole detailed route: [eco_unroute $signal_nets] nets"
+unset signal_nets
+
 # ----------------------------------------------------------------------------
 # Antennas and detailed routing
 # ----------------------------------------------------------------------------
@@ -325,11 +342,19 @@ proc eco_detailed_route {stem} {
     if {$attempt == 4 || [llength $blocked] == 0} {
       error $message
     }
-    utl::warn FLW 924 "route $attempt stopped on [llength $blocked] nets without pin access, [eco_unroute $blocked] unrouted"
+    # Nets without wires leave nothing to remove, and the same route would
+    # stop again.
+    set unrouted [eco_unroute $blocked]
+    if {$unrouted == 0} {
+      error $message
+    }
+    utl::warn FLW 924 "route $attempt stopped on [llength $blocked] nets without pin access, $unrouted unrouted"
   }
 }
 
+set_thread_count $::env(DSU_ROUTE_THREADS)
 eco_detailed_route 6_eco_route
+set_thread_count $::env(DSU_ECO_THREADS)
 
 # Antenna repair waits until every net is routed, because repair_antennas on
 # a database with unrouted nets left wire pieces behind, which detailed
