@@ -116,61 +116,13 @@ unset current
 # Repair
 # ----------------------------------------------------------------------------
 
-# Buffering builds a net's tree from its global route, and the router has
-# no whole global route for a net that already has detailed wires (RSZ-0074,
-# or a crash in buffer removal). Every net on a path within 0.2 ns of the
-# setup margin or below the hold margin, and every net over its slew or
-# capacitance limit, therefore loses its wires first. Global routing takes
-# only nets without wires, so it routes just these.
-proc eco_repair_nets {} {
-  set nets [dict create]
-  set pins {}
-
-  # Path objects last only until the next path search
-  set setup_limit [expr {$::env(SETUP_SLACK_MARGIN) + 0.2}]
-  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_limit \
-                      -group_path_count 1000000 -endpoint_path_count 3] {
-    lappend pins {*}[[$path_end path] pins]
-  }
-  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
-                      -group_path_count 1000000 -endpoint_path_count 1] {
-    lappend pins {*}[[$path_end path] pins]
-  }
-
-  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
-  foreach line [split $report "\n"] {
-    if {[string match "*VIOLATED*" $line] && [regexp {^\s*(\S+)} $line -> name]} {
-      lappend pins {*}[get_pins -quiet $name]
-    }
-  }
-
-  # A port's net is reached through the cell pin on the same net
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
-      dict set nets $net 1
-    }
-  }
-  return [dict keys $nets]
-}
-
-set repair_nets [eco_repair_nets]
-utl::info FLW 925 "[llength $repair_nets] nets on failing paths or limits, [eco_unroute $repair_nets] of them unrouted"
-
-# The routed wires of the rest take most of the capacity. Fifty rounds of
-# congestion repair for 2,696 nets on the trial database were still running
-# after eight minutes, so ten rounds are run here, and any overflow is left
-# to detailed routing as in the flow.
-log_cmd global_route -allow_congestion -congestion_iterations 10 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_start.rpt
-
-# Without a report file of its own, the start of the incremental route left
-# its congestion report in the project root, under the command's text.
-global_route -start_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_incremental.rpt
+# Repair runs on the placement estimate with the extraction read over it
+# (below), without the global router. Kept in incremental mode beside it,
+# with only the nets of failing paths unrouted and routed globally, the
+# router stopped setup repair on the third pass's routed block with
+# GRT-0703 (no route segment at a pin), on a net that kept its detailed
+# wires and therefore had no global route; every net is routed again
+# globally and in detail after legalization instead.
 
 # The resizer estimates each net that it adds or changes from its
 # parasitics source. With none set, the second pass's repair gave such nets
@@ -245,8 +197,8 @@ if {[catch {check_placement -verbose} message]} {
 # Changed nets
 # ----------------------------------------------------------------------------
 
-# Every net on a pin of a new, resized, moved or reconnected cell loses its
-# detailed wires, and so does every net that a removed cell was on.
+# Every net on a pin of a new, resized, moved or reconnected cell, and every
+# net that a removed cell was on, is counted as changed.
 proc eco_touched_nets {original} {
   set block   [ord::get_db_block]
   set current [eco_snapshot]
@@ -276,26 +228,29 @@ proc eco_touched_nets {original} {
 }
 
 set touched [eco_touched_nets $original]
-utl::info FLW 923 "[llength $touched] nets changed, [eco_unroute $touched] of them unrouted"
+utl::info FLW 923 "[llength $touched] nets changed"
 
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_end.rpt
-
-# The first detailed route is a whole route from the guides. With the wires
+# The first route is a whole route, global and detailed. With the wires
 # of unchanged nets kept, the repair's detailed routes of the second pass
 # ended with 4,261 (third run) and 7,621 (fourth run) violations in the
 # router's own report, nearly all shorts between signal nets on met1 to
 # met4, and the antenna rounds after them ended at the same counts. The same
 # sequence on a small block (the flow's gcd, 68 nets unrouted after repair)
 # routed clean, so the cause lies in this block and has not been found. The
-# base run's whole route from its guides reached no violation in 14 passes,
-# so every signal net loses its wires here, keeps its guide, and the route
-# runs on the base route's thread count.
+# base run's whole route reached no violation in 14 passes, so every signal
+# net loses its wires here and is routed again as in the base run, detailed
+# routing on the base route's thread count.
 set signal_nets {}
 foreach net [$block getNets] {
   lappend signal_nets $net
 }
-utl::info FLW 934 "wires of every signal net removed for a whole detailed route: [eco_unroute $signal_nets] nets"
+utl::info FLW 934 "wires of every signal net removed for a whole route: [eco_unroute $signal_nets] nets"
 unset signal_nets
+
+# Global routing as in the base run (its arguments, the capacities and
+# layers of route_pre_global.tcl), on every signal net.
+log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas and detailed routing
