@@ -311,18 +311,37 @@ set_thread_count $::env(DSU_ROUTE_THREADS)
 eco_detailed_route 6_eco_route
 set_thread_count $::env(DSU_ECO_THREADS)
 
+# The whole route is saved before the antenna rounds, so that a failed round
+# costs none of it: on the third pass's block, the first round's
+# repair_antennas added 2,239 diodes on 579 nets after the whole route had
+# reached no violation, and its detailed route then stopped at once with
+# DRT-0352 (input route guides are congested), which lost the route.
+set routed_stem $::env(RESULTS_DIR)/6_eco_whole_route
+write_sdc -no_timestamp $routed_stem.sdc
+write_db $routed_stem.odb
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_whole_route.log
+
 # Antenna repair waits until every net is routed, because repair_antennas on
 # a database with unrouted nets left wire pieces behind, which detailed
 # routing then counted as violations before it stopped on DRT-1231. Rerouted
 # nets can break the rule again, so repair and routing repeat up to
 # DSU_ECO_ANTENNA_ROUNDS times while check_antennas finds violations. A
 # trial with shortened routing leaves routing violations anyway and takes
-# no rounds.
+# no rounds. If a round fails, the saved whole route is the result.
 grt::set_allow_congestion 1
 set rounds [expr {[env_var_exists_and_non_empty DSU_ECO_ROUTE_PASSES] ? 0 : $::env(DSU_ECO_ANTENNA_ROUNDS)}]
-for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 30
-  eco_detailed_route 6_eco_antenna_$round
+if {[catch {
+  for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 30
+    eco_detailed_route 6_eco_antenna_$round
+  }
+} message]} {
+  utl::warn FLW 935 "antenna round $round failed ($message): the whole route saved before it is the result"
+  file copy -force $routed_stem.sdc $::env(RESULTS_DIR)/6_eco_unfilled.sdc
+  file copy -force $routed_stem.odb $::env(RESULTS_DIR)/6_eco_writing.odb
+  file rename -force $::env(RESULTS_DIR)/6_eco_writing.odb $::env(RESULTS_DIR)/6_eco_unfilled.odb
+  file copy -force $::env(REPORTS_DIR)/6_eco_antennas_whole_route.log $::env(REPORTS_DIR)/6_eco_antennas.log
+  exit 0
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
