@@ -157,6 +157,16 @@ is a figure the run did not produce.
      - 0 (router)
      - 99,198
      - third_pass
+   * - First whole ``make signoff`` (third pass settings, repaired)
+     - e0afd72
+     - Every stage from an empty build, post-route repair with a whole new route, GDS, sign-off
+     - -0.693
+     - -6.2
+     - +0.115
+     - 45
+     - DRC_ROW
+     - 99,198
+     - full_signoff
    * - Clock tree trials
      - e0afd72
      - Clock tree, trial global route
@@ -222,6 +232,8 @@ post-route repair's third and fourth runs give the repair's own
 extraction of the repaired block (max rules at ss, min at ff), with the
 detailed router's own violation count at the end of the last route. The
 third pass gives the repair's extraction of its routed block before
-repair (ss, ff), with its global-route overflow and the router's count. The clock tree trials give the committed tree step's slack after its own
+repair (ss, ff), with its global-route overflow and the router's count. The first whole ``make signoff`` gives sign-off's own figures of the
+repaired block (setup at ss, hold at ff in shift mode), its global-route
+overflow and sign-off's DRC count. The clock tree trials give the committed tree step's slack after its own
 repair, on the placement estimate with the tree built. So do the clock trunk
 trials, for trial c2.

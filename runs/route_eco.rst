@@ -49,6 +49,17 @@ check read them from the variant that they judge. One round of
 The thread count is ``DSU_ECO_THREADS`` (8 in the flow settings). Every
 figure of a round is logged as an FLW-0921 line.
 
+The stage has changed since these trials (``runs/full_signoff.rst``,
+sections 3 and 4): antennas are repaired and SRAM inputs buffered on the
+routed wires first; repair runs on the placement estimate with the
+extraction read over it and without the global router; after
+legalization every signal net loses its wires and is routed again,
+globally with the base run's arguments and in detail on 14 threads; the
+whole route is saved before the antenna round, and stands if that round
+fails; and fill runs in a session of its own, which also renames nets
+that bear an instance's name. The steps above are kept as the record of
+the trials.
+
 2 Trial on a routed database
 ============================
 

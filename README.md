@@ -8,27 +8,32 @@ three-beat AXI4-Stream records. It is one flat block on sky130hd with eight
 kit SRAM macros: the pixel path and labeler on `clk_px` at 80 MHz, records
 on `clk_rec` at 50 MHz.
 
-The design is not signed off. The second pass (RTL of commit e0afd72)
-routed the block with no violation. Its post-route repair (variant `eco`,
-`runs/second_pass.rst`, section 10) now estimates new nets from placement
-with the extraction read over it, and took setup at ss from -0.935 to
--0.669 ns (30 endpoints), slew pins from 1,391 to 204, capacitance from 53
-to 1 and antenna nets from 751 to 17 (all on SRAM inputs). A partial
-`signoff run` of the repaired block passed LVS, IR drop, power, routing,
-placement, macros, grid, crossings, corners, parasitics, SDC, constrained
-and exceptions. Setup, slew, antennas, `clk_rec` clock slew and skew stay
-open; DRC, the faults and the RTL-level checks were not run on it. The
-third pass (`runs/third_pass.rst`) has reached global route, and the
-inverter trunk (`runs/clock_trial2.rst`) is merged but not yet routed.
-`make signoff` has not yet run end to end. These figures stand at the
-commit that carries this README, and every miss is in `signoff/pending`.
+The design is not signed off. `make signoff` has run every stage from an
+empty build folder (`runs/full_signoff.rst`): synthesis to GDS with the
+third pass's settings (RTL of commit e0afd72), the post-route repair
+(variant `eco`), then `signoff run` on the repaired block beside the
+project's own checks. It took four invocations: the first two stopped in
+the repair and the third in sign-off, each was mended in the flow scripts,
+and each later one reused the stages whose inputs had not changed. The
+last ran at commit 12ca239, whose scripts built every result it judged.
+Sign-off's verdict was SIGNOFF FAIL: 23 checks passed, among them LVS,
+equivalence, routing, IR drop, power, crossings, gate-level simulation,
+bench, coverage and mutants; antenna, slack, clocks, electrical and faults
+stayed open as listed; and drc and goals failed only on their rows of the
+pending list, which no longer failed (the DRC deck's 236 rules gave no
+marker, and the three goals were met). Those two rows are now removed. The routed block misses setup at ss by 0.693 ns on 25
+endpoints, has 369 slew and 14 capacitance pins over their limits at ss,
+280 antenna nets, 12 clock pins over the 150 ps clock slew at tt, and
+`clk_px` register skew of 1.051 ns at ss against 0.30. These figures come
+from that run and stand at the commit that carries this README; every miss
+is in `signoff/pending`.
 
 ![Routed DSU](runs/images/routed.png)
 
-GDS of the second pass before the post-route repair (RTL of commit
-e0afd72), drawn by `scripts/routed_image.py`: detailed routing ended with
-no violation. The logic still fills only the middle band between the
-macro rows at a placement density of 0.45.
+GDS of the repaired block from the end-to-end run, drawn by
+`scripts/routed_image.py`: eight SRAM macros in two rows, the logic in the
+middle band at a placement density of 0.45. Global routing left 45
+overflows, and detailed routing ended with no violation.
 
 ## Targets and measured results
 
@@ -41,20 +46,20 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload`, commit 3abd62d (CI) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.935 ns (116 of 40,914 endpoints, 22.27 ns in all) before the post-route repair; the repair's own estimate afterwards +0.013 ns, not yet extracted | second pass, `signoff run` on the base variant |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.693 ns (25 of 40,914 endpoints, 6.173 ns in all) | end-to-end `make signoff`, `eco` variant |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | +0.069 ns, before repair | second pass, `signoff run` on the base variant |
-| Cells | at most 114,000 synthesized (1.5 x 76,000) | 99,198 | second pass, synthesis |
+| Hold | no negative slack | +0.115 ns (ff, shift), +0.388 ns (ff, func) | end-to-end `make signoff`, `eco` variant |
+| Cells | at most 114,000 synthesized (1.5 x 76,000) | 99,198 | end-to-end `make signoff`, synthesis |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
-| Outline | 2:1, 46% starting utilization | 3,572.36 x 1,784.32 um core, 46% | second pass |
+| Outline | 2:1, 46% starting utilization | 3,572.36 x 1,784.32 um core, 46% | end-to-end `make signoff`, floorplan |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI at commit 3abd62d |
-| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: 50 overflows on the north core edge; detailed route: no violation; DRC 0 of 236 rules; LVS clean (573,926 instances, 108,872 nets) | second pass, `signoff run` on the base variant |
-| Antennas | no violation | 751 nets before repair; the repair's first run took them to 18 in two rounds before it stopped at fill | second pass, `signoff run` and `make eco` log |
-| Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | sign-off function checks, commit efac91f |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; the four survivors change no output (`runs/mutant_survivors.rst`) | sign-off function checks, commit efac91f |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | 0.963 ns and 5.170 ns (`clk_px`), 0.564 ns (`clk_rec`), routed and extracted; the tree step with the inverter trunk reads 0.349 ns and 4.084 ns (0.500 ns and 4.864 ns before), not yet routed | second pass, routed; `runs/clock_trial.rst` |
-| Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.186% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | second pass, `signoff run` on the base variant |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 137 of 500 paths outside with the calibrated signal estimate (208 before), from detoured and isolated nets; stage margins pass | second pass, routed, before repair |
+| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: 45 overflows; detailed route: no violation; DRC clean (236 rules); LVS clean | end-to-end `make signoff`, `eco` variant |
+| Antennas | no violation | 280 nets | end-to-end `make signoff`, `eco` variant |
+| Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | end-to-end `make signoff` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; the four survivors are those of `runs/mutant_survivors.rst` | end-to-end `make signoff` |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 1.051 ns and 4.667 ns, macros 4.232 ns; `clk_rec` 0.052 ns | `make checks` in the end-to-end run, `eco` variant |
+| Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.186% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | end-to-end `make signoff`, `eco` variant |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 88 of 500 paths outside the bounds; stage margins pass (routed -0.692 ns) | `make checks` in the end-to-end run, `eco` variant |
 
 ## RTL freeze
 
@@ -78,59 +83,45 @@ reference model; the whole RTL at full size with all eight macros; the
 self-checking testbench (ten runs) with coverage and mutants above their
 bars; the unit tests; constraints for the modes `func` and `shift`; the
 technology set-up with its view checks; synthesis, floorplan, power grid,
-scan insertion and stitching of eight chains, placement and the clock
-trees; global and detailed routing, fill and GDS (second pass); a whole
-`signoff run` of the second pass's routed block before repair, with DRC,
-LVS, IR drop, power, routing, equivalence and crossings passing; the
-project's own check scripts (scan shift, four-state reset run, clock
-report, RC correlation, stage margins), each run on the second pass's
-routed database; and CI, which passed on a clean checkout of commit
-a5a1a1b.
+scan insertion and stitching of eight chains, placement, the clock trees
+with the inverter trunk, global and detailed routing, fill and GDS; the
+post-route repair, which now routes the whole block again after timing
+repair; one `make signoff` from an empty build, end to end; the project's
+own check scripts (scan shift through every chain, four-state reset runs
+on RTL and final netlist, clock report, RC correlation, stage margins),
+each run on that run's repaired block; and CI, which passed on a clean
+checkout of commit 92c4d4c.
 
 Open, each listed in `signoff/pending` with its figure:
-- The post-route repair (`make eco`) does not work yet. Its first run
-  stopped at its placement check after fill and wrote nothing, so fill now
-  runs in a session of its own. Its second run routed cleanly with 18
-  antenna nets left, but extracted at -5.661 ns (136 endpoints, 882 slew
-  pins), worse than before repair: its new buffers were judged on the
-  library's wire load, among them a `buf_1` driving 23 loads at 0.289 pF
-  (`runs/second_pass.rst`, section 8). The repaired block has not been
-  judged by sign-off, and `make signoff` has not run end to end.
-- Before repair, setup misses by 0.935 ns at ss (116 endpoints), with
-  1,391 slew and 53 capacitance misses, among them an SRAM output
-  (`u_blob_rec_1` `dout1[24]`, 51.69 fF against 27.56 fF).
-- Antennas: 751 nets before repair.
-- Clock skew at ss is 0.963 ns on the routed block against 0.30 ns, and
-  insertion 5.2 ns against 4.0. The tree settings merged from the clock
-  trials (`clkbuf_8` leaves, an unbalance ratio of 0.52, buffers ahead of
-  early clock gates) read 0.500 ns at the tree step. With the register
-  trunk's top levels made inverters, the gate tree's delay buffers
-  trimmed and the slowest last-level nets split, the tree step reads
-  0.349 ns and 4.084 ns (`runs/clock_trial2.rst`), still over both
-  targets, and has not been routed.
-- 19 `clk_rec` register clock pins break the 150 ps clock slew at tt (521
-  ps), because the reset synchronizer stands 1.2 mm from the other
-  `clk_rec` registers. The placement step now moves it into their box
-  (`runs/clock_trial.rst`), which no routed pass has taken yet.
-- RC correlation fails: with the signal estimate calibrated on the second
-  pass, 137 of 500 paths are outside the bounds (208 before). Single nets
-  were routed at up to eight times their Steiner length, one of them round
-  a blob-record macro on 56 of the paths, and isolated port wires read
-  38 to 52% high, a spread that no per-micron wire RC holds
-  (`runs/rc_calibration.rst`).
+- Setup at ss: -0.693 ns on 25 of 40,914 endpoints, all in the labeler's
+  flush and compare label loop (`u_labeler/flush_label[3]` to
+  `flush_label[1]`). The repair's own estimate read -0.378 ns before the
+  block was routed again, so its gain does not survive routing.
+- Slew and capacitance: 369 pins over the 1 ns transition at ss (worst
+  2.499 ns in the labeler), 14 over capacitance, among them an SRAM output
+  (`u_table_scan_0` `dout1[6]`, 65.89 fF against 27.56 fF).
+- Antennas: 280 nets. The repair's antenna round stopped with DRT-0352
+  (congested guides) after `repair_antennas`, and the route saved before
+  it stands. The cause has not been found.
+- Clock: `clk_px` register skew at ss 1.051 ns against 0.30 ns, insertion
+  4.667 ns against 4.0 ns, macro insertion 4.232 ns; 12 clock pins over the
+  150 ps clock slew at tt. The inverter trunk cut the latest arrival, but
+  gated or repaired branches now arrive early (3.616 ns); they have not
+  been traced.
+- RC correlation fails: 88 of 500 paths outside the bounds (81 on wire
+  capacitance, worst 41.0%; 59 on delay, worst 19.8%).
 - The clock and RC-correlation faults can only be shown once those checks
-  pass on the design. The other seven faults are caught, the stage-margin
-  fault since its copy of the project holds the synthesis database.
-- The flow settings merged after the second pass (tree settings, reset
-  synchronizer placement, calibrated signal estimate) change placement and
-  the tree, so the next pass starts again from placement.
+  pass on the design.
+- The clock trunk names each twin leaf buffer's net after the buffer, which
+  the written Verilog can't hold (Yosys: "Cannot add cell"). The repair's
+  fill session renames such nets, so the repaired block is read; the base
+  variant's netlist still has the clash.
 - The labeler model is exact only while the record FIFO never looks full.
   Under back-pressure the bench accepts the outcomes the model brackets.
-- The whole of `make signoff` takes longer than one working block of six
-  hours on this machine (global placement 87 minutes, global routing 20,
-  detailed routing 47, the post-route repair about 2.5 hours with its
-  antenna rounds, sign-off 98 minutes on eight jobs), so a pass must be
-  resumed from its saved stages.
+- `make signoff` from an empty build needs about 3 h 15 min on this
+  machine (base stages 1 h 25 min; repair, fill, final report and GDS
+  about 50 min; sign-off 60 min, of which DRC 36 min), besides the three
+  attempts that stopped (`runs/full_signoff.rst`).
 - `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`, so make
   starts the flow and sign-off for real.
 
