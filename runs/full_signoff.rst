@@ -248,6 +248,26 @@ shift ss 0.398, tt 0.207, ff 0.115.
 The clock columns are corner, clock, sinks, count, earliest, mean and
 latest arrival, skew, spread about the mean and the limit (ns).
 
+A session on the same database and slow SPEF (a script outside the
+project, run once) sorted the 16,271 ``clk_px`` register clock pins by
+late arrival at ss and walked each pin's clock path back to the port:
+
+.. code-block:: text
+
+   arrival (ns)  3.6  3.7   3.8    3.9    4.0    4.1  4.2  4.3  4.4  4.6
+   registers       1   14  4,680  8,077  1,816   981  138  119  125  320
+
+95% of the registers arrive within 3.8 to 4.2 ns. The latest 320, at
+4.666 ns, are the ``u_tolerance/active_tolerance`` registers behind the
+clock gate ``u_tolerance/u_gate_active/u_gate`` (``sdlclkp_1``), which
+hangs on the ``clk_px`` gate tree and drives a tree of its own (root
+``clkbuf_0_u_tolerance/active_clk``). The earliest, at 3.616 ns, is one
+register (``u_de2000/stage25_l_cross[11]``) clocked straight from a
+level-8 trunk buffer (``clkbuf_8_40__f_clk_px_regs``) without a leaf
+buffer. The 1.051 ns skew is therefore set by the two ends; the tolerance
+gate's branch alone adds about 0.45 ns above the bulk of the registers.
+The branches at 4.2 to 4.4 ns have not been traced.
+
 7 Congestion and layout
 =======================
 

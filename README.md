@@ -90,7 +90,7 @@ repair; one `make signoff` from an empty build, end to end; the project's
 own check scripts (scan shift through every chain, four-state reset runs
 on RTL and final netlist, clock report, RC correlation, stage margins),
 each run on that run's repaired block; and CI, which passed on a clean
-checkout of commit 92c4d4c.
+checkout of commit 83acede.
 
 Open, each listed in `signoff/pending` with its figure:
 - Setup at ss: -0.693 ns on 25 of 40,914 endpoints, all in the labeler's
@@ -105,9 +105,10 @@ Open, each listed in `signoff/pending` with its figure:
   it stands. The cause has not been found.
 - Clock: `clk_px` register skew at ss 1.051 ns against 0.30 ns, insertion
   4.667 ns against 4.0 ns, macro insertion 4.232 ns; 12 clock pins over the
-  150 ps clock slew at tt. The inverter trunk cut the latest arrival, but
-  gated or repaired branches now arrive early (3.616 ns); they have not
-  been traced.
+  150 ps clock slew at tt. 95% of the registers arrive within 3.8 to
+  4.2 ns; the latest 320 (4.666 ns) sit behind the `sdlclkp_1` clock gate
+  of `u_tolerance`, and the earliest is one register clocked straight from
+  a trunk buffer (`runs/full_signoff.rst`, section 6).
 - RC correlation fails: 88 of 500 paths outside the bounds (81 on wire
   capacitance, worst 41.0%; 59 on delay, worst 19.8%).
 - The clock and RC-correlation faults can only be shown once those checks
