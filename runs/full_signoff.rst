@@ -204,6 +204,16 @@ The verdict line:
 DRC took 36 minutes of the 60 that the run took on 10 jobs. LVS passed on
 the same GDS; the whole route left no router violation.
 
+With the two stale rows removed, ``signoff run -D variant=eco --only
+drc,goals`` gave drc PASS (3 of 3, 33 minutes). goals could not be judged
+in that run, since its figures come from the bench, size and macros
+checks, which ``--only`` left out (ERROR, "this run measured no figure").
+A run of ``--only goals,bench,size,macros`` passed the throughput and
+latency goals (1,000 pixels per kcycle, 38 cycles) and left the macro-area
+goal unjudged for the same reason, since its figure comes from a check it
+left out. In the whole run all three goals were met, and the check failed
+only on its stale row.
+
 The five worst setup paths at ss all lie in the labeler's flush and
 compare label loop:
 

@@ -21,7 +21,8 @@ equivalence, routing, IR drop, power, crossings, gate-level simulation,
 bench, coverage and mutants; antenna, slack, clocks, electrical and faults
 stayed open as listed; and drc and goals failed only on their rows of the
 pending list, which no longer failed (the DRC deck's 236 rules gave no
-marker, and the three goals were met). Those two rows are now removed. The routed block misses setup at ss by 0.693 ns on 25
+marker, and the three goals were met). Those two rows are now removed,
+and drc, run again alone against the new list, passed. The routed block misses setup at ss by 0.693 ns on 25
 endpoints, has 369 slew and 14 capacitance pins over their limits at ss,
 280 antenna nets, 12 clock pins over the 150 ps clock slew at tt, and
 `clk_px` register skew of 1.051 ns at ss against 0.30. These figures come
