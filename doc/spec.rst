@@ -361,7 +361,15 @@ Synthesized area                   2,938,091 um2, of which 1,994,837 um2 in
                                    the eight macros
 Core                               3,574.20 x 1,784.32 um at (10.12, 10.88)
 Utilization                        46.1%
+Planned size                       about 99,000 cells at ``DE_FRAC_BITS`` 8
+Size limit                         198,000 synthesized cells, twice the
+                                   planned size
+Die area limit                     6,500,000 um2, which the outline at
+                                   freeze (about 6,489,000 um2) meets
 ================================== ========================================
+
+The outline is kept as frozen. No timing, routing or clock miss is
+mended by a larger die or a lower utilization.
 
 From the freeze on, every RTL change names the report, review finding or
 failing test that calls for it, in its commit and in the run record that

@@ -5,7 +5,11 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 76000
+
+# The block comes to about 99,000 cells at DE_FRAC_BITS 8 (first synthesis
+# 98,499; 119,867 at 12). The setting is twice that, since synthesis
+# settings alone move the count by half.
+cells = 198000
 
 [limits]
 ir_drop_pct = 3.0
@@ -87,3 +91,9 @@ max    = 40
 [[goal]]
 figure = "macro_area_um2"
 min    = 1994000
+
+# Outline at RTL freeze: 46% starting utilization of the synthesized cell
+# and macro area, core 3,572.36 x 1,784.32 um, die about 6,489,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max    = 6500000

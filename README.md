@@ -50,7 +50,8 @@ the SRAMs are estimates.
 | `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.693 ns (25 of 40,914 endpoints, 6.173 ns in all) | end-to-end `make signoff`, `eco` variant |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
 | Hold | no negative slack | +0.115 ns (ff, shift), +0.388 ns (ff, func) | end-to-end `make signoff`, `eco` variant |
-| Cells | at most 114,000 synthesized (1.5 x 76,000) | 99,198 | end-to-end `make signoff`, synthesis |
+| Cells | at most 198,000 synthesized (twice the planned 99,000) | 99,198 | end-to-end `make signoff`, synthesis |
+| Die area | at most 6,500,000 um2 | 6,489,128 um2 (die 3,592.55 x 1,806.28 um) | end-to-end `make signoff`, floorplan |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
 | Outline | 2:1, 46% starting utilization | 3,572.36 x 1,784.32 um core, 46% | end-to-end `make signoff`, floorplan |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI at commit 3abd62d |
