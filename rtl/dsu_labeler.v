@@ -124,6 +124,40 @@ module dsu_labeler (
     end
   endfunction
 
+  // Set bits below each bit of sixteen, a prefix OR by doubling
+  function [15:0] below_of_16;
+    input [15:0] bits;
+    reg   [15:0] prefix;
+    begin
+      prefix = bits << 1;
+      prefix = prefix | (prefix << 1);
+      prefix = prefix | (prefix << 2);
+      prefix = prefix | (prefix << 4);
+      prefix = prefix | (prefix << 8);
+      below_of_16 = prefix;
+    end
+  endfunction
+
+  // Set of 256 with its lowest bit cleared, from a prefix within each
+  // group of sixteen and a prefix across the groups
+  function [255:0] without_lowest;
+    input [255:0] bits;
+    reg   [15:0]  group_any;
+    reg   [15:0]  group_below;
+    reg   [15:0]  slice;
+    integer       group;
+    begin
+      for (group = 0; group < 16; group = group + 1) begin
+        group_any[group] = |bits[16*group +: 16];
+      end
+      group_below = below_of_16(group_any);
+      for (group = 0; group < 16; group = group + 1) begin
+        slice = bits[16*group +: 16];
+        without_lowest[16*group +: 16] = slice & (below_of_16(slice) | {16{group_below[group]}});
+      end
+    end
+  endfunction
+
   // More than one bit set of sixteen, by halves
   function several_of_16;
     input [15:0] bits;
@@ -974,12 +1008,13 @@ module dsu_labeler (
   assign pass_clear      = is_pass;
 
   // End-of-sheet flush: the first cycle takes the labels in use, then
-  // each cycle checks one of them in label order
+  // each cycle checks one of them in label order. The label found is
+  // cleared from the scan before flush_pending takes it, which keeps a
+  // decode of the registered flush_label out of the search loop.
   wire        flush_step   = is_sheet & ~flush_setup;
-  wire [255:0] flush_one   = {255'd0, 1'b1} << flush_label;
-  wire [255:0] flush_rest  = flush_pending & ~flush_one;
-  wire [255:0] flush_scan  = flush_setup ? ~free_map : flush_rest;
+  wire [255:0] flush_scan  = flush_setup ? ~free_map : flush_pending;
   wire [8:0]  flush_next   = lowest_set(flush_scan);
+  wire [255:0] flush_rest  = without_lowest(flush_scan);
   wire        flush_check  = flush_step & flush_any;
   wire        flush_last   = flush_step & (~flush_any | ~flush_more);
   assign flush_finishing  = flush_last;
@@ -1058,7 +1093,7 @@ module dsu_labeler (
       merge_compare <= flush_next[7:0];
     end
     if (is_sheet) begin
-      flush_pending <= flush_scan;
+      flush_pending <= flush_rest;
       flush_label <= flush_next[7:0];
       flush_any <= flush_next[8];
       flush_more <= more_than_one(flush_scan);

@@ -244,7 +244,7 @@ Pass           The valid bit of the run is cleared. When no other valid
                previous-row entry holds its label, the blob has ended and a
                retirement with y_max = y - 1 is requested.
 Row end        The maps are copied and the row count y advances.
-Sheet end      Flush, section 6.3.
+Sheet end      Flush, section 6.4.
 ============== ==============================================================
 
 The second lookup stage already holds both labels of a merge after both
@@ -346,14 +346,55 @@ Records leave in the order their blobs were found to have ended. Within a
 row that is the order in which the walk passes the last previous-row run
 of each blob.
 
-An end of sheet flushes every open blob in label order. The first flush
-cycle takes the set of labels not free. Each later cycle checks one of
-them, from the lowest, against both maps and retires it when a valid entry
-holds it, with y_max = y when a current-row entry holds it and y - 1
-otherwise. Labels of waiting blobs are in the set but have no valid entry.
-The flush then clears both maps and the row count. The summary record is
-loaded into the record port register once the flush is done, no request is
-in the blob store, no record is waiting and the port register is empty.
+6.4 End-of-sheet flush
+----------------------
+
+An end of sheet flushes every open blob in label order. The sheet item is
+the last item of its sheet, and it enters the merge stage in cycle n + 5,
+or later when items of the sheet are still queued ahead of it. It stays
+there for the whole flush. The first flush cycle takes the set of labels
+not free, U of them. Each later cycle checks the lowest label of the set
+not yet checked against both maps and requests its retirement when a
+valid entry holds it, with y_max = y when a current-row entry holds it and
+y - 1 otherwise. The labels of blobs that wait for the FIFO or whose
+retirement is still in the blob store are in the set but have no valid
+entry, so their cycles request nothing. The last check also clears both
+maps and the row count.
+
+The flush therefore takes exactly U + 1 cycles, or 2 cycles when no label
+is in use, whatever the number K of open blobs among the U labels. Nothing
+stalls it, because the blob store takes a request in every cycle and no
+flush cycle waits for a label. The set is fixed in the first cycle, so a
+label freed during the flush is still checked and found without an entry.
+The cycles from an end of sheet in stage 37 at cycle n, with no item
+queued ahead of it, are listed below.
+
+=========================== ========================= =====================
+Event                       Cycle                     At U = K = 256
+=========================== ========================= =====================
+Set taken                   n + 5                     n + 5
+Checks, one label a cycle   n + 6 to n + 5 + U        n + 6 to n + 261
+Retirement requests         One cycle after the check n + 7 to n + 262
+Merge stage free            n + 6 + U                 n + 262
+=========================== ========================= =====================
+
+A send takes only a cycle without a request of the merge stage, so the
+records of a flush start to leave once its run of retirements ends, and
+then leave at the FIFO's rate. The summary record is loaded into the
+record port register once the flush is done, no request is in the blob
+store, no record is waiting and the port register is empty. Section 8
+gives the time this takes.
+
+The next sheet never meets the flush inside the labeler. The end of sheet
+sets the waiting summary at the end of cycle n + 1, and a start of sheet
+that reaches the labeler while a summary waits begins an unlabeled sheet
+(section 3). Its runs issue no items and write no line buffer or map
+entry, so the item queue holds only the bundles of the ending sheet, and
+it is empty from the cycle after the select stage takes the sheet item. Its pixels
+are scored as usual, and the pixel stream is never stalled. The first
+sheet labeled after a flush is the first whose start of sheet reaches the
+labeler after the summary has entered the FIFO, and by then the maps and
+the row count are clear.
 
 7 Meeting requests
 ==================
@@ -408,10 +449,14 @@ x = 8, 40, ...                                    while 256 labels are held
 ================================================= =========================
 
 At an end of sheet with K open blobs and U labels in use, the flush takes
-U + 1 cycles, and the records then leave at the FIFO's rate. With
-``rec_tready`` held high and the FIFO empty at the end of sheet, the summary
-enters the FIFO within 5 K + U + 40 cycles after the end of sheet stands in
-stage 37. A start of sheet that reaches stage 37 later is labeled.
+U + 1 cycles (section 6.4), and the records then leave at the FIFO's rate.
+With ``rec_tready`` held high and the FIFO empty at the end of sheet, the
+summary enters the FIFO within 5 K + U + 40 cycles after the end of sheet
+stands in stage 37. A start of sheet that reaches stage 37 later is
+labeled, and one that reaches it earlier begins an unlabeled sheet. At
+K = U = 256 the bound is 1,576 cycles, under two fifths of a 4,096-pixel
+row, and the model's summary enters the FIFO 1,468 cycles after the end of
+sheet.
 
 9 Model
 =======

@@ -381,6 +381,31 @@ def case_flush_then_spots():
     return case, {}
 
 
+def case_flush_meets_sheet():
+    case = Case("flush_meets_sheet")
+    case.start()
+    case.row(spots(range(0, 512, 2))[:520])
+    case.end()
+    case.start()
+    case.row(spots(range(0, 512, 2))[:2400])
+    case.end()
+    case.ready(False)
+    case.start()
+    case.row(spots(range(0, 272, 2)))
+    case.row(spots(range(1000, 1256, 2))[:1300])
+    case.end()
+    case.start()
+    case.row(spots(range(1, 513, 2))[:600])
+    case.end()
+    case.idle(400)
+    case.ready(True)
+    case.idle(2000)
+    case.start()
+    case.row(spots(range(3, 40, 9)))
+    case.end()
+    return case, {}
+
+
 def case_back_pressure():
     case = Case("back_pressure")
     case.start()
@@ -553,7 +578,8 @@ def case_random():
 
 
 CASES = [case_shapes, case_long_run, case_dotted, case_end_after_update, case_streak,
-         case_pairs_merged, case_row_pattern, case_full_row_of_blobs, case_flush_then_spots, case_back_pressure,
+         case_pairs_merged, case_row_pattern, case_full_row_of_blobs, case_flush_then_spots,
+         case_flush_meets_sheet, case_back_pressure,
          case_unlabeled, case_thresholds, case_over_limit, case_no_label, case_reset_px,
          case_reset_rec, case_reset_in_flush, case_sum_encoding, case_mixed, case_random, case_large_blob]
 
