@@ -49,8 +49,9 @@ Platform copy                 Links to the sky130hd platform, with the layer
                               RC below in place of its ``setRC.tcl``
 SRAM LEF copies               ``ANTENNAGATEAREA 0.06`` on every input pin,
                               because the kit's views carry no antenna data
-SRAM Liberty copies           The 0.04 ns limit of the address and mask pins
-                              removed, since no kit cell meets it at ss
+SRAM Liberty copies           Every input held to 0.5 ns in place of the
+                              0.04 ns limit of the address and mask pins,
+                              which no kit cell meets at ss
 Cell lists                    Don't-use, clock buffers, clock inverters and
                               hold cells
 Layer RC                      ``set_layer_rc`` for each corner

@@ -26,11 +26,13 @@ set ::channel    60.0
 set ::site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 # SRAM columns routed only with each macro's top edge just above a multiple
-# of 6.9 um, so every top edge is moved onto that grid, away from the strip.
-# In the south row the top edge carries the pins, and global routing found
-# no overflow there at 0.5 um above the grid, against 88 at 1.1 um.
+# of 6.9 um, the global routing cell, so every top edge is moved onto that
+# grid. At 0.5 um above it the south row's pin edge routed with no
+# overflow, against 88 at 1.1 um. The north row stood at 1.1 um, and all 24
+# overflows of the third pass's global route lay in the cell row at its
+# dout1 pin edge, so both rows now take 0.5 um.
 set ::top_grid   6.9
-set ::top_lift   {R0 1.1 MX 0.5}
+set ::top_lift   {R0 0.5 MX 0.5}
 
 proc find_macro {block wrapper} {
   foreach inst [$block getInsts] {

@@ -75,6 +75,11 @@ proc clock_arrival {iterm} {
   return [get_property [sta::find_pin $name] arrival_max_rise]
 }
 
+proc clock_arrival_fall {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [sta::find_pin $name] arrival_max_fall]
+}
+
 # ----------------------------------------------------------------------------
 # Trunk inverters
 # ----------------------------------------------------------------------------
@@ -116,6 +121,54 @@ foreach regs_buffer [$block getInsts] {
   }
 }
 utl::info FLW 917 "$converted trunk buffers made $trunk_cell, in $trunk_levels levels"
+
+# ----------------------------------------------------------------------------
+# Registers on the trunk
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs a register that sits alone near a trunk buffer on
+# that buffer's net, about 0.4 ns ahead of every leaf. Each such register
+# moves to the nearest leaf net of its tree.
+proc clock_nearest_leaf {iterm tree} {
+  lassign [$iterm getAvgXY] found x y
+  set best      NULL
+  set best_dist 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match "clknet_leaf_*_$tree" [$net getName]]} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set dist [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $dist < $best_dist} {
+      set best      $net
+      set best_dist $dist
+    }
+  }
+  return $best
+}
+
+set moved 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^clknet_[0-9]+(?:_[0-9]+)*_+(?:leaf_)?(.+_regs)$} $name match tree]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [regexp {clkbuf|clkinv|dlclkp} [[$inst getMaster] getName]]
+        || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set leaf [clock_nearest_leaf $iterm $tree]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved
+  }
+}
+utl::info FLW 940 "$moved registers moved from trunk nets to their nearest leaf net"
 
 # ----------------------------------------------------------------------------
 # Gate tree delay buffers
@@ -174,18 +227,23 @@ proc clock_ancestors {inst} {
   return $ancestors
 }
 
-proc clock_ungated_range {} {
-  set values {}
+proc clock_ungated_sinks {} {
+  set sinks {}
   foreach net [[ord::get_db_block] getNets] {
     if {![string match clknet_leaf_*_regs [$net getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-        lappend values [clock_arrival $iterm]
+        lappend sinks $iterm
       }
     }
   }
+  return $sinks
+}
+
+proc clock_ungated_range {} {
+  set values [lmap iterm [clock_ungated_sinks] {clock_arrival $iterm}]
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
@@ -235,6 +293,164 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 utl::info FLW 918 "$removed gate tree delay buffers removed"
+
+# ----------------------------------------------------------------------------
+# Gate branches
+# ----------------------------------------------------------------------------
+
+# The tree builder gives the clock gates a tree of their own, whose leaf
+# buffers drive gates up to a millimetre apart, and hangs each gate's
+# registers on a tree below it. On the third pass the 320 registers of the
+# tolerance gate came 0.45 ns after the ungated ones, and moving one gate
+# changed the others' arrivals by up to 0.9 ns. Each gate therefore leaves
+# that tree for the register tree of its clock, largest first. It joins the
+# net whose arrival, with the gate and its own tree added, brings its
+# registers' mean closest to the ungated mean, counting 0.5 ns for each
+# millimetre of new wire. On a trunk net it gets a clock buffer at the
+# nearest load, which later gates nearby may share. Buffers left without a
+# load go. Neither a second pass that moved each buffer again by its gate's
+# remaining miss nor a limit of four gates a buffer narrowed the spread,
+# since both hung more wire on the trunk.
+proc clock_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc clock_prune {net} {
+  set removed 0
+  while {$net ne "NULL" && [clock_loads $net] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![clock_is_buffer [$driver getInst]]} {
+      break
+    }
+    set inst  [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+    incr removed
+  }
+  return $removed
+}
+
+proc clock_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Nearest load of a net to a pin, and its distance in um
+proc clock_nearest_load {iterm net} {
+  lassign [$iterm getAvgXY] found x y
+  set best      NULL
+  set best_dist 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [$load getAvgXY] found load_x load_y
+    set dist [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$best eq "NULL" || $dist < $best_dist} {
+      set best      $load
+      set best_dist $dist
+    }
+  }
+  return [list $best [ord::dbu_to_microns $best_dist]]
+}
+
+set gate_buffer_cell sky130_fd_sc_hd__clkbuf_16
+set wire_cost        0.5e-3
+estimate_parasitics -placement
+set ungated_mean [clock_mean [lmap iterm [clock_ungated_sinks] {clock_arrival $iterm}]]
+
+# First guess of a gate buffer's delay at ss, read again after each one
+set gate_buffer_delay 0.35
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    lappend gates [list $inst [llength [clock_sinks_below $inst]]]
+  }
+}
+
+set moved  0
+set added  0
+set pruned 0
+foreach entry [lsort -integer -decreasing -index 1 $gates] {
+  set gate      [lindex $entry 0]
+  set clock_pin [$gate findITerm CLK]
+  set arrivals  [lmap iterm [clock_sinks_below $gate] {clock_arrival $iterm}]
+  if {[llength $arrivals] == 0} {
+    continue
+  }
+  set gated_mean [clock_mean $arrivals]
+  set target [expr {$ungated_mean - ($gated_mean - [clock_arrival $clock_pin])}]
+
+  # Register tree nets that carry the clock unchanged, whose rising edge
+  # comes from the source's rising edge and so arrives ahead of the falling.
+  # A trunk net gets a gate buffer at its nearest load, and a gate buffer's
+  # net is joined as it is.
+  set best      NULL
+  set best_cost 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set own  [string match clknet_gate_* $name]
+    if {!$own && ![string match clknet_*_regs $name] && ![string match clknet_twin_* $name]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set arrival [clock_arrival $driver]
+    if {$arrival >= [clock_arrival_fall $driver]} {
+      continue
+    }
+    lassign [clock_nearest_load $clock_pin $net] load dist
+    if {$load eq "NULL"} {
+      continue
+    }
+    set reach [expr {$own ? $arrival : $arrival + $gate_buffer_delay}]
+    set cost  [expr {abs($reach - $target) + $wire_cost * $dist}]
+    if {$best eq "NULL" || $cost < $best_cost} {
+      set best      $net
+      set best_cost $cost
+      set best_load $load
+      set best_dist $dist
+    }
+  }
+  if {$best eq "NULL"} {
+    continue
+  }
+
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  if {[string match clknet_gate_* [$best getName]]} {
+    $clock_pin connect $best
+  } else {
+    set buffer_net [odb::dbNet_create $block clknet_gate_$added]
+    $buffer_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer_cell] clkbuf_gate_$added]
+    lassign [$best_load getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $buffer_net
+    $clock_pin connect $buffer_net
+    set best $buffer_net
+    incr added
+    set gate_buffer_delay [expr {[clock_arrival [$buffer findITerm X]] - [clock_arrival [$buffer findITerm A]]}]
+  }
+  incr pruned [clock_prune $old]
+  incr moved
+  utl::info FLW 943 [format "%s: %d registers at %.3f ns, onto %s %.0f um away, target %.3f ns" [$gate getName] \
+    [llength $arrivals] $gated_mean [$best getName] $best_dist $target]
+}
+utl::info FLW 941 [format "%d clock gates moved onto the register tree with %d buffers, ungated mean %.3f ns, %d buffers left without a load removed" \
+  $moved $added $ungated_mean $pruned]
 
 # ----------------------------------------------------------------------------
 # Last level split
@@ -293,7 +509,7 @@ for {set round 0} {$round < 2} {incr round} {
     set sorted [lsort -integer -index $axis $leaves]
     set far    [lrange $sorted [expr {[llength $sorted] / 2}] end]
 
-    set twin_net [odb::dbNet_create $block ${name}_twin_$round]
+    set twin_net [odb::dbNet_create $block clknet_twin_${round}_$name]
     $twin_net setSigType CLOCK
     set twin [odb::dbInst_create $block [$driver getMaster] ${name}_twin_$round]
     lassign [$driver getLocation] x y

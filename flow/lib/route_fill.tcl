@@ -20,30 +20,6 @@ set_thread_count $::env(DSU_ECO_THREADS)
 source [file join [file dirname [info script]] route_eco_figures.tcl]
 
 # ----------------------------------------------------------------------------
-# Names
-# ----------------------------------------------------------------------------
-
-# A net that bears the name of an instance can't be read back from the
-# written Verilog netlist (Yosys: "Cannot add cell"), which stopped
-# sign-off's equivalence check and gate-level simulation on the third
-# pass's repaired block: the clock trunk's twin leaf buffers drive nets of
-# their own names. Such a net takes the suffix _net.
-set renamed 0
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new ${name}_net
-    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-      append new _
-    }
-    $net rename $new
-    incr renamed
-  }
-}
-utl::info FLW 936 "$renamed nets named as an instance renamed"
-
-# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

@@ -32,8 +32,12 @@ HOLD_CELLS = [
 # The SRAM views carry no antenna data, so every input gets a gate area.
 ANTENNA_GATE_AREA = "0.06"
 
-# No kit cell drives the SRAM address and mask pins within this limit.
+# No kit cell drives the SRAM address and mask pins within this limit, the
+# top of the views' characterized range. The flow's copies hold every SRAM
+# input to the views' default limit instead, and timing beyond 0.04 ns is
+# extrapolated from the tables.
 SRAM_PIN_SLEW_LIMIT = "0.04"
+SRAM_PIN_FLOW_LIMIT = "0.5"
 
 RC_RULES = "rules.openrcx.sky130A.{}.calibre"
 RC_TECH_LEF = LIBRARY + "__{}.tlef"
@@ -413,6 +417,7 @@ def copy_sram_lef(source, target):
 
 def copy_sram_liberty(source, target):
     limit = re.compile(r"^\s*max_transition\s*:\s*" + re.escape(SRAM_PIN_SLEW_LIMIT) + r"\s*;")
+    input_group = re.compile(r"^(\s*)direction\s*:\s*input\s*;")
     removed = 0
     with open(source) as handle, KeptFile(target) as output:
         for line in handle:
@@ -420,6 +425,9 @@ def copy_sram_liberty(source, target):
                 removed += 1
                 continue
             output.write(line)
+            match = input_group.match(line)
+            if match:
+                output.write(f"{match.group(1)}max_transition : {SRAM_PIN_FLOW_LIMIT} ;\n")
     return removed
 
 

@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# place_read_data.tcl
+# Read data capture held at the macro pins
+# ----------------------------------------------------------------------------
+
+# Each register that takes a macro's read data straight from the pin is moved
+# just outside the macro edge at that pin, because the data leaves the macro
+# late in the cycle. It joins an inclusive region along that edge, so that
+# every later legalization keeps it there. The region reaches the core edge
+# where the macro faces a strip, and read_data_depth into the band elsewhere.
+set read_data_depth 20.0
+
+proc read_data_edge {outline pin_box} {
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set edges [list \
+    [expr {$pin_y - [$outline yMin]}] south \
+    [expr {[$outline yMax] - $pin_y}] north \
+    [expr {$pin_x - [$outline xMin]}] west \
+    [expr {[$outline xMax] - $pin_x}] east]
+  return [list [lindex [lsort -integer -stride 2 -index 0 $edges] 1] $pin_x $pin_y]
+}
+
+# Group along one macro edge, made once
+proc read_data_group {macro edge depth} {
+  set block [ord::get_db_block]
+  set name  "read_data_[string map {/ _} [$macro getName]]_$edge"
+  set group [$block findGroup $name]
+  if {$group ne "NULL"} {
+    return $group
+  }
+  set outline [$macro getBBox]
+  set core    [$block getCoreArea]
+  set reach   [ord::microns_to_dbu $depth]
+  switch $edge {
+    south {set box [list [$outline xMin] [expr {max([$core yMin], [$outline yMin] - $reach)}] [$outline xMax] [$outline yMin]]}
+    north {set box [list [$outline xMin] [$outline yMax] [$outline xMax] [expr {min([$core yMax], [$outline yMax] + $reach)}]]}
+    west  {set box [list [expr {[$outline xMin] - $reach}] [$outline yMin] [$outline xMin] [$outline yMax]]}
+    east  {set box [list [$outline xMax] [$outline yMin] [expr {[$outline xMax] + $reach}] [$outline yMax]]}
+  }
+  # A strip between the macro and the core edge is taken whole
+  if {$edge eq "north" && [$core yMax] - [$outline yMax] < 3 * $reach} {
+    lset box 3 [$core yMax]
+  }
+  if {$edge eq "south" && [$outline yMin] - [$core yMin] < 3 * $reach} {
+    lset box 1 [$core yMin]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  return [odb::dbGroup_create $region $name]
+}
+
+proc read_data_is_flop {inst} {
+  return [expr {[$inst findITerm SCD] ne "NULL"}]
+}
+
+# Capture registers onto their pins and into their groups
+proc read_data_place {depth} {
+  set block [ord::get_db_block]
+  set gap   [ord::microns_to_dbu 2.0]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set outline [$macro getBBox]
+    foreach pin [$macro getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      lassign [read_data_edge $outline [$pin getBBox]] edge pin_x pin_y
+      foreach load [[$pin getNet] getITerms] {
+        set flop [$load getInst]
+        if {[[$load getMTerm] getName] ne "D" || ![read_data_is_flop $flop]} {
+          continue
+        }
+        set width  [[$flop getMaster] getWidth]
+        set height [[$flop getMaster] getHeight]
+        switch $edge {
+          south {set location [list [expr {$pin_x - $width / 2}] [expr {[$outline yMin] - $gap - $height}]]}
+          north {set location [list [expr {$pin_x - $width / 2}] [expr {[$outline yMax] + $gap}]]}
+          west  {set location [list [expr {[$outline xMin] - $gap - $width}] [expr {$pin_y - $height / 2}]]}
+          east  {set location [list [expr {[$outline xMax] + $gap}] [expr {$pin_y - $height / 2}]]}
+        }
+        $flop setLocation {*}$location
+        if {[$flop getGroup] eq "NULL"} {
+          [read_data_group $macro $edge $depth] addInst $flop
+        }
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 913 "Moved $moved read data registers beside their macro pins, each held in the region of its edge."
+}
+
+# Buffers that repair puts on a macro output net join the group of that pin,
+# since repair buffers join no group and legalization could move them away.
+proc read_data_buffers {depth} {
+  set block  [ord::get_db_block]
+  set joined 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set outline [$macro getBBox]
+    foreach pin [$macro getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set edge [lindex [read_data_edge $outline [$pin getBBox]] 0]
+      foreach load [[$pin getNet] getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro || [$inst getGroup] ne "NULL" || [read_data_is_flop $inst]
+            || ![string match *buf* [[$inst getMaster] getName]]} {
+          continue
+        }
+        [read_data_group $macro $edge $depth] addInst $inst
+        incr joined
+      }
+    }
+  }
+  utl::info FLW 942 "$joined buffers on macro outputs joined the region of their pin"
+}
