@@ -215,16 +215,19 @@ check-floorplan:
 # ----------------------------------------------------------------------------
 
 # Sign-off and the project's own checks run side by side on the repaired
-# variant, and each counts whatever the other gives.
+# variant, and each counts whatever the other gives. The hand-off views
+# follow from the same database and sign-off's parasitics.
 signoff: eco
 	@mkdir -p $(SIGNOFF); status=0; \
 	$(MAKE) --no-print-directory checks VARIANT=$(ECO_VARIANT) > $(SIGNOFF)/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/dsu.toml -D variant=$(ECO_VARIANT) --record -j 10 --out $(SIGNOFF)/dsu || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF)/checks.log; \
+	$(MAKE) --no-print-directory handoff VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 include flow/checks.mk
+include flow/handoff.mk
 
 clean:
-	rm -rf $(KIT) $(WORK) $(SIGNOFF)
+	rm -rf $(KIT) $(WORK) $(SIGNOFF) $(HANDOFF)

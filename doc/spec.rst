@@ -30,6 +30,8 @@ Throughput                   One pixel pair per ``clk_px`` cycle, no stall
 Score latency                38 ``clk_px`` cycles, at every DE_FRAC_BITS
 Rows                         4,096 pixels, at most 4,096 rows a sheet
 Open blobs                   256 labels, shared with ended blobs that wait
+End-of-sheet flush           U + 1 ``clk_px`` cycles for U labels in use,
+                             257 at most
 Runs                         256 a row
 Record drain                 One record per 4.8 ``clk_px`` cycles
 Macros                       Five 512 x 32 and three 256 x 32 two-port SRAMs
@@ -199,10 +201,18 @@ with no logic between. The dout1 pins face the 40 um strip between each
 macro and the core edge, where their capture registers sit. These figures
 rest on the typical-only SRAM view and are estimates.
 
-The address and mask pins carry a 0.04 ns transition limit that no kit cell
-meets at ss. The run-time Liberty copy drops it, the constraints set the
-pins' transition to the core limit, and the pins are listed under
-``[[timing.macro_pin]]`` with that reason.
+Every dout bit is held within its capture register's region along the
+macro edge, the strip for dout1, through every later legalization, and so
+is any buffer that repair puts on a dout net.
+
+The SRAM views are characterized up to 0.04 ns of input transition, and the
+address and mask pins carry that figure as their limit, which no kit cell
+meets at ss. The run-time Liberty copy sets every SRAM input's limit to
+0.5 ns, the views' own default, and repair drives the address, mask, data
+and control pins within it. Sign-off keeps the 0.04 ns limit on the address
+and mask pins, listed under ``[[timing.macro_pin]]`` with that reason. The
+SRAM input timing beyond 0.04 ns is extrapolated from the tables and is an
+estimate.
 
 6 Floorplan
 ===========
@@ -235,11 +245,12 @@ South  MX            ``u_table_ref_0``, ``u_table_ref_1``, gap,
                      ``u_line_buffer``, ``u_blob_rec_2``
 ====== ============= =====================================================
 
-Each macro's top edge is moved onto a fixed offset above a multiple of
-6.9 um, the global routing cell. The offset is 1.1 um in the north row and
-0.5 um in the south row, whose top edge carries the pins. At 1.1 um the
-south row's pin edge overflowed 88 times in global routing, and at 0.5 um
-it did not. The channels
+Each macro's top edge is moved onto a fixed offset of 0.5 um above a
+multiple of 6.9 um, the global routing cell. At 1.1 um the south row's pin
+edge overflowed 88 times in global routing, and at 0.5 um it did not. The
+north row's top edge, which carries the dout1 pins, stood at 1.1 um until
+the third pass, whose 24 global-route overflows all lay in the routing
+cells along it. The channels
 carry no rows and a placement blockage, so only wires pass beside a macro.
 
 The data flows along the band from west to east. The ingress sits at the
@@ -274,8 +285,10 @@ so that each strap keeps its vias. met5 joins each macro's met4 ring.
 Signals route on li1 to met4.
 
 The static IR-drop limit is 3% of the supply on each rail, with 8 mW added
-for each SRAM macro, 64 mW in all. This is the block's whole share of the
-chip's drop, since the block has no level below it.
+for each SRAM macro, 64 mW in all. Sign-off measures the block's own drop
+against it with ideal supplies on the met5 straps. Of that limit the block
+takes 0.5% per rail and the chip's grid the rest, as the integration notes
+give in section 4.2.
 
 8 Timing budgets
 ================
@@ -379,3 +392,17 @@ The first change after the freeze moves the labeler's group select into
 the first lookup stage (commit e0afd72). It is called for by the first
 full pass run record, in which the path from the lookup group register to
 the compare label is the worst ``clk_px`` path at every stage.
+
+The next change takes the decode of the registered label out of the
+labeler's end-of-sheet flush loop. The flush set is registered with the
+label found already cleared, by a prefix search over sixteen groups of
+sixteen labels. It is called for by the record of the first whole
+``make signoff`` (``runs/full_signoff.rst``), in which all 25 failing setup
+endpoints at ss (worst -0.693 ns) lie on that loop, from ``flush_label``
+back to ``flush_label`` and to the compare label. The labeler's behaviour
+at its ports does not change, and the flush still takes U + 1 cycles for U
+labels in use (labeler chapter, section 6.4). A Yosys induction proof
+(``equiv_make``, ``equiv_simple``, ``equiv_induct``) of the labeler before
+the change against the labeler after it proves every matched signal
+equivalent, with the new flush set matched to the old set less its
+checked label.

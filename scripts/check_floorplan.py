@@ -36,7 +36,7 @@ STRIP_SLACK = 6.9
 CHANNEL = 60.0
 CAPTURE_REACH = 100.0
 TOP_GRID = 6.9
-TOP_LIFT = {"north": (0.8, 1.5), "south": (0.3, 0.8)}
+TOP_LIFT = {"north": (0.3, 0.8), "south": (0.3, 0.8)}
 TOP_SIGNAL_LAYER = "met4"
 
 ROWS = {
