@@ -398,7 +398,7 @@ foreach entry [lsort -integer -decreasing -index 1 $gates] {
   foreach net [$block getNets] {
     set name [$net getName]
     set own  [string match clknet_gate_* $name]
-    if {!$own && ![string match clknet_*_regs $name] && ![string match clknet_twin_* $name]} {
+    if {!$own && ![string match clknet_*_regs $name]} {
       continue
     }
     set driver [$net getFirstOutput]
