@@ -92,6 +92,7 @@ proc read_data_place {depth} {
     }
   }
   utl::info FLW 913 "Moved $moved read data registers beside their macro pins, each held in the region of its edge."
+  read_data_residents
 }
 
 # Buffers that repair puts on a macro output net join the group of that pin,
@@ -121,4 +122,74 @@ proc read_data_buffers {depth} {
     }
   }
   utl::info FLW 942 "$joined buffers on macro outputs joined the region of their pin"
+  read_data_residents
+}
+
+# Legalization keeps every cell outside a group out of its region, so a cell
+# that placement or repair left inside one, or on a macro beside one, had
+# nowhere to go where the region spans the macro's width (DPL-0036, 75
+# repair buffers). A cell on a macro moves just past the macro's nearest
+# edge, and every cell inside a region joins it.
+proc read_data_residents {} {
+  set block   [ord::get_db_block]
+  set macros  {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set gap   [ord::microns_to_dbu 1.0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach outline $macros {
+      if {$x < [$outline xMin] || $x >= [$outline xMax] || $y < [$outline yMin] || $y >= [$outline yMax]} {
+        continue
+      }
+      set edges [list \
+        [expr {$y - [$outline yMin]}] south \
+        [expr {[$outline yMax] - $y}] north \
+        [expr {$x - [$outline xMin]}] west \
+        [expr {[$outline xMax] - $x}] east]
+      set location [list [$box xMin] [$box yMin]]
+      switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+        south {lset location 1 [expr {[$outline yMin] - $gap - [$box getDY]}]}
+        north {lset location 1 [expr {[$outline yMax] + $gap}]}
+        west  {lset location 0 [expr {[$outline xMin] - $gap - [$box getDX]}]}
+        east  {lset location 0 [expr {[$outline xMax] + $gap}]}
+      }
+      $inst setLocation {*}$location
+      incr moved
+      break
+    }
+  }
+
+  set regions {}
+  foreach group [$block getGroups] {
+    if {[string match read_data_* [$group getName]] && [$group getRegion] ne "NULL"} {
+      lappend regions $group [lindex [[$group getRegion] getBoundaries] 0]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {group area} $regions {
+      if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  utl::info FLW 947 "$moved cells moved off macros, $joined other cells inside a read data region joined it"
 }
