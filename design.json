@@ -38,7 +38,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=labels", "+test=forwarding", "+test=capacity", "+test=backpressure",
                  "+test=resets", "+test=config", "+test=limits", "+test=stream",
-                 "+test=colours"]
+                 "+test=colours", "+test=flush"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dsu_model.py",

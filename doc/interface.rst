@@ -364,6 +364,38 @@ high the FIFO drains one record per 4.8 ``clk_px`` cycles.
 When no label is free, a run that needs a new label is dropped and counted
 in ``runs_no_label``. The pixel stream is never stalled.
 
+While the record FIFO has room, labels return at a rate set by the labeler
+alone. Once it is full, a label returns only when a record leaves the FIFO,
+so the cycle in which each label returns follows from the ``rec_tready``
+levels and the phase of ``clk_rec`` against ``clk_px``. That cycle decides
+which runs are dropped for want of a label, which label a new run takes,
+and with it the order of the records of an end-of-sheet flush. For a given
+phase and ``rec_tready`` sequence there is exactly one outcome, set by the
+FIFO timing below, and the reference model computes it cycle for cycle.
+The contents of every record and the summary counts other than
+``runs_no_label`` do not depend on the phase as long as no run is dropped
+for want of a label.
+
+The FIFO timing seen from the ports is given below. Each crossing takes two
+edges of the destination clock.
+
+=========================================== ================================
+Step                                        Timing
+=========================================== ================================
+Record taken by the FIFO                    At the ``clk_px`` edge W that
+                                            ends a cycle in which it is
+                                            offered and the FIFO has room
+FIFO room                                   Fewer than 8 records held, as
+                                            the writer sees them
+First beat offered, transmitter idle        From the third ``clk_rec`` edge
+                                            after ``clk_px`` edge W + 1
+Next record, transmitter busy               Taken at the edge that transfers
+                                            beat 2 of the previous record
+Entry freed, as the writer sees it          From the cycle that follows the
+                                            second ``clk_px`` edge after the
+                                            edge that transfers beat 2
+=========================================== ================================
+
 Records leave in the order in which their blobs are found to have ended.
 Within a row this is the order of the blobs' last runs in the previous row,
 and at the end of a sheet the order of label numbers. The summary record of

@@ -19,25 +19,27 @@
 Each call except idle(n) is one clk_px cycle in which the event stands in
 the stage-37 registers. Every clk_px register of the three units is
 modelled at the cycle it changes, so label numbers, label reuse, record
-order and every count are exact at the model's clock phase, and at any
-phase as long as the record FIFO never looks full to its writer.
+order and every count are exact at the model's clock phase, whether or not
+the record FIFO fills.
 
 The record FIFO and the transmitter follow the RTL's synchronizer chains at
-an assumed clock phase, clk_rec edges every 20 ns with the first one 7 ns
-after the first clk_px edge. With the default fifo_timing "typical" every
-crossing takes two destination edges, as the RTL's synchronizers do, so
-the transmitter takes a record at the third clk_rec edge after the write
-pointer is published and the writer sees a freed entry after the second
-clk_px edge that follows the last beat. Labeler(fifo_timing="early") and
-Labeler(fifo_timing="late") take one edge less and one edge more at every
-crossing, and "late" puts clk_rec 10 ns later. rec_ready(level) sets the
-rec_tready level the model assumes from the next cycle on (high after
-construction). Where the design's clock phase differs from the model's and
-the FIFO fills, the cycle in which a label returns to the free map can
+a given clock phase: clk_rec edges every 20 ns, the first one 7 ns after
+the first clk_px edge, or rec_offset ns with Labeler(rec_offset=...). With
+the default fifo_timing "typical" every crossing takes two destination
+edges, as the RTL's synchronizers do, so the transmitter takes a record at
+the third clk_rec edge after the write pointer is published and the writer
+sees a freed entry after the second clk_px edge that follows the last beat.
+Labeler(fifo_timing="early") and Labeler(fifo_timing="late") take one edge
+less and one edge more at every crossing, and "late" puts clk_rec 10 ns
+later. rec_ready(level) sets the rec_tready level sampled at the clk_rec
+edges from the next cycle on (high after construction). rec_drive(mode,
+fraction) instead registers rec_tready at every clk_rec edge as the
+top-level testbench does: low, high, or the testbench's xorshift32 draw
+against fraction. Where the design's clock phase differs from the model's
+and the FIFO fills, the cycle in which a label returns to the free map can
 differ from the design, so which label a later run takes, the order within
 an end-of-sheet flush, the number of runs dropped for want of a label and
-whether a start of sheet is labeled can differ. The labeler specification,
-section 9, gives what stays exact.
+whether a start of sheet is labeled can differ.
 
 reset_px() and reset_rec() stand for a short reset pulse that falls just
 after the clk_px edge starting the next call's cycle. After reset_px() the
@@ -51,10 +53,12 @@ included, is counted in records_lost of the next summary, unless the
 clk_px side is still in its own clear when the reset reaches it.
 
 records lists every record that has entered the record FIFO and is not
-lost, in order. Records still inside the labeler appear after enough
+lost, in order. port.sent_times holds the clk_rec edge (ns from the first
+clk_px edge) at which the last beat of each record in port.sent left. Records still inside the labeler appear after enough
 idle() cycles (drain() runs them out and returns the cycle count).
 """
 
+import copy
 import math
 
 # ----------------------------------------------------------------------------
@@ -162,7 +166,37 @@ def saturate(value, limit):
 
 
 # ----------------------------------------------------------------------------
-# Record FIFO and transmitter (approximate)
+# rec_tready source of the top-level testbench
+# ----------------------------------------------------------------------------
+
+READY_SEED = 0x6D2B79F5
+
+
+class ReadyDriver:
+    """rec_tready as the testbench drives it at every clk_rec edge: low,
+    high, or high when the low byte of an xorshift32 step is below
+    fraction."""
+
+    def __init__(self):
+        self.mode = "low"
+        self.fraction = 128
+        self.state = READY_SEED
+
+    def step(self):
+        if self.mode == "low":
+            return False
+        if self.mode == "high":
+            return True
+        state = self.state
+        state ^= (state << 13) & 0xFFFFFFFF
+        state ^= state >> 17
+        state ^= (state << 5) & 0xFFFFFFFF
+        self.state = state
+        return (state & 0xFF) < self.fraction
+
+
+# ----------------------------------------------------------------------------
+# Record FIFO and transmitter
 # ----------------------------------------------------------------------------
 
 class RecordPort:
@@ -172,11 +206,15 @@ class RecordPort:
     PX_PERIOD, and a record pushed in cycle c is written at the second of
     them. The clk_rec edges lie at offset + k REC_PERIOD."""
 
-    def __init__(self, timing):
+    def __init__(self, timing, offset=None):
         self.offset, self.sync_edges = FIFO_TIMINGS[timing]
+        if offset is not None:
+            self.offset = offset
         self.sent = []
+        self.sent_times = []
         self.entries = []
         self.ready_level = True
+        self.driver = None
         self.next_edge = self.offset
         self.loaded = False
         self.beats_done = 0
@@ -253,7 +291,14 @@ class RecordPort:
             kept.append(entry)
         self.entries = kept
 
+    # A driven rec_tready is registered at every clk_rec edge, so the level
+    # chosen at one edge is sampled at the next.
     def _edge(self, time):
+        self._transfer(time)
+        if self.driver is not None:
+            self.ready_level = self.driver.step()
+
+    def _transfer(self, time):
         waiting = [entry for entry in self.entries if not entry["done"]]
         if not waiting:
             return
@@ -270,6 +315,7 @@ class RecordPort:
             return
         head["done"] = True
         self.sent.append(head["record"])
+        self.sent_times.append(time)
         head["freed_seen"] = int(time // PX_PERIOD) + self.sync_edges
         self.loaded = False
         if len(waiting) > 1 and self._takes(waiting[1], time):
@@ -284,6 +330,20 @@ class RecordPort:
 
     def pending(self):
         return [entry["record"] for entry in self.entries if not entry["done"]]
+
+    def _levels(self):
+        """rec_tready at the coming clk_rec edges, from the next one on."""
+        yield self.ready_level
+        driver = copy.copy(self.driver)
+        while True:
+            yield self.ready_level if driver is None else driver.step()
+
+    def skip_edges(self, time):
+        """Move the next edge past time with nothing to send."""
+        while self.next_edge <= time:
+            if self.driver is not None:
+                self.ready_level = self.driver.step()
+            self.next_edge += REC_PERIOD
 
     def busy(self):
         return any(not entry["done"] for entry in self.entries)
@@ -316,13 +376,15 @@ class RecordPort:
             taken.add(id(waiting[0]))
         position = 0
         edge = self.next_edge
+        levels = self._levels()
         while edge < stop and position < len(waiting):
+            level = next(levels)
             if not loaded:
                 if self._takes(waiting[position], edge):
                     loaded = True
                     beats = 0
                     taken.add(id(waiting[position]))
-            elif self.ready_level:
+            elif level:
                 beats += 1
                 if beats == 3:
                     loaded = False
@@ -407,8 +469,8 @@ class Labeler:
 
     row_length = ROW_LENGTH
 
-    def __init__(self, fifo_timing="typical"):
-        self.port = RecordPort(fifo_timing)
+    def __init__(self, fifo_timing="typical", rec_offset=None):
+        self.port = RecordPort(fifo_timing, rec_offset)
         self.cycle = 0
         self.max_queue = 0
         self.trace = None
@@ -455,6 +517,15 @@ class Labeler:
 
     def rec_ready(self, level):
         self.port.ready_level = bool(level)
+
+    def rec_drive(self, mode, fraction=128):
+        """rec_tready driven as the top-level testbench does, from the next
+        cycle's clk_rec edges on; mode is "low", "high" or "random"."""
+        if self.port.driver is None:
+            self.port.driver = ReadyDriver()
+            self.port.ready_level = False
+        self.port.driver.mode = mode
+        self.port.driver.fraction = fraction
 
     def reset_px(self):
         self.port.reset_px(self.cycle)
@@ -549,18 +620,10 @@ class Labeler:
         while self.cycle < end:
             if not self.port.busy():
                 self.cycle = end
-                self.port.next_edge = max(self.port.next_edge, self._first_edge_after(end))
+                self.port.skip_edges(end * PX_PERIOD)
                 return
             self.port.advance(self.cycle)
             self.cycle += 1
-
-    def _first_edge_after(self, cycle):
-        time = cycle * PX_PERIOD
-        edge = self.port.next_edge
-        if edge > time:
-            return edge
-        steps = int((time - edge) // REC_PERIOD) + 1
-        return edge + steps * REC_PERIOD
 
     # ------------------------------------------------------------------------
     # One clk_px cycle

@@ -47,8 +47,8 @@ draw. The tool reported them as follows::
 
 The tool's equivalence proof gave no verdict on any of them within its time
 limit. Each was worked through against the RTL, and none changes an output
-of the block under any input that the specification allows. No test was
-added for them, because no test can tell them from the design.
+of the block under any input that the specification allows, so no test can
+tell them from the design. Section 4 gives the proofs that were then run.
 
 2 Survivors
 ===========
@@ -140,9 +140,72 @@ For mutant 104 the data of all 19 extra reads entered the prefetch queue,
 and the next start of sheet or reset cleared it before the walk passed a
 head.
 
-4 Open
+4 Proofs
+========
+
+``tests/formal/mutants.py`` builds a Yosys miter of the mutated module
+against the design's and proves by induction that an invariant J over the
+registers of both copies holds in every state and keeps every output equal.
+Each case fixes part of J (and, where needed, an input) before one clock
+step and proves the part of J that follows after it. Registers that J keeps
+equal are one variable in both copies, so identical logic merges and each
+case ends in seconds. The reset input is tied off, because a reset loads
+the same values into both copies of every register that a mutation reaches,
+or holds it.
+Each proof also runs one control case that leaves out a needed part of J
+and must fail. It was run on a copy of ``rtl/`` as last committed and again
+on the working tree, whose ``dsu_labeler.v`` has the new flush scan, with the same
+verdicts. The lines that decide are::
+
+    python3 tests/formal/mutants.py
+    mutant 92   lemma: lost count zero outside pulse       SUCCESS
+    mutant 92   all equal, lost pulse                      SUCCESS
+    mutant 92   all equal, no pulse                        SUCCESS
+    mutant 92   control: any lost count                    FAIL (expected FAIL)
+    mutant 92   PROVED
+    mutant 28   heads invalid, no row end                  FAIL
+    mutant 100  all equal but hit_write                    FAIL
+    mutant 104  labeled start                              SUCCESS
+
+The outcome for each mutant is listed below.
+
+====== ============ ==========================================================
+Mutant Verdict      J and the state that stopped the proof
+====== ============ ==========================================================
+92     Proved       Both copies equal. The lemma shows on ``dsu_rec_fifo``
+                    that ``records_lost_count`` is zero outside its pulse
+                    after any ``clk_px`` edge, and the labeler leaves reset
+                    two edges after its reset input rises
+28     Undecided    Equal but ``head_index`` while both heads are invalid.
+                    The step fails at ``queue_entry[3]``: the item queue
+                    stores the stale index in fields whose item bits are
+                    clear, so J must also let those fields differ through
+                    the queue and the lookup stages
+100    Undecided    Equal but ``hit_write``. The step fails because a
+                    differing match reaches the compute stage in states that
+                    the labeler's label order excludes, which J over the
+                    blob store alone cannot state
+104    Undecided    Equal outside a sheet but the prefetch registers. The
+                    steps outside a sheet and at a labeled start hold. J
+                    inside a sheet (buffer data that may differ while not
+                    valid, and the line buffer's read data after an extra
+                    read) is not encoded
+====== ============ ==========================================================
+
+No input that the specification allows was found to kill any of the four.
+The sign-off function check after the record model was made exact gave the
+same survivors (numbered 28, 92, 100 and 105 in that draw)::
+
+    PASS  mutants      2 of 2 items passed, 400 s
+    survivor 28 (all): rtl/dsu_labeler.v:414: ... in the logic of u_labeler.head_index
+    survivor 92 (control): rtl/dsu_labeler.v:1350: ... in the logic of u_labeler.count_lost
+    survivor 100 (control): rtl/dsu_blob_store.v:136: ... in the logic of u_blob_store.stage2_writes
+    survivor 105 (control): rtl/dsu_labeler.v:495: ... in the logic of u_labeler.fetching
+
+5 Open
 ======
 
-The four mutants stay survivors in every run with the present draw, and
-both bars are met with them. A change of the RTL at those lines, or another
-seed, draws different mutants.
+Mutants 28, 100 and 104 rest on the argument of section 2 and the counts of
+section 3 until J is extended as listed above. Both bars are met with all
+four. A change of the RTL at those lines, or another seed, draws different
+mutants.

@@ -47,15 +47,11 @@ module dsu_tb;
   // record entries
   localparam logic [7:0] RECORD_END       = 8'h00;
   localparam logic [7:0] RECORD_EXACT     = 8'h01;
-  localparam logic [7:0] RECORD_OPTIONAL  = 8'h02;
   localparam logic [7:0] RECORD_PREFIX    = 8'h03;
   localparam logic [7:0] RECORD_SUMMARY   = 8'h04;
-  localparam logic [7:0] RECORD_ANY_ORDER = 8'h05;
 
   // summary flags
   localparam int FLAG_LOST_FROM_BENCH     = 0;
-  localparam int FLAG_SENT_FROM_BENCH     = 1;
-  localparam int FLAG_NO_LABEL_FROM_BENCH = 2;
 
   // --------------------------------------------------------------------------
   // Ports of the design
@@ -106,7 +102,6 @@ module dsu_tb;
   logic [159:0] stimulus [0:STIMULUS_DEPTH-1];
   logic [47:0]  scores   [0:SCORE_DEPTH-1];
   logic [255:0] records  [0:RECORD_DEPTH-1];
-  bit           record_taken [0:RECORD_DEPTH-1];
 
   string test_name;
   real   period_px_ns;
@@ -132,10 +127,8 @@ module dsu_tb;
       stimulus[i] = '0;
     for (int i = 0; i < SCORE_DEPTH; i++)
       scores[i] = '0;
-    for (int i = 0; i < RECORD_DEPTH; i++) begin
-      records[i]      = '0;
-      record_taken[i] = 1'b0;
-    end
+    for (int i = 0; i < RECORD_DEPTH; i++)
+      records[i] = '0;
 
     if (!file_exists({"tests/cases/", test_name, ".stim"}) ||
         !file_exists({"tests/cases/", test_name, ".score"}) ||
@@ -600,11 +593,8 @@ module dsu_tb;
   logic        hold_user;
 
   int unsigned record_index;
-  longint      blobs_since_summary;
   longint      lost_since_summary;
   longint      lost_in_window;
-  longint      optional_missing;
-  longint      optional_since_summary;
   longint      prefix_missing;
 
   initial begin
@@ -613,11 +603,8 @@ module dsu_tb;
     record_user         = 1'b0;
     hold_pending        = 1'b0;
     record_index        = 0;
-    blobs_since_summary = 0;
     lost_since_summary  = 0;
     lost_in_window      = 0;
-    optional_missing    = 0;
-    optional_since_summary = 0;
     prefix_missing      = 0;
     summaries_received  = 0;
     records_received    = 0;
@@ -836,10 +823,6 @@ module dsu_tb;
           check_summary(record_index);
           record_index++;
           matched = 1'b1;
-        end else if (kind == RECORD_OPTIONAL) begin
-          optional_missing++;
-          optional_since_summary++;
-          record_index++;
         end else if (kind == RECORD_PREFIX) begin
           skip_prefix_group();
         end else if (lost_window && lost_in_window < LOST_LIMIT) begin
@@ -853,21 +836,11 @@ module dsu_tb;
           return;
         end
       end else begin
-        if ((kind == RECORD_EXACT || kind == RECORD_OPTIONAL || kind == RECORD_PREFIX) && entry_equal(record_index)) begin
+        if ((kind == RECORD_EXACT || kind == RECORD_PREFIX) && entry_equal(record_index)) begin
           check_reset_window(record_index);
           record_index++;
-          blobs_since_summary++;
           close_lost_window();
           matched = 1'b1;
-        end else if (kind == RECORD_ANY_ORDER && take_from_group()) begin
-          check_reset_window(group_match);
-          blobs_since_summary++;
-          close_lost_window();
-          matched = 1'b1;
-        end else if (kind == RECORD_OPTIONAL) begin
-          optional_missing++;
-          optional_since_summary++;
-          record_index++;
         end else if (kind == RECORD_PREFIX) begin
           skip_prefix_group();
         end else if (kind == RECORD_EXACT && lost_window && lost_in_window < LOST_LIMIT) begin
@@ -884,28 +857,6 @@ module dsu_tb;
       end
     end
   endtask
-
-  // The records of an end-of-sheet flush leave in label order, which can
-  // differ from the model's once the FIFO has filled, so they match as a set.
-  int unsigned group_match;
-
-  function automatic bit take_from_group();
-    int unsigned index;
-    bit          found;
-    found = 1'b0;
-    index = record_index;
-    while (!found && entry_class(index) == RECORD_ANY_ORDER) begin
-      if (!record_taken[index] && entry_equal(index)) begin
-        record_taken[index] = 1'b1;
-        group_match = index;
-        found = 1'b1;
-      end
-      index++;
-    end
-    while (entry_class(record_index) == RECORD_ANY_ORDER && record_taken[record_index])
-      record_index++;
-    return found;
-  endfunction
 
   // The record cut by a clk_rec reset is lost with the FIFO, never sent again.
   task automatic close_lost_window();
@@ -933,72 +884,38 @@ module dsu_tb;
       record_index++;
   endtask
 
-  task automatic check_field(string name, longint got, longint low, longint high);
-    if (got < low || got > high) begin
-      if (low == high)
-        report_error($sformatf("summary %0d: %s expected %0d got %0d", summaries_received + 1, name, low, got));
-      else
-        report_error($sformatf("summary %0d: %s expected %0d to %0d got %0d", summaries_received + 1, name,
-                               low, high, got));
-    end
+  task automatic check_field(string name, longint got, longint expected);
+    if (got != expected)
+      report_error($sformatf("summary %0d: %s expected %0d got %0d", summaries_received + 1, name, expected, got));
   endtask
 
   task automatic check_summary(int unsigned index);
-    logic [31:0] low  [0:2];
-    logic [31:0] high [0:2];
+    logic [31:0] expected [0:2];
     logic [7:0]  flags;
-    longint      lost_low;
-    longint      lost_high;
-    longint      sent_low;
-    longint      sent_high;
-    longint      no_label_low;
-    longint      no_label_high;
+    longint      lost;
 
-    low[0]  = records[index][191:160];
-    low[1]  = records[index][159:128];
-    low[2]  = records[index][127:96];
-    high[0] = records[index][95:64];
-    high[1] = records[index][63:32];
-    high[2] = records[index][31:0];
-    flags   = records[index][247:240];
+    expected[0] = records[index][191:160];
+    expected[1] = records[index][159:128];
+    expected[2] = records[index][127:96];
+    flags       = records[index][247:240];
 
-    sent_low  = low[0][15:0];
-    sent_high = high[0][15:0];
-    if (flags[FLAG_SENT_FROM_BENCH]) begin
-      sent_low  = blobs_since_summary + lost_since_summary;
-      sent_high = sent_low;
-    end
-    no_label_low  = low[1][15:0];
-    no_label_high = high[1][15:0];
-    if (flags[FLAG_NO_LABEL_FROM_BENCH]) begin
-      if (optional_since_summary < no_label_low || optional_since_summary > no_label_high)
-        report_error($sformatf("summary %0d: %0d candidate records missing, outside %0d to %0d",
-                               summaries_received + 1, optional_since_summary, no_label_low, no_label_high));
-      no_label_low  = optional_since_summary;
-      no_label_high = optional_since_summary;
-    end
-    lost_low  = low[2][23:16];
-    lost_high = high[2][23:16];
-    if (flags[FLAG_LOST_FROM_BENCH]) begin
-      lost_low  = lost_since_summary > 255 ? 255 : lost_since_summary;
-      lost_high = lost_low;
-    end
+    lost = expected[2][23:16];
+    if (flags[FLAG_LOST_FROM_BENCH])
+      lost = lost_since_summary > 255 ? 255 : lost_since_summary;
 
-    check_field("blobs_sent",       record_beat[0][15:0],  sent_low,            sent_high);
-    check_field("blobs_suppressed", record_beat[0][31:16], low[0][31:16],       high[0][31:16]);
-    check_field("runs_no_label",    record_beat[1][15:0],  no_label_low,        no_label_high);
-    check_field("runs_over_limit",  record_beat[1][31:16], low[1][31:16],       high[1][31:16]);
-    check_field("words_dropped",    record_beat[2][15:0],  low[2][15:0],        high[2][15:0]);
-    check_field("records_lost",     record_beat[2][23:16], lost_low,            lost_high);
-    check_field("sheets_unlabeled", record_beat[2][31:24], low[2][31:24],       high[2][31:24]);
+    check_field("blobs_sent",       record_beat[0][15:0],  expected[0][15:0]);
+    check_field("blobs_suppressed", record_beat[0][31:16], expected[0][31:16]);
+    check_field("runs_no_label",    record_beat[1][15:0],  expected[1][15:0]);
+    check_field("runs_over_limit",  record_beat[1][31:16], expected[1][31:16]);
+    check_field("words_dropped",    record_beat[2][15:0],  expected[2][15:0]);
+    check_field("records_lost",     record_beat[2][23:16], lost);
+    check_field("sheets_unlabeled", record_beat[2][31:24], expected[2][31:24]);
 
     $display("summary %0d: sent %0d suppressed %0d no_label %0d over_limit %0d dropped %0d lost %0d unlabeled %0d",
              summaries_received + 1, record_beat[0][15:0], record_beat[0][31:16], record_beat[1][15:0],
              record_beat[1][31:16], record_beat[2][15:0], record_beat[2][23:16], record_beat[2][31:24]);
     summaries_received++;
-    blobs_since_summary    = 0;
-    lost_since_summary     = 0;
-    optional_since_summary = 0;
+    lost_since_summary = 0;
   endtask
 
   function automatic bit records_pending();
@@ -1006,7 +923,7 @@ module dsu_tb;
     if (beat_count != 0)
       return 1'b1;
     index = record_index;
-    while (entry_class(index) == RECORD_OPTIONAL || entry_class(index) == RECORD_PREFIX)
+    while (entry_class(index) == RECORD_PREFIX)
       index++;
     return entry_class(index) != RECORD_END;
   endfunction
@@ -1016,7 +933,7 @@ module dsu_tb;
     if (queue_count > 0)
       report_error($sformatf("word %0d: score %04h never arrived", queue_word[queue_head], queue_score[queue_head]));
     index = record_index;
-    while (entry_class(index) == RECORD_OPTIONAL || entry_class(index) == RECORD_PREFIX)
+    while (entry_class(index) == RECORD_PREFIX)
       index++;
     if (entry_class(index) != RECORD_END)
       report_error($sformatf("record entry %0d never arrived: %s", index, expected_text(index)));
@@ -1035,8 +952,8 @@ module dsu_tb;
     if (stimulus_done && !score_list_done && (score_left != 0 || scores[score_index][47:44] != SCORE_END))
       report_error($sformatf("score list holds entries beyond the last stimulus word %0d", word_index));
 
-    $display("words %0d, scores %0d, records %0d, summaries %0d, optional records missing %0d, cut by reset %0d",
-             word_index, scores_seen, records_received, summaries_received, optional_missing, prefix_missing);
+    $display("words %0d, scores %0d, records %0d, summaries %0d, cut by reset %0d",
+             word_index, scores_seen, records_received, summaries_received, prefix_missing);
     if (px_resets > 0)
       $display("px resets %0d: at most %0d earlier records after one, first offered by edge %0d, left by edge %0d",
                px_resets, kept_worst, offer_worst, leave_worst);

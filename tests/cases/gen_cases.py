@@ -6,7 +6,6 @@
 
 import argparse
 import copy
-import math
 import os
 import random
 import sys
@@ -44,18 +43,15 @@ SCORE_SKIP = 0x2
 
 RECORD_END = 0x00
 RECORD_EXACT = 0x01
-RECORD_OPTIONAL = 0x02
 RECORD_PREFIX = 0x03
 RECORD_SUMMARY = 0x04
-RECORD_ANY_ORDER = 0x05
 
 FLAG_LOST_FROM_BENCH = 1 << 0
-FLAG_SENT_FROM_BENCH = 1 << 1
-FLAG_NO_LABEL_FROM_BENCH = 1 << 2
 
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
+READY_MODES = {READY_LOW: "low", READY_HIGH: "high", READY_RANDOM: "random"}
 
 REC_RESET_ASSERT = 0
 REC_RESET_RELEASE = 1
@@ -199,19 +195,17 @@ def blend(colour, other, weight):
 # The epoch of a record is the number of rst_px_n pulses before it was
 # written, so the bench can tell the records that a reset may still send.
 class Expected:
-    def __init__(self, kind, beats, user, epoch, flags=0, high=None, model_index=None):
+    def __init__(self, kind, beats, user, epoch, flags=0, model_index=None):
         self.kind = kind
         self.model_index = model_index
-        self.low = list(beats)
-        self.high = list(high) if high is not None else list(beats)
+        self.beats = list(beats)
         self.user = user
         self.epoch = epoch
         self.flags = flags
 
     def line(self):
         value = (self.kind << 248) | (self.flags << 240) | ((self.epoch & 0xFFFF) << 192)
-        value |= (self.low[0] << 160) | (self.low[1] << 128) | (self.low[2] << 96)
-        value |= (self.high[0] << 64) | (self.high[1] << 32) | self.high[2]
+        value |= (self.beats[0] << 160) | (self.beats[1] << 128) | (self.beats[2] << 96)
         return "%064x" % value
 
 
@@ -220,63 +214,17 @@ def summary_field(beats, name):
     return (beats[beat] >> low) & ((1 << width) - 1)
 
 
-def set_summary_field(beats, name, value):
-    beat, low, width = SUMMARY_FIELDS[name]
-    mask = ((1 << width) - 1) << low
-    value = max(0, min(value, (1 << width) - 1))
-    beats[beat] = (beats[beat] & ~mask & 0xFFFFFFFF) | (value << low)
-
-
-def blob_beats(x_min, x_max, y_min, y_max, peak, area, severity_sum):
-    area = min(area, (1 << 20) - 1)
-    severity_sum = min(severity_sum, (1 << 28) - 1)
-    exponent = 0 if severity_sum < (1 << 16) else severity_sum.bit_length() - 16
-    mantissa = severity_sum >> exponent
-    return (x_min | (x_max << 12) | (peak << 24),
-            y_min | (y_max << 12) | ((area >> 12) << 24),
-            (area & 0xFFF) | (exponent << 12) | (mantissa << 16))
-
-
-def blob_fields(beats):
-    return {"x_min": beats[0] & 0xFFF, "x_max": (beats[0] >> 12) & 0xFFF, "peak": beats[0] >> 24,
-            "y_min": beats[1] & 0xFFF, "y_max": (beats[1] >> 12) & 0xFFF,
-            "area": ((beats[1] >> 24) << 12) | (beats[2] & 0xFFF),
-            "sum_exp": (beats[2] >> 12) & 0xF, "sum_mant": beats[2] >> 16}
-
-
 # ----------------------------------------------------------------------------
 # Scenario
 # ----------------------------------------------------------------------------
 
-FIFO_TIMINGS = ("typical", "early", "late")
-
-
-class Models:
-    """The reference model under each record FIFO timing, fed the same cycles.
-    The first, with the typical timing, gives the scores and the records."""
-
-    def __init__(self, factory):
-        self.all = [factory(timing) for timing in FIFO_TIMINGS]
-        self.primary = self.all[0]
-
-    def word(self, word):
-        for model in self.all:
-            model.word(word)
-
-    def idle(self, count):
-        for model in self.all:
-            model.idle(count)
-
-    def reset_px(self):
-        for model in self.all:
-            model.reset_px()
-
-    def rec_ready(self, level):
-        for model in self.all:
-            model.labeler.rec_ready(level)
-
-    def final_records(self):
-        return [model.records for model in self.all]
+# The bench's clk_px rises at 6.25 + 12.5 k ns and its clk_rec at
+# 17.3 + 20 k ns. Model cycle k is bench cycle k, so the model's clk_rec edges
+# lie 11.05 ns after its first clk_px edge, and the phase repeats every 8
+# cycles. Every wait below takes exactly the cycles that the bench will take,
+# which keeps that phase to the end of the run.
+PX_PERIOD = 12.5
+BENCH_REC_OFFSET = 11.05
 
 
 SHEET_LABELED = "labeled"
@@ -289,8 +237,8 @@ class Scenario:
 
     def __init__(self, name, factory):
         self.name = name
-        self.models = Models(factory)
-        self.model = self.models.primary
+        self.model = factory()
+        self.model.labeler.rec_drive(READY_MODES[READY_LOW])
         self.operations = []
         self.word_model_index = []
         self.word_lost = set()
@@ -308,22 +256,19 @@ class Scenario:
         self.model_summaries = 0
         self.bench_summaries = 0
         self.unlabeled_sheets = []
-        self.optional_sheets = {}
         self.summary_flags = {}
         self.tolerance = [tolerance_entry(0xFFF, 0x10)] * 16
         self.tolerance_active = list(self.tolerance)
         self.sheet_begin = 0
         self.resets = 0
-        self.notes = []
 
     # ------------------------------------------------------------------------
     # Model time
     # ------------------------------------------------------------------------
 
     def _flush_idle(self):
-        if self.pending_idle:
-            self.models.idle(self.pending_idle)
-            self.pending_idle = 0
+        self.model.idle(self.pending_idle)
+        self.pending_idle = 0
 
     def _begin_cycle(self):
         if self.pending_assert:
@@ -348,7 +293,7 @@ class Scenario:
         else:
             self._flush_idle()
             self.word_model_index.append(self.model_words)
-            self.models.word(word)
+            self.model.word(word)
             self.model_words += 1
             self._observe(word)
             self.recent_words.append((self.cycle, bench_index))
@@ -437,13 +382,11 @@ class Scenario:
         self._operation(OP_IDLE, count)
         self._cycle_idle(count)
 
-    # The model follows a low or high rec_tready. Random stalls are kept
-    # where labels never run short, so the model may assume rec_tready high.
+    # The model draws the random levels from the bench's own sequence.
     def ready(self, mode, fraction=128):
         self._operation(OP_READY, 0, (fraction << 8) | mode)
         self._flush_idle()
-        self.models.rec_ready(mode != READY_LOW)
-
+        self.model.labeler.rec_drive(READY_MODES[mode], fraction)
 
     def px_reset_assert(self, phase=0.3):
         self._operation(OP_PX_RESET, 0, int(phase * 1000))
@@ -456,27 +399,37 @@ class Scenario:
     def rec_reset(self, mode, phase=0.4, length=0):
         self._operation(OP_REC_RESET, length, (mode << 56) | int(phase * 1000))
 
-    # The first record leaves at least a pipeline latency after the end of
-    # sheet, so the model idles that long and no word is still in flight.
+    # The bench waits at least `minimum` cycles and ends the wait in the
+    # cycle after the clk_px edge that follows the awaited last beat. The
+    # model runs until it sends that record and then idles to the same cycle.
+    def _wait(self, minimum, count, summaries):
+        self._flush_idle()
+        if self.model.cycle != self.cycle or self.pending_assert or self.pending_release:
+            raise RuntimeError("%s: model cycle %d, bench cycle %d at a wait" % (self.name, self.model.cycle, self.cycle))
+        start = self.cycle
+        port = self.model.labeler.port
+        guard = 0
+        while True:
+            times = [time for record, time in zip(port.sent, port.sent_times) if record[3] or not summaries]
+            if len(times) >= count:
+                break
+            self.model.idle(1)
+            guard += 1
+            if guard > 10 ** 6:
+                raise RuntimeError("%s: the model never sent record %d of the wait" % (self.name, count))
+        end = max(start + minimum - 1, int(times[count - 1] // PX_PERIOD) + 1)
+        self.model.idle(end + 1 - self.model.cycle)
+        self.cycle = end + 1
+        self.recent_words = []
+
     def wait_record(self, minimum=1):
         self._operation(OP_WAIT_RECORD, minimum)
-        self.models.idle(LATENCY + 8)
-        self.recent_words = []
-        self.cycle += 10 ** 6
-
-    # The bench idles until the summary arrives. The model idles until its own
-    # summary has left, which is sooner, so both are quiet when the next word comes.
-    def wait_sheet(self):
         self._flush_idle()
-        guard = 0
-        while sum(1 for record in self.model.records if record[3]) < self.model_summaries:
-            self.models.idle(256)
-            guard += 1
-            if guard > 4000:
-                raise RuntimeError("%s: the model never sent summary %d" % (self.name, self.model_summaries))
-        self.models.idle(MINIMUM_WAIT)
+        self._wait(minimum, len(self.model.labeler.port.sent) + 1, False)
+
+    def wait_sheet(self):
         self._operation(OP_WAIT_SHEET, MINIMUM_WAIT, self.bench_summaries)
-        self.cycle += 10 ** 6
+        self._wait(MINIMUM_WAIT, self.bench_summaries, True)
         self.harvest()
         self.sheet_begin = len(self.expected)
 
@@ -496,9 +449,6 @@ class Scenario:
             self.bench_summaries += 1
         elif outcome == SHEET_UNLABELED:
             self.unlabeled_sheets.append(self.bench_summaries)
-
-    def optional_sheet(self, predicate, candidates, no_label_bounds):
-        self.optional_sheets[self.model_summaries - 1] = (predicate, candidates, no_label_bounds)
 
     def flag_summary(self, flags):
         self.summary_flags[self.model_summaries - 1] = flags
@@ -534,7 +484,7 @@ class Scenario:
             if not record[3]:
                 self.expected.append(Expected(RECORD_PREFIX, record[:3], 0, self.resets - 1, flags=group))
 
-        self.models.reset_px()
+        self.model.reset_px()
         self.harvested = len(self.model.records)
         self.sheet_begin = len(self.expected)
         self.px_in_reset = True
@@ -557,7 +507,7 @@ class Scenario:
         self.harvested = len(records)
 
     def finish(self):
-        self.models.idle(20000)
+        self.model.idle(20000)
         self.harvest()
         summaries = [i for i, entry in enumerate(self.expected) if entry.user]
         if len(summaries) != self.model_summaries:
@@ -565,107 +515,10 @@ class Scenario:
                                (self.name, len(summaries), self.model_summaries))
         for sheet, flags in self.summary_flags.items():
             self.expected[summaries[sheet]].flags |= flags
-        self._keep_exact_without_drops()
-        self._compare_timings()
-        for sheet in sorted(self.optional_sheets, reverse=True):
-            self._make_optional(sheet, *self.optional_sheets[sheet])
         for sheet in self.unlabeled_sheets:
             summaries = [entry for entry in self.expected if entry.user]
-            if summary_field(summaries[sheet].low, "sheets_unlabeled") < 1:
+            if summary_field(summaries[sheet].beats, "sheets_unlabeled") < 1:
                 raise RuntimeError("%s: summary %d does not count the unlabeled sheet" % (self.name, sheet))
-
-    def _sheet_span(self, sheet):
-        summaries = [i for i, entry in enumerate(self.expected) if entry.user]
-        begin = summaries[sheet - 1] + 1 if sheet > 0 else 0
-        return begin, summaries[sheet], summaries
-
-    # The model's record FIFO is exact only while it never fills. The same
-    # cycles run through the early and late FIFO timings too, and where the
-    # three differ the bench accepts any order (flush) or any count between
-    # them (summary).
-    def _compare_timings(self):
-        timings = [self._segments(records) for records in self.models.final_records()]
-        for sheet in range(self.model_summaries):
-            if sheet in self.optional_sheets:
-                continue
-            begin, end, _ = self._sheet_span(sheet)
-            span = self.expected[begin:end]
-            cut = set(tuple(entry.low) for entry in span if entry.kind == RECORD_PREFIX)
-            blobs = [entry for entry in span if entry.kind != RECORD_PREFIX]
-            variants = []
-            for segments in timings:
-                records, summary = segments[sheet]
-                while records and tuple(records[0]) in cut:
-                    records = records[1:]
-                variants.append((records, summary))
-            if [tuple(entry.low) for entry in blobs] != [tuple(r) for r in variants[0][0]]:
-                raise RuntimeError("%s: sheet %d records differ from the model's final list" % (self.name, sheet))
-            if any(sorted(map(tuple, records)) != sorted(map(tuple, variants[0][0])) for records, _ in variants):
-                raise RuntimeError("%s: sheet %d holds other records under another FIFO timing" % (self.name, sheet))
-            first, last = len(blobs), -1
-            for records, _ in variants[1:]:
-                for index, beats in enumerate(records):
-                    if tuple(beats) != tuple(variants[0][0][index]):
-                        first, last = min(first, index), max(last, index)
-            for entry in blobs[first:last + 1]:
-                entry.kind = RECORD_ANY_ORDER
-            if last >= first:
-                self.notes.append("sheet %d: %d records in any order" % (sheet, last - first + 1))
-            summary = self.expected[end]
-            for name in SUMMARY_FIELDS:
-                values = [summary_field(found, name) for _, found in variants]
-                if min(values) != max(values):
-                    set_summary_field(summary.low, name, min(summary_field(summary.low, name), min(values)))
-                    set_summary_field(summary.high, name, max(summary_field(summary.high, name), max(values)))
-                    self.notes.append("sheet %d: %s from %d to %d" % (sheet, name, min(values), max(values)))
-
-    # A sheet planned with optional records stays exact when no FIFO timing
-    # leaves a run without a label.
-    def _keep_exact_without_drops(self):
-        timings = [self._segments(records) for records in self.models.final_records()]
-        for sheet in list(self.optional_sheets):
-            counts = [summary_field(segments[sheet][1], "runs_no_label") for segments in timings]
-            if max(counts) == 0:
-                del self.optional_sheets[sheet]
-                self.notes.append("sheet %d: no run without a label under any FIFO timing, records exact" % sheet)
-
-    def _segments(self, records):
-        segments = []
-        current = []
-        for record in records:
-            if record[3]:
-                segments.append((current, list(record[:3])))
-                current = []
-            else:
-                current.append(list(record[:3]))
-        return segments
-
-    # Where labels run out, which runs are dropped depends on the drain timing
-    # across the clock crossing. Every candidate record may then be missing,
-    # and the summary must count each missing one as a run without a label.
-    def _make_optional(self, sheet, predicate, candidates, bounds):
-        begin, end, _ = self._sheet_span(sheet)
-        kept = [entry for entry in self.expected[begin:end] if not predicate(entry.low)]
-        chosen = [tuple(entry.low) for entry in self.expected[begin:end] if predicate(entry.low)]
-        position = 0
-        for beats in chosen:
-            while position < len(candidates) and tuple(candidates[position]) != beats:
-                position += 1
-            if position == len(candidates):
-                raise RuntimeError("%s: model record %s is not among the candidates" %
-                                   (self.name, ["%08x" % b for b in beats]))
-            position += 1
-        summary = self.expected[end]
-        no_label = summary_field(summary.low, "runs_no_label")
-        self.notes.append("sheet %d: model keeps %d of %d candidates, %d runs without a label" %
-                          (sheet, len(chosen), len(candidates), no_label))
-        summary.flags |= FLAG_SENT_FROM_BENCH | FLAG_NO_LABEL_FROM_BENCH
-        set_summary_field(summary.low, "runs_no_label", bounds[0])
-        set_summary_field(summary.high, "runs_no_label", bounds[1])
-        set_summary_field(summary.low, "blobs_sent", 0)
-        set_summary_field(summary.high, "blobs_sent", 0xFFFF)
-        optional = [Expected(RECORD_OPTIONAL, beats, 0, summary.epoch) for beats in candidates]
-        self.expected[begin:end] = kept + optional
 
     # ------------------------------------------------------------------------
     # Case files
@@ -821,7 +674,7 @@ class Probe:
     """Scores colour pairs on a model of its own, for severity planning."""
 
     def __init__(self, factory):
-        self.model = factory(FIFO_TIMINGS[0])
+        self.model = factory()
         self.cache = {}
         for n in range(729):
             self.model.word(config_word(ADDRESS_SCAN_NODE + n, SCAN_TABLE[n]))
@@ -1105,14 +958,11 @@ def run_capacity(factory, probe):
 
     # 256 blobs that end while 256 new runs arrive in the same row
     scenario.start_sheet()
-    spot = scenario.severity(0, probe.delta(DARK, PAPER))
     Row(plain()).dots(0, 2, 256, DARK).emit(scenario)
     Row(plain()).dots(1024, 2, 256, DARK).emit(scenario)
     Row(plain()).emit(scenario)
     Row(plain(), length=100).emit(scenario)
     scenario.end_sheet()
-    candidates = [blob_beats(x, x, 1, 1, spot, 1, spot) for x in range(1024, 1536, 2)]
-    scenario.optional_sheet(lambda beats: blob_fields(beats)["y_min"] == 1, candidates, (0, 256))
     scenario.wait_sheet()
 
     # end of sheet with 256 open blobs, then 256 spots at once
@@ -1591,6 +1441,47 @@ def run_colours(factory, probe):
 
 
 # ----------------------------------------------------------------------------
+# Run 11: end-of-sheet flush against the next sheet
+# ----------------------------------------------------------------------------
+
+# Each labeled sheet ends with all 256 labels in use, and the next sheet
+# starts in the following word, so its first runs reach the labeler while
+# the flush is still checking labels. That sheet is not labeled, and it is
+# long enough for the summary before it to leave, so the sheet after it is.
+def run_flush(factory, probe):
+    scenario = Scenario("flush", factory)
+    prologue(scenario, FLAT_TOLERANCE)
+
+    # 256 open blobs, twice
+    for offset in (0, 1):
+        scenario.start_sheet()
+        Row(plain(), length=520).dots(offset, 2, 256, DARK).emit(scenario)
+        scenario.end_sheet()
+        scenario.start_sheet()
+        Row(plain(), length=2400).dots(0, 2, 256, DARK).dots(1000, 4, 256, DARK).emit(scenario)
+        scenario.end_sheet(SHEET_UNLABELED)
+
+    # 128 open blobs and 128 retired blobs held back by rec_tready
+    scenario.ready(READY_LOW)
+    scenario.start_sheet()
+    Row(plain()).dots(0, 2, 136, DARK).emit(scenario)
+    Row(plain(), length=1300).dots(1000, 2, 128, DARK).emit(scenario)
+    scenario.end_sheet()
+    scenario.start_sheet()
+    Row(plain(), length=600).dots(0, 2, 256, DARK).emit(scenario)
+    scenario.end_sheet(SHEET_UNLABELED)
+    scenario.idle(400)
+    scenario.ready(READY_HIGH)
+    scenario.wait_sheet()
+
+    scenario.start_sheet()
+    Row(plain(), length=64).dots(10, 9, 5, DARK).emit(scenario)
+    scenario.end_sheet()
+    scenario.wait_sheet()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 
@@ -1605,6 +1496,7 @@ RUNS = {
     "limits": run_limits,
     "stream": run_stream,
     "colours": run_colours,
+    "flush": run_flush,
 }
 
 
@@ -1623,7 +1515,7 @@ def model_factory(model_root):
             cache[key] = delta_e(reference, scan, frac_bits)
         return cache[key]
 
-    return lambda timing: Dsu(frac_bits=FRAC_BITS, delta_e=cached, labeler=Labeler(fifo_timing=timing))
+    return lambda: Dsu(frac_bits=FRAC_BITS, delta_e=cached, labeler=Labeler(rec_offset=BENCH_REC_OFFSET))
 
 
 def main():
@@ -1644,8 +1536,6 @@ def main():
         summaries = sum(1 for entry in scenario.expected if entry.user)
         print("%-12s %8d cycles %7d words %5d records %3d summaries" %
               (name, scenario.cycle_estimate(), len(scenario.word_model_index), blobs, summaries))
-        for note in scenario.notes:
-            print("  " + note)
 
 
 if __name__ == "__main__":
