@@ -18,7 +18,5 @@ estimate_parasitics -placement
 
 # Repair
 repair_timing_helper
-source [file join [file dirname [info script]] .. lib place_read_data.tcl]
-read_data_buffers $read_data_depth
 detailed_placement
 check_placement -verbose

@@ -26,3 +26,16 @@ utl::info FLW 910 "[llength $::dsu_macro_clocks] SRAM clock pins taken off the t
 
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Legalization with read data regions
+# The tree builder's leaf buffers land in the strips, where the read data
+# regions keep out every cell that is not a member (DPL-0036 on 22 leaf
+# buffers). Each legalization of this step first lets such cells join.
+source [file join [file dirname [info script]] place_read_data.tcl]
+if {[info commands ::dsu_stock_detailed_placement] eq ""} {
+  rename ::detailed_placement ::dsu_stock_detailed_placement
+  proc ::detailed_placement {args} {
+    read_data_residents
+    ::dsu_stock_detailed_placement {*}$args
+  }
+}

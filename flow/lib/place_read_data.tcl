@@ -193,3 +193,26 @@ proc read_data_residents {} {
   }
   utl::info FLW 947 "$moved cells moved off macros, $joined other cells inside a read data region joined it"
 }
+
+# Antenna diodes and repair buffers of the routing steps join no group, so
+# the regions go before global routing. Unchanged cells are locked in the
+# post-route repair's legalization anyway.
+proc read_data_release {} {
+  set block    [ord::get_db_block]
+  set released 0
+  foreach group [$block getGroups] {
+    if {![string match read_data_* [$group getName]]} {
+      continue
+    }
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+    incr released
+  }
+  utl::info FLW 948 "$released read data regions released before routing"
+}

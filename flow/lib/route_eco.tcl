@@ -149,8 +149,6 @@ eco_figures "after setup repair"
 repair_timing_helper -hold
 eco_figures "after hold repair"
 
-source [file join [file dirname [info script]] place_read_data.tcl]
-read_data_buffers $read_data_depth
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -39,3 +39,7 @@ if {[info commands ::dsu_stock_global_route] eq ""} {
     ::dsu_stock_global_route {*}$args
   }
 }
+
+# Read data regions
+source [file join [file dirname [info script]] place_read_data.tcl]
+read_data_release
