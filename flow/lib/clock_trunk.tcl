@@ -452,6 +452,43 @@ foreach entry [lsort -integer -decreasing -index 1 $gates] {
 utl::info FLW 941 [format "%d clock gates moved onto the register tree with %d buffers, ungated mean %.3f ns, %d buffers left without a load removed" \
   $moved $added $ungated_mean $pruned]
 
+# A gate buffer that many gates share drives more than the first guess, and
+# the closure run's sixteen configuration gates on one came 0.27 ns late. A
+# gate buffer whose gates' registers are late on average takes the input
+# net of its driver instead, one level up, where that brings them closer.
+set raised 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_gate_* [$inst getName]]} {
+    continue
+  }
+  set arrivals {}
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend arrivals {*}[lmap sink [clock_sinks_below [$iterm getInst]] {clock_arrival $sink}]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    continue
+  }
+  set miss   [expr {[clock_mean $arrivals] - $ungated_mean}]
+  set input  [$inst findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  if {$miss <= 0.1 || $driver eq "NULL" || ![clock_is_buffer [$driver getInst]]} {
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set gain   [expr {[clock_arrival $input] - [clock_arrival [[$driver getInst] findITerm A]]}]
+  if {abs($miss - $gain) >= $miss} {
+    continue
+  }
+  $input disconnect
+  $input connect $parent
+  incr raised
+  utl::info FLW 949 [format "%s: gates %.3f ns late, moved up to %s (%.3f ns earlier)" [$inst getName] $miss \
+    [$parent getName] $gain]
+}
+utl::info FLW 950 "$raised gate buffers moved up one level"
+
 # ----------------------------------------------------------------------------
 # Last level split
 # ----------------------------------------------------------------------------
