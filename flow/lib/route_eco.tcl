@@ -253,6 +253,12 @@ unset signal_nets
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
+# Antennas are repaired on the new global route as in the base run, since
+# the wires of the base route, whose nets were repaired, are gone. Without
+# it the closure run's whole route ended with 311 antenna nets, where the
+# base route had 96.
+source [file join [file dirname [info script]] route_post_global.tcl]
+
 # ----------------------------------------------------------------------------
 # Antennas and detailed routing
 # ----------------------------------------------------------------------------
