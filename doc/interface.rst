@@ -412,9 +412,10 @@ sent, so a start of sheet that follows an end of sheet too closely begins
 an unlabeled sheet. With ``rec_tready`` high the summary enters the FIFO no
 later than 5 K + U + 40 ``clk_px`` cycles after the end-of-sheet word
 reaches the labeler, where K is the number of blobs open at the end of the
-sheet and U the number of labels in use, and never sooner than 10 cycles
-after it. A host that needs every sheet labeled leaves at least that gap
-between an end of sheet and the next start of sheet.
+sheet and U the number of labels in use, and never sooner than 7 cycles
+after it, which it takes when no label is in use. A host that needs every
+sheet labeled leaves at least that gap between an end of sheet and the next
+start of sheet.
 
 10 Resets
 =========

@@ -143,56 +143,139 @@ head.
 4 Proofs
 ========
 
+4.1 Method
+----------
+
 ``tests/formal/mutants.py`` builds a Yosys miter of the mutated module
 against the design's and proves by induction that an invariant J over the
 registers of both copies holds in every state and keeps every output equal.
-Each case fixes part of J (and, where needed, an input) before one clock
-step and proves the part of J that follows after it. Registers that J keeps
-equal are one variable in both copies, so identical logic merges and each
-case ends in seconds. The reset input is tied off, because a reset loads
-the same values into both copies of every register that a mutation reaches,
-or holds it.
-Each proof also runs one control case that leaves out a needed part of J
-and must fail. It was run on a copy of ``rtl/`` as last committed and again
-on the working tree, whose ``dsu_labeler.v`` has the new flush scan, with the same
-verdicts. The lines that decide are::
+J lets each listed register differ only while a condition on the design's
+copy holds, and adds a few facts of the design's copy. A mutant can also
+rest on an input rule A. Registers that J keeps equal are one variable in
+both copies, so identical logic merges. The step goes to the solver as
+logic from the registers' present values to their next ones, with no
+register cell left. The checks are listed below, and each mutant also has a
+control that leaves out a needed part of J or A and must fail.
+
+========= ===================================================================
+Check     Passes when
+========= ===================================================================
+step      J and A before a clock edge give J after it, with every register of
+          both copies compared
+outputs   J and A give equal outputs
+reset     J still holds with every reset register at its reset value. This
+          covers a ``clk_px`` reset at any time, while the step ties the
+          reset input off
+witness   J allows a state in which the two copies differ
+========= ===================================================================
+
+The previous runs left J of 28 without the queue and lookup stages, J of
+104 without the inside of a sheet, and 100 without the labeler's part. The
+changes are as follows.
+
+* Mutant 104 changes the line buffer's read port, so the two copies no
+  longer see one read data input. Each copy now carries a model of the
+  line buffer. Both write the same contents, and each reads the word of the
+  address that it read at the last edge, or a free value of its own after
+  an edge without a read, as the kit model's unknown.
+* The step of 28 on the whole state gave no verdict within 900 s, and
+  neither did ABC ``iprove`` on the same step written as an AIG. The step
+  is now split into ten cases by ``merge_valid``, ``merge_kind`` and, for a
+  merge item, ``merge_relabel``. Where the merge stage holds an item other
+  than a row or sheet end, its label and index registers are equal and are
+  shared. The script checks first that the cases cover every value and
+  that J gives that equality in each case.
+* The first J of 28 failed its step at the label maps: a relabel with no
+  merge item in the merge stage. J now states that a relabel comes only
+  with a merge item there.
+* Three faults of the script itself showed on the way, each through a
+  check that gave the wrong verdict. With register cells left in, Yosys
+  ``opt`` took registers that a case holds still as never changing, which
+  left J unsatisfiable in every case of 28. The step at first compared only
+  the listed registers, which let 28 and 100 pass. Two blob-store
+  registers with constant bits had no name of their own and were not
+  compared. All three are fixed, and the script now stops when a register
+  bit has no name. The lines below are from the runs after the fixes.
+
+4.2 Results
+-----------
+
+The lines that decide are::
 
     python3 tests/formal/mutants.py
-    mutant 92   lemma: lost count zero outside pulse       SUCCESS
-    mutant 92   all equal, lost pulse                      SUCCESS
-    mutant 92   all equal, no pulse                        SUCCESS
-    mutant 92   control: any lost count                    FAIL (expected FAIL)
+    mutant 28   J: step                                        SUCCESS
+    mutant 28   J: outputs                                     SUCCESS
+    mutant 28   J: reset                                       SUCCESS
+    mutant 28   J: witness                                     MODEL (expected MODEL)
+    mutant 28   control: stale index with a head valid         FAIL (expected FAIL)
+    mutant 28   control: queue fields of a pass item           FAIL (expected FAIL)
+    mutant 28   PROVED
+    mutant 92   lemma: lost count zero outside pulse           SUCCESS
+    mutant 92   J: step                                        SUCCESS
+    mutant 92   J: outputs                                     SUCCESS
+    mutant 92   J: reset                                       SUCCESS
+    mutant 92   control: any lost count                        FAIL (expected FAIL)
     mutant 92   PROVED
-    mutant 28   heads invalid, no row end                  FAIL
-    mutant 100  all equal but hit_write                    FAIL
-    mutant 104  labeled start                              SUCCESS
+    mutant 100  J: step                                        SUCCESS
+    mutant 100  J: outputs                                     SUCCESS
+    mutant 100  J: reset                                       SUCCESS
+    mutant 100  J: witness                                     MODEL (expected MODEL)
+    mutant 100  control: no label order                        FAIL (expected FAIL)
+    mutant 100  open: the input rule A is the labeler's label order, which is not proved here
+    mutant 100  NOT PROVED
+    mutant 104  J: step                                        SUCCESS
+    mutant 104  J: outputs                                     SUCCESS
+    mutant 104  J: reset                                       SUCCESS
+    mutant 104  J: witness                                     MODEL (expected MODEL)
+    mutant 104  control: read data free in a sheet             FAIL (expected FAIL)
+    mutant 104  PROVED
 
-The outcome for each mutant is listed below.
+Mutant 28 took 1,888 s of Yosys time on one thread, 92 took 51 s, 100 took
+3 s and 104 took 140 s. Mutant 28 ran before the last changes of the
+script, which add the name check (no register bit of the labeler lacks a
+name) and remove logic that no check reads. Mutants 92, 100 and 104 were
+run again after them with the same lines. The outcome for each mutant is
+listed below.
 
 ====== ============ ==========================================================
-Mutant Verdict      J and the state that stopped the proof
+Mutant Verdict      J
 ====== ============ ==========================================================
-92     Proved       Both copies equal. The lemma shows on ``dsu_rec_fifo``
-                    that ``records_lost_count`` is zero outside its pulse
-                    after any ``clk_px`` edge, and the labeler leaves reset
-                    two edges after its reset input rises
-28     Undecided    Equal but ``head_index`` while both heads are invalid.
-                    The step fails at ``queue_entry[3]``: the item queue
-                    stores the stale index in fields whose item bits are
-                    clear, so J must also let those fields differ through
-                    the queue and the lookup stages
-100    Undecided    Equal but ``hit_write``. The step fails because a
-                    differing match reaches the compute stage in states that
-                    the labeler's label order excludes, which J over the
-                    blob store alone cannot state
-104    Undecided    Equal outside a sheet but the prefetch registers. The
-                    steps outside a sheet and at a labeled start hold. J
-                    inside a sheet (buffer data that may differ while not
-                    valid, and the line buffer's read data after an extra
-                    read) is not encoded
+28     Proved       ``head_index`` differs only while no head is valid and
+                    no merge source is open. A queue entry differs only in
+                    the pass index, the second merge label and the final
+                    pass index, and only while it holds no pass, merge or
+                    final item and no run end whose source is the run's own
+                    label. The select, lookup and merge registers that
+                    carry an index or label differ only while their stage is
+                    empty or holds a row or sheet end, the compare label
+                    not after the setup cycle of a sheet end, winner and
+                    loser only without a relabel, and the match results
+                    only while no pass or flush reads them
+92     Proved       All registers equal. A: ``records_lost_count`` is zero
+                    outside its pulse, from the lemma on ``dsu_rec_fifo``,
+                    since the labeler leaves reset two edges after its reset
+                    input rises
+100    Undecided    Proved on ``dsu_blob_store`` under A: ``hit_write``
+                    differs only while the compute stage holds no request
+                    or the commit of a new label, and the write and history
+                    data only while their valid flags are low. A: a request
+                    that names the label of a fold or send in the cycle
+                    before it is the commit of a new label. A is not proved
+104    Proved       Outside a sheet the prefetch and the line buffer model
+                    are free, since a labeled start clears the prefetch in
+                    both copies. Inside a sheet the copies fetch alike,
+                    queue data, captured read data and the model's read
+                    data differ only while their valid flags are low, and
+                    head bounds only while the head is invalid
 ====== ============ ==========================================================
 
 No input that the specification allows was found to kill any of the four.
+The proofs of 28, 92 and 104 hold for every input sequence of the module,
+which includes every sequence that the specification allows. They take a
+register bit that every edge loads with a constant at that constant, as
+after the first edge, and an unknown (x) value left by elaboration as 0 in
+both copies.
+
 The sign-off function check after the record model was made exact gave the
 same survivors (numbered 28, 92, 100 and 105 in that draw)::
 
@@ -205,7 +288,12 @@ same survivors (numbered 28, 92, 100 and 105 in that draw)::
 5 Open
 ======
 
-Mutants 28, 100 and 104 rest on the argument of section 2 and the counts of
-section 3 until J is extended as listed above. Both bars are met with all
-four. A change of the RTL at those lines, or another seed, draws different
-mutants.
+Mutant 100 stays undecided. Its blob-store half holds under A, and A is the
+labeler's label order: the request after a fold names the folded label only
+as a new label, and a label waiting for its record is in no map entry and
+no lookup, merge or operation register. A proof of A needs an invariant
+over both label maps, the free map, the waiting list and the pipeline
+registers of the labeler and the blob store together, which was not
+attempted. Until then 100 rests on section 2.3 and the counts of section 3.
+Both bars are met with it. A change of the RTL at those lines, or another
+seed, draws different mutants.

@@ -466,16 +466,22 @@ that decides a label number, a free-map change, an item, a request or a
 record is modelled at the cycle it changes, and the unit testbench checks
 the records of the model and of the design against each other cycle by
 cycle. The record FIFO and the transmitter are modelled through their
-synchronizer chains at an assumed clock phase, as listed below for the
-default timing ``"typical"``.
+synchronizer chains at a clock phase that the caller sets, as listed below
+for the default timing ``"typical"``.
 
 =================================== =======================================
 Assumption                          Value
 =================================== =======================================
 FIFO depth                          8 records, an entry held until the third
                                     beat of its record is transferred
-``clk_rec`` edges                   Every 20 ns, 7 ns after the first
-                                    ``clk_px`` edge
+``clk_rec`` edges                   Every 20 ns, ``rec_offset`` ns after the
+                                    first ``clk_px`` edge (7 ns by default,
+                                    11.05 ns in the top-level testbench's
+                                    cases)
+``rec_tready``                      Sampled at every ``clk_rec`` edge. Under
+                                    ``rec_drive`` it is registered at every
+                                    edge, so the level chosen at one edge is
+                                    sampled at the next
 Crossing                            Two destination edges, as ``dsu_sync``
 Record taken by the transmitter     At the third ``clk_rec`` edge after the
                                     write pointer is published, one
@@ -494,56 +500,61 @@ Entry freed as seen by the writer   From the cycle after the second
                                     record it held
 =================================== =======================================
 
-The timings ``"early"`` and ``"late"`` take one destination edge less and
-one more at every crossing, and ``"late"`` puts ``clk_rec`` 10 ns later. The
-record path's unit test ``model_timing`` replays 60,000 cycles of writes,
-``rec_tready`` levels and resets of each domain, alone and in pairs up to 40
-cycles apart, through the RTL and through the model's FIFO with the typical
-timing. ``record_ready``, every write, every ``records_lost`` pulse and count
-and the edge of every record's last beat agree in every cycle. The model
-picks the records that the transmitter still takes after a ``clk_px`` reset
-at the ``rec_tready`` level of the call, so the test holds ``rec_tready``
-still around each ``clk_px`` reset.
+The record path's unit test ``model_timing`` replays 60,000 cycles of
+writes, ``rec_tready`` levels and resets of each domain, alone and in pairs
+up to 40 cycles apart, through the RTL and through the model's FIFO with
+the typical timing at the default phase. ``record_ready``, every write,
+every ``records_lost`` pulse and count and the edge of every record's last
+beat agree in every cycle. The model picks the records that the
+transmitter still takes after a ``clk_px`` reset at the ``rec_tready``
+level of the call, so the test holds ``rec_tready`` still around each
+``clk_px`` reset.
 
 Besides the calls of the testbench interface (``sheet_start``, ``pixel``,
 ``sheet_end``, ``word_dropped``, ``idle``, ``reset_px``, ``reset_rec`` and
 ``records``), the model has the calls below.
 
-============================== ===============================================
-Call                           Use
-============================== ===============================================
-``rec_ready(level)``           ``rec_tready`` level from the next cycle on
-``drain()``                    Idle until every record has left
-``Labeler(fifo_timing=...)``   ``"typical"`` (default), ``"early"`` or
-                               ``"late"`` FIFO edges
-``trace``, ``pushes``          Lists that, when set, collect the record-ready
-                               schedule and every record write with its cycle
-``decode_record``,             Field dictionaries of a record's beats
+================================ =============================================
+Call                             Use
+================================ =============================================
+``Labeler(rec_offset=...)``      First ``clk_rec`` edge in ns after the
+                                 first ``clk_px`` edge
+``rec_ready(level)``             ``rec_tready`` level from the next cycle on
+``rec_drive(mode, fraction)``    ``rec_tready`` registered at every
+                                 ``clk_rec`` edge as the top-level testbench
+                                 drives it: ``"low"``, ``"high"``, or
+                                 ``"random"`` from the testbench's xorshift32
+                                 sequence against ``fraction``
+``port.sent_times``              ``clk_rec`` edge, in ns, of the last beat of
+                                 every record sent
+``drain()``                      Idle until every record has left
+``Labeler(fifo_timing=...)``     ``"typical"`` (default), or one
+                                 destination edge less (``"early"``) or more
+                                 (``"late"``) at every crossing
+``trace``, ``pushes``            Lists that, when set, collect the
+                                 record-ready schedule and every record write
+                                 with its cycle
+``decode_record``,               Field dictionaries of a record's beats
 ``decode_summary``
-============================== ===============================================
+================================ =============================================
 
-At the model's clock phase the model therefore equals the design bit for
-bit and cycle for cycle, whether or not the FIFO fills. A testbench whose
-``clk_rec`` phase against the model's cycles is not known, as after waiting
-for a record, can rely on the model alone while the FIFO never looks full
-to its writer. With ``rec_tready`` high that holds for the first 33 records
-written at the labeler's full rate, because the FIFO gains one entry in 24
-cycles while records leave at that rate. Where the FIFO does fill, the cycle
-in which a label returns can differ by a few cycles. What stays exact then
-is listed below.
+At its clock phase the model equals the design bit for bit and cycle for
+cycle, whether or not the FIFO fills. The case generator therefore runs it
+at the phase of the top-level testbench, whose ``clk_px`` rises at
+6.25 + 12.5 k ns and whose ``clk_rec`` rises at 17.3 + 20 k ns. Model
+cycle k is testbench cycle k, so ``rec_offset`` is 11.05 ns, and the phase
+repeats every 8 cycles. The model takes ``rec_tready`` from ``rec_drive``
+with the testbench's own sequence, and every wait for a record ends in the
+cycle in which the testbench's wait ends, found from ``sent_times``. Both
+keep the same phase to the end of a run, so the testbench checks every
+record beat, the order of the records and every summary count against one
+expected value, also while the FIFO is full.
 
-* The contents of every blob record, and the order of the records of one
-  row, as long as no run is dropped for want of a label.
-* The set of records of an end-of-sheet flush. They leave in label order,
-  and a label taken by a different run can change that order.
-* Every summary count but ``runs_no_label`` and ``records_lost``, as long as
-  no run is dropped for want of a label.
-
-For ``runs_no_label`` and for whether a start of sheet near the end of a
-drain is labeled, a testbench can take the range between the model with
-``fifo_timing`` set to ``"early"`` and to ``"late"``. That range rests on
-the bracket of one edge at every crossing and has not been checked against
-the design at every clock phase.
+At another phase the cycle in which a label returns to the free map can
+differ once the FIFO fills, and with it the label that a later run takes,
+the order within an end-of-sheet flush, the number of runs dropped for want
+of a label and whether a start of sheet is labeled. A testbench with other
+clocks must set ``rec_offset`` to its own phase.
 
 10 Ports
 ========
