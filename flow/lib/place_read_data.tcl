@@ -21,7 +21,23 @@ proc read_data_edge {outline pin_box} {
   return [list [lindex [lsort -integer -stride 2 -index 0 $edges] 1] $pin_x $pin_y]
 }
 
-# Group along one macro edge, made once
+# Strip between a macro edge and the core edge, or none
+proc read_data_strip {outline edge depth} {
+  set core  [[ord::get_db_block] getCoreArea]
+  set reach [expr {3 * [ord::microns_to_dbu $depth]}]
+  if {$edge eq "north" && [$core yMax] - [$outline yMax] < $reach} {
+    return [list [$outline xMin] [$outline yMax] [$outline xMax] [$core yMax]]
+  }
+  if {$edge eq "south" && [$outline yMin] - [$core yMin] < $reach} {
+    return [list [$outline xMin] [$core yMin] [$outline xMax] [$outline yMin]]
+  }
+  return ""
+}
+
+# Group of the strip along one macro edge, made once. Edges that face the
+# band get none: on the closure run, regions there held the cells that
+# legalization moved off the north macros in a 20 um band along their
+# south edge, and the CORDIC nets beside it routed at twice their length.
 proc read_data_group {macro edge depth} {
   set block [ord::get_db_block]
   set name  "read_data_[string map {/ _} [$macro getName]]_$edge"
@@ -29,21 +45,9 @@ proc read_data_group {macro edge depth} {
   if {$group ne "NULL"} {
     return $group
   }
-  set outline [$macro getBBox]
-  set core    [$block getCoreArea]
-  set reach   [ord::microns_to_dbu $depth]
-  switch $edge {
-    south {set box [list [$outline xMin] [expr {max([$core yMin], [$outline yMin] - $reach)}] [$outline xMax] [$outline yMin]]}
-    north {set box [list [$outline xMin] [$outline yMax] [$outline xMax] [expr {min([$core yMax], [$outline yMax] + $reach)}]]}
-    west  {set box [list [expr {[$outline xMin] - $reach}] [$outline yMin] [$outline xMin] [$outline yMax]]}
-    east  {set box [list [$outline xMax] [$outline yMin] [expr {[$outline xMax] + $reach}] [$outline yMax]]}
-  }
-  # A strip between the macro and the core edge is taken whole
-  if {$edge eq "north" && [$core yMax] - [$outline yMax] < 3 * $reach} {
-    lset box 3 [$core yMax]
-  }
-  if {$edge eq "south" && [$outline yMin] - [$core yMin] < 3 * $reach} {
-    lset box 1 [$core yMin]
+  set box [read_data_strip [$macro getBBox] $edge $depth]
+  if {$box eq ""} {
+    return NULL
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -84,14 +88,15 @@ proc read_data_place {depth} {
           east  {set location [list [expr {[$outline xMax] + $gap}] [expr {$pin_y - $height / 2}]]}
         }
         $flop setLocation {*}$location
-        if {[$flop getGroup] eq "NULL"} {
-          [read_data_group $macro $edge $depth] addInst $flop
+        set group [read_data_group $macro $edge $depth]
+        if {[$flop getGroup] eq "NULL" && $group ne "NULL"} {
+          $group addInst $flop
         }
         incr moved
       }
     }
   }
-  utl::info FLW 913 "Moved $moved read data registers beside their macro pins, each held in the region of its edge."
+  utl::info FLW 913 "Moved $moved read data registers beside their macro pins, those in a strip held in its region."
   read_data_residents
 }
 
@@ -116,8 +121,11 @@ proc read_data_buffers {depth} {
             || ![string match *buf* [[$inst getMaster] getName]]} {
           continue
         }
-        [read_data_group $macro $edge $depth] addInst $inst
-        incr joined
+        set group [read_data_group $macro $edge $depth]
+        if {$group ne "NULL"} {
+          $group addInst $inst
+          incr joined
+        }
       }
     }
   }
@@ -128,9 +136,9 @@ proc read_data_buffers {depth} {
 # Legalization keeps every cell outside a group out of its region, so a cell
 # that placement or repair left inside one, or on a macro beside one, had
 # nowhere to go where the region spans the macro's width (DPL-0036, 75
-# repair buffers). A cell on a macro moves just past the macro's nearest
-# edge, and every cell inside a region joins it.
-proc read_data_residents {} {
+# repair buffers). A cell on a macro whose nearest edge faces a strip moves
+# just past that edge, and every cell inside a region joins it.
+proc read_data_residents {{depth 20.0}} {
   set block   [ord::get_db_block]
   set macros  {}
   foreach inst [$block getInsts] {
@@ -156,12 +164,14 @@ proc read_data_residents {} {
         [expr {[$outline yMax] - $y}] north \
         [expr {$x - [$outline xMin]}] west \
         [expr {[$outline xMax] - $x}] east]
+      set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+      if {[read_data_strip $outline $edge $depth] eq ""} {
+        break
+      }
       set location [list [$box xMin] [$box yMin]]
-      switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+      switch $edge {
         south {lset location 1 [expr {[$outline yMin] - $gap - [$box getDY]}]}
         north {lset location 1 [expr {[$outline yMax] + $gap}]}
-        west  {lset location 0 [expr {[$outline xMin] - $gap - [$box getDX]}]}
-        east  {lset location 0 [expr {[$outline xMax] + $gap}]}
       }
       $inst setLocation {*}$location
       incr moved
