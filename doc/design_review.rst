@@ -186,3 +186,112 @@ each has a directed test that runs on the design as it stands.
        sheet, scored but not labeled and counted in ``sheets_unlabeled`` of
        the next summary.
      - Bench run ``backpressure``; labeler unit test ``sheet_unlabeled``
+
+4 Findings of the full sign-off run
+===================================
+
+The first whole ``make signoff`` (``runs/full_signoff.rst``) left the
+classes below open. The table gives each cause as found, the fix and the
+run that judges it (``runs/closure.rst``). A class that stays open is in
+``signoff/pending`` with its best figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Setup at ss missed by 0.693 ns on 25 endpoints, all in the
+       labeler's flush loop, a decode of the registered label, a mask and
+       a 256-bit search in one cycle.
+     - high
+     - The pending set is registered with the found label cleared, by a
+       two-level prefix search, cycle for cycle the same at the ports.
+     - Closure run, sections 4 and 7; ``tests/formal/labeler_flush``;
+       bench run ``flush``
+   * - C2
+     - Global routing overflowed 45 to 53 times, every overflow in the
+       routing cells along the north macros' dout1 pin edge.
+     - high
+     - Both macro rows' top edges 0.5 um above the 6.9 um routing grid.
+     - Closure run, section 6 (no overflow)
+   * - C3
+     - 280 antenna nets after routing, and the antenna round stopped with
+       DRT-0352.
+     - high
+     - Antenna repair at global route with a 30% margin, on a route with
+       no overflow.
+     - Closure run, sections 6 and 7
+   * - C4
+     - 369 slew and 14 capacitance pins over their limits at ss, one an
+       SRAM output routed 343.7 um round overflowing cells.
+     - high
+     - Capture registers held in regions at their pins, 20% slew and
+       capacitance margins from the measured wire detour, SRAM inputs held
+       to 0.5 ns.
+     - Closure run, section 7
+   * - C5
+     - clk_px register skew 1.051 ns at ss and insertion 4.667 ns, the
+       tolerance gate's registers on a tree of their own 0.45 ns late, one
+       register on a trunk buffer.
+     - high
+     - Clock gates moved onto the register tree, registers on trunk nets
+       moved to leaves.
+     - Closure run, section 5
+   * - C6
+     - RC correlation: 88 of 500 paths outside the bounds, mostly nets
+       routed round macros and the labeler's loop.
+     - medium
+     - The overflow and the loop that caused the detours are removed.
+     - Closure run, section 7
+   * - C7
+     - The post-route repair routes every net again, which lost its setup
+       gains, where the plan asks for an incremental ECO.
+     - medium
+     - Not yet changed.
+     - Open
+   * - C8
+     - The trunk's twin leaf nets bore their buffers' names, so the base
+       netlist could not be read back.
+     - medium
+     - The twin nets are named ``clknet_twin_*``.
+     - Closure run, equivalence and gate-level simulation
+   * - C9
+     - The clock and RC-correlation faults could not be shown while those
+       checks failed on the design.
+     - medium
+     - Follows C5 and C6.
+     - Closure run, section 7
+
+5 Verification gaps
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Under back-pressure the bench accepted any record order and summary
+       count that the model bracketed, because the model ran at its own
+       clk_rec phase.
+     - medium
+     - The model runs at the bench's phase with rec_tready registered each
+       clk_rec edge and exact waits, and the bench checks every record
+       beat against one value (interface, section 9).
+     - All bench runs; ``capacity`` fails at another phase
+   * - V2
+     - The four surviving mutants rested on a written argument.
+     - low
+     - Formal miters against the mutated modules: mutants 28, 92 and 104
+       are proven equivalent at the ports; 100 is undecided, proven only
+       under the labeler's label order as an unproven input rule.
+     - ``tests/formal/mutants.py``; ``runs/mutant_survivors.rst``

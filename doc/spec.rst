@@ -356,6 +356,11 @@ Run              Covers
 ``limits``       Large blob, severity sum encoding, long run overlaps, runs
                  over the row limit (finding 8)
 ``stream``       Word outcomes, dropped words, thresholds
+``colours``      Random colours and scan offsets, greys with undefined hue,
+                 random table nodes up to delta E saturation
+``flush``        Back-to-back sheets, each ending with 256 labels in use, so
+                 the next sheet's first runs reach the labeler during the
+                 flush, also with records held back by ``rec_tready``
 ================ ===========================================================
 
 11 RTL freeze

@@ -164,9 +164,19 @@ is a figure the run did not produce.
      - -6.2
      - +0.115
      - 45
-     - DRC_ROW
+     - 0 (deck)
      - 99,198
      - full_signoff
+   * - Closure run (flush loop, macro edge, regions, margins, gate branches)
+     - 9df99f0
+     - Every stage, post-route repair with a whole new route, GDS, sign-off
+     - -2.112
+     - -28.2
+     - +0.131
+     - 0
+     - 0 (deck)
+     - 99,887
+     - closure
    * - Clock tree trials
      - e0afd72
      - Clock tree, trial global route

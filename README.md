@@ -8,33 +8,33 @@ three-beat AXI4-Stream records. It is one flat block on sky130hd with eight
 kit SRAM macros: the pixel path and labeler on `clk_px` at 80 MHz, records
 on `clk_rec` at 50 MHz.
 
-The design is not signed off. `make signoff` has run every stage from an
-empty build folder (`runs/full_signoff.rst`): synthesis to GDS with the
-third pass's settings (RTL of commit e0afd72), the post-route repair
-(variant `eco`), then `signoff run` on the repaired block beside the
-project's own checks. It took four invocations: the first two stopped in
-the repair and the third in sign-off, each was mended in the flow scripts,
-and each later one reused the stages whose inputs had not changed. The
-last ran at commit 12ca239, whose scripts built every result it judged.
-Sign-off's verdict was SIGNOFF FAIL: 23 checks passed, among them LVS,
+The design is not signed off. The latest whole run is the closure run
+(`runs/closure.rst`): one `make signoff` with the labeler's flush loop
+restructured (RTL commit 9df99f0), the north macro row's pin edge on the
+routing grid, the read data capture registers held at their pins, 20% slew
+and capacitance margins, antenna repair at global route and the clock
+gates moved onto the register tree. Every result that sign-off judged was
+built by the scripts of commit c4f9175 (the clock tree step by those of
+795f7e3, the same for that step). Sign-off's verdict was SIGNOFF OPEN (not
+signed off): 25 checks passed, among them DRC (236 rules, no marker), LVS,
 equivalence, routing, IR drop, power, crossings, gate-level simulation,
-bench, coverage and mutants; antenna, slack, clocks, electrical and faults
-stayed open as listed; and drc and goals failed only on their rows of the
-pending list, which no longer failed (the DRC deck's 236 rules gave no
-marker, and the three goals were met). Those two rows are now removed,
-and drc, run again alone against the new list, passed. The routed block misses setup at ss by 0.693 ns on 25
-endpoints, has 369 slew and 14 capacitance pins over their limits at ss,
-280 antenna nets, 12 clock pins over the 150 ps clock slew at tt, and
-`clk_px` register skew of 1.051 ns at ss against 0.30. These figures come
-from that run and stand at the commit that carries this README; every miss
-is in `signoff/pending`.
+bench, coverage, mutants and goals; antenna, slack, clocks, electrical and
+faults stayed open. Global routing found no overflow, where the first full
+run had 45 to 53, detailed routing ended with no violation, antennas fell
+from 280 nets to 13 and `clk_px` register skew at ss from 1.051 to 0.634
+ns. Setup at ss got worse, -2.112 ns on 53 endpoints against -0.693 ns:
+the labeler no longer fails, but the global router laid the nets of the
+delta E unit round busy cells (the global-route stage reads -4.412 ns
+against -0.313 ns at the tree step), and with them came 292 slew and 11
+capacitance pins over their limits at ss. These figures come from that
+run; every miss is in `signoff/pending`. The commits after c4f9175 (listed
+under Status) have not yet run in a whole run.
 
 ![Routed DSU](runs/images/routed.png)
 
-GDS of the repaired block from the end-to-end run, drawn by
+GDS of the repaired block from the closure run, drawn by
 `scripts/routed_image.py`: eight SRAM macros in two rows, the logic in the
-middle band at a placement density of 0.45. Global routing left 45
-overflows, and detailed routing ended with no violation.
+middle band at a placement density of 0.45.
 
 ## Targets and measured results
 
@@ -47,21 +47,21 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload`, commit 3abd62d (CI) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.693 ns (25 of 40,914 endpoints, 6.173 ns in all) | end-to-end `make signoff`, `eco` variant |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -2.112 ns (53 of 40,911 endpoints, 28.18 ns in all), all in the delta E unit | closure run, `eco` variant |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | +0.115 ns (ff, shift), +0.388 ns (ff, func) | end-to-end `make signoff`, `eco` variant |
-| Cells | at most 198,000 synthesized (twice the planned 99,000) | 99,198 | end-to-end `make signoff`, synthesis |
-| Die area | at most 6,500,000 um2 | 6,489,128 um2 (die 3,592.55 x 1,806.28 um) | end-to-end `make signoff`, floorplan |
+| Hold | no negative slack | met at every corner in both modes (worst +0.131 ns, ff) | closure run, `eco` variant |
+| Cells | at most 198,000 synthesized (twice the planned 99,000) | 99,887 (16,450 flip-flops) | closure run, synthesis |
+| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um) | closure run, floorplan |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
-| Outline | 2:1, 46% starting utilization | 3,572.36 x 1,784.32 um core, 46% | end-to-end `make signoff`, floorplan |
-| Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI at commit 3abd62d |
-| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: 45 overflows; detailed route: no violation; DRC clean (236 rules); LVS clean | end-to-end `make signoff`, `eco` variant |
-| Antennas | no violation | 280 nets | end-to-end `make signoff`, `eco` variant |
-| Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | end-to-end `make signoff` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; the four survivors are those of `runs/mutant_survivors.rst` | end-to-end `make signoff` |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 1.051 ns and 4.667 ns, macros 4.232 ns; `clk_rec` 0.052 ns | `make checks` in the end-to-end run, `eco` variant |
-| Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.186% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | end-to-end `make signoff`, `eco` variant |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 88 of 500 paths outside the bounds; stage margins pass (routed -0.692 ns) | `make checks` in the end-to-end run, `eco` variant |
+| Outline | 2:1, 46% starting utilization | 3,570.06 x 1,784.32 um core, 46% | closure run, floorplan |
+| Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI on a clean checkout of 624e893 |
+| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation; DRC clean (236 rules); LVS clean | closure run, `eco` variant |
+| Antennas | no violation | 13 nets | closure run, `eco` variant |
+| Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | closure run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | closure run |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.634 ns and 4.368 ns, macros 4.329 ns; `clk_rec` 0.029 ns | `make checks` in the closure run, `eco` variant |
+| Static IR drop | at most 3% per rail | VSS 0.247%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | closure run, `eco` variant |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 127 of 500 paths outside the bounds; stage margins pass (routed -2.112 ns) | `make checks` in the closure run, `eco` variant |
 
 ## RTL freeze
 
@@ -73,60 +73,66 @@ From the freeze on, every RTL change names the report, review finding or
 failing test that calls for it, in its commit and in the run record that
 follows it (specification, section 11).
 
-One change has followed: commit e0afd72 moves the labeler's group select
-into the first lookup stage, called for by the first pass's worst path
-(`runs/first_pass.rst`). With it the netlist has 99,198 cells (16,451
-flip-flops), and the core is 3,572.36 x 1,784.32 um.
+Two changes have followed. Commit e0afd72 moves the labeler's group
+select into the first lookup stage, called for by the first pass's worst
+path (`runs/first_pass.rst`). Commit 9df99f0 registers the labeler's flush
+set with the found label already cleared, called for by the full sign-off
+run, whose 25 failing endpoints were all that loop
+(`runs/full_signoff.rst`); it is proven cycle-equivalent at the ports
+(`tests/formal/labeler_flush`). With both the netlist has 99,887 cells
+(16,450 flip-flops), and the core is 3,570.06 x 1,784.32 um.
 
 ## Status
 
 Closed: the specification, interface and review table; the bit-accurate
-reference model; the whole RTL at full size with all eight macros; the
-self-checking testbench (ten runs) with coverage and mutants above their
-bars; the unit tests; constraints for the modes `func` and `shift`; the
-technology set-up with its view checks; synthesis, floorplan, power grid,
-scan insertion and stitching of eight chains, placement, the clock trees
-with the inverter trunk, global and detailed routing, fill and GDS; the
-post-route repair, which now routes the whole block again after timing
-repair; one `make signoff` from an empty build, end to end; the project's
-own check scripts (scan shift through every chain, four-state reset runs
-on RTL and final netlist, clock report, RC correlation, stage margins),
-each run on that run's repaired block; and CI, which passed on a clean
-checkout of commit 83acede.
+reference model, now exact under back-pressure, so that the testbench
+checks every record beat against one value; the whole RTL at full size
+with all eight macros; the self-checking testbench (eleven runs) with
+coverage and mutants above their bars, and formal proofs for three of the
+four surviving mutants; the unit tests; constraints for the modes `func`
+and `shift`; the technology set-up with its view checks; synthesis,
+floorplan, power grid, scan insertion and stitching of eight chains,
+placement, the clock trees, global and detailed routing with no overflow
+and no violation, fill and GDS; the post-route repair; the hand-off views
+(`make handoff`, run after sign-off by `make signoff`, each view read back
+once); the integration notes; the project's own check scripts; and CI,
+which passed on a clean checkout of commit 624e893 (609 s).
 
-Open, each listed in `signoff/pending` with its figure:
-- Setup at ss: -0.693 ns on 25 of 40,914 endpoints, all in the labeler's
-  flush and compare label loop (`u_labeler/flush_label[3]` to
-  `flush_label[1]`). The repair's own estimate read -0.378 ns before the
-  block was routed again, so its gain does not survive routing.
-- Slew and capacitance: 369 pins over the 1 ns transition at ss (worst
-  2.499 ns in the labeler), 14 over capacitance, among them an SRAM output
-  (`u_table_scan_0` `dout1[6]`, 65.89 fF against 27.56 fF).
-- Antennas: 280 nets. The repair's antenna round stopped with DRT-0352
-  (congested guides) after `repair_antennas`, and the route saved before
-  it stands. The cause has not been found.
-- Clock: `clk_px` register skew at ss 1.051 ns against 0.30 ns, insertion
-  4.667 ns against 4.0 ns, macro insertion 4.232 ns; 12 clock pins over the
-  150 ps clock slew at tt. 95% of the registers arrive within 3.8 to
-  4.2 ns; the latest 320 (4.666 ns) sit behind the `sdlclkp_1` clock gate
-  of `u_tolerance`, and the earliest is one register clocked straight from
-  a trunk buffer (`runs/full_signoff.rst`, section 6).
-- RC correlation fails: 88 of 500 paths outside the bounds (81 on wire
-  capacitance, worst 41.0%; 59 on delay, worst 19.8%).
+Open, each listed in `signoff/pending` with its figure from the closure
+run:
+- Setup at ss: -2.112 ns on 53 endpoints, all in the delta E unit (CORDIC,
+  sine and weighting tables). The tree step read -0.313 ns and the global
+  route's own parasitics -4.412 ns, so the long nets come from global
+  routing, which routed round busy cells rather than overflow. The cause
+  has been read from the stage-margin table and the lengths of a few nets,
+  not yet from a congestion map of that area. The tolerance unit's stage
+  37 (-0.313 ns at the tree step, about 11 ns of logic) needs restructuring
+  as well.
+- Slew and capacitance: 292 pins over 1 ns at ss (worst 4.461 ns,
+  `u_de2000/u_tw`), 11 over capacitance, on the same nets.
+- Antennas: 13 nets. The repair's whole reroute repaired none on its
+  global route; commit 0c33ce7 does, not yet run.
+- Clock: `clk_px` register skew 0.634 ns at ss against 0.30, insertion
+  4.368 ns against 4.0, macro insertion 4.329 ns; 24 clock pins over
+  150 ps at tt. The gated registers no longer lead the spread; the ungated
+  tree itself spreads 3.74 to 4.1 ns at the tree step.
+- RC correlation: 127 of 500 paths outside the bounds.
 - The clock and RC-correlation faults can only be shown once those checks
   pass on the design.
-- The clock trunk names each twin leaf buffer's net after the buffer, which
-  the written Verilog can't hold (Yosys: "Cannot add cell"). The repair's
-  fill session renames such nets, so the repaired block is read; the base
-  variant's netlist still has the clash.
-- The labeler model is exact only while the record FIFO never looks full.
-  Under back-pressure the bench accepts the outcomes the model brackets.
+- The post-route repair routes every net again, where an incremental ECO
+  is planned, and its setup gains did not survive routing (-0.196 ns
+  before, -2.112 ns after).
+- Mutant 100 is undecided: its proof holds only under the labeler's label
+  order, which is not proven.
+- Not yet in a whole run: commit c4f9175 (late shared gate buffers move up
+  a level), 0c33ce7 (antenna repair on the repair's global route), cff0dc9
+  (read data regions only in the strips).
 - `make signoff` from an empty build needs about 3 h 15 min on this
-  machine (base stages 1 h 25 min; repair, fill, final report and GDS
-  about 50 min; sign-off 60 min, of which DRC 36 min), besides the three
-  attempts that stopped (`runs/full_signoff.rst`).
-- `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`, so make
-  starts the flow and sign-off for real.
+  machine. `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`,
+  so make starts the flow and sign-off for real.
+- An RTL file saved in the checkout while the flow runs makes the next
+  flow step synthesize again; the closure run went on in a separate
+  checkout of its commit for that reason (`runs/closure.rst`, section 1).
 
 ## Build and test
 
