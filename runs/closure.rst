@@ -236,7 +236,10 @@ DRC ran 236 KLayout rules with no marker, LVS and the RTL equivalence
 passed, hold held at every corner (worst +0.131 ns at ff), and static IR
 drop was 0.247% on VSS and 0.185% on VDD (an estimate, since the SRAMs'
 power rests on their typical view). ``make signoff`` then built the
-hand-off views from the same database (HANDOFF_RESULT).
+hand-off views from the same database and read each back: 12 views, 11 read-backs passed, the ss view's worst
+setup -2.112 ns as sign-off's, ``clk_px`` insertion in the ss model 3.283
+to 3.887 ns. The integration notes still give the first full run's
+figures.
 
 The worst paths at ss are in the delta E unit: the CORDIC of the second
 front (``mirror_delay`` to ``accumulate[3].hue_register``, -2.112 ns), the
