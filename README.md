@@ -152,6 +152,7 @@ the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` in
 | `make finish` | The whole flow to the final database and GDS |
 | `make eco` | `make finish`, then the post-route repair of the finished database, with its final report and GDS in the flow variant `eco` |
 | `make signoff` | `make eco`, then `signoff run signoff/dsu.toml --record` on the `eco` variant beside the project's own checks |
+| `make handoff` | Hand-off views of the repaired block (GDS, abstract LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC per mode) in `build/handoff`, each read back once, with a manifest; run by `make signoff` after sign-off |
 | `make checks` | The project's own checks: scan shift through every chain, four-state reset runs on RTL and final netlist, clock skew and insertion delay, RC correlation, stage margins |
 | `python3 tests/cases/gen_cases.py` | Regenerates the bench's case files from the reference model |
 | `python3 tests/unit/<unit>/run*.py` | Unit tests against the model |
