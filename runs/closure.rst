@@ -265,6 +265,13 @@ Stage margins         PASS      every stage less its margin at or below -2.112 n
 8 Not run or not checked
 ========================
 
+An RTL change of the tolerance unit's stage 37 (the product of tolerance
+and gain registered a stage early, proven equivalent by k-induction) was
+tried and not taken: synthesized alone at ss without wires, stage 37 came
+to 11.50 ns against 11.26 ns, because the subtract stays a second adder
+behind the multiplier, and stage 35 to 36 grew to 11.90 ns, 0.10 ns over
+the period. A real gain needs the table select taken off that path.
+
 The commits after c4f9175 that change the flow (gate buffers moved up a
 level, antenna repair on the repair's global route, read data regions only
 in the strips) have not run in a whole run. The cause of the global router's detours in the delta E unit is
