@@ -538,17 +538,21 @@ margin is above the routed and extracted slack of the same run.
 Stage      Database        Parasitics       Clocks       Margin
 ========== =============== ================ ============ ===========
 synthesis  ``1_synth.odb`` None             Ideal        0.00 ns
-placement  ``3_place.odb`` Placement        Ideal        3.90 ns
-clock      ``4_cts.odb``   Placement        Propagated   3.35 ns
-route      ``5_1_grt.odb`` Global routing   Propagated   0.40 ns
+placement  ``3_place.odb`` Placement        Ideal        1.10 ns
+clock      ``4_cts.odb``   Placement        Propagated   1.80 ns
+route      ``5_1_grt.odb`` Global routing   Propagated   0.00 ns
 ========== =============== ================ ============ ===========
 
-Each margin is the stage's optimism on the integration run of the placed
-block with stand-in delta E and record units, routed without timing repair
-after global routing, whose routed slack was -4.673 ns. The placement
-slack there was -0.777 ns, which gives 3.896 ns, rounded up to 50 ps, and
-the clock tree and global route give 3.302 and 0.361 ns in the same way.
-Synthesis is pessimistic through its unbuffered fanout and has no margin.
+Each margin is the stage's optimism on the closure run (scripts of commit
+c4f9175, post-route repair variant), whose routed and extracted slack was
+-2.112 ns. The placement slack there was -1.053 ns, which gives 1.059 ns,
+rounded up to 50 ps, and the clock tree gives 1.799 ns in the same way.
+The global route read -4.412 ns, below the routed slack, since the post-
+route repair routes its detoured nets again, and has no margin; nor has
+synthesis, which is pessimistic through its unbuffered fanout. The first
+margins (3.90, 3.35 and 0.40 ns) came from the integration run of the
+placed block with stand-in delta E and record units, routed slack
+-4.673 ns.
 The check on the first whole ``make signoff`` (third pass, ``eco``
 variant, routed slack -0.692 ns) is given below.
 
@@ -711,8 +715,8 @@ RC calibration               Routed signal length by layer and the median  Secon
                              block, then ``rc-correlation`` on that block
 Slew and capacitance margins The 95th percentile of extracted over         Third pass routed, 1.21
                              estimated wire capacitance on the same paths
-Margin table                 Each stage's slack less the routed slack of   Integration run, 3.90,
-                             one whole run, rounded up to 50 ps            3.35 and 0.40 ns
+Margin table                 Each stage's slack less the routed slack of   Closure run, 1.10,
+                             one whole run, rounded up to 50 ps            1.80 and 0.00 ns
 Clock gate handling          Register skew and insertion delay at the      Third pass placed, skew
                              clock tree step, since the gate move and the  0.995 to 0.465 ns
                              early-gate buffers were judged on the DSU's
