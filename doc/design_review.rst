@@ -252,8 +252,9 @@ run that judges it (``runs/closure.rst``). A class that stays open is in
      - The post-route repair routes every net again, which lost its setup
        gains, where the plan asks for an incremental ECO.
      - medium
-     - Not yet changed.
-     - Open
+     - Not yet changed. A trial of incremental routing stopped on a pin
+       without access of an untouched net.
+     - Open; release run, section 7
    * - C8
      - The trunk's twin leaf nets bore their buffers' names, so the base
        netlist could not be read back.
@@ -295,3 +296,53 @@ run that judges it (``runs/closure.rst``). A class that stays open is in
        are proven equivalent at the ports; 100 is undecided, proven only
        under the labeler's label order as an unproven input rule.
      - ``tests/formal/mutants.py``; ``runs/mutant_survivors.rst``
+
+6 Findings of the closure and release runs
+==========================================
+
+The closure run (``runs/closure.rst``) and the release run
+(``runs/release.rst``) left or found the classes below. A class that
+stays open is in ``signoff/pending`` with its best figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 13 antenna nets after the post-route repair, whose whole reroute
+       repaired no antenna on its global route.
+     - high
+     - Antenna repair on the repair's own global route.
+     - Release run, section 3 (no antenna violation)
+   * - R2
+     - Setup at ss -2.112 ns in the closure run and -0.758 ns in the
+       release run; the global router lays the delta E unit's nets round
+       its table cells, where routing demand is 2 to 3.4 times the
+       block's mean.
+     - high
+     - Spreading the unit with partial placement blockages; the flow's
+       keep-out step empties such blockages, so the trial gave no result.
+     - Open; release run, sections 4 and 7
+   * - R3
+     - The labeler's flush registers and the tolerance unit's stage 37
+       fail setup by up to 0.339 and 0.758 ns in the release run.
+     - high
+     - Not yet changed; a stage 37 restructure was tried and not taken.
+     - Open; closure run, section 8
+   * - R4
+     - One DRC marker (ct.2, mcon spacing) inside a scan flip-flop of the
+       configuration registers, not seen by the router's check.
+     - high
+     - Not yet found.
+     - Open; release run, section 3
+   * - R5
+     - clk_px register skew 0.639 ns at ss; the gate buffer moved up a
+       level did not reduce it, since the spread is the ungated tree's.
+     - medium
+     - Not yet changed.
+     - Open; release run, section 5

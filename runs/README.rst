@@ -177,6 +177,16 @@ is a figure the run did not produce.
      - 0 (deck)
      - 99,887
      - closure
+   * - Release run (clean checkout of b60c75b)
+     - 9df99f0
+     - Every stage, post-route repair with a whole new route, GDS, sign-off, hand-off
+     - -0.758
+     - -9.3
+     - +0.138
+     - 0
+     - 1 (deck)
+     - 99,887
+     - release
    * - Clock tree trials
      - e0afd72
      - Clock tree, trial global route
@@ -244,6 +254,7 @@ detailed router's own violation count at the end of the last route. The
 third pass gives the repair's extraction of its routed block before
 repair (ss, ff), with its global-route overflow and the router's count. The first whole ``make signoff`` gives sign-off's own figures of the
 repaired block (setup at ss, hold at ff in shift mode), its global-route
-overflow and sign-off's DRC count. The clock tree trials give the committed tree step's slack after its own
+overflow and sign-off's DRC count, and so do the closure and release
+runs. The clock tree trials give the committed tree step's slack after its own
 repair, on the placement estimate with the tree built. So do the clock trunk
 trials, for trial c2.

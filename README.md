@@ -8,31 +8,28 @@ three-beat AXI4-Stream records. It is one flat block on sky130hd with eight
 kit SRAM macros: the pixel path and labeler on `clk_px` at 80 MHz, records
 on `clk_rec` at 50 MHz.
 
-The design is not signed off. The latest whole run is the closure run
-(`runs/closure.rst`): one `make signoff` with the labeler's flush loop
-restructured (RTL commit 9df99f0), the north macro row's pin edge on the
-routing grid, the read data capture registers held at their pins, 20% slew
-and capacitance margins, antenna repair at global route and the clock
-gates moved onto the register tree. Every result that sign-off judged was
-built by the scripts of commit c4f9175 (the clock tree step by those of
-795f7e3, the same for that step). Sign-off's verdict was SIGNOFF OPEN (not
-signed off): 25 checks passed, among them DRC (236 rules, no marker), LVS,
-equivalence, routing, IR drop, power, crossings, gate-level simulation,
-bench, coverage, mutants and goals; antenna, slack, clocks, electrical and
-faults stayed open. Global routing found no overflow, where the first full
-run had 45 to 53, detailed routing ended with no violation, antennas fell
-from 280 nets to 13 and `clk_px` register skew at ss from 1.051 to 0.634
-ns. Setup at ss got worse, -2.112 ns on 53 endpoints against -0.693 ns:
-the labeler no longer fails, but the global router laid the nets of the
-delta E unit round busy cells (the global-route stage reads -4.412 ns
-against -0.313 ns at the tree step), and with them came 292 slew and 11
-capacitance pins over their limits at ss. These figures come from that
-run; every miss is in `signoff/pending`. The commits after c4f9175 (listed
-under Status) have not yet run in a whole run.
+The design is not signed off. Release 1.0 rests on the release run
+(`runs/release.rst`): one `make signoff` in one invocation from a clean
+checkout of commit b60c75b into an empty build folder, which built every
+stage, the post-route repair, sign-off, the project's own checks and the
+hand-off views in 4 h 02 min. The tag `v1.0` is the commit that adds this
+run's figures, pending list and record to b60c75b; its RTL, flow and
+scripts are those of b60c75b. Sign-off's verdict was SIGNOFF FAIL (not
+signed off): 24 checks passed, among them LVS, equivalence, routing, IR
+drop, power, crossings, gate-level simulation, bench, coverage, mutants
+and goals. Antenna failed only because its pending row had gone stale (no
+net breaks an antenna rule, 13 nets in the closure run), and DRC failed on
+one mcon spacing marker (ct.2) whose cause is not yet known. Setup at ss
+misses by 0.758 ns on 39 endpoints (-2.112 ns in the closure run), led by
+the tolerance unit's stage 37 and the labeler's flush registers; slew,
+capacitance, clock slew at tt, the clock report, RC correlation and two
+planted faults stay open. Global routing found no overflow, detailed
+routing no violation. These figures come from that run; every miss is in
+`signoff/pending`.
 
 ![Routed DSU](runs/images/routed.png)
 
-GDS of the repaired block from the closure run, drawn by
+GDS of the repaired block from the release run, drawn by
 `scripts/routed_image.py`: eight SRAM macros in two rows, the logic in the
 middle band at a placement density of 0.45.
 
@@ -47,21 +44,21 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload`, commit 3abd62d (CI) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -2.112 ns (53 of 40,911 endpoints, 28.18 ns in all), all in the delta E unit | closure run, `eco` variant |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.758 ns (39 of 40,911 endpoints, 9.27 ns in all): tolerance stage 37, the labeler's flush registers, the delta E unit and the blob store | release run, `eco` variant |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | met at every corner in both modes (worst +0.131 ns, ff) | closure run, `eco` variant |
-| Cells | at most 198,000 synthesized (twice the planned 99,000) | 99,887 (16,450 flip-flops) | closure run, synthesis |
-| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um) | closure run, floorplan |
+| Hold | no negative slack | met at every corner in both modes (worst +0.138 ns) | release run, `eco` variant |
+| Cells | at most 198,000 synthesized (twice the planned 99,000) | 99,887 (16,450 flip-flops) | release run, synthesis |
+| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um) | release run, floorplan |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
-| Outline | 2:1, 46% starting utilization | 3,570.06 x 1,784.32 um core, 46% | closure run, floorplan |
+| Outline | 2:1, 46% starting utilization | 3,570.06 x 1,784.32 um core, 46% | release run, floorplan |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI on a clean checkout of 624e893 |
-| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation; DRC clean (236 rules); LVS clean | closure run, `eco` variant |
-| Antennas | no violation | 13 nets | closure run, `eco` variant |
-| Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | closure run |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | closure run |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.634 ns and 4.368 ns, macros 4.329 ns; `clk_rec` 0.029 ns | `make checks` in the closure run, `eco` variant |
-| Static IR drop | at most 3% per rail | VSS 0.247%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | closure run, `eco` variant |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 127 of 500 paths outside the bounds; stage margins pass (routed -2.112 ns) | `make checks` in the closure run, `eco` variant |
+| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation; DRC one ct.2 (mcon spacing) marker, cause not yet known; LVS clean | release run, `eco` variant |
+| Antennas | no violation | none | release run, `eco` variant |
+| Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | release run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | release run |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.639 ns and 4.373 ns, macros 4.379 ns; `clk_rec` 0.029 ns | `make checks` in the release run, `eco` variant |
+| Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | release run, `eco` variant |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 91 of 500 paths outside the bounds; stage margins pass (routed -0.758 ns) | `make checks` in the release run, `eco` variant |
 
 ## RTL freeze
 
@@ -93,42 +90,48 @@ four surviving mutants; the unit tests; constraints for the modes `func`
 and `shift`; the technology set-up with its view checks; synthesis,
 floorplan, power grid, scan insertion and stitching of eight chains,
 placement, the clock trees, global and detailed routing with no overflow
-and no violation, fill and GDS; the post-route repair; the hand-off views
-(`make handoff`, run after sign-off by `make signoff`, each view read back
-once); the integration notes; the project's own check scripts; and CI,
-which passed on a clean checkout of commit 624e893 (609 s).
+and no violation, antenna repair with no violation left, fill and GDS;
+the post-route repair; the hand-off views (`make handoff`, run after
+sign-off by `make signoff`, each view read back once); the integration
+notes; the project's own check scripts; and CI, which passed on a clean
+checkout of commit b60c75b (667 s).
 
-Open, each listed in `signoff/pending` with its figure from the closure
+Open, each listed in `signoff/pending` with its figure from the release
 run:
-- Setup at ss: -2.112 ns on 53 endpoints, all in the delta E unit (CORDIC,
-  sine and weighting tables). The tree step read -0.313 ns and the global
-  route's own parasitics -4.412 ns, so the long nets come from global
-  routing, which routed round busy cells rather than overflow. The cause
-  has been read from the stage-margin table and the lengths of a few nets,
-  not yet from a congestion map of that area. The tolerance unit's stage
-  37 (-0.313 ns at the tree step, about 11 ns of logic) needs restructuring
-  as well.
-- Slew and capacitance: 292 pins over 1 ns at ss (worst 4.461 ns,
-  `u_de2000/u_tw`), 11 over capacitance, on the same nets.
-- Antennas: 13 nets. The repair's whole reroute repaired none on its
-  global route; commit 0c33ce7 does, not yet run.
-- Clock: `clk_px` register skew 0.634 ns at ss against 0.30, insertion
-  4.368 ns against 4.0, macro insertion 4.329 ns; 24 clock pins over
-  150 ps at tt. The gated registers no longer lead the spread; the ungated
-  tree itself spreads 3.74 to 4.1 ns at the tree step.
-- RC correlation: 127 of 500 paths outside the bounds.
+- Setup at ss: -0.758 ns on 39 endpoints. Of the 38 failing paths among
+  the 500 worst, 17 are the labeler's flush registers (up to -0.339 ns),
+  8 the tolerance unit's stage 37 (about 11 ns of logic, the worst), 8 in
+  the delta E unit and 5 in the blob store. The global-route stage reads
+  -2.017 ns against -0.872 ns at the tree step: the global router lays
+  the delta E unit's nets round its table cells, where routing demand is
+  2 to 3.4 times the block's mean at 0.385 cell utilization
+  (`runs/release.rst`, section 7). A stage 37 restructure was tried and
+  not taken (`runs/closure.rst`, section 8).
+- Slew and capacitance: 360 pins over 1 ns at ss (worst 3.173 ns,
+  `u_de2000/u_sc`), 8 over capacitance.
+- DRC: one ct.2 (mcon spacing) marker inside
+  `u_config/tolerance_shadow[176]`, not seen by the router's own check;
+  its shapes have not yet been read.
+- Clock: `clk_px` register skew 0.639 ns at ss against 0.30, insertion
+  4.373 ns against 4.0, macro insertion 4.379 ns; 10 clock pins over
+  150 ps at tt. The ungated tree itself spreads 3.73 to 4.19 ns at the
+  tree step.
+- RC correlation: 91 of 500 paths outside the bounds, led by the
+  `px_in_data` input wires, the delta E unit's chroma root and the
+  labeler's lookup registers.
 - The clock and RC-correlation faults can only be shown once those checks
   pass on the design.
 - The post-route repair routes every net again, where an incremental ECO
-  is planned, and its setup gains did not survive routing (-0.196 ns
-  before, -2.112 ns after).
+  is planned. An incremental trial on the release run's block stopped on
+  a pin without access (DRT-1231) of an untouched net
+  (`runs/release.rst`, section 7).
+- Spreading the delta E unit by partial placement blockages needs the
+  flow's keep-out step to leave such blockages alone; the trial has not
+  run.
 - Mutant 100 is undecided: its proof holds only under the labeler's label
   order, which is not proven.
-- Not yet in a whole run: commit c4f9175 (late shared gate buffers move up
-  a level), 0c33ce7 (antenna repair on the repair's global route), cff0dc9
-  (read data regions only in the strips).
-- `make signoff` from an empty build needs about 3 h 15 min on this
-  machine. `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`,
+- `make signoff` from an empty build needs about 4 h on this machine
+  (release run). `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`,
   so make starts the flow and sign-off for real.
 - An RTL file saved in the checkout while the flow runs makes the next
   flow step synthesize again; the closure run went on in a separate
