@@ -335,10 +335,11 @@ stays open is in ``signoff/pending`` with its best figure.
      - Not yet changed; a stage 37 restructure was tried and not taken.
      - Open; closure run, section 8
    * - R4
-     - One DRC marker (ct.2, mcon spacing) inside a scan flip-flop of the
-       configuration registers, not seen by the router's check.
+     - One DRC marker (ct.2, mcon spacing): a router mcon on the li1 part
+       of an sdfstp_1 SET_B pin, 0.085 um from the cell's own cut, not
+       seen by the router's check.
      - high
-     - Not yet found.
+     - Not yet made; the pin's met1 offers an access without the cut.
      - Open; release run, section 3
    * - R5
      - clk_px register skew 0.639 ns at ss; the gate buffer moved up a

@@ -91,11 +91,15 @@ rule, and the pending row written for the closure run's 13 nets is now
 stale. The row is removed from the pending list after this run.
 
 The DRC marker is new. It lies inside ``u_config/tolerance_shadow[176]``
-(``sdfstp_1``, at 2179.48 to 2191.90 um by 454.24 to 456.96 um). The
-router's own check found no violation on this route, and sign-off notes
-that it skips some LEF58_ENCLOSURE rules. The marker's shapes have not yet
-been read in the layout, so its cause is not known; it stays in
-``signoff/pending``.
+(``sdfstp_1``, at 2179.48 to 2191.90 um by 454.24 to 456.96 um), on its
+SET_B pin. Read from the checked GDS, the detailed router dropped an mcon
+(2186.375 to 2186.545 um by 455.345 to 455.515 um) onto the pin's li1
+shape to reach its met1 wire, 0.085 um from the cell's own mcon on the
+same pin (2186.12 to 2186.29 um), where ct.2 asks for 0.19 um. Both cuts
+are on the same net, and the router's own check found no violation on
+this route (sign-off notes that it skips some LEF58_ENCLOSURE rules). The
+pin also has met1 shapes, so an access on met1 alone would avoid the cut.
+The fix is not yet made; the marker stays in ``signoff/pending``.
 
 LVS and the RTL equivalence passed, hold held at every corner (worst
 +0.138 ns in sign-off's figures), static IR drop passed and power is
@@ -198,7 +202,7 @@ DRT-1231 was not part of that trial, so its end state is unknown.
 8 Not run or not checked
 ========================
 
-The DRC marker's shapes, the routed lengths of the slew-failing nets in
+The routed lengths of the slew-failing nets in
 ``u_sc`` and the cause of the labeler's flush paths failing again have
 not been read. The spreading trial and the incremental-routing trial
 above are incomplete.

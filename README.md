@@ -19,7 +19,8 @@ signed off): 24 checks passed, among them LVS, equivalence, routing, IR
 drop, power, crossings, gate-level simulation, bench, coverage, mutants
 and goals. Antenna failed only because its pending row had gone stale (no
 net breaks an antenna rule, 13 nets in the closure run), and DRC failed on
-one mcon spacing marker (ct.2) whose cause is not yet known. Setup at ss
+one mcon spacing marker (ct.2), a router via too close to a cell's own
+cut on the same pin. Setup at ss
 misses by 0.758 ns on 39 endpoints (-2.112 ns in the closure run), led by
 the tolerance unit's stage 37 and the labeler's flush registers; slew,
 capacitance, clock slew at tt, the clock report, RC correlation and two
@@ -52,7 +53,7 @@ the SRAMs are estimates.
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
 | Outline | 2:1, 46% starting utilization | 3,570.06 x 1,784.32 um core, 46% | release run, floorplan |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI on a clean checkout of 624e893 |
-| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation; DRC one ct.2 (mcon spacing) marker, cause not yet known; LVS clean | release run, `eco` variant |
+| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation; DRC one ct.2 (mcon spacing) marker, a router via beside a cell's cut; LVS clean | release run, `eco` variant |
 | Antennas | no violation | none | release run, `eco` variant |
 | Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | release run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | release run |
@@ -109,9 +110,10 @@ run:
   not taken (`runs/closure.rst`, section 8).
 - Slew and capacitance: 360 pins over 1 ns at ss (worst 3.173 ns,
   `u_de2000/u_sc`), 8 over capacitance.
-- DRC: one ct.2 (mcon spacing) marker inside
-  `u_config/tolerance_shadow[176]`, not seen by the router's own check;
-  its shapes have not yet been read.
+- DRC: one ct.2 (mcon spacing) marker on the SET_B pin of
+  `u_config/tolerance_shadow[176]`: the detailed router dropped an mcon
+  onto the pin's li1 shape 0.085 um from the cell's own mcon, which its
+  own check did not flag. Not yet fixed.
 - Clock: `clk_px` register skew 0.639 ns at ss against 0.30, insertion
   4.373 ns against 4.0, macro insertion 4.379 ns; 10 clock pins over
   150 ps at tt. The ungated tree itself spreads 3.73 to 4.19 ns at the
