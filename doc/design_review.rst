@@ -252,8 +252,8 @@ run that judges it (``runs/closure.rst``). A class that stays open is in
      - The post-route repair routes every net again, which lost its setup
        gains, where the plan asks for an incremental ECO.
      - medium
-     - Not yet changed. A trial of incremental routing stopped on a pin
-       without access of an untouched net.
+     - Not yet changed. A trial of incremental routing on the release
+       run's block ended with 197 violations, 54 among kept nets only.
      - Open; release run, section 7
    * - C8
      - The trunk's twin leaf nets bore their buffers' names, so the base

@@ -192,17 +192,24 @@ without wires and leaves the guides of routed nets as they were (447 of
 no violation, changing 8 of 447 kept nets. So the shorts beside kept wires
 that the repair's earlier incremental routes gave are not explained by
 new guides for kept nets. The same sequence on this run's routed base
-block (200 delta E cells upsized and legalized around locked cells, 490
-nets unrouted, global route of those nets with no overflow) stopped in the
-first detailed-routing pass with DRT-1231 on
-``u_config/gain_shadow[19]`` RESET_B, a pin of a net that was not
-touched, at 177 violations and 50% of the pass. The repair's retry on
-DRT-1231 was not part of that trial, so its end state is unknown.
+block (200 delta E cells upsized and legalized around locked cells, 477
+nets unrouted, global route of those nets with no overflow) first stopped
+with DRT-1231 on ``u_config/gain_shadow[19]`` RESET_B, a pin of a net that
+was not touched. With that net's wires removed as well, as the repair's
+retry does, the detailed route ran its 64 passes in 7 min 52 s on 4
+threads: 948 violations after the first pass, 522 after the second, and
+197 from the sixth pass on, which no later pass changed
+(119 shorts and 78 spacing violations). Of the 197, 143 involve a rerouted
+net and 54 only kept nets (41 met1 spacing, 9 met1 shorts, 4 li1
+spacing), and 176 kept nets had their wires changed. So incremental
+routing on this block still leaves shorts beside kept wires, as the
+repair's earlier incremental routes did, and their cause is not the guides
+of kept nets. The repair keeps its whole reroute.
 
 8 Not run or not checked
 ========================
 
 The routed lengths of the slew-failing nets in
 ``u_sc`` and the cause of the labeler's flush paths failing again have
-not been read. The spreading trial and the incremental-routing trial
-above are incomplete.
+not been read. The spreading trial above is incomplete, and the
+cause of the incremental route's shorts beside kept wires is not found.

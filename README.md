@@ -124,9 +124,9 @@ run:
 - The clock and RC-correlation faults can only be shown once those checks
   pass on the design.
 - The post-route repair routes every net again, where an incremental ECO
-  is planned. An incremental trial on the release run's block stopped on
-  a pin without access (DRT-1231) of an untouched net
-  (`runs/release.rst`, section 7).
+  is planned. An incremental trial on the release run's block ended with
+  197 violations, 54 of them among kept nets only; the guides of kept
+  nets are not the cause (`runs/release.rst`, section 7).
 - Spreading the delta E unit by partial placement blockages needs the
   flow's keep-out step to leave such blockages alone; the trial has not
   run.
