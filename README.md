@@ -95,7 +95,7 @@ and no violation, antenna repair with no violation left, fill and GDS;
 the post-route repair; the hand-off views (`make handoff`, run after
 sign-off by `make signoff`, each view read back once); the integration
 notes; the project's own check scripts; and CI, which passed on a clean
-checkout of commit b60c75b (667 s).
+checkout of commit e4993a4 (833 s).
 
 Open, each listed in `signoff/pending` with its figure from the release
 run:
