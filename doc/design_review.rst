@@ -332,8 +332,11 @@ stays open is in ``signoff/pending`` with its best figure.
      - The labeler's flush registers and the tolerance unit's stage 37
        fail setup by up to 0.339 and 0.758 ns in the release run.
      - high
-     - Not yet changed; a stage 37 restructure was tried and not taken.
-     - Open; closure run, section 8
+     - The flush search runs on both label sets and the first-cycle flag
+       selects the results. The severity product moves to a stage 38 on
+       the run builder's side, and the score latency stays 38.
+     - Labeler flush proof in ``tests/formal/labeler_flush``, top
+       testbench; routed timing open
    * - R4
      - One DRC marker (ct.2, mcon spacing): a router mcon on the li1 part
        of an sdfstp_1 SET_B pin, 0.085 um from the cell's own cut, not

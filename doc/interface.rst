@@ -157,7 +157,7 @@ the next start-of-sheet word reaches the stage that reads it: the tolerance
 stage for ``TOL`` and the labeler for ``MIN_AREA`` and ``MIN_PEAK``. A sheet
 is therefore judged with every value written before its start-of-sheet word,
 and the last pixels of the previous sheet are still judged with that sheet's
-values. The one exception is a sheet of fewer than 36 words, start and end
+values. The one exception is a sheet of fewer than 37 words, start and end
 included: a write that follows it can reach the shadow copy before the
 sheet's start-of-sheet word reaches the reading stage, and then applies to
 that sheet too.
@@ -329,14 +329,18 @@ Stage    Unit               Register contents in cycle n + k
 3        ``dsu_tetra``      Node data captured beside the macro pins
 4-6      ``dsu_tetra``      Interpolation; stage 6 holds L*, a*, b*
 7-36     ``dsu_de2000``     CIEDE2000; stage 36 holds delta E
-37       ``dsu_tolerance``  Score word, defect flag, severity, markers
+37       ``dsu_tolerance``  Score word, defect flag, tolerance excess and
+                            gain, markers
+38       ``dsu_tolerance``  Severity, defect flag and markers for the run
+                            builder
 38       ``dsu_score_out``  ``score_out_valid`` and ``score_out_data``
 ======== ================== ==================================================
 
 The region tag, the pixel valid bit, the start-of-sheet and end-of-sheet
 markers and the dropped-word pulse decoded in stage 1 travel beside the
-datapath to stage 37, so the run builder and the labeler see every pixel,
-marker and drop in stream order.
+datapath to stage 38, so the run builder and the labeler see every pixel,
+marker and drop in stream order. The run builder takes them one stage
+after the score word, together with the pixel's severity.
 
 Configuration writes of the colour tables drive port 0 of the table macros
 in the same cycle in which a pixel would drive its read address, so a write

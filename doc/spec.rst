@@ -77,11 +77,11 @@ Unit                  Stages   Function
                                interpolation
 ``dsu_de2000``        7-36     CIEDE2000, built from ``dsu_sqrt``,
                                ``dsu_cordic`` (two) and ``dsu_de_terms``
-``dsu_tolerance``     2-37     Sideband delay line, active ``TOL``, tolerance
+``dsu_tolerance``     2-38     Sideband delay line, active ``TOL``, tolerance
                                test, severity, score word
 ``dsu_score_out``     38       East-edge score register
-``dsu_runs``          38       Run builder
-``dsu_labeler``       38-46    Overlap walk, label maps, allocation, merge,
+``dsu_runs``          39       Run builder
+``dsu_labeler``       39-47    Overlap walk, label maps, allocation, merge,
                                retirement, summary
 ``dsu_blob_store``    \-       Record read-modify-write in the record macros
 ``dsu_rec_fifo``      \-       Asynchronous record FIFO, 8 records

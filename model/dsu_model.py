@@ -21,10 +21,11 @@ registers when a start of sheet reaches their stage, and a write that
 follows a short sheet can still reach the shadows before that. With the
 word presented in cycle n:
 
-    table read or configuration write    end of cycle n + 1 (stage 1)
-    TOL lookup and active copy load      cycle n + 35
-    labeler event (stage 37 register)    cycle n + 37
-    score on the score port              cycle n + 38
+    table read or configuration write       end of cycle n + 1 (stage 1)
+    TOL lookup and active copy load         cycle n + 35
+    tolerance test (stage 37 register)      cycle n + 37
+    run builder event (stage 38 register)   cycle n + 38
+    score on the score port                 cycle n + 38
 
 A score therefore enters dsu.scores, and an event reaches the labeler, only
 once enough later words or idle cycles have been fed; a testbench drains
@@ -32,9 +33,9 @@ the model with idle() before it compares.
 
 reset_px() stands for rst_px_n asserted in the cycle after the last word
 or idle cycle fed. Every word still inside the pipeline in that cycle is
-lost: a configuration write fed just before, the last 38 cycles' scores
-and the last 37 cycles' labeler events. The cycles during the reset and
-the release are fed as idle().
+lost: a configuration write fed just before, and the last 38 cycles'
+scores and run builder events. The cycles during the reset and the
+release are fed as idle().
 """
 
 import argparse
@@ -52,7 +53,8 @@ from model.tolerance import judge
 
 SHADOW_STAGE = 1
 TOL_STAGE = 35
-EVENT_STAGE = 37
+TEST_STAGE = 37
+EVENT_STAGE = 38
 LATENCY = 38
 
 ROW_LENGTH = 4096
@@ -179,10 +181,11 @@ class Dsu:
     def _cycle(self, presented):
         at_shadow = self._stage(SHADOW_STAGE)
         at_tol = self._stage(TOL_STAGE)
+        at_test = self._stage(TEST_STAGE)
         at_event = self._stage(EVENT_STAGE)
         at_score = self._stage(LATENCY)
 
-        # score port and stage 37 events, from the registers of this cycle
+        # score port and stage 38 events, from the registers of this cycle
         if at_score is not None and at_score.kind == "pixel":
             self.scores.append((at_score.index, at_score.result[2]))
 
@@ -191,8 +194,6 @@ class Dsu:
         else:
             self._flush_idle()
             if at_event.kind == "pixel":
-                tolerance, gain = at_event.tolerance
-                at_event.result = judge(at_event.delta_e, self.frac_bits, tolerance, gain)
                 self.labeler.pixel(at_event.result[0], at_event.result[1])
             elif at_event.kind == "start":
                 self.labeler.sheet_start(self.min_area, self.min_peak)
@@ -202,6 +203,10 @@ class Dsu:
                 self.labeler.word_dropped()
 
         # register updates at the end of the cycle
+        if at_test is not None and at_test.kind == "pixel":
+            tolerance, gain = at_test.tolerance
+            at_test.result = judge(at_test.delta_e, self.frac_bits, tolerance, gain)
+
         if at_tol is not None:
             if at_tol.kind == "pixel":
                 at_tol.tolerance = self.tol_active[at_tol.fields.region]

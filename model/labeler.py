@@ -17,7 +17,7 @@
     lab.records          # [(beat0, beat1, beat2, user)] in port order
 
 Each call except idle(n) is one clk_px cycle in which the event stands in
-the stage-37 registers. Every clk_px register of the three units is
+the stage-38 registers. Every clk_px register of the three units is
 modelled at the cycle it changes, so label numbers, label reuse, record
 order and every count are exact at the model's clock phase, whether or not
 the record FIFO fills.
@@ -721,7 +721,7 @@ class Labeler:
         if len(self.queue) > ITEM_QUEUE:
             raise RuntimeError("labeler item queue overflow")
 
-        # run builder on the stage-37 event
+        # run builder on the stage-38 event
         self.runs_out = self._run_builder(event)
 
         # free map and next label

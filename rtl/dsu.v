@@ -303,13 +303,14 @@ module dsu #(
     .delta_e  (delta_e)
   );
 
+  wire         score_valid;
+  wire [15:0]  score;
   wire         pixel_valid;
   wire         sheet_start;
   wire         sheet_end;
   wire         word_dropped;
   wire         defect;
   wire [7:0]   severity;
-  wire [15:0]  score;
 
   dsu_tolerance #(
     .DE_FRAC_BITS (DE_FRAC_BITS)
@@ -325,19 +326,20 @@ module dsu #(
     .tolerance_shadow     (tolerance_shadow),
     .gain_shadow          (gain_shadow),
     .delta_e              (delta_e),
+    .score_valid          (score_valid),
+    .score                (score),
     .pixel_valid          (pixel_valid),
     .sheet_start          (sheet_start),
     .sheet_end            (sheet_end),
     .word_dropped         (word_dropped),
     .defect               (defect),
-    .severity             (severity),
-    .score                (score)
+    .severity             (severity)
   );
 
   dsu_score_out u_score_out (
     .clk             (clk_px),
     .rst_n           (px_reset_n),
-    .score_valid     (pixel_valid),
+    .score_valid     (score_valid),
     .score_data      (score),
     .score_out_valid (score_out_valid),
     .score_out_data  (score_out_data)

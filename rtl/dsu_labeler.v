@@ -1010,13 +1010,22 @@ module dsu_labeler (
   // End-of-sheet flush: the first cycle takes the labels in use, then
   // each cycle checks one of them in label order. The label found is
   // cleared from the scan before flush_pending takes it, which keeps a
-  // decode of the registered flush_label out of the search loop.
-  wire        flush_step   = is_sheet & ~flush_setup;
-  wire [255:0] flush_scan  = flush_setup ? ~free_map : flush_pending;
-  wire [8:0]  flush_next   = lowest_set(flush_scan);
-  wire [255:0] flush_rest  = without_lowest(flush_scan);
-  wire        flush_check  = flush_step & flush_any;
-  wire        flush_last   = flush_step & (~flush_any | ~flush_more);
+  // decode of the registered flush_label out of the search loop. Both
+  // sets are searched side by side and flush_setup selects the results,
+  // which keeps its 256 loads off the head of the search.
+  wire        flush_step    = is_sheet & ~flush_setup;
+  wire [255:0] used_labels  = ~free_map;
+  wire [8:0]  used_next     = lowest_set(used_labels);
+  wire [255:0] used_rest    = without_lowest(used_labels);
+  wire        used_more     = more_than_one(used_labels);
+  wire [8:0]  pending_next  = lowest_set(flush_pending);
+  wire [255:0] pending_rest = without_lowest(flush_pending);
+  wire        pending_more  = more_than_one(flush_pending);
+  wire [8:0]  flush_next    = flush_setup ? used_next : pending_next;
+  wire [255:0] flush_rest   = flush_setup ? used_rest : pending_rest;
+  wire        flush_several = flush_setup ? used_more : pending_more;
+  wire        flush_check   = flush_step & flush_any;
+  wire        flush_last    = flush_step & (~flush_any | ~flush_more);
   assign flush_finishing  = flush_last;
   assign flush_clear      = flush_last;
   assign row_copy         = is_row;
@@ -1096,7 +1105,7 @@ module dsu_labeler (
       flush_pending <= flush_rest;
       flush_label <= flush_next[7:0];
       flush_any <= flush_next[8];
-      flush_more <= more_than_one(flush_scan);
+      flush_more <= flush_several;
     end
     relabel_before <= relabel;
     winner_before <= winner;

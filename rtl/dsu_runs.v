@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // dsu_runs.v
-// Run builder on the stage-37 events
+// Run builder on the stage-38 events
 // ----------------------------------------------------------------------------
 
 module dsu_runs (
@@ -106,7 +106,7 @@ module dsu_runs (
   end
 
   // --------------------------------------------------------------------------
-  // Stage-38 event registers
+  // Stage-39 event registers
   // --------------------------------------------------------------------------
 
   always @(posedge clk or negedge rst_n) begin

@@ -21,13 +21,15 @@ module dsu_tolerance #(
 
   input  wire [8+DE_FRAC_BITS-1:0] delta_e,
 
+  output reg                       score_valid,
+  output wire [15:0]               score,
+
   output reg                       pixel_valid,
   output reg                       sheet_start,
   output reg                       sheet_end,
   output reg                       word_dropped,
   output reg                       defect,
-  output reg  [7:0]                severity,
-  output wire [15:0]               score
+  output reg  [7:0]                severity
 );
 
   // --------------------------------------------------------------------------
@@ -117,14 +119,47 @@ module dsu_tolerance #(
   // --------------------------------------------------------------------------
 
   // d keeps 4 fraction bits and the score field 7, both by truncation
-  wire [11:0] distance   = delta_e[8+DE_FRAC_BITS-1 -: 12];
-  wire [14:0] score_de   = delta_e[8+DE_FRAC_BITS-1 -: 15];
-  wire        over       = distance > stage36_tolerance;
-  wire [11:0] excess     = distance - stage36_tolerance;
-  wire [19:0] weighted   = excess * stage36_gain;
-  wire [7:0]  saturated  = weighted[19:12] != 8'd0 ? 8'hFF : weighted[11:4];
+  wire [11:0] distance = delta_e[8+DE_FRAC_BITS-1 -: 12];
+  wire [14:0] score_de = delta_e[8+DE_FRAC_BITS-1 -: 15];
+  wire        over     = distance > stage36_tolerance;
+  wire [11:0] excess   = distance - stage36_tolerance;
 
+  reg         stage37_defect;
   reg  [14:0] stage37_de;
+  reg  [1:0]  stage37_marker;
+  reg         stage37_over;
+  reg  [11:0] stage37_excess;
+  reg  [7:0]  stage37_gain;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_valid    <= 1'b0;
+      stage37_defect <= 1'b0;
+      stage37_marker <= 2'd0;
+    end else begin
+      score_valid    <= stage36_pixel;
+      stage37_defect <= stage36_pixel & over;
+      stage37_marker <= stage36_marker;
+    end
+  end
+
+  always @(posedge clk) begin
+    stage37_de     <= score_de;
+    stage37_over   <= over;
+    stage37_excess <= excess;
+    stage37_gain   <= stage36_gain;
+  end
+
+  assign score = {stage37_defect, stage37_de};
+
+  // --------------------------------------------------------------------------
+  // Stage 38: severity and run builder events
+  // --------------------------------------------------------------------------
+
+  // The run builder takes its events a stage after the score word, so that
+  // the multiply and saturation get a cycle of their own.
+  wire [19:0] weighted  = stage37_excess * stage37_gain;
+  wire [7:0]  saturated = weighted[19:12] != 8'd0 ? 8'hFF : weighted[11:4];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,19 +169,16 @@ module dsu_tolerance #(
       word_dropped <= 1'b0;
       defect       <= 1'b0;
     end else begin
-      pixel_valid  <= stage36_pixel;
-      sheet_start  <= stage36_marker == MARKER_START;
-      sheet_end    <= stage36_marker == MARKER_END;
-      word_dropped <= stage36_marker == MARKER_DROPPED;
-      defect       <= stage36_pixel & over;
+      pixel_valid  <= score_valid;
+      sheet_start  <= stage37_marker == MARKER_START;
+      sheet_end    <= stage37_marker == MARKER_END;
+      word_dropped <= stage37_marker == MARKER_DROPPED;
+      defect       <= stage37_defect;
     end
   end
 
   always @(posedge clk) begin
-    severity   <= over ? saturated : 8'd0;
-    stage37_de <= score_de;
+    severity <= stage37_over ? saturated : 8'd0;
   end
-
-  assign score = {defect, stage37_de};
 
 endmodule

@@ -26,7 +26,7 @@ Unit                  Stages   Function
                                and ``MIN_PEAK``
 ``dsu_tetra``         1 to 6   Table addresses, table writes, node capture,
                                tetrahedral interpolation (two instances)
-``dsu_tolerance``     2 to 37  Sideband delay line, active ``TOL`` copy,
+``dsu_tolerance``     2 to 38  Sideband delay line, active ``TOL`` copy,
                                tolerance test, severity and score word
 ``dsu_score_out``     38       Score stream output register
 ``dsu_sram_512x32``   2, 3     Colour table macro wrapper (four instances)
@@ -101,10 +101,10 @@ Register     Bits    Data bits             Reset
 ============ ======= ===================== ========
 
 ``MIN_AREA`` and ``MIN_PEAK`` leave the unit as ``min_area`` and
-``min_peak`` and are taken by the labeler when a start of sheet reaches
-stage 37. A write presented up to 35 cycles after a start of sheet word
-therefore still applies to that sheet, which is possible only when the
-sheet has at most 35 words, start and end included.
+``min_peak``, and the run builder copies them for the labeler when a start
+of sheet reaches stage 38. A write presented up to 36 cycles after a start
+of sheet word therefore still applies to that sheet, which is possible only
+when the sheet has at most 36 words, start and end included.
 
 4 Colour conversion
 ===================
@@ -191,28 +191,44 @@ start of sheet word, and no later one. Because writes are dropped inside a
 sheet, such a write can only follow a sheet of at most 33 words, start and
 end included.
 
-5.3 Stage 37
-------------
+5.3 Stages 37 and 38
+--------------------
 
 With d = delta E truncated to 12 bits (4 fraction bits) and t and g the
-pixel's tolerance and gain, stage 37 holds the values listed below.
+pixel's tolerance and gain, stage 37 holds the score word and the terms of
+the severity, listed below.
+
+==================== =======================================================
+Register             Value
+==================== =======================================================
+``score_valid``      Pixel at stage 36
+``stage37_defect``   Pixel with d > t
+``stage37_de``       Delta E x 128 truncated
+``stage37_marker``   Marker at stage 36
+``stage37_over``     d > t
+``stage37_excess``   d - t, 12 bits
+``stage37_gain``     g
+==================== =======================================================
+
+The score word is {``stage37_defect``, ``stage37_de``}. The product and
+its saturation take stage 38 on their own, so the run builder receives its
+events one stage after the score word, from the registers below.
 
 ================ ===========================================================
 Register         Value
 ================ ===========================================================
-``pixel_valid``  Pixel at stage 36
-``sheet_start``  Start of sheet at stage 36
-``sheet_end``    End of sheet at stage 36
-``word_dropped`` Dropped word at stage 36
-``defect``       Pixel with d > t
+``pixel_valid``  Pixel at stage 37
+``sheet_start``  Start of sheet at stage 37
+``sheet_end``    End of sheet at stage 37
+``word_dropped`` Dropped word at stage 37
+``defect``       ``stage37_defect``
 ``severity``     min(255, ((d - t) x g) >> 4) when d > t, else 0
-``score``        {``defect``, delta E x 128 truncated}
 ================ ===========================================================
 
 6 Score output
 ==============
 
-``dsu_score_out`` registers ``pixel_valid`` and ``score`` of stage 37 at
+``dsu_score_out`` registers ``score_valid`` and ``score`` of stage 37 at
 stage 38. ``score_out_data`` is zero in every cycle in which
 ``score_out_valid`` is low, reset included, so the port never shows table
 data of a cycle without a pixel.
@@ -302,9 +318,10 @@ Port                                Dir   Bits    Unit
 ``tolerance_shadow``,               in    192,    tolerance
 ``gain_shadow``                           128
 ``delta_e``                         in    8 + F   tolerance (stage 36)
-``defect``                          out   1       tolerance (stage 37)
-``severity``                        out   8       tolerance (stage 37)
+``score_valid``                     out   1       tolerance (stage 37)
 ``score``                           out   16      tolerance (stage 37)
+``defect``                          out   1       tolerance (stage 38)
+``severity``                        out   8       tolerance (stage 38)
 ``score_valid``, ``score_data``     in    1, 16   score_out
 ``score_out_valid``,                out   1, 16   score_out (stage 38)
 ``score_out_data``
@@ -357,7 +374,7 @@ sheet can still reach that sheet. A score enters ``scores`` only when its
 word has reached stage 38, so a testbench feeds ``idle()`` cycles before it
 compares. ``reset_px()`` stands for a reset asserted in the cycle after the
 last word or idle cycle fed. It discards every word still in the pipeline,
-which loses the scores of the last 38 cycles, the events of the last 37
-and a configuration write fed just before. ``python3 -m model.dsu_model
+which loses the scores and events of the last 38 cycles and a
+configuration write fed just before. ``python3 -m model.dsu_model
 FILE`` runs a file of hex words (with ``idle N``, ``reset_px`` and
 ``reset_rec`` lines) and prints the scores and records.

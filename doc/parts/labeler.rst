@@ -10,7 +10,7 @@ Run builder, labeler and blob store
 1 Design
 ========
 
-The blob extraction turns the defect flags of stage 37 into blob records.
+The blob extraction turns the defect flags of stage 38 into blob records.
 The run builder forms the runs of each row, the labeler walks every new run
 against the runs of the previous row and keeps the blob of every stored run
 in two label maps, and the blob store keeps one 96-bit record for each
@@ -23,7 +23,7 @@ entered the FIFO. The units are listed below.
 Unit                 Function
 ==================== ==========================================================
 ``dsu_runs``         x position, run start, end, area, severity sum and peak,
-                     run index in its row, stage-38 event registers
+                     run index in its row, stage-39 event registers
 ``dsu_labeler``      Sheet control, overlap walk, line buffer ports, item
                      queue, label maps, merge, allocation, retirement, flush,
                      waiting records, counters and summary record
@@ -38,13 +38,13 @@ datapath registers have no reset, and their contents are qualified by reset
 valid bits and pointers. The units use no clock gate.
 
 The pipeline below counts cycles from cycle n, in which an event stands in
-the stage-37 registers.
+the stage-38 registers.
 
 ======== ===================================================================
 Cycle    Work
 ======== ===================================================================
 n        Run builder decides run start and end
-n + 1    Stage-38 event registers, overlap walk, line buffer write, items
+n + 1    Stage-39 event registers, overlap walk, line buffer write, items
          of the pixel written to the item queue
 n + 2    Select stage takes the next item of the queue head
 n + 3    First lookup stage reads both labels from the previous-row map
@@ -366,7 +366,7 @@ is in use, whatever the number K of open blobs among the U labels. Nothing
 stalls it, because the blob store takes a request in every cycle and no
 flush cycle waits for a label. The set is fixed in the first cycle, so a
 label freed during the flush is still checked and found without an entry.
-The cycles from an end of sheet in stage 37 at cycle n, with no item
+The cycles from an end of sheet in stage 38 at cycle n, with no item
 queued ahead of it, are listed below.
 
 =========================== ========================= =====================
@@ -377,6 +377,11 @@ Checks, one label a cycle   n + 6 to n + 5 + U        n + 6 to n + 261
 Retirement requests         One cycle after the check n + 7 to n + 262
 Merge stage free            n + 6 + U                 n + 262
 =========================== ========================= =====================
+
+The lowest label is searched for in the labels not free and in the set
+left by the last check side by side, and the first-cycle flag only selects
+between the two results. Its 256 selects then stand at the end of the
+search, where they do not lengthen it.
 
 A send takes only a cycle without a request of the merge stage, so the
 records of a flush start to leave once its run of retirements ends, and
@@ -452,7 +457,7 @@ At an end of sheet with K open blobs and U labels in use, the flush takes
 U + 1 cycles (section 6.4), and the records then leave at the FIFO's rate.
 With ``rec_tready`` held high and the FIFO empty at the end of sheet, the
 summary enters the FIFO within 5 K + U + 40 cycles after the end of sheet
-stands in stage 37. A start of sheet that reaches stage 37 later is
+stands in stage 38. A start of sheet that reaches stage 38 later is
 labeled, and one that reaches it earlier begins an unlabeled sheet. At
 K = U = 256 the bound is 1,576 cycles, under two fifths of a 4,096-pixel
 row, and the model's summary enters the FIFO 1,468 cycles after the end of
@@ -567,12 +572,12 @@ The run builder has the ports below, besides ``clk`` and ``rst_n``.
 ================= ===== ==== ====================================================
 Port              Dir   Bits Function
 ================= ===== ==== ====================================================
-``pixel_valid``   in    1    Stage 37, pixel
-``sheet_start``   in    1    Stage 37, start of sheet
-``sheet_end``     in    1    Stage 37, end of sheet
-``word_dropped``  in    1    Stage 37, dropped word
-``defect``        in    1    Stage 37, pixel over tolerance
-``severity``      in    8    Stage 37, severity
+``pixel_valid``   in    1    Stage 38, pixel
+``sheet_start``   in    1    Stage 38, start of sheet
+``sheet_end``     in    1    Stage 38, end of sheet
+``word_dropped``  in    1    Stage 38, dropped word
+``defect``        in    1    Stage 38, pixel over tolerance
+``severity``      in    8    Stage 38, severity
 ``min_area``      in    20   ``MIN_AREA`` shadow value
 ``min_peak``      in    8    ``MIN_PEAK`` shadow value
 ``run_*``         out        Event registers of section 2

@@ -6,7 +6,7 @@
 """Cycle-by-cycle vectors for tb_front, computed with model.dsu_model.
 
 The delta E datapath and the labeler are left out: the bench drives delta E
-at stage 36 itself, and a recording labeler gives the stage-37 events that
+at stage 36 itself, and a recording labeler gives the stage-38 events that
 the model produces in each cycle.
 """
 

@@ -157,13 +157,14 @@ module tb_front #(
   `TETRA_WITH_TABLES(ref, reference_fraction, reference_order, reference_base_word, reference_base_bank,
                      reference_table_write, reference_l, reference_a, reference_b)
 
+  wire        score_valid;
+  wire [15:0] score;
   wire        pixel_valid;
   wire        sheet_start;
   wire        sheet_end;
   wire        word_dropped;
   wire        defect;
   wire [7:0]  severity;
-  wire [15:0] score;
 
   dsu_tolerance #(.DE_FRAC_BITS(DE_FRAC_BITS)) u_tolerance (
     .clk                  (clk),
@@ -177,13 +178,14 @@ module tb_front #(
     .tolerance_shadow     (tolerance_shadow),
     .gain_shadow          (gain_shadow),
     .delta_e              (delta_e),
+    .score_valid          (score_valid),
+    .score                (score),
     .pixel_valid          (pixel_valid),
     .sheet_start          (sheet_start),
     .sheet_end            (sheet_end),
     .word_dropped         (word_dropped),
     .defect               (defect),
-    .severity             (severity),
-    .score                (score)
+    .severity             (severity)
   );
 
   wire        score_out_valid;
@@ -192,7 +194,7 @@ module tb_front #(
   dsu_score_out u_score_out (
     .clk             (clk),
     .rst_n           (rst_n),
-    .score_valid     (pixel_valid),
+    .score_valid     (score_valid),
     .score_data      (score),
     .score_out_valid (score_out_valid),
     .score_out_data  (score_out_data)

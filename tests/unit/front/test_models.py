@@ -181,17 +181,18 @@ class TimingTest(unittest.TestCase):
         self.assertEqual(dsu.scores, [])
         dsu.idle(1)
         self.assertEqual(dsu.scores, [(1, 0)])
-        self.assertEqual(recorder.events, {37: ("start",), 38: ("pixel", 0, 0)})
+        dsu.idle(1)
+        self.assertEqual(recorder.events, {38: ("start",), 39: ("pixel", 0, 0)})
 
     def test_reset_discards_flight(self):
         dsu, recorder = self.make()
         dsu.word(stream.start_word())
         dsu.word(stream.pixel_word(0, (0, 0, 0), (0, 0, 0)))
-        dsu.idle(36)
+        dsu.idle(37)
         dsu.reset_px()
         dsu.idle(100)
         self.assertEqual(dsu.scores, [])
-        self.assertEqual(recorder.events, {37: ("start",)})
+        self.assertEqual(recorder.events, {38: ("start",)})
 
     def test_write_lost_to_reset(self):
         dsu, _ = self.make()
@@ -213,7 +214,7 @@ class TimingTest(unittest.TestCase):
             dsu.idle(offset - 3)
             dsu.word(stream.tol_write(0, 0, 0x10))
             dsu.idle(LATENCY + 2)
-            self.assertEqual(recorder.events[38], ("pixel", int(defect), int(defect)))
+            self.assertEqual(recorder.events[39], ("pixel", int(defect), int(defect)))
 
 
 if __name__ == "__main__":
