@@ -127,7 +127,7 @@ ECO_RESULTS := $(WORK)/results/sky130hd/dsu/$(ECO_VARIANT)
 # The later FLOW_VARIANT on the command line wins.
 ECO_ORFS     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SCRIPTS := $(addprefix flow/lib/,route_eco.tcl route_eco_figures.tcl route_eco_macro.tcl route_extract.tcl route_pre_global.tcl \
-                 check_session.tcl place_read_data.tcl route_post_global.tcl)
+                 check_session.tcl place_read_data.tcl route_post_global.tcl route_cell_cuts.tcl route_cell_cuts.py)
 
 # Sign-off reads the synthesized netlist, and the stage-margin check the
 # synthesis, placement, clock tree and global route databases, from the

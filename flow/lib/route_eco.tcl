@@ -314,6 +314,9 @@ proc eco_detailed_route {stem} {
   }
 }
 
+# Cell cuts missing from the cell LEF
+source [file join [file dirname [info script]] route_cell_cuts.tcl]
+
 set_thread_count $::env(DSU_ROUTE_THREADS)
 eco_detailed_route 6_eco_route
 set_thread_count $::env(DSU_ECO_THREADS)

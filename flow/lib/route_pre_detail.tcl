@@ -21,3 +21,6 @@ foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNe
   }
 }
 utl::info FLW 930 "$renamed top-level names with an inner bus index rewritten"
+
+# Cell cuts missing from the cell LEF
+source [file join [file dirname [info script]] route_cell_cuts.tcl]
