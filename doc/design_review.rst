@@ -342,8 +342,11 @@ stays open is in ``signoff/pending`` with its best figure.
        of an sdfstp_1 SET_B pin, 0.085 um from the cell's own cut, not
        seen by the router's check.
      - high
-     - Not yet made; the pin's met1 offers an access without the cut.
-     - Open; release run, section 3
+     - The platform's cell LEF leaves out that cut and seven others. They
+       are read from the cell GDS and added to the masters as
+       obstructions before each detailed route.
+     - Own KLayout check of the release block with the net rerouted
+       (``runs/cell_cuts.rst``); sign-off on a whole run open
    * - R5
      - clk_px register skew 0.639 ns at ss; the gate buffer moved up a
        level did not reduce it, since the spread is the ungated tree's.
