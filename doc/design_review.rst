@@ -185,7 +185,9 @@ each has a directed test that runs on the design as it stands.
      - A start of sheet that finds a summary waiting begins an unlabeled
        sheet, scored but not labeled and counted in ``sheets_unlabeled`` of
        the next summary.
-     - Bench run ``backpressure``; labeler unit test ``sheet_unlabeled``
+     - Bench runs ``backpressure`` and ``flush`` (starts of sheet in the
+       last cycle that is not labeled and the first that is); labeler unit
+       test ``sheet_unlabeled``
 
 4 Findings of the full sign-off run
 ===================================
@@ -292,9 +294,12 @@ run that judges it (``runs/closure.rst``). A class that stays open is in
    * - V2
      - The four surviving mutants rested on a written argument.
      - low
-     - Formal miters against the mutated modules: mutants 28, 92 and 104
-       are proven equivalent at the ports; 100 is undecided, proven only
-       under the labeler's label order as an unproven input rule.
+     - Formal miters against the mutated modules: the ``head_index``,
+       ``count_lost`` and ``fetching`` mutants (29, 92 and 105 in the draw
+       of commit 45e247e) are proven equivalent at the ports; the
+       ``stage2_writes`` mutant (100) is undecided, proven only under the
+       labeler's label order as an unproven input rule. The ``used_more``
+       mutant (25) is caught by bench run ``flush``.
      - ``tests/formal/mutants.py``; ``runs/mutant_survivors.rst``
 
 6 Findings of the closure and release runs

@@ -409,7 +409,10 @@ If the summary record of a sheet is still waiting when the next start of
 sheet reaches the labeler, that next sheet is scored but not labeled. Its
 pixels still appear on the score stream, it produces no blob records and no
 summary, and it is counted in ``sheets_unlabeled`` of the next summary that
-is sent. Its dropped words and runs are counted there too.
+is sent. Its dropped words and runs are counted there too. The summary
+still waits in the cycle that ends at the edge W at which the FIFO takes
+it, so a start of sheet that reaches the labeler in that cycle begins an
+unlabeled sheet as well.
 
 The summary of a sheet waits until every open blob of the sheet has been
 sent, so a start of sheet that follows an end of sheet too closely begins

@@ -642,6 +642,7 @@ class Labeler:
             self.trace.append((cycle, ready, lost))
         busy_next = self.send_busy
         output_next = self.output
+        summary_taken = False
         if self.output is not None and ready:
             beats, user, label = self.output
             self.port.push(cycle, beats, user)
@@ -650,7 +651,7 @@ class Labeler:
             output_next = None
             busy_next = False
             if user:
-                self.summary_pending = False
+                summary_taken = True
                 self.flush_done = False
             else:
                 frees.append(label)
@@ -720,6 +721,11 @@ class Labeler:
         self.max_queue = max(self.max_queue, sum(1 for _ in self.queue))
         if len(self.queue) > ITEM_QUEUE:
             raise RuntimeError("labeler item queue overflow")
+
+        # The FIFO takes the summary at the edge that ends this cycle, so a
+        # start of sheet in this cycle still finds it waiting.
+        if summary_taken:
+            self.summary_pending = False
 
         # run builder on the stage-38 event
         self.runs_out = self._run_builder(event)

@@ -237,6 +237,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - mutant_survivors
+   * - Function check, split flush search
+     - 45e247e
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant_survivors
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The

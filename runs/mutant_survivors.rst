@@ -1,59 +1,79 @@
 .. ===========================================================================
 .. mutant_survivors.rst
-.. Run record: four surviving mutants that change no output
+.. Run record: surviving mutants and their tests or proofs
 .. ===========================================================================
 
 =========================================
 Surviving mutants of the function check
 =========================================
 
-1 Run
-=====
+1 Runs
+======
 
-The function check was run on the RTL of commit efac91f with four threads::
+Commit 45e247e split the labeler's flush search ahead of the
+``flush_setup`` select and moved the severity of the tolerance unit to
+stage 38. The mutant tool draws its mutants from the RTL, so the draw
+changed with it. The mutant check was run twice on the RTL of that commit
+with the same draw, first with the bench cases of the commit and then with
+bench run ``flush`` extended by the cases of section 2.5. The second run
+used two threads::
 
-    signoff run signoff/dsu.toml --only lock,design,bench,coverage,mutants -j 4
+    signoff run signoff/dsu.toml --only mutants -j 2
 
-All ten bench runs passed, and coverage and both mutant bars held, as
-listed below. Sixteen mutants were set aside by the tool's own rule and
-redrawn.
+Both runs set aside sixteen mutants by the tool's own rule and redrew
+them. Their results are listed below.
 
-================== ========================== ===========
-Item               Result                     Bar
-================== ========================== ===========
-Bench runs         10 of 10 pass              All
-Line coverage      95.5%                      90%
-Branch coverage    94.4%                      90%
-Mutants, all       29 of 30 caught, 1 set     85%
-                   aside
-Mutants, control   17 of 20 caught            70%
-================== ========================== ===========
+================== ========================== ========================== ===========
+Item               Bench cases of 45e247e     Run ``flush`` extended     Bar
+================== ========================== ========================== ===========
+Mutants, all       28 of 30 caught, 1 set     29 of 30 caught, 1 set     85%
+                   aside                      aside
+Mutants, control   17 of 20 caught            17 of 20 caught            70%
+Survivors          25, 29, 92, 100, 105       29, 92, 100, 105           \-
+================== ========================== ========================== ===========
 
-Four mutants survived, one of the whole draw and three of the control
-draw. The tool reported them as follows::
+The second run reported its survivors as follows::
 
-    survivor 28 (all): rtl/dsu_labeler.v:380: u_labeler.start_labeled stuck at 0
+    PASS  mutants      2 of 2 items passed, 805 s
+    survivor 29 (all): rtl/dsu_labeler.v:414: u_labeler.start_labeled stuck at 0
       as the condition of 'end else if (start_labeled) begin', in the logic of
       u_labeler.head_index
-    survivor 92 (control): rtl/dsu_labeler.v:1325: u_rec_fifo.lost_valid stuck at 1
+    survivor 92 (control): rtl/dsu_labeler.v:1359: u_rec_fifo.lost_valid stuck at 1
       as the condition of 'count_lost <= lost_sum[8] ? 8'hFF : lost_sum[7:0];', in
       the logic of u_labeler.count_lost
     survivor 100 (control): rtl/dsu_blob_store.v:136: '(stage2_kind == KIND_COMMIT) |
       (stage2_kind == KIND_RETIRE)' stuck at 1 in 'stage2_valid & (...)', in the
       logic of u_blob_store.stage2_writes
-    survivor 104 (control): rtl/dsu_labeler.v:461: 'labeling & ~row_switch' stuck
+    survivor 105 (control): rtl/dsu_labeler.v:495: 'labeling & ~row_switch' stuck
       at 1 in 'labeling & ~row_switch & ~start_labeled', in the logic of
       u_labeler.fetching
 
-The tool's equivalence proof gave no verdict on any of them within its time
-limit. Each was worked through against the RTL, and none changes an output
-of the block under any input that the specification allows, so no test can
-tell them from the design. Section 4 gives the proofs that were then run.
+and mutant 25 as caught::
+
+    25,all,caught,test=flush,"rtl/dsu_labeler.v:182: 'quad_many[position] =
+      pair_many[2*position] | pair_many[2*position + 1]' stuck at 1 in
+      'quad_many[2*position] | quad_many[2*position + 1]', in the logic of
+      u_labeler.used_more"
+
+The four survivors are the mutants that survived the draw of the RTL of
+commit efac91f, renumbered. Mutant 25 is new. The mutants are listed below
+by the register whose logic they change, which is also how
+``tests/formal/mutants.py`` names them.
+
+================= ============ ============ ==================================
+Register          efac91f      45e247e      Outcome
+================= ============ ============ ==================================
+``used_more``     \-           25           Caught by bench run ``flush``
+``head_index``    28           29           Proved equivalent at the ports
+``count_lost``    92           92           Proved equivalent at the ports
+``stage2_writes`` 100          100          Undecided (section 5)
+``fetching``      104          105          Proved equivalent at the ports
+================= ============ ============ ==================================
 
 2 Survivors
 ===========
 
-2.1 Head index kept at a start of sheet (28)
+2.1 Head index kept at a start of sheet (29)
 --------------------------------------------
 
 The mutant leaves ``head_index`` unchanged at a labeled start of sheet
@@ -100,7 +120,7 @@ When the stage behind holds no request, the changed match only reaches the
 write register, which is not written to the macro and is not forwarded
 without a valid write.
 
-2.4 Line buffer read outside a sheet (104)
+2.4 Line buffer read outside a sheet (105)
 ------------------------------------------
 
 The mutant lets the previous-row prefetch read the line buffer while no
@@ -112,31 +132,96 @@ half, so the extra reads never meet a write. The mutant changes only the
 read enable and address of the line buffer, which is the class that the
 tool sets aside when its analysis finishes.
 
+2.5 One label in use at a flush (25)
+------------------------------------
+
+The mutant holds ``used_more`` high, so the setup cycle of an end-of-sheet
+flush records more than one label in use when there is exactly one. The
+flush checks that label, then spends a cycle on the empty pending set, and
+ends one cycle late. The summary record is loaded only after the flush, so
+it can enter the FIFO one cycle late, and a start of sheet in that cycle
+is then not labeled.
+
+With one open blob at the end of sheet the flush retires it, and that
+retirement keeps the blob store busy until well after the extra cycle (for
+a sent blob, its record also goes first). The bench's flushes of one open
+blob therefore left the summary where it was. The extra cycle decides the summary's time only
+when the one label in use belongs to no open blob and returns in the setup
+cycle of the flush or the cycle after. This happens when a pass retires the
+only blob of the sheet a few pixels before the end of sheet, and its record
+enters the FIFO, or its suppression frees the label, in that window.
+
+The reference model with the same change applied gave the fewest idle
+cycles after the end-of-sheet word at which the next start of sheet is
+labeled. The sheet had a one-pixel blob at x = 100 of row 0, which pixel
+102 of row 1 passes, and ended after the last pixel of row 1. The results
+are listed below by the length of row 1.
+
+============================ ============== ============ ============
+Blob                         Row 1 pixels   Design       Mutant
+============================ ============== ============ ============
+Sent (``MIN_AREA`` 1)        102 to 108     15 to 8      Same
+Sent (``MIN_AREA`` 1)        109 and 110    7            8
+Sent (``MIN_AREA`` 1)        111 to 115     7            7
+Suppressed (``MIN_AREA`` 5)  102 to 104     11 to 8      Same
+Suppressed (``MIN_AREA`` 5)  105 and 106    7            8
+Suppressed (``MIN_AREA`` 5)  107 to 115     7            7
+============================ ============== ============ ============
+
+Bench run ``flush`` now ends with both cases of that window (109 pixels
+for the sent blob, 105 for the suppressed one), each followed by a start of
+sheet after the model's fewest idle cycles. The design labels that sheet,
+and the bench passes on it::
+
+    signoff run signoff/dsu.toml --only lock,design,bench -j 1
+    PASS  bench        15 of 15 items passed, 55 s
+
+The mutant does not label it, and in the mutant run the bench then waits
+in vain for its summary::
+
+    +test=flush +signoff_mutant=25
+    ERROR watchdog: run passed 119825 clk_px cycles
+    BENCH FAIL
+
+The same run also holds starts of sheet one cycle before and in the first
+cycle that is labeled after a sheet with one open blob sent, one
+suppressed and none. The reference model placed that boundary one cycle
+early, because it cleared the waiting summary before the start of sheet of
+the same cycle was judged. The FIFO takes the summary at the edge that ends
+that cycle, so the start of sheet still finds it waiting (interface,
+section 9), as the RTL does. The model was corrected, and with the model as
+it was, the new cases fail on the RTL::
+
+    ERROR stimulus entry 5660 waited 100001 cycles for summary 7
+    BENCH FAIL
+
 3 Check in simulation
 =====================
 
-The ten bench runs were repeated with a monitor of internal signals beside
-the bench, which counted the cycles in which each mutant's change takes
-effect and those in which its changed value is then used. Mutants 28, 92
-and 100 leave the signals that the monitor reads unchanged, so they were
-counted on the unmutated RTL. Mutant 104 was counted on a copy of the RTL
-with the mutation. The monitor is not kept in the repository. The totals
-over all ten runs are given below.
+Before the proofs, the ten bench runs of commit efac91f were repeated with
+a monitor of internal signals beside the bench, which counted the cycles in
+which each mutant's change takes effect and those in which its changed
+value is then used. Mutants 28, 92 and 100 of that draw leave the signals
+that the monitor reads unchanged, so they were counted on the unmutated
+RTL. Mutant 104 was counted on a copy of the RTL with the mutation. The
+monitor is not kept in the repository, and the count was not repeated on
+commit 45e247e. The totals over all ten runs are given below, with the
+numbers of the new draw.
 
 ====== ================================================ ======== =========
 Mutant Change                                           Takes    Then
                                                         effect   used
 ====== ================================================ ======== =========
-28     Stale head index at a labeled start of sheet     13       0
+29     Stale head index at a labeled start of sheet     13       0
 92     Nonzero lost count outside its pulse             0        0
 100    Fold or send with its label in the stage behind  478      0
-104    Line buffer read with no labeled sheet open      19       0
+105    Line buffer read with no labeled sheet open      19       0
 ====== ================================================ ======== =========
 
-For mutant 28 no head was valid in any of the 43,806 cycles between such a
+For mutant 29 no head was valid in any of the 43,806 cycles between such a
 start of sheet and the next row end. For mutant 100 every case had no
 request one cycle behind, only a stage register that still held the label.
-For mutant 104 the data of all 19 extra reads entered the prefetch queue,
+For mutant 105 the data of all 19 extra reads entered the prefetch queue,
 and the next start of sheet or reset cleared it before the walk passed a
 head.
 
@@ -169,78 +254,85 @@ reset     J still holds with every reset register at its reset value. This
 witness   J allows a state in which the two copies differ
 ========= ===================================================================
 
-The previous runs left J of 28 without the queue and lookup stages, J of
-104 without the inside of a sheet, and 100 without the labeler's part. The
-changes are as follows.
+The script applies each mutation as a text change of the RTL and stops
+when that text is not found exactly once. Each mutant is named by the
+register whose logic it changes and carries the tool's description of it
+without the line number. ``--draw`` looks the numbers up by that
+description in the tool's ``mutants.csv``, so a draw that renumbers the
+same mutants needs no change to the script.
 
-* Mutant 104 changes the line buffer's read port, so the two copies no
-  longer see one read data input. Each copy now carries a model of the
-  line buffer. Both write the same contents, and each reads the word of the
-  address that it read at the last edge, or a free value of its own after
-  an edge without a read, as the kit model's unknown.
-* The step of 28 on the whole state gave no verdict within 900 s, and
-  neither did ABC ``iprove`` on the same step written as an AIG. The step
-  is now split into ten cases by ``merge_valid``, ``merge_kind`` and, for a
-  merge item, ``merge_relabel``. Where the merge stage holds an item other
-  than a row or sheet end, its label and index registers are equal and are
-  shared. The script checks first that the cases cover every value and
-  that J gives that equality in each case.
-* The first J of 28 failed its step at the label maps: a relabel with no
-  merge item in the merge stage. J now states that a relabel comes only
-  with a merge item there.
+Earlier runs of the script left J of the head index without the queue and
+lookup stages, J of the prefetch without the inside of a sheet, and the
+forwarding match without the labeler's part. The changes are as follows.
+
+* The prefetch mutant changes the line buffer's read port, so the two
+  copies no longer see one read data input. Each copy now carries a model
+  of the line buffer. Both write the same contents, and each reads the word
+  of the address that it read at the last edge, or a free value of its own
+  after an edge without a read, as the kit model's unknown.
+* The step of the head index on the whole state gave no verdict within
+  900 s, and neither did ABC ``iprove`` on the same step written as an AIG.
+  The step is now split into ten cases by ``merge_valid``, ``merge_kind``
+  and, for a merge item, ``merge_relabel``. Where the merge stage holds an
+  item other than a row or sheet end, its label and index registers are
+  equal and are shared. The script checks first that the cases cover every
+  value and that J gives that equality in each case.
+* The first J of the head index failed its step at the label maps: a
+  relabel with no merge item in the merge stage. J now states that a
+  relabel comes only with a merge item there.
 * Three faults of the script itself showed on the way, each through a
   check that gave the wrong verdict. With register cells left in, Yosys
   ``opt`` took registers that a case holds still as never changing, which
-  left J unsatisfiable in every case of 28. The step at first compared only
-  the listed registers, which let 28 and 100 pass. Two blob-store
-  registers with constant bits had no name of their own and were not
-  compared. All three are fixed, and the script now stops when a register
-  bit has no name. The lines below are from the runs after the fixes.
+  left J unsatisfiable in every case of the head index. The step at first
+  compared only the listed registers, which let two mutants pass. Two
+  blob-store registers with constant bits had no name of their own and
+  were not compared. All three are fixed, and the script stops when a
+  register bit has no name.
 
 4.2 Results
 -----------
 
-The lines that decide are::
+The script was run on the RTL of commit 45e247e in two processes, one for
+mutant 29 and one for the other three, with the numbers of the draw
+above::
 
-    python3 tests/formal/mutants.py
-    mutant 28   J: step                                        SUCCESS
-    mutant 28   J: outputs                                     SUCCESS
-    mutant 28   J: reset                                       SUCCESS
-    mutant 28   J: witness                                     MODEL (expected MODEL)
-    mutant 28   control: stale index with a head valid         FAIL (expected FAIL)
-    mutant 28   control: queue fields of a pass item           FAIL (expected FAIL)
-    mutant 28   PROVED
-    mutant 92   lemma: lost count zero outside pulse           SUCCESS
-    mutant 92   J: step                                        SUCCESS
-    mutant 92   J: outputs                                     SUCCESS
-    mutant 92   J: reset                                       SUCCESS
-    mutant 92   control: any lost count                        FAIL (expected FAIL)
-    mutant 92   PROVED
-    mutant 100  J: step                                        SUCCESS
-    mutant 100  J: outputs                                     SUCCESS
-    mutant 100  J: reset                                       SUCCESS
-    mutant 100  J: witness                                     MODEL (expected MODEL)
-    mutant 100  control: no label order                        FAIL (expected FAIL)
-    mutant 100  open: the input rule A is the labeler's label order, which is not proved here
-    mutant 100  NOT PROVED
-    mutant 104  J: step                                        SUCCESS
-    mutant 104  J: outputs                                     SUCCESS
-    mutant 104  J: reset                                       SUCCESS
-    mutant 104  J: witness                                     MODEL (expected MODEL)
-    mutant 104  control: read data free in a sheet             FAIL (expected FAIL)
-    mutant 104  PROVED
+    python3 tests/formal/mutants.py --draw <run>/mutants/mutants.csv head_index
+    python3 tests/formal/mutants.py --draw <run>/mutants/mutants.csv 92 100 105
+    mutant 29 head_index      J: step                                        SUCCESS
+    mutant 29 head_index      J: outputs                                     SUCCESS
+    mutant 29 head_index      J: reset                                       SUCCESS
+    mutant 29 head_index      J: witness                                     MODEL (expected MODEL)
+    mutant 29 head_index      control: stale index with a head valid         FAIL (expected FAIL)
+    mutant 29 head_index      control: queue fields of a pass item           FAIL (expected FAIL)
+    mutant 29 head_index      PROVED
+    mutant 92 count_lost      lemma: lost count zero outside pulse           SUCCESS
+    mutant 92 count_lost      J: step                                        SUCCESS
+    mutant 92 count_lost      J: outputs                                     SUCCESS
+    mutant 92 count_lost      J: reset                                       SUCCESS
+    mutant 92 count_lost      control: any lost count                        FAIL (expected FAIL)
+    mutant 92 count_lost      PROVED
+    mutant 100 stage2_writes  J: step                                        SUCCESS
+    mutant 100 stage2_writes  J: outputs                                     SUCCESS
+    mutant 100 stage2_writes  J: reset                                       SUCCESS
+    mutant 100 stage2_writes  J: witness                                     MODEL (expected MODEL)
+    mutant 100 stage2_writes  control: no label order                        FAIL (expected FAIL)
+    mutant 100 stage2_writes  open: the input rule A is the labeler's label order, which is not proved here
+    mutant 100 stage2_writes  NOT PROVED
+    mutant 105 fetching       J: step                                        SUCCESS
+    mutant 105 fetching       J: outputs                                     SUCCESS
+    mutant 105 fetching       J: reset                                       SUCCESS
+    mutant 105 fetching       J: witness                                     MODEL (expected MODEL)
+    mutant 105 fetching       control: read data free in a sheet             FAIL (expected FAIL)
+    mutant 105 fetching       PROVED
 
-Mutant 28 took 1,888 s of Yosys time on one thread, 92 took 51 s, 100 took
-3 s and 104 took 140 s. Mutant 28 ran before the last changes of the
-script, which add the name check (no register bit of the labeler lacks a
-name) and remove logic that no check reads. Mutants 92, 100 and 104 were
-run again after them with the same lines. The outcome for each mutant is
-listed below.
+The four mutants took 2,269 s (29), 44 s (92), 4 s (100) and 158 s (105)
+of Yosys time on one thread each. The script ends with exit code 1 while
+100 is not proved. The outcome for each mutant is listed below.
 
 ====== ============ ==========================================================
 Mutant Verdict      J
 ====== ============ ==========================================================
-28     Proved       ``head_index`` differs only while no head is valid and
+29     Proved       ``head_index`` differs only while no head is valid and
                     no merge source is open. A queue entry differs only in
                     the pass index, the second merge label and the final
                     pass index, and only while it holds no pass, merge or
@@ -261,7 +353,7 @@ Mutant Verdict      J
                     data only while their valid flags are low. A: a request
                     that names the label of a fold or send in the cycle
                     before it is the commit of a new label. A is not proved
-104    Proved       Outside a sheet the prefetch and the line buffer model
+105    Proved       Outside a sheet the prefetch and the line buffer model
                     are free, since a labeled start clears the prefetch in
                     both copies. Inside a sheet the copies fetch alike,
                     queue data, captured read data and the model's read
@@ -269,21 +361,11 @@ Mutant Verdict      J
                     head bounds only while the head is invalid
 ====== ============ ==========================================================
 
-No input that the specification allows was found to kill any of the four.
-The proofs of 28, 92 and 104 hold for every input sequence of the module,
+The proofs of 29, 92 and 105 hold for every input sequence of the module,
 which includes every sequence that the specification allows. They take a
 register bit that every edge loads with a constant at that constant, as
 after the first edge, and an unknown (x) value left by elaboration as 0 in
 both copies.
-
-The sign-off function check after the record model was made exact gave the
-same survivors (numbered 28, 92, 100 and 105 in that draw)::
-
-    PASS  mutants      2 of 2 items passed, 400 s
-    survivor 28 (all): rtl/dsu_labeler.v:414: ... in the logic of u_labeler.head_index
-    survivor 92 (control): rtl/dsu_labeler.v:1350: ... in the logic of u_labeler.count_lost
-    survivor 100 (control): rtl/dsu_blob_store.v:136: ... in the logic of u_blob_store.stage2_writes
-    survivor 105 (control): rtl/dsu_labeler.v:495: ... in the logic of u_labeler.fetching
 
 5 Open
 ======

@@ -332,22 +332,24 @@ F is the parameter ``DE_FRAC_BITS`` of ``dsu_tolerance`` (8 to 12).
 9 Sizes and timing
 ==================
 
-The sizes below come from Yosys with the block's synthesis script on the
-ss 1.60 V 100 C Liberty, unit by unit and without placement, so they are
-estimates. The first figure uses the script as it stands. The second adds
-full-adder extraction onto the kit's ``fa`` and ``ha`` cells and ABC's
-default mapping script, which maps each 3:2 compressor bit to one or two
-cells where the area script takes about eleven.
+The sizes below come from the block's synthesis script
+(``flow/lib/synth.tcl`` with the settings of ``flow/dsu/config.mk``) run on
+each unit alone onto the ss 1.60 V 100 C Liberty, with ``DE_FRAC_BITS`` at
+8. The block's synthesis keeps the hierarchy, so a unit maps alone as it
+does in the block, and ``dsu_config`` and ``dsu_score_out`` give the same
+counts as the unit report of the release run's synthesis. The counts are
+taken before buffering, placement and scan replacement, so they are
+estimates. ``dsu_tetra`` is counted once and is used twice.
 
-================== ========== ============= =======
-Unit               Script     Adder cells   Flops
-================== ========== ============= =======
-``dsu_ingress``    671        445           110
-``dsu_config``     394        389           348
-``dsu_tetra``      7,055      2,859         424
-``dsu_tolerance``  2,400      1,095         541
-``dsu_score_out``  51         34            17
-================== ========== ============= =======
+================== ======== =======
+Unit               Cells    Flops
+================== ======== =======
+``dsu_ingress``    443      110
+``dsu_config``     389      348
+``dsu_tetra``      3,852    424
+``dsu_tolerance``  1,197    566
+``dsu_score_out``  34       17
+================== ======== =======
 
 With 5% OCV and 0.4 ns of uncertainty, and no wire load, the longest
 paths of the first netlists leave the slack listed below against 12.5 ns.

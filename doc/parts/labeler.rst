@@ -676,18 +676,22 @@ cycle a summary is loaded counts in the following summary.
 12.1 Cells
 ----------
 
-The figures below come from a Yosys synthesis of each unit on its own onto
-the ss 1.60 V 100 C library, before scan replacement.
+The figures below come from the block's synthesis script
+(``flow/lib/synth.tcl`` with the settings of ``flow/dsu/config.mk``) run on
+each unit alone onto the ss 1.60 V 100 C Liberty, before buffering,
+placement and scan replacement. The block's synthesis keeps the hierarchy,
+so ``dsu_runs`` and ``dsu_blob_store`` give the same counts as the unit
+report of the release run's synthesis.
 
 ================== ======== ======== ==========================================
 Unit               Cells    Flops    Main contents
 ================== ======== ======== ==========================================
-``dsu_runs``       554      205      Run registers, event registers
-``dsu_labeler``    31,133   8,812    Two maps of 256 labels with valid bits
+``dsu_runs``       564      205      Run registers, event registers
+``dsu_labeler``    34,218   8,678    Two maps of 256 labels with valid bits
                                      (4,608 flops) and their 512 comparators,
                                      256 waiting labels (2,048 flops), free
                                      map, flush set, item queue
-``dsu_blob_store`` 3,159    779      Forwarding registers, accumulator,
+``dsu_blob_store`` 3,340    779      Forwarding registers, accumulator,
                                      record port register
 ================== ======== ======== ==========================================
 

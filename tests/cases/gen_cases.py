@@ -433,6 +433,19 @@ class Scenario:
         self.harvest()
         self.sheet_begin = len(self.expected)
 
+    # Fewest idle cycles after which a start of sheet is labeled, tried on
+    # copies of the model
+    def labeled_gap(self, limit=2000):
+        self._flush_idle()
+        for gap in range(limit):
+            model = copy.deepcopy(self.model)
+            model.idle(gap)
+            model.word(start_word())
+            model.idle(LATENCY + 2)
+            if model.labeler.labeling:
+                return gap
+        raise RuntimeError("%s: no start of sheet within %d idle cycles is labeled" % (self.name, limit))
+
     # ------------------------------------------------------------------------
     # Sheets
     # ------------------------------------------------------------------------
@@ -1478,6 +1491,39 @@ def run_flush(factory, probe):
     Row(plain(), length=64).dots(10, 9, 5, DARK).emit(scenario)
     scenario.end_sheet()
     scenario.wait_sheet()
+
+    # next start of sheet one cycle before and in the first cycle that is
+    # labeled, after one open blob sent, one suppressed and none
+    for min_area, painted in ((1, True), (5, True), (1, False)):
+        for early in (1, 0):
+            scenario.words(config_word(ADDRESS_MIN_AREA, min_area))
+            scenario.start_sheet()
+            row = Row(plain(), length=64)
+            if painted:
+                row.paint(10, 12, DARK)
+            row.emit(scenario)
+            scenario.end_sheet()
+            scenario.idle(scenario.labeled_gap() - early)
+            scenario.start_sheet()
+            Row(plain(), length=64).dots(20, 9, 3, DARK).emit(scenario)
+            scenario.end_sheet(SHEET_UNLABELED if early else SHEET_LABELED)
+            scenario.wait_sheet()
+
+    # A pass retires the only blob a few pixels before the end of sheet, and
+    # its label returns in the cycle in which the flush takes the labels in
+    # use or the next. The flush then checks one label and retires nothing,
+    # so its own length sets the time of the summary.
+    for min_area, tail in ((1, 7), (5, 3)):
+        scenario.words(config_word(ADDRESS_MIN_AREA, min_area))
+        scenario.start_sheet()
+        Row(plain()).paint(100, 100, DARK).emit(scenario)
+        Row(plain(), length=102 + tail).emit(scenario)
+        scenario.end_sheet()
+        scenario.idle(scenario.labeled_gap())
+        scenario.start_sheet()
+        Row(plain(), length=64).dots(20, 9, 3, DARK).emit(scenario)
+        scenario.end_sheet()
+        scenario.wait_sheet()
     return scenario
 
 

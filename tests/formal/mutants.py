@@ -31,11 +31,18 @@ any time: both copies then differ only where J allows, and a step in reset
 is a step from such a state. A mutant is proved when every check gives its
 expected verdict and nothing is listed as open. The exit code is 1 otherwise.
 
-    python3 tests/formal/mutants.py [--work DIR] [--rtl DIR] [28 92 100 104]
+Each mutant is named by the register whose logic it changes, and carries
+the mutant tool's description of it. With --draw the number of each one is
+looked up by that description in the tool's mutants.csv, so a new draw that
+renumbers them needs no change here. A mutant is chosen by name or number.
+
+    python3 tests/formal/mutants.py [--work DIR] [--rtl DIR] [--draw CSV]
+                                    [head_index count_lost stage2_writes fetching | 29 92 100 105]
 """
 
 import argparse
 import copy
+import csv
 import itertools
 import json
 import os
@@ -50,7 +57,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 # Mutations, as the mutant tool reports them
 # ----------------------------------------------------------------------------
 
-# 28: start_labeled stuck at 0 in the logic of head_index only, so a start of
+# head_index: start_labeled stuck at 0 in the logic of head_index only, so a start of
 # sheet gives head_index what the later branches would.
 HEAD_INDEX_OLD = """    end else if (start_labeled) begin
       previous_count <= 9'd0;
@@ -82,7 +89,7 @@ FETCH_NEW = "wire        fetching     = ~start_labeled & (fetch_index < previous
 # Line buffer model
 # ----------------------------------------------------------------------------
 
-# Mutant 104 changes the line buffer's read port, so its read data is no
+# The fetching mutant changes the line buffer's read port, so its read data is no
 # longer one input of both copies. Each copy gets the macro's behaviour in
 # its own module: the word of the address read at the last edge, or a free
 # value of its own after an edge without a read, as the kit model's unknown.
@@ -139,7 +146,7 @@ def stage_fact(stage):
 
 MERGE_OPEN = stage_open("merge")
 
-# 28: the stale head index is never read. It stands only while no head is
+# head_index: the stale head index is never read. It stands only while no head is
 # valid and no merge source is open, so the walk's items carry it only in the
 # fields above. A row end or a sheet end that picks those fields takes it
 # through the select, lookup and merge stages, where it reaches nothing but
@@ -162,7 +169,7 @@ J28 = ([("head_index", "!{head0_valid} && !{head1_valid} && {source_kind} == 2'd
 J28_FACTS = [stage_fact("chosen"), stage_fact("lookup"),
              "!{merge_relabel} || ({merge_valid} && {merge_kind} == 3'd1)"]
 
-# 104: outside a sheet the prefetch may differ freely, since a labeled start
+# fetching: outside a sheet the prefetch may differ freely, since a labeled start
 # clears it in both copies. Inside a sheet the copies fetch alike, and only
 # data that no valid flag covers may differ: queue data, captured read data
 # and the bounds of an invalid head.
@@ -177,7 +184,7 @@ J104 = ([(name, "!{labeling}") for name in PREFETCH_CONTROL]
            for head in (0, 1) for field in ("low", "high", "pass")])
 J104_FACTS = ["!{labeling} || !{read_pending} || {line_model_valid}"]
 
-# 100: the mutated match only sets hit_write when a fold or a send in the
+# stage2_writes: the mutated match only sets hit_write when a fold or a send in the
 # compute stage meets the same label one stage behind. The input rule A says
 # that a request naming the label of the fold or send just before it is the
 # commit of a new label, which reads nothing. The fact carries A one stage on.
@@ -195,7 +202,7 @@ J100_FACTS = ["!({stage2_valid} && %s && {stage1_valid} && {stage1_label} == {st
               "!{hit_write} || {write_valid}",
               "!{hit_history1} || {history1_valid}"]
 
-# The step of 28 is split by the state of the merge stage. Where an item
+# The step of head_index is split by the state of the merge stage. Where an item
 # other than a row or sheet end stands there, its registers are equal and
 # are shared, and with them the logic of all 512 map entries.
 MERGE_SHARE = ["merge_first_label", "merge_second_valid", "merge_second_label", "merge_index", "merge_compare"]
@@ -207,7 +214,10 @@ CASES28 = ([{"fix": {"merge_valid": 0}, "share": []}]
                "share": MERGE_SHARE + ["merge_winner", "merge_loser"]}])
 
 MUTANTS = {
-    "28": {
+    "head_index": {
+        "draw": 29,
+        "reported": ("rtl/dsu_labeler.v", "u_labeler.start_labeled stuck at 0 as the condition of "
+                     "'end else if (start_labeled) begin', in the logic of u_labeler.head_index"),
         "module": "dsu_labeler",
         "file": "rtl/dsu_labeler.v",
         "change": (HEAD_INDEX_OLD, HEAD_INDEX_NEW),
@@ -221,7 +231,10 @@ MUTANTS = {
     },
     # records_lost_count is zero outside its pulse (lemma fifo_lost below),
     # so J is plain equality under that input rule.
-    "92": {
+    "count_lost": {
+        "draw": 92,
+        "reported": ("rtl/dsu_labeler.v", "u_rec_fifo.lost_valid stuck at 1 as the condition of "
+                     "'count_lost <= lost_sum[8] ? 8'hFF : lost_sum[7:0];', in the logic of u_labeler.count_lost"),
         "module": "dsu_labeler",
         "file": "rtl/dsu_labeler.v",
         "change": (LOST_OLD, LOST_NEW),
@@ -230,7 +243,11 @@ MUTANTS = {
         "lemma": "fifo_lost",
         "controls": [("control: any lost count", "assume", None, None)],
     },
-    "100": {
+    "stage2_writes": {
+        "draw": 100,
+        "reported": ("rtl/dsu_blob_store.v", "'(stage2_kind == KIND_COMMIT) | (stage2_kind == KIND_RETIRE)' stuck at 1 "
+                     "in 'stage2_valid & ((stage2_kind == KIND_COMMIT) | (stage2_kind == KIND_RETIRE))', "
+                     "in the logic of u_blob_store.stage2_writes"),
         "module": "dsu_blob_store",
         "file": "rtl/dsu_blob_store.v",
         "change": (WRITES_OLD, WRITES_NEW),
@@ -240,7 +257,10 @@ MUTANTS = {
         "controls": [("control: no label order", "assume", None, None)],
         "open": "the input rule A is the labeler's label order, which is not proved here",
     },
-    "104": {
+    "fetching": {
+        "draw": 105,
+        "reported": ("rtl/dsu_labeler.v", "'labeling & ~row_switch' stuck at 1 in "
+                     "'labeling & ~row_switch & ~start_labeled', in the logic of u_labeler.fetching"),
         "module": "dsu_labeler",
         "file": "rtl/dsu_labeler.v",
         "change": (FETCH_OLD, FETCH_NEW),
@@ -251,11 +271,12 @@ MUTANTS = {
     },
 }
 
-# Outputs that a mutant may change. 104 changes only the line buffer's read
-# port, which feeds the model inside each copy. 100 changes the record
-# macros' write data only while port 0 is disabled, since J keeps
-# write_data equal whenever write_valid is set.
-FREE_OUTPUTS = {"104": ["line_port1_enable", "line_port1_address"], "100": ["blob_port0_write_data"]}
+# Outputs that a mutant may change. fetching changes only the line buffer's
+# read port, which feeds the model inside each copy. stage2_writes changes
+# the record macros' write data only while port 0 is disabled, since J
+# keeps write_data equal whenever write_valid is set.
+FREE_OUTPUTS = {"fetching": ["line_port1_enable", "line_port1_address"],
+                "stage2_writes": ["blob_port0_write_data"]}
 
 # ----------------------------------------------------------------------------
 # Build
@@ -713,52 +734,80 @@ def weakened(spec, control):
     return differ, assume
 
 
-def report(number, text, verdict, expected="SUCCESS"):
-    print("mutant %-4s %-46s %s%s" % (number, text, verdict,
-                                       "" if expected == "SUCCESS" else " (expected %s)" % expected))
+def report(label, text, verdict, expected="SUCCESS"):
+    print("mutant %-18s %-46s %s%s" % (label, text, verdict,
+                                         "" if expected == "SUCCESS" else " (expected %s)" % expected))
     sys.stdout.flush()
     return verdict == expected
+
+
+# Number of each mutant in a draw, found by the tool's description with the
+# line number left out, since an edit above the line moves it
+def draw_numbers(path):
+    numbers = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            match = re.match(r"([^:]+):\d+: (.*)$", row["change"])
+            if not match:
+                continue
+            for name, spec in MUTANTS.items():
+                if (match.group(1), match.group(2)) == spec["reported"]:
+                    numbers.setdefault(name, []).append(int(row["number"]))
+    for name in MUTANTS:
+        if len(numbers.get(name, [])) != 1:
+            raise RuntimeError("mutant %s is found %d times in %s" % (name, len(numbers.get(name, [])), path))
+    return {name: found[0] for name, found in numbers.items()}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "formal"), help="work folder")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder")
-    parser.add_argument("mutants", nargs="*", help="mutant numbers (default all)")
+    parser.add_argument("--draw", help="mutants.csv of a mutant run, for the numbers of that draw")
+    parser.add_argument("mutants", nargs="*", help="mutant names or numbers (default all)")
     arguments = parser.parse_args()
 
+    numbers = draw_numbers(arguments.draw) if arguments.draw else {name: spec["draw"] for name, spec in MUTANTS.items()}
+    by_number = {str(number): name for name, number in numbers.items()}
+    names = []
+    for choice in arguments.mutants or list(MUTANTS):
+        if choice not in MUTANTS and choice not in by_number:
+            parser.error("no mutant %s" % choice)
+        names.append(choice if choice in MUTANTS else by_number[choice])
+
     failed = 0
-    for number in arguments.mutants or list(MUTANTS):
-        spec = MUTANTS[number]
-        work = os.path.join(arguments.work, "mutant%s" % number)
+    for name in names:
+        spec = MUTANTS[name]
+        label = "%d %s" % (numbers[name], name)
+        work = os.path.join(arguments.work, name)
         shutil.rmtree(work, ignore_errors=True)
         os.makedirs(work)
-        netlist, resets = prepare(number, spec, arguments.rtl, work)
+        netlist, resets = prepare(name, spec, arguments.rtl, work)
         facts = spec.get("facts", [])
         proved = True
 
         if spec.get("lemma") == "fifo_lost":
-            proved &= report(number, "lemma: lost count zero outside pulse", fifo_lemma(arguments.rtl, work))
+            proved &= report(label, "lemma: lost count zero outside pulse", fifo_lemma(arguments.rtl, work))
 
         items = ["step", "outputs", "reset"] + (["witness"] if spec["differ"] else [])
-        verdicts = run_checks(number, spec, netlist, resets, work, "j", spec["differ"], facts,
+        verdicts = run_checks(name, spec, netlist, resets, work, "j", spec["differ"], facts,
                               spec.get("assume"), items)
         for item, verdict in verdicts:
-            proved &= report(number, "J: " + item, verdict, "MODEL" if item == "witness" else "SUCCESS")
+            proved &= report(label, "J: " + item, verdict, "MODEL" if item == "witness" else "SUCCESS")
 
         for index, control in enumerate(spec.get("controls", [])):
             differ, assume = weakened(spec, control)
-            verdicts = run_checks(number, spec, netlist, resets, work, "control%d" % index, differ, facts,
+            verdicts = run_checks(name, spec, netlist, resets, work, "control%d" % index, differ, facts,
                                   assume, ["step", "outputs"])
             verdict = "FAIL" if any(verdict == "FAIL" for _, verdict in verdicts) else \
                       "NO VERDICT" if any(verdict == "NO VERDICT" for _, verdict in verdicts) else "SUCCESS"
-            proved &= report(number, control[0], verdict, "FAIL")
+            proved &= report(label, control[0], verdict, "FAIL")
 
         if "open" in spec:
             proved = False
-            print("mutant %-4s open: %s" % (number, spec["open"]))
+            print("mutant %-18s open: %s" % (label, spec["open"]))
         failed += not proved
-        print("mutant %-4s %s" % (number, "PROVED" if proved else "NOT PROVED"))
+        print("mutant %-18s %s" % (label, "PROVED" if proved else "NOT PROVED"))
     return 1 if failed else 0
 
 
