@@ -71,14 +71,23 @@ From the freeze on, every RTL change names the report, review finding or
 failing test that calls for it, in its commit and in the run record that
 follows it (specification, section 11).
 
-Two changes have followed. Commit e0afd72 moves the labeler's group
+Three changes have followed. Commit e0afd72 moves the labeler's group
 select into the first lookup stage, called for by the first pass's worst
 path (`runs/first_pass.rst`). Commit 9df99f0 registers the labeler's flush
 set with the found label already cleared, called for by the full sign-off
 run, whose 25 failing endpoints were all that loop
 (`runs/full_signoff.rst`); it is proven cycle-equivalent at the ports
 (`tests/formal/labeler_flush`). With both the netlist has 99,887 cells
-(16,450 flip-flops), and the core is 3,570.06 x 1,784.32 um.
+(16,450 flip-flops), and the core is 3,570.06 x 1,784.32 um. Commit
+45e247e, called for by the release run's setup report
+(`runs/release.rst`, section 4), searches the labeler's two flush sets
+side by side ahead of the first-cycle select (proven equivalent in
+`tests/formal/labeler_flush`), and moves the tolerance unit's severity
+product to a stage 38 on the run builder's side. The score latency stays
+38 cycles; the record path is one cycle later, and the short-sheet
+exception for `MIN_AREA` and `MIN_PEAK` grows from 36 to 37 words
+(interface, section 4.2). Its netlist has 101,097 cells (16,475
+flip-flops).
 
 ## Status
 
