@@ -366,8 +366,9 @@ Step                      Script                Action
 ========================= ===================== ==================================================
 Port buffers              ``clock_ports.tcl``   A ``clkbuf_16`` just inside the core edge at each
                                                 clock pin drives the port's wire
-SRAM clock pins           ``clock_post.tcl``    Each SRAM clock pin joins the nearest leaf net of
-                                                its clock's register tree
+SRAM clock pins           ``clock_post.tcl``    Each SRAM clock pin gets a ``clkbuf_8`` of its
+                                                own beside the pin, fed from the nearest
+                                                last-level net of its clock's register tree
 Trunk inverters           ``clock_trunk.tcl``   The extra root buffer (``clkbuf_regs_0``) is
                                                 removed, and the top four trunk levels become
                                                 ``clkinv_16``, an even number, so every register
@@ -381,10 +382,13 @@ Gate tree delay buffers   ``clock_trunk.tcl``   A delay buffer of the gate tree 
                                                 the earliest ungated register
 Gate branches             ``clock_trunk.tcl``   Each clock gate leaves the gate tree for the
                                                 register tree of its clock (below)
-Last level split          ``clock_trunk.tcl``   A last-level buffer whose latest register comes
-                                                more than 0.30 ns after the earliest ungated
-                                                register gets a twin at its place, which drives
-                                                the far half of its leaves
+Emptied gate tree         ``clock_trunk.tcl``   Every clock buffer below a port whose cone
+                                                reaches no sink is removed with its cone
+Branch balance            ``clock_balance.tcl`` A last-level or leaf buffer whose latest sink
+                                                comes early is made one size smaller at a time,
+                                                while its latest sink stays before the latest
+                                                of its clock and the edges stay within 0.20 ns
+                                                at the registers and 0.30 ns at its loads
 Early gates               ``clock_gates.tcl``   A gate whose earliest register still leads the
                                                 earliest ungated register gets up to four
                                                 ``clkbuf_2`` ahead of its clock pin, while its
@@ -402,10 +406,10 @@ carry the clock uninverted qualify, those whose rising edge arrives ahead
 of the falling one. A gate that joins a trunk or leaf net gets a
 ``clkbuf_16`` (``clkbuf_gate_<n>`` on net ``clknet_gate_<n>``) at the net's
 nearest load, and later gates nearby may join that buffer's net directly.
-Gate tree buffers left without a load are removed. A twin of the last
-level is named ``<buffer>_twin_<round>`` and drives
-``clknet_twin_<round>_<buffer>``, so that no net bears an instance's name.
-Yosys cannot read back a written netlist with such a net, and sign-off's
+Gate tree buffers left without a load are removed. A buffer that the hook
+adds drives a net of another name (``clkbuf_macro_<n>`` drives
+``clknet_macro_<n>``), so that no net bears an instance's name. Yosys
+cannot read back a written netlist with such a net, and sign-off's
 equivalence check and gate-level simulation read it.
 
 The effect of moving the gates onto the register tree is given below, for
@@ -686,7 +690,8 @@ Utilization, aspect ratio, density           ``physical.mk``              Block
 Slew and capacitance margins (20%)           ``physical.mk``              Block
 Tree builder arguments (``CTS_ARGS``)        ``physical.mk``              Block
 Global routing capacity reductions           ``route_pre_global.tcl``     Block
-Trunk levels, skew target, wire cost         ``clock_trunk.tcl``          Block
+Trunk levels, wire cost                      ``clock_trunk.tcl``          Block
+Balance sizes and edge bounds                ``clock_balance.tcl``        Block
 Read data region depth (20 um)               ``place_read_data.tcl``      Block
 Clock port names (``clk_px``, ``clk_rec``)   ``clock_ports.tcl``          Block
 Reset synchronizer name (``stage_1_reg``)    ``place_post_global.tcl``    Block

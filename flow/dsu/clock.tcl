@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. lib clock_ports.tcl]
 source [file join [file dirname [info script]] .. lib clock_post.tcl]
 source [file join [file dirname [info script]] .. lib clock_trunk.tcl]
+source [file join [file dirname [info script]] .. lib clock_balance.tcl]
 source [file join [file dirname [info script]] .. lib clock_gates.tcl]
 
 # Port budgets count from the mean clock arrival at the registers, which

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # clock_trunk.tcl
-# Register tree trunk, gate tree and last level
+# Register tree trunk and gate branches
 # ----------------------------------------------------------------------------
 
 # The tree builder makes every stage a clkbuf_16, about 0.45 ns a stage at
@@ -490,77 +490,69 @@ foreach inst [$block getInsts] {
 utl::info FLW 950 "$raised gate buffers moved up one level"
 
 # ----------------------------------------------------------------------------
-# Last level split
+# Emptied gate tree
 # ----------------------------------------------------------------------------
 
-# The last H-tree level drives its leaf buffers over up to 900 um where the
-# macros part the registers, and the leaves' delay follows that net's slow
-# edge. A last-level buffer whose latest register comes later than the
-# earliest ungated register plus the skew target gets a twin at its own
-# place, which takes the half of its leaves on the far side of their
-# median along the longer axis.
-set skew_target 0.30
-set split       0
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  lassign [clock_ungated_range] first last
-  set drivers {}
-  foreach net [$block getNets] {
-    if {![string match clknet_leaf_*_regs [$net getName]]} {
-      continue
-    }
-    set leaf   [[$net getFirstOutput] getInst]
-    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set latest [tcl::mathfunc::max {*}[lmap iterm [$net getITerms] {
-      expr {[$iterm isInputSignal] ? [clock_arrival $iterm] : 0.0}}]]
-    set name [[$driver getInst] getName]
-    if {![info exists worst($name)] || $worst($name) < $latest} {
-      set worst($name) $latest
-    }
-    lappend drivers $name
+# Once the gates have left it, the tree builder's gate tree keeps only its
+# delay buffers and dummy loads, which hung about 0.8 mm of wire on the
+# port buffer. Every clock buffer below a port whose cone reaches no sink is
+# removed with that cone. Dummy loads on live nets stay.
+proc clock_reaches_sink {inst} {
+  set output [clock_output $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
   }
-
-  foreach name [lsort -unique $drivers] {
-    if {$worst($name) <= $first + $skew_target} {
+  foreach iterm [[$output getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || ![$iterm isInputSignal]} {
       continue
     }
-    set driver [$block findInst $name]
-    set net    [[clock_output $driver] getNet]
-    set leaves {}
+    if {![regexp {clkbuf|clkinv} [[$load getMaster] getName]] || [clock_reaches_sink $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_remove_cone {inst} {
+  set removed 1
+  set output [clock_output $inst]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend leaves [list $iterm $x $y]
+      if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+        incr removed [clock_remove_cone [$iterm getInst]]
       }
     }
-    if {[llength $leaves] < 4} {
+  }
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  return $removed
+}
+
+set emptied 0
+set pending {}
+foreach port {clk_px clk_rec} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {clkbuf|clkinv} [[$load getMaster] getName]]} {
       continue
     }
-    set xs [lmap leaf $leaves {lindex $leaf 1}]
-    set ys [lmap leaf $leaves {lindex $leaf 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $leaves]
-    set far    [lrange $sorted [expr {[llength $sorted] / 2}] end]
-
-    set twin_net [odb::dbNet_create $block clknet_twin_${round}_$name]
-    $twin_net setSigType CLOCK
-    set twin [odb::dbInst_create $block [$driver getMaster] ${name}_twin_$round]
-    lassign [$driver getLocation] x y
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect [[$driver findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    foreach leaf $far {
-      set iterm [lindex $leaf 0]
-      $iterm disconnect
-      $iterm connect $twin_net
+    set output [clock_output $load]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
     }
-    incr split
+    if {[clock_reaches_sink $load]} {
+      lappend pending [$output getNet]
+    } else {
+      incr emptied [clock_remove_cone $load]
+    }
   }
-  array unset worst
 }
-utl::info FLW 919 "$split last-level buffers split"
+utl::info FLW 957 "$emptied clock buffers without a sink removed"
