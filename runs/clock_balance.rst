@@ -241,3 +241,140 @@ not routed or extracted, so its routed skew and the effect of the
 effect of the emptied gate tree and that of dropping the twins was not
 measured separately. The setup and hold paths after the repair of run
 ``cts`` were not compared path by path with the release run's.
+
+8 Delay buffers
+===============
+
+8.1 What was left
+-----------------
+
+In run ``cts`` the spread lay between branches, not within them. Below
+each last-level buffer the registers of trial t6 spread by 28 ps at the
+median and 106 ps at most, so a buffer ahead of a whole branch can take up
+most of the 0.50 ns. The latest registers were the configuration gates
+behind ``clkbuf_gate_3``. Their path below ``clknet_3_4_0`` took 1.56 ns:
+the gate buffer 0.44 ns (15 gates, fed by a 0.30 ns edge), the gate 0.38 ns
+and two ``clkbuf_16`` of 0.31 and 0.34 ns. The balance took that 3.971 ns
+as the target of every register, so it slowed ungated leaves up to
+3.912 ns, on ``clknet_8_170``, which also carried two of the SRAM leaves.
+
+8.2 Fix
+-------
+
+- ``clock_post.tcl``: a last-level net takes one SRAM leaf at most. The
+  ``u_line_buffer`` ``clk1`` leaf moved from ``clknet_8_170`` to
+  ``clknet_8_152``, and the latest ungated register before the balance
+  came at 3.891 ns in place of 3.923 ns.
+- ``clock_trunk.tcl``: a gate buffer whose latest register comes after the
+  latest ungated register takes the input net of its driver and moves
+  beside that driver, so that the upper net gets no new wire.
+  ``clkbuf_gate_1`` and ``clkbuf_gate_3`` move onto ``clknet_2_2_0``, and
+  their gates come early.
+- ``clock_balance.tcl``: every sink's target is the latest arrival of its
+  clock and kind, register or SRAM pin. In rounds, a ``clkbuf_2``
+  (``clock_delay_<n>``, net ``clknet_delay_<n>``) goes beside the topmost
+  clock cell of each branch whose sinks all lead their targets by at least
+  one buffer's delay. That delay is read as the change in the branch's
+  slack, 0.12 to 0.14 ns, where the buffer's own delay is 0.24 to 0.46 ns,
+  because the buffer also sharpens the edge at the cell it drives. A
+  buffer that pushes a sink past its target is taken out, and the size
+  steps of section 3 then take up the rest. Both steps check the kept
+  changes again after each removal, since a removal loads the net above.
+
+8.3 Trials
+----------
+
+Each trial ran the hook's steps in one openroad session, 1 thread, from a
+tree that the flow's tree step had built from a copy of the release run's
+``3_place.odb`` with the port buffers and the new SRAM leaves, without
+timing repair. Each was measured with the clock report at ss and ff on the
+placement estimate and with the clock pin edges at tt. The next table
+gives the clk_px figures at ss and the count of clock pins over 150 ps at
+tt.
+
+===== ========================================= ============ ======== ============ =============
+Trial Change                                    Registers    Skew     SRAM pins    Over 150 ps
+===== ========================================= ============ ======== ============ =============
+cts   Scripts of section 3 (flow run)           3.469-3.971  0.502    3.480-3.794  0
+tA    Root of each gate's own tree removed      stopped      -        -            -
+tB    Gate trees of one level, delay buffers    3.620-3.917  0.297    3.572-3.806  300
+tC    Gate buffers one level up, delay buffers  3.661-3.866  0.205    3.618-3.781  0
+      counted by slack change
+===== ========================================= ============ ======== ============ =============
+
+In tA each configuration gate drove the wire to its two fanout buffers
+itself and took 0.71 ns, so the latest register came at 4.151 ns before
+the balance. The trial stopped in the second round of delay buffers on a
+reused instance name. In tB the configuration registers hung on the root
+of their gate's tree, and 300 of their clock pins reached 214.4 ps at tt.
+Its delay buffers were counted by their own delay, so branches up to
+0.29 ns early took none, and its latest register passed the target by
+0.026 ns after undone size steps had loaded the nets above. Trial tC is
+the committed state. It added 495 delay buffers in six rounds, of which
+703 more were tried and taken out.
+
+8.4 Results
+-----------
+
+The flow's own tree step then ran on the final scripts (run ``cts2``) from
+a copy of the release run's ``3_place.odb``, with its timing repair, on 2
+threads in 26 min, of which the hook with its repair took 21 min (12 min
+in run ``cts``). Its hook reported:
+
+.. code-block:: text
+
+   [INFO FLW-0949] clkbuf_gate_1: gates 0.131 ns late, moved up to clknet_2_2_0_clk_px_regs
+   [INFO FLW-0949] clkbuf_gate_3: gates 0.071 ns late, moved up to clknet_2_2_0_clk_px_regs
+   [INFO FLW-0956] clk_px: latest register 3.844 ns before balance
+   [INFO FLW-0956] clk_px: latest macro 3.784 ns before balance
+   [INFO FLW-0960] 495 delay buffers ahead of early branches
+   [INFO FLW-0955] 142 size steps on 529 last-level buffers
+   [INFO FLW-0955] 1214 size steps on 2119 leaf buffers
+   [INFO FLW-0915] clk_px: 0 clock buffers ahead of 27 gates, ungated registers 3.667 to 3.843 ns
+
+The next table compares the release run's tree step with runs ``cts`` and
+``cts2``. Every figure is on the placement estimate.
+
+=================================== ============ ============ ============
+Figure                              Release      cts          cts2
+=================================== ============ ============ ============
+clk_px registers, ss                3.729-4.262  3.469-3.971  3.661-3.866
+clk_px register skew, ss            0.533 ns     0.502 ns     0.205 ns
+clk_px SRAM pins, ss                3.811-4.172  3.480-3.794  3.618-3.781
+clk_px registers, ff                1.388-1.593  1.285-1.490  1.369-1.444
+clk_px register skew, ff            0.205 ns     0.205 ns     0.075 ns
+clk_rec register skew, ss           0.031 ns     0.031 ns     0.031 ns
+Clock pins over 150 ps at tt        5 (SRAM)     0            0
+Worst clock pin edge at tt          172.0 ps     141.4 ps     141.4 ps
+Setup WNS after repair              -0.340 ns    -0.393 ns    -0.375 ns
+Setup TNS after repair              -3.1 ns      -3.1 ns      -3.3 ns
+Failing setup endpoints             12           10           11
+Hold buffers                        587          562          685
+=================================== ============ ============ ============
+
+The latest register of run ``cts2`` is ``u_tolerance/active_gain[13]``
+(3.866 ns) behind two delay buffers and ``clkbuf_gate_0``, 0.022 ns past
+the target of 3.844 ns, which the last size steps and legalization
+moved. The earliest is ``u_config/min_area[17]`` (3.661 ns), whose gate
+branch kept no delay buffer: each one tried on it passed the target and
+was taken out. The figures match trial tC to 1 ps. The hold repair added
+98 buffers more than in the release run and 123 more than in run ``cts``.
+
+8.5 Not checked
+---------------
+
+The register skew at the tree step (0.205 ns) passes the 0.30 ns limit
+but misses the 0.19 ns that section 6 asks for to pass once routed. The
+latest register (3.866 ns) and the latest SRAM pin (3.781 ns) are within
+3.89 and 3.79 ns. Routing has not been run on the new tree, so its routed
+skew, insertion delay and tt clock edge are not known, nor whether the
+495 delay buffers change the routing change of section 6. Their clock
+power and the area they add were not measured. The guess of a delay
+buffer's effect is a mean, so about half of the buffers tried in rounds 1
+to 3 were taken out again. A guess per kind of cell driven, or a delay
+buffer on a branch below a rejected one, may close the rest and has not
+been tried. The trials started from a tree built with the new
+``clock_post.tcl``, and ``clock_gates.tcl`` added no buffer in any of them.
+The cause of the extra hold buffers was not traced, and the setup and hold
+paths after the repair were not compared path by path with the release
+run's.

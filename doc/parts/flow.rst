@@ -368,7 +368,8 @@ Port buffers              ``clock_ports.tcl``   A ``clkbuf_16`` just inside the 
                                                 clock pin drives the port's wire
 SRAM clock pins           ``clock_post.tcl``    Each SRAM clock pin gets a ``clkbuf_8`` of its
                                                 own beside the pin, fed from the nearest
-                                                last-level net of its clock's register tree
+                                                last-level net of its clock's register tree,
+                                                one SRAM pin to a net
 Trunk inverters           ``clock_trunk.tcl``   The extra root buffer (``clkbuf_regs_0``) is
                                                 removed, and the top four trunk levels become
                                                 ``clkinv_16``, an even number, so every register
@@ -382,13 +383,22 @@ Gate tree delay buffers   ``clock_trunk.tcl``   A delay buffer of the gate tree 
                                                 the earliest ungated register
 Gate branches             ``clock_trunk.tcl``   Each clock gate leaves the gate tree for the
                                                 register tree of its clock (below)
+Late gate buffers         ``clock_trunk.tcl``   A gate buffer whose latest register comes after
+                                                the latest ungated register takes the input net
+                                                of its driver and moves beside that driver
 Emptied gate tree         ``clock_trunk.tcl``   Every clock buffer below a port whose cone
                                                 reaches no sink is removed with its cone
-Branch balance            ``clock_balance.tcl`` A last-level or leaf buffer whose latest sink
-                                                comes early is made one size smaller at a time,
-                                                while its latest sink stays before the latest
-                                                of its clock and the edges stay within 0.20 ns
-                                                at the registers and 0.30 ns at its loads
+Delay buffers             ``clock_balance.tcl`` Every sink's target is the latest arrival of its
+                                                clock and kind (register or SRAM pin). A
+                                                ``clkbuf_2`` (``clock_delay_<n>``) goes ahead of
+                                                the topmost clock cell of each branch whose sinks
+                                                all lead their targets by at least one buffer's
+                                                delay, round by round
+Branch balance            ``clock_balance.tcl`` A last-level or leaf buffer whose sinks still
+                                                lead their targets is made one size smaller at
+                                                a time, while no sink passes its target and the
+                                                edges stay within 0.20 ns at the registers and
+                                                0.30 ns at its loads
 Early gates               ``clock_gates.tcl``   A gate whose earliest register still leads the
                                                 earliest ungated register gets up to four
                                                 ``clkbuf_2`` ahead of its clock pin, while its
@@ -691,7 +701,7 @@ Slew and capacitance margins (20%)           ``physical.mk``              Block
 Tree builder arguments (``CTS_ARGS``)        ``physical.mk``              Block
 Global routing capacity reductions           ``route_pre_global.tcl``     Block
 Trunk levels, wire cost                      ``clock_trunk.tcl``          Block
-Balance sizes and edge bounds                ``clock_balance.tcl``        Block
+Balance delay cell, sizes and edge bounds    ``clock_balance.tcl``        Block
 Read data region depth (20 um)               ``place_read_data.tcl``      Block
 Clock port names (``clk_px``, ``clk_rec``)   ``clock_ports.tcl``          Block
 Reset synchronizer name (``stage_1_reg``)    ``place_post_global.tcl``    Block

@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
 # clock_balance.tcl
-# Branch delays matched by clock buffer size
+# Branch delays matched by delay buffers and buffer size
 # ----------------------------------------------------------------------------
 
 # The H-tree matches its branches by wire length down to the last level, but
 # the last-level nets then run 130 to 750 um to their leaf buffers, so the
-# leaves' inputs spread over about 0.26 ns at ss. Each branch whose latest
-# sink comes early gets a smaller driver, one size at a time: first the
-# last-level buffers, then the leaf buffers. A step is kept only while the
-# branch's latest sink stays before the latest sink of its clock and the
-# clock edges stay within their bounds.
+# leaves' inputs spread over about 0.26 ns at ss. Every sink gets the latest
+# arrival of its clock and kind (register or SRAM pin) as its target. Each
+# branch whose sinks all come early by more than a delay buffer gets one
+# ahead of its topmost buffer, round by round, and the rest is taken up by
+# smaller drivers on the last two levels.
 
 set ::balance_sizes {
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
@@ -59,6 +59,10 @@ proc balance_sinks {inst} {
   return $sinks
 }
 
+proc balance_arrival {iterm} {
+  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
 proc balance_key {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -66,6 +70,11 @@ proc balance_key {pin} {
 
 proc balance_latest {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+# Least margin of the pins to their targets
+proc balance_slack {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {expr {$::balance_target([balance_key $pin]) - [get_property $pin arrival_max_rise]}}]]
 }
 
 proc balance_sink_slew {pins} {
@@ -116,7 +125,7 @@ proc balance_last_level {leaves} {
 }
 
 # One size smaller for every branch that leaves room for it, then every step
-# that overshot its target or a slew bound is taken back, and so is every
+# that overshot a target or a slew bound is taken back, and so is every
 # step that made its branch earlier, as a small buffer on a light load can.
 # The first guess of a step's delay is the step measured on the same branch
 # before, or 50 ps. Arrivals read straight after a cell swap came out up to
@@ -133,13 +142,12 @@ proc balance_round {branches} {
     if {[llength $sinks] == 0} {
       continue
     }
-    set target $::balance_target([balance_key [lindex $sinks 0]])
-    set latest [balance_latest $sinks]
+    set slack [balance_slack $sinks]
     set step [expr {[info exists ::balance_step($name)] ? 2 * $::balance_step($name) : 0.05}]
-    if {$latest + $step > $target} {
+    if {$slack < $step} {
       continue
     }
-    lappend tried [list $inst $master $sinks $latest $target]
+    lappend tried [list $inst $master $sinks $slack]
   }
   foreach entry $tried {
     lassign $entry inst master
@@ -147,25 +155,30 @@ proc balance_round {branches} {
   }
   estimate_parasitics -placement
 
-  set kept 0
-  set undone 0
-  foreach entry $tried {
-    lassign $entry inst master sinks before target
-    set latest [balance_latest $sinks]
-    set ::balance_step([$inst getName]) [expr {$latest - $before}]
-    if {$latest <= $before || $latest > $target || [balance_sink_slew $sinks] > $::balance_slew
-        || [balance_load_slew $inst] > $::balance_net_slew} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      set ::balance_step([$inst getName]) 1.0
-      incr undone
-    } else {
-      incr kept
+  # An undone step loads its driver's net again, so the kept steps are
+  # checked once more after each round of undoing.
+  set pending $tried
+  while {[llength $pending]} {
+    set kept {}
+    foreach entry $pending {
+      lassign $entry inst master sinks before
+      set slack [balance_slack $sinks]
+      set ::balance_step([$inst getName]) [expr {$before - $slack}]
+      if {$slack >= $before || $slack < 0 || [balance_sink_slew $sinks] > $::balance_slew
+          || [balance_load_slew $inst] > $::balance_net_slew} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set ::balance_step([$inst getName]) 1.0
+      } else {
+        lappend kept $entry
+      }
     }
-  }
-  if {$undone} {
+    if {[llength $kept] == [llength $pending]} {
+      break
+    }
+    set pending $kept
     estimate_parasitics -placement
   }
-  return $kept
+  return [llength $pending]
 }
 
 # Edge at the loads of a buffer
@@ -179,16 +192,167 @@ proc balance_load_slew {inst} {
   return [tcl::mathfunc::max {*}$values]
 }
 
-# Each sink's target is the latest sink of its own clock
+# Least slack to its target among the sinks below each clock cell
+proc balance_slacks {} {
+  set slacks [dict create]
+  foreach key [array names ::balance_target] {
+    set pin   [sta::find_pin $key]
+    set slack [expr {$::balance_target($key) - [get_property $pin arrival_max_rise]}]
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![balance_is_driver [$driver getInst]]} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![dict exists $slacks $inst] || [dict get $slacks $inst] > $slack} {
+        dict set slacks $inst $slack
+      }
+      set iterm [balance_input $inst]
+    }
+  }
+  return $slacks
+}
+
+proc balance_input {inst} {
+  set iterm [$inst findITerm A]
+  return [expr {$iterm eq "NULL" ? [$inst findITerm CLK] : $iterm}]
+}
+
+# A delay buffer beside a clock cell, between the cell and its input net
+proc balance_insert {inst cell index} {
+  set block [ord::get_db_block]
+  set input [balance_input $inst]
+  set net   [$input getNet]
+  set delay_net [odb::dbNet_create $block clknet_delay_$index]
+  $delay_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay_$index]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delay_net
+  $input connect $delay_net
+  return $buffer
+}
+
+proc balance_remove {buffer} {
+  set net       [[$buffer findITerm A] getNet]
+  set delay_net [[$buffer findITerm X] getNet]
+  foreach iterm [$delay_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delay_net
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
 foreach clock [get_clocks *] {
-  set pins [all_registers -clock $clock -clock_pins]
-  set latest [balance_latest $pins]
-  foreach pin $pins {
-    set ::balance_target([balance_key $pin]) $latest
+  foreach kind {register macro} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] is_memory] == ($kind eq "macro")} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set latest [balance_latest $pins]
+    foreach pin $pins {
+      set ::balance_target([balance_key $pin]) $latest
+    }
+    utl::info FLW 956 [format "%s: latest %s %.3f ns before balance" [get_name $clock] $kind $latest]
   }
-  utl::info FLW 956 [format "%s: latest sink %.3f ns before balance" [get_name $clock] $latest]
 }
+
+# ----------------------------------------------------------------------------
+# Delay buffers
+# ----------------------------------------------------------------------------
+
+# A branch takes a delay buffer where its least slack is at least the delay
+# of one, and its driver's slack is less, so that the buffer goes as high in
+# the tree as it can. The delay counted is the change in the branch's slack,
+# which is about 0.1 ns less than the buffer's own delay, because the buffer
+# also sharpens the edge at the cell it drives. The first guess is 0.20 ns,
+# and each round uses the mean of the rounds before. A buffer that pushed a
+# sink past its target is taken out again, and its branch is left to the
+# branches below it.
+set delay_cell  sky130_fd_sc_hd__clkbuf_2
+set delay_guess 0.20
+set delays      {}
+set inserted    0
+set named       0
+for {set round 0} {$round < 8} {incr round} {
+  set slacks [balance_slacks]
+  set chosen {}
+  dict for {inst slack} $slacks {
+    if {$slack < $delay_guess || [info exists rejected($inst)]} {
+      continue
+    }
+    set driver [[[balance_input $inst] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $slacks [$driver getInst]] && ![info exists rejected([$driver getInst])]
+        && [dict get $slacks [$driver getInst]] >= $delay_guess} {
+      continue
+    }
+    lappend chosen $inst $slack
+  }
+  if {[llength $chosen] == 0} {
+    break
+  }
+  set buffers {}
+  foreach {inst slack} $chosen {
+    lappend buffers [balance_insert $inst $delay_cell $named] $inst $slack
+    incr named
+  }
+  estimate_parasitics -placement
+
+  # Taking a buffer out loads its driver's net again, so the others are
+  # checked once more after each removal.
+  set removed 0
+  set pending $buffers
+  while {[llength $pending]} {
+    set slacks [balance_slacks]
+    set kept {}
+    foreach {buffer inst before} $pending {
+      set after [dict get $slacks $buffer]
+      if {$after < 0} {
+        balance_remove $buffer
+        set rejected($inst) 1
+        incr removed
+      } else {
+        lappend kept $buffer $inst $before
+      }
+    }
+    if {[llength $kept] == [llength $pending]} {
+      break
+    }
+    set pending $kept
+    estimate_parasitics -placement
+  }
+  foreach {buffer inst before} $pending {
+    lappend delays [expr {$before - [dict get $slacks $buffer]}]
+  }
+  if {[llength $delays]} {
+    set delay_guess [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  incr inserted [expr {[llength $buffers] / 3 - $removed}]
+  utl::info FLW 959 [format "round %d: %d delay buffers, %d taken out, next guess %.3f ns" $round \
+    [expr {[llength $buffers] / 3}] $removed $delay_guess]
+}
+utl::info FLW 960 "$inserted delay buffers ahead of early branches"
+
+# ----------------------------------------------------------------------------
+# Driver sizes
+# ----------------------------------------------------------------------------
 
 set leaves [balance_leaves]
 set last_level [balance_last_level $leaves]

@@ -6,7 +6,9 @@
 # Each SRAM clock pin gets a leaf buffer of its own beside the pin, driven
 # from the last-level net of its register tree whose nearest load is closest.
 # On a shared leaf net the pins hung up to 250 um from their buffer, and
-# their clock edge reached 172 ps at tt.
+# their clock edge reached 172 ps at tt. A last-level net takes one SRAM
+# leaf at most, because two of them put 380 um on one net and made its
+# registers the latest of the tree.
 set block       [ord::get_db_block]
 set macro_cell  sky130_fd_sc_hd__clkbuf_8
 set macro_count 0
@@ -18,7 +20,7 @@ foreach entry $::dsu_macro_clocks {
   set best      NULL
   set best_dist 0
   foreach net [$block getNets] {
-    if {![string match "clknet_*__leaf_${net_name}_regs" [$net getName]]} {
+    if {![string match "clknet_*__leaf_${net_name}_regs" [$net getName]] || [info exists macro_taken([$net getName])]} {
       continue
     }
     foreach load [$net getITerms] {
@@ -36,6 +38,8 @@ foreach entry $::dsu_macro_clocks {
   if {$best eq "NULL"} {
     utl::error FLW 911 "no last-level net of $net_name for $inst_name/$pin_name"
   }
+
+  set macro_taken([$best getName]) 1
 
   set leaf_net [odb::dbNet_create $block clknet_macro_$macro_count]
   $leaf_net setSigType CLOCK

@@ -453,9 +453,13 @@ utl::info FLW 941 [format "%d clock gates moved onto the register tree with %d b
   $moved $added $ungated_mean $pruned]
 
 # A gate buffer that many gates share drives more than the first guess, and
-# the closure run's sixteen configuration gates on one came 0.27 ns late. A
-# gate buffer whose gates' registers are late on average takes the input
-# net of its driver instead, one level up, where that brings them closer.
+# the configuration gates on clkbuf_gate_3 came up to 0.07 ns after the latest
+# ungated register. A gate buffer whose registers come after the latest
+# ungated register takes the input net of its driver instead, one level up,
+# and moves beside that driver, so that the upper net gets no new wire. The
+# balance then delays its gates to the register tree.
+estimate_parasitics -placement
+lassign [clock_ungated_range] first last
 set raised 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_gate_* [$inst getName]]} {
@@ -470,22 +474,19 @@ foreach inst [$block getInsts] {
   if {[llength $arrivals] == 0} {
     continue
   }
-  set miss   [expr {[clock_mean $arrivals] - $ungated_mean}]
+  set miss   [expr {[tcl::mathfunc::max {*}$arrivals] - $last}]
   set input  [$inst findITerm A]
   set driver [[$input getNet] getFirstOutput]
-  if {$miss <= 0.1 || $driver eq "NULL" || ![clock_is_buffer [$driver getInst]]} {
+  if {$miss <= 0 || $driver eq "NULL" || ![clock_is_buffer [$driver getInst]]} {
     continue
   }
   set parent [[[$driver getInst] findITerm A] getNet]
-  set gain   [expr {[clock_arrival $input] - [clock_arrival [[$driver getInst] findITerm A]]}]
-  if {abs($miss - $gain) >= $miss} {
-    continue
-  }
   $input disconnect
   $input connect $parent
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
   incr raised
-  utl::info FLW 949 [format "%s: gates %.3f ns late, moved up to %s (%.3f ns earlier)" [$inst getName] $miss \
-    [$parent getName] $gain]
+  utl::info FLW 949 [format "%s: gates %.3f ns late, moved up to %s" [$inst getName] $miss [$parent getName]]
 }
 utl::info FLW 950 "$raised gate buffers moved up one level"
 
