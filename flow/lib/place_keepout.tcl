@@ -6,6 +6,7 @@
 # The global placer leaves a small cell on a blockage when its nets pull hard
 # enough, as a tie or a register at a macro side pin does. Each such cell is
 # moved sideways to the nearest spot clear of macros and hard blockages.
+# A partial blockage only lowers the placer's density and keeps its cells.
 proc place_clear_keepouts {} {
   set block     [ord::get_db_block]
   set obstacles {}
@@ -15,7 +16,7 @@ proc place_clear_keepouts {} {
     }
   }
   foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
       lappend obstacles [$blockage getBBox]
     }
   }

@@ -1,11 +1,17 @@
 # ----------------------------------------------------------------------------
 # place_post_global.tcl
-# Read data capture and scan chains after global placement
+# Spreading, read data capture and scan chains after global placement
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Delta E table units
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] place_spread.tcl]
 
 # ----------------------------------------------------------------------------
 # Read data capture
