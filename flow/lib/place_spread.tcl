@@ -8,9 +8,9 @@
 # its routing per unit area. Every bin of 15 rows in which these units hold a
 # third or more of the cell area gets a partial blockage, the placement is
 # refined with the blockages in place, and the blockages are then removed.
-# At 60% their bins hold 0.28 of the free area at global route, against 0.39.
 set spread_units   {u_de2000/u_tw u_de2000/u_sin u_de2000/u_sc u_de2000/u_rc}
-set spread_density 60
+set spread_density 75
+set spread_window  2
 
 set block      [ord::get_db_block]
 set core       [$block getCoreArea]
@@ -20,10 +20,12 @@ set bin_size   [expr {15 * $row_height}]
 # Cell area per bin
 array set bin_area  {}
 array set unit_area {}
+array set placed_at {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
     continue
   }
+  set placed_at($inst) [$inst getLocation]
   set box    [$inst getBBox]
   set area   [expr {double([$box getDX]) * [$box getDY]}]
   set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin_size}]
@@ -40,10 +42,12 @@ foreach inst [$block getInsts] {
 
 # Partial blockages
 set blockages {}
+array set blocked {}
 foreach key [array names unit_area] {
   if {$unit_area($key) < $bin_area($key) / 3.0} {
     continue
   }
+  set blocked($key) 1
   lassign [split $key ,] column row
   set x_min [expr {[$core xMin] + $column * $bin_size}]
   set y_min [expr {[$core yMin] + $row * $bin_size}]
@@ -55,13 +59,43 @@ foreach key [array names unit_area] {
 }
 utl::info FLW 951 "Placed [llength $blockages] partial blockages at $spread_density% over the delta E table units."
 
+# Held cells
+#
+# Cells on the macro pin nets and the port buffers are held in place. Left
+# free, SRAM address buffers drifted up to 2.1 mm in the refinement.
+array set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] > 12} {
+    continue
+  }
+  set hold [expr {[llength [$net getBTerms]] > 0 && [llength $pins] <= 2}]
+  foreach pin $pins {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      set hold 1
+    }
+  }
+  if {!$hold} {
+    continue
+  }
+  foreach pin $pins {
+    set inst [$pin getInst]
+    if {[info exists placed_at($inst)]} {
+      set held($inst) 1
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 # Refinement
 #
 # Incremental mode would skip a block in which every cell is placed, so the
 # placement restarts from the placed cells. The initial density penalty of 1
 # starts it at about a hundredth of the penalty with which the timing-driven
-# pass ended. On the release placement the cells then moved 86 um on average,
-# where 10 and 100 scattered them in the first steps (121 and 140 um).
+# pass ended.
 global_placement -skip_initial_place -init_density_penalty 1 \
   -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
@@ -70,3 +104,33 @@ global_placement -skip_initial_place -init_density_penalty 1 \
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
+foreach inst [array names held] {
+  $inst setPlacementStatus PLACED
+}
+
+# Cells away from the units
+#
+# The refinement is not timing-driven and moves every cell of the block, on
+# the release placement 84 um on average. A cell that started more than
+# spread_window bins from every blocked bin goes back to where the
+# timing-driven pass placed it.
+set returned 0
+foreach inst [array names placed_at] {
+  lassign $placed_at($inst) x y
+  set column [expr {($x + [[$inst getMaster] getWidth] / 2 - [$core xMin]) / $bin_size}]
+  set row    [expr {($y + [[$inst getMaster] getHeight] / 2 - [$core yMin]) / $bin_size}]
+  set near   0
+  for {set i [expr {$column - $spread_window}]} {$i <= $column + $spread_window && !$near} {incr i} {
+    for {set j [expr {$row - $spread_window}]} {$j <= $row + $spread_window} {incr j} {
+      if {[info exists blocked($i,$j)]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {!$near} {
+    $inst setLocation $x $y
+    incr returned
+  }
+}
+utl::info FLW 952 "Returned $returned cells away from the delta E table units to their placed locations."
