@@ -247,6 +247,36 @@ is a figure the run did not produce.
      - \-
      - \-
      - mutant_survivors
+   * - Cell cuts on the release block
+     - b60c75b
+     - One net rerouted on the repaired block
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - cell_cuts
+   * - Clock balance, ``cts2``
+     - b60c75b
+     - Clock tree on the release placement
+     - -0.375
+     - -3.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock_balance
+   * - Spreading, held, 75%
+     - b60c75b
+     - Global route on the release placement
+     - -1.150
+     - -161.4
+     - \-
+     - 0
+     - \-
+     - \-
+     - spread_trial
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -267,4 +297,7 @@ repaired block (setup at ss, hold at ff in shift mode), its global-route
 overflow and sign-off's DRC count, and so do the closure and release
 runs. The clock tree trials give the committed tree step's slack after its own
 repair, on the placement estimate with the tree built. So do the clock trunk
-trials, for trial c2.
+trials, for trial c2, and the clock balance trial ``cts2``. The spreading
+trial gives the global-route stage's slack on global-route parasitics,
+and the cell-cut trial the marker count of an own KLayout run of the kit's
+deck over the whole GDS.
