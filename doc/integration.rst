@@ -15,7 +15,8 @@ inside. It takes the pixel stream on its west edge, returns scores and blob
 records on its east edge, and has its clocks, resets and test pins on its
 south edge. It runs on two asynchronous clocks, ``clk_px`` at 80 MHz and
 ``clk_rec`` at 50 MHz, from one supply pair, VDD and VSS, on met5 straps.
-Signals route on li1 to met4 inside the block.
+Signals inside the block use li1 to met4, with routed wires on met1 to
+met4 only.
 
 Every figure in this sheet comes from the database of the release run, one
 ``make signoff`` from a clean checkout of commit b60c75b, eco variant,

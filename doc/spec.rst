@@ -282,7 +282,8 @@ cell area, and met5 horizontal straps 3.2 um wide at the chip's pitch of
 180 um for each net, which are the block's supply pins. The met5 strap
 offset is chosen by script to keep every strap clear of the macro edges,
 so that each strap keeps its vias. met5 joins each macro's met4 ring.
-Signals route on li1 to met4.
+Signals may use li1 to met4. The router takes met1 to met4 only, and li1
+carries just the cells' own wiring and their pin shapes.
 
 The static IR-drop limit is 3% of the supply on each rail, with 8 mW added
 for each SRAM macro, 64 mW in all. Sign-off measures the block's own drop
