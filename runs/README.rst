@@ -277,6 +277,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - spread_trial
+   * - RC-correlation causes, release block
+     - b60c75b
+     - RC correlation check on the repaired database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rc_causes
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
