@@ -330,9 +330,11 @@ stays open is in ``signoff/pending`` with its best figure.
        its table cells, where routing demand is 2 to 3.4 times the
        block's mean.
      - high
-     - Spreading the unit with partial placement blockages; the flow's
-       keep-out step empties such blockages, so the trial gave no result.
-     - Open; release run, sections 4 and 7
+     - Partial blockages at 75% over the table units' bins after global
+       placement and a second placement pass, with SRAM-pin and port
+       cells held and cells far from the tables returned.
+     - Spreading trial (global route -1.150 ns against -2.017 on the
+       release placement); routed figures open
    * - R3
      - The labeler's flush registers and the tolerance unit's stage 37
        fail setup by up to 0.339 and 0.758 ns in the release run.
@@ -356,5 +358,8 @@ stays open is in ``signoff/pending`` with its best figure.
      - clk_px register skew 0.639 ns at ss; the gate buffer moved up a
        level did not reduce it, since the spread is the ungated tree's.
      - medium
-     - Not yet changed.
-     - Open; release run, section 5
+     - Unused gate-tree buffers taken off the port net, twins dropped,
+       SRAM clock pins on leaves of their own, early branches delayed
+       by clkbuf_2 buffers and smaller drivers.
+     - Clock balance trial (skew 0.205 ns at the tree step against
+       0.533); routed figures open
