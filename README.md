@@ -25,8 +25,20 @@ misses by 0.758 ns on 39 endpoints (-2.112 ns in the closure run), led by
 the tolerance unit's stage 37 and the labeler's flush registers; slew,
 capacitance, clock slew at tt, the clock report, RC correlation and two
 planted faults stay open. Global routing found no overflow, detailed
-routing no violation. These figures come from that run; every miss is in
-`signoff/pending`.
+routing no violation. The table below gives that run's figures.
+
+A later whole run (`runs/closure2.rst`), one `make signoff` from a clean
+checkout of commit 45e247e, measured the RTL change of that commit with
+the release flow. Its post-route repair reached -0.071 ns on its own
+estimate, but the whole reroute that follows left setup at -3.251 ns on
+67 endpoints, led by long labeler nets behind small placement buffers,
+with 457 slew pins, 3 antenna nets and 20 clock pins over the tt edge.
+The pending list gives that run's figures beside the release run's. The
+flow changes made after it, judged at the tree step or global route on
+the release run's databases, have not yet run in a whole run: cell cuts
+as router obstructions (`runs/cell_cuts.rst`), the delay-balanced clock
+tree (`runs/clock_balance.rst`) and the spreading of the delta E table
+units (`runs/spread_trial.rst`).
 
 ![Routed DSU](runs/images/routed.png)
 
@@ -104,41 +116,46 @@ and no violation, antenna repair with no violation left, fill and GDS;
 the post-route repair; the hand-off views (`make handoff`, run after
 sign-off by `make signoff`, each view read back once); the integration
 notes; the project's own check scripts; and CI, which passed on a clean
-checkout of commit e4993a4 (833 s).
+checkout of commit d30242d (873 s), whose global placement ran the
+spreading step.
 
-Open, each listed in `signoff/pending` with its figure from the release
-run:
-- Setup at ss: -0.758 ns on 39 endpoints. Of the 38 failing paths among
-  the 500 worst, 17 are the labeler's flush registers (up to -0.339 ns),
-  8 the tolerance unit's stage 37 (about 11 ns of logic, the worst), 8 in
-  the delta E unit and 5 in the blob store. The global-route stage reads
-  -2.017 ns against -0.872 ns at the tree step: the global router lays
-  the delta E unit's nets round its table cells, where routing demand is
-  2 to 3.4 times the block's mean at 0.385 cell utilization
-  (`runs/release.rst`, section 7). A stage 37 restructure was tried and
-  not taken (`runs/closure.rst`, section 8).
-- Slew and capacitance: 360 pins over 1 ns at ss (worst 3.173 ns,
-  `u_de2000/u_sc`), 8 over capacitance.
-- DRC: one ct.2 (mcon spacing) marker on the SET_B pin of
-  `u_config/tolerance_shadow[176]`: the detailed router dropped an mcon
-  onto the pin's li1 shape 0.085 um from the cell's own mcon, which its
-  own check did not flag. Not yet fixed.
-- Clock: `clk_px` register skew 0.639 ns at ss against 0.30, insertion
-  4.373 ns against 4.0, macro insertion 4.379 ns; 10 clock pins over
-  150 ps at tt. The ungated tree itself spreads 3.73 to 4.19 ns at the
-  tree step.
-- RC correlation: 91 of 500 paths outside the bounds, led by the
-  `px_in_data` input wires, the delta E unit's chroma root and the
-  labeler's lookup registers.
+Open, each listed in `signoff/pending` with its figures from the release
+run and the later run of 45e247e:
+- Setup at ss: -0.758 ns on 39 endpoints in the release run, led by the
+  tolerance unit's stage 37 and the labeler's flush registers, which
+  45e247e restructures. The run of 45e247e no longer fails on either, but
+  its whole reroute after the post-route repair lengthened labeler nets
+  behind `buf_1` and `buf_2` placement buffers (up to 402 fF), and setup
+  came to -3.251 ns (`runs/closure2.rst`, section 3). The post-route
+  repair still routes every net again: an incremental trial on the
+  release block ended with 197 violations, 54 of them among kept nets
+  only (`runs/release.rst`, section 7).
+- Slew and capacitance: 360 pins over 1 ns at ss in the release run
+  (worst 3.173 ns, `u_de2000/u_sc`), 457 in the run of 45e247e (worst in
+  the labeler). In the delta E unit the cause is routing demand 2 to 3.4
+  times the mean over its table units; the spreading trial cut slew pins
+  at global route from 1,156 to 847 and setup there from -2.017 to
+  -1.150 ns on the release placement.
+- Antennas: none in the release run, 3 nets on met3 in the run of 45e247e
+  (two SRAM inputs and one labeler net).
+- DRC: one ct.2 marker in the release run, a router via beside a cut that
+  the platform's cell LEF leaves out. The cuts are now added to the
+  masters before detailed routing (`runs/cell_cuts.rst`); the marker's
+  net rerouted with them gives no marker in the kit deck (own run).
+- Clock: `clk_px` register skew 0.639 ns at ss against 0.30 and insertion
+  4.373 ns against 4.0 in the release run; clock slew at tt over 150 ps
+  on 10 pins, and on 20 in the run of 45e247e. The delay-balanced tree
+  gives 0.205 ns of skew, 3.866 ns of insertion and no pin over 150 ps at
+  the tree step; it has not been routed.
+- RC correlation: 91 of 500 paths outside the bounds in the release run.
+  Apart from the 46 paths of the old flush fan-out, most misses come from
+  the estimate's single capacitance per micron, where extraction ranges
+  from 0.150 to 0.213 fF with track use, and the rest from detours in one
+  congested column of the delta E unit (`runs/rc_causes.rst`). A
+  density-aware estimate would bring the count to about 21 at best; it
+  has not been built.
 - The clock and RC-correlation faults can only be shown once those checks
   pass on the design.
-- The post-route repair routes every net again, where an incremental ECO
-  is planned. An incremental trial on the release run's block ended with
-  197 violations, 54 of them among kept nets only; the guides of kept
-  nets are not the cause (`runs/release.rst`, section 7).
-- Spreading the delta E unit by partial placement blockages needs the
-  flow's keep-out step to leave such blockages alone; the trial has not
-  run.
 - Mutant 100 is undecided: its proof holds only under the labeler's label
   order, which is not proven.
 - `make signoff` from an empty build needs about 4 h on this machine
