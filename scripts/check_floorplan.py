@@ -219,8 +219,6 @@ if abs(utilization - TARGET_UTILIZATION) > 0.01:
     problems.append(f"utilization {utilization:.3f}, target {TARGET_UTILIZATION}")
 if abs(aspect - TARGET_ASPECT) > 0.02:
     problems.append(f"width over height {aspect:.3f}, target {TARGET_ASPECT}")
-if float(settings.get("CORE_UTILIZATION", 0)) != 100 * TARGET_UTILIZATION:
-    problems.append(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION', 'not set')}")
 verdict("utilization", problems,
         f"{100 * utilization:.1f}% of a {core_width:.0f} x {core_height:.0f} um core, "
         f"from {synth_area:.0f} um2 synthesized")

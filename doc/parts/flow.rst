@@ -269,9 +269,10 @@ bound on every path from both clocks.
 ----------------------------
 
 ``flow/dsu/floorplan.tcl`` and ``flow/dsu/pdn.tcl`` build the floorplan and
-power grid of the specification, sections 6 and 7. The flow sizes the core
-from the synthesized cell and macro area at 46% utilization with an aspect
-ratio of 0.5 and a 10 um margin. The script finds each macro inside its
+power grid of the specification, sections 6 and 7. The die and core are
+fixed at the outline that 46% utilization, an aspect ratio of 0.5 and a
+10 um margin gave the netlist of commit 9df99f0, since the outline is a
+goal from RTL freeze on. The script finds each macro inside its
 wrapper (``<wrapper>/u_macro``), places the two rows 40 um in from the core
 edges with 60 um channels, and stops when a macro or a port is left
 without a place. Each macro's top edge lies 0.5 um above a multiple of

@@ -10,11 +10,13 @@ FLOW_LIB_DIR := $(abspath $(DSU_FLOW_DIR)/../lib)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# initialize_floorplan sizes the core from the synthesized cell and macro
-# area, so the outline follows the netlist.
-export CORE_UTILIZATION   = 46
-export CORE_ASPECT_RATIO  = 0.5
-export CORE_MARGIN        = 10
+# The outline is a goal since RTL freeze, so it is fixed here, not sized
+# from the netlist. It is the outline that 46% utilization and an aspect
+# ratio of 0.5 gave the netlist of commit 9df99f0 (99,887 cells), with a
+# 10 um margin. Sized from the netlist of 45e247e (101,097 cells), the die
+# came to 6,505,000 um2, over the goal of 6,500,000.
+export DIE_AREA           = 0 0 3590.535 1805.265
+export CORE_AREA          = 10.12 10.88 3580.18 1795.20
 
 export FOOTPRINT_TCL      = $(DSU_FLOW_DIR)/floorplan.tcl
 
