@@ -287,6 +287,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - rc_causes
+   * - Whole run of the stage 38 RTL
+     - 45e247e
+     - Sign-off after the post-route repair
+     - -3.251
+     - -58.23
+     - \-
+     - 0
+     - 0
+     - 101,097
+     - closure2
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The

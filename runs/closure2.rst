@@ -80,9 +80,66 @@ doubles.
 4 Sign-off
 ==========
 
-SIGNOFF_VERDICT
+Sign-off's lines for the checks that did not pass::
 
-5 Not run or not checked
+    fail nets: 3 nets break an antenna rule: u_table_scan_1/net30357 on met3 at u_table_scan_1/u_macro/web0 (ratio 5556.67, at most 5221.16), u_table_ref_1/net30377 on met3 at u_table_ref_1/wire30377/A (ratio 795.80, at most 400.00), u_labeler/net27847 on met3 at u_labeler/place27842/A (ratio 1151.71, at most 400.00)
+    fail slew/func/ss_100C_1v60: 457 pins over; worst u_labeler/_52734_/B 4.699 ns (at most 1)
+    fail capacitance/func/ss_100C_1v60: 12 pins over; worst u_labeler/place20178/X 402.4 fF (at most 198.7)
+    fail setup/func/ss_100C_1v60: -3.2506 ns (at least 0), u_labeler/free_map[128]$_DFF_PN1_/Q to u_labeler/candidate[1]$_DFF_PN0_/D; 67 of 40961 endpoints miss, by 58.23 ns in all
+    fail slew/func/tt_025C_1v80: 183.17 ps (at most 150), u_de2000/term_l_line[246]$_DFF_P_/CLK; 20 of 16424 pins over
+    fail pending/*: nothing fails under the pending row dsu:drc: remove the row
+    fail die_area_um2: 6.505e+06 (at most 6.5e+06)
+
+Setup, slew, capacitance and clock slew stayed open under their pending
+rows. Neither the tolerance unit's stage 37 nor the labeler's flush
+registers appear in the failing set. The three antenna nets have no
+pending row, so antenna failed. DRC found no marker, so its pending row
+is stale and is removed after this run; the router did not put a via
+beside the hidden cut this time, without the cell-cut fix, which came
+later. The die failed its goal: the floorplan sized the core from the
+larger netlist at 46% (3,576.50 x 1,787.04 um), and the outline is now
+fixed at the release run's (commit 28174f9). LVS, equivalence, routing,
+IR drop, power, crossings, gate-level simulation, bench, coverage and
+mutants passed. Mutants caught 28 of 30 on this commit; survivor 25,
+new with the split search, is caught by a bench case added later
+(``runs/mutant_survivors.rst``).
+
+The verdict::
+
+    SIGNOFF FAIL dsu (not signed off): 23 passed; failed: antenna, drc, goals; open: slack, clocks, electrical, faults; not applicable: frozen, rebuilt, levels, record
+
+Faults passed 6 of 9: clock_off_tree and rc_estimate wait on their own
+checks as before, and routed_slow could not be shown because the
+stage-margin check fails on the design in this run.
+
+5 Own checks
+============
+
+The table gives the project's checks on the repaired block.
+
+===================== ========= ===================================================
+Check                 Verdict   Figure
+===================== ========= ===================================================
+Scan shift            PASS      8 chains, 16,424 scan flops
+Four-state, RTL       PASS      no unknown control output after reset
+Four-state, netlist   PASS      the same on the final netlist
+Clock report          FAIL      clk_px skew 0.712 ns (3.681 to 4.393), macro
+                                insertion 4.336 ns at ss; ff passes
+RC correlation        FAIL      159 of 500 paths (157 on capacitance, worst
+                                77.7%; 137 on delay, worst 43.9%)
+Stage margins         FAIL      placement -0.650, tree -0.301 and global route
+                                -2.211 ns less their margins are all above the
+                                routed -3.215 ns
+===================== ========= ===================================================
+
+The stage margins fail because the whole reroute lost more than the
+margin table allows for, and the RC correlation because the rerouted
+labeler nets run far longer than their estimate.
+
+6 Not run or not checked
 ========================
 
-NOT_CHECKED
+The hand-off views of this run were still being written when this record
+was made, and are not part of it. The base route's detailed wires of the
+worst labeler net were not read, nor the labeler's placement against the
+release run's.

@@ -33,7 +33,12 @@ the release flow. Its post-route repair reached -0.071 ns on its own
 estimate, but the whole reroute that follows left setup at -3.251 ns on
 67 endpoints, led by long labeler nets behind small placement buffers,
 with 457 slew pins, 3 antenna nets and 20 clock pins over the tt edge.
-The pending list gives that run's figures beside the release run's. The
+Its verdict was SIGNOFF FAIL with 23 passed (antenna, a stale DRC row and
+the die-area goal failed), and its clock report, RC correlation (159 of
+500) and stage margins failed. The die grew to 6,505,000 um2 because the
+core was sized from the larger netlist; the outline is now fixed at the
+release run's (commit 28174f9). The pending list gives that run's
+figures beside the release run's. The
 flow changes made after it, judged at the tree step or global route on
 the release run's databases, have not yet run in a whole run: cell cuts
 as router obstructions (`runs/cell_cuts.rst`), the delay-balanced clock
