@@ -121,8 +121,8 @@ and no violation, antenna repair with no violation left, fill and GDS;
 the post-route repair; the hand-off views (`make handoff`, run after
 sign-off by `make signoff`, each view read back once); the integration
 notes; the project's own check scripts; and CI, which passed on a clean
-checkout of commit d30242d (873 s), whose global placement ran the
-spreading step.
+checkout of commit 28174f9 (894 s), whose global placement ran the
+spreading step on the fixed outline.
 
 Open, each listed in `signoff/pending` with its figures from the release
 run and the later run of 45e247e:
