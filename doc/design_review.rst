@@ -256,7 +256,15 @@ run that judges it (``runs/closure.rst``). A class that stays open is in
      - medium
      - Not yet changed. A trial of incremental routing on the release
        run's block ended with 197 violations, 54 among kept nets only.
-     - Open; release run, section 7
+       Routing only the changed nets, with guides cleared on kept ones,
+       stalled at about 15,000 shorts between new and kept wires; giving
+       unchanged nets their base guides in the whole reroute kept none
+       of the gains (-3.195 ns against -3.215). The antenna round's
+       incremental route undid most of a whole reroute's loss in the run
+       of 7ba1a42 (-5.047 to -0.584 ns); the same incremental route for
+       the repair's changes is next.
+     - Open; release run, section 7; ECO routing trials
+       (``runs/eco_guides.rst``), sections 3 to 6
    * - C8
      - The trunk's twin leaf nets bore their buffers' names, so the base
        netlist could not be read back.
