@@ -297,6 +297,26 @@ is a figure the run did not produce.
      - 0
      - 101,097
      - closure2
+   * - ECO routing trials on the run of 45e247e
+     - 45e247e
+     - Post-route repair's first detailed route, extracted
+     - -3.195
+     - -64.6
+     - 0.122
+     - \-
+     - 0
+     - \-
+     - eco_guides
+   * - Whole run of commit 7ba1a42
+     - 45e247e
+     - Sign-off after the post-route repair
+     - -0.590
+     - -5.378
+     - 0.111
+     - 0
+     - 0
+     - 101,395
+     - closure3
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -320,4 +340,9 @@ repair, on the placement estimate with the tree built. So do the clock trunk
 trials, for trial c2, and the clock balance trial ``cts2``. The spreading
 trial gives the global-route stage's slack on global-route parasitics,
 and the cell-cut trial the marker count of an own KLayout run of the kit's
-deck over the whole GDS.
+deck over the whole GDS. The ECO routing trials give base guides for
+unchanged nets (trial B): the repair's own extraction of its first
+detailed route (max rules at ss, min at ff) and the router's count;
+routing only changed nets (trial A) stalled at about 15,000 violations
+and has no timing figure. The whole run of 7ba1a42 gives sign-off's own
+figures, as the release run does.

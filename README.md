@@ -25,29 +25,39 @@ misses by 0.758 ns on 39 endpoints (-2.112 ns in the closure run), led by
 the tolerance unit's stage 37 and the labeler's flush registers; slew,
 capacitance, clock slew at tt, the clock report, RC correlation and two
 planted faults stay open. Global routing found no overflow, detailed
-routing no violation. The table below gives that run's figures.
+routing no violation. The table below gives that run's figures where no
+later run replaced them.
 
 A later whole run (`runs/closure2.rst`), one `make signoff` from a clean
-checkout of commit 45e247e, measured the RTL change of that commit with
-the release flow. Its post-route repair reached -0.071 ns on its own
-estimate, but the whole reroute that follows left setup at -3.251 ns on
-67 endpoints, led by long labeler nets behind small placement buffers,
-with 457 slew pins, 3 antenna nets and 20 clock pins over the tt edge.
-Its verdict was SIGNOFF FAIL with 23 passed (antenna, a stale DRC row and
-the die-area goal failed), and its clock report, RC correlation (159 of
-500) and stage margins failed. The die grew to 6,505,000 um2 because the
-core was sized from the larger netlist; the outline is now fixed at the
-release run's (commit 28174f9). The pending list gives that run's
-figures beside the release run's. The
-flow changes made after it, judged at the tree step or global route on
-the release run's databases, have not yet run in a whole run: cell cuts
-as router obstructions (`runs/cell_cuts.rst`), the delay-balanced clock
-tree (`runs/clock_balance.rst`) and the spreading of the delta E table
-units (`runs/spread_trial.rst`).
+checkout of commit 45e247e, measured that commit's RTL change with the
+release flow: SIGNOFF FAIL, 23 passed, with setup at -3.251 ns after the
+post-route repair's whole reroute lengthened labeler nets.
+
+The latest whole run (`runs/closure3.rst`) is one `make signoff` from a
+clean checkout of commit 7ba1a42 into an empty build folder. It is the
+first whole run of the cell cuts as router obstructions
+(`runs/cell_cuts.rst`), the delay-balanced clock tree
+(`runs/clock_balance.rst`), the spreading of the delta E table units
+(`runs/spread_trial.rst`) and the fixed outline. Its verdict was SIGNOFF
+OPEN (not signed off): 25 checks passed, among them DRC (no marker), LVS,
+equivalence, routing, IR drop, power, gate-level simulation, bench,
+coverage, mutants and goals, and nothing failed; antenna (1 net), setup
+(-0.590 ns on 41 endpoints, the best of any whole run), slew and
+capacitance (338 pins at ss), clock slew at tt (13 pins) and two planted
+faults stayed open under their pending rows. Of the project's own checks
+scan shift, the four-state runs and the stage margins passed; the clock
+report (skew 0.602 ns) and RC correlation (152 of 500) failed. Its global
+route read -10.79 ns, because the global router detours labeler nets
+round a congested labeler hot spot; the post-route repair brought the
+block to -0.301 ns on its estimate, its whole reroute lost that again
+(-5.047 ns), and its antenna round, which routes only around the nets
+that take diodes, recovered to -0.584 ns (`runs/eco_guides.rst`). The
+figures in the table below name their run; `runs/signoff.csv` holds the
+figures that sign-off wrote in the run of 7ba1a42.
 
 ![Routed DSU](runs/images/routed.png)
 
-GDS of the repaired block from the release run, drawn by
+GDS of the repaired block from the run of 7ba1a42, drawn by
 `scripts/routed_image.py`: eight SRAM macros in two rows, the logic in the
 middle band at a placement density of 0.45.
 
@@ -62,21 +72,21 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload`, commit 3abd62d (CI) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.758 ns (39 of 40,911 endpoints, 9.27 ns in all): tolerance stage 37, the labeler's flush registers, the delta E unit and the blob store | release run, `eco` variant |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.590 ns (41 of 40,962 endpoints, 5.378 ns in all), led by the labeler's allocation search; release run -0.758 ns | run of 7ba1a42, `eco` variant |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | met at every corner in both modes (worst +0.138 ns) | release run, `eco` variant |
-| Cells | at most 198,000 synthesized (twice the planned 99,000) | 99,887 (16,450 flip-flops) | release run, synthesis |
-| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um) | release run, floorplan |
+| Hold | no negative slack | met at every corner in both modes (worst +0.111 ns) | run of 7ba1a42, `eco` variant |
+| Cells | at most 198,000 synthesized (twice the planned 99,000) | 101,395 (sign-off's count of the netlist of 45e247e; the flow's own synthesis report gives 101,097 cells, 16,475 flip-flops) | run of 7ba1a42 |
+| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um, fixed in the flow) | run of 7ba1a42, goals |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
 | Outline | 2:1, 46% starting utilization | 3,570.06 x 1,784.32 um core, 46% | release run, floorplan |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI on a clean checkout of 624e893 |
-| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation; DRC one ct.2 (mcon spacing) marker, a router via beside a cell's cut; LVS clean | release run, `eco` variant |
-| Antennas | no violation | none | release run, `eco` variant |
+| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation; DRC clean; LVS clean (release run: one ct.2 marker, removed by the cell cuts) | run of 7ba1a42, `eco` variant |
+| Antennas | no violation | 1 net on met3 (ratio 679.82 against 400); none in the release run | run of 7ba1a42, `eco` variant |
 | Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | release run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | release run |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.639 ns and 4.373 ns, macros 4.379 ns; `clk_rec` 0.029 ns | `make checks` in the release run, `eco` variant |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.602 ns and 4.550 ns, macros 4.379 ns; `clk_rec` 0.040 ns | `make checks` in the run of 7ba1a42, `eco` variant |
 | Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | release run, `eco` variant |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 91 of 500 paths outside the bounds; stage margins pass (routed -0.758 ns) | `make checks` in the release run, `eco` variant |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 152 of 500 paths outside the bounds (release run 91); stage margins pass (routed -0.584 ns) | `make checks` in the run of 7ba1a42, `eco` variant |
 
 ## RTL freeze
 
@@ -117,48 +127,43 @@ four surviving mutants; the unit tests; constraints for the modes `func`
 and `shift`; the technology set-up with its view checks; synthesis,
 floorplan, power grid, scan insertion and stitching of eight chains,
 placement, the clock trees, global and detailed routing with no overflow
-and no violation, antenna repair with no violation left, fill and GDS;
+and no violation, DRC with no marker and the stage margins (run of
+7ba1a42), fill and GDS;
 the post-route repair; the hand-off views (`make handoff`, run after
 sign-off by `make signoff`, each view read back once); the integration
 notes; the project's own check scripts; and CI, which passed on a clean
 checkout of commit 28174f9 (894 s), whose global placement ran the
 spreading step on the fixed outline.
 
-Open, each listed in `signoff/pending` with its figures from the release
-run and the later run of 45e247e:
-- Setup at ss: -0.758 ns on 39 endpoints in the release run, led by the
-  tolerance unit's stage 37 and the labeler's flush registers, which
-  45e247e restructures. The run of 45e247e no longer fails on either, but
-  its whole reroute after the post-route repair lengthened labeler nets
-  behind `buf_1` and `buf_2` placement buffers (up to 402 fF), and setup
-  came to -3.251 ns (`runs/closure2.rst`, section 3). The post-route
-  repair still routes every net again: an incremental trial on the
-  release block ended with 197 violations, 54 of them among kept nets
-  only (`runs/release.rst`, section 7).
-- Slew and capacitance: 360 pins over 1 ns at ss in the release run
-  (worst 3.173 ns, `u_de2000/u_sc`), 457 in the run of 45e247e (worst in
-  the labeler). In the delta E unit the cause is routing demand 2 to 3.4
-  times the mean over its table units; the spreading trial cut slew pins
-  at global route from 1,156 to 847 and setup there from -2.017 to
-  -1.150 ns on the release placement.
-- Antennas: none in the release run, 3 nets on met3 in the run of 45e247e
-  (two SRAM inputs and one labeler net).
-- DRC: one ct.2 marker in the release run, a router via beside a cut that
-  the platform's cell LEF leaves out. The cuts are now added to the
-  masters before detailed routing (`runs/cell_cuts.rst`); the marker's
-  net rerouted with them gives no marker in the kit deck (own run).
-- Clock: `clk_px` register skew 0.639 ns at ss against 0.30 and insertion
-  4.373 ns against 4.0 in the release run; clock slew at tt over 150 ps
-  on 10 pins, and on 20 in the run of 45e247e. The delay-balanced tree
-  gives 0.205 ns of skew, 3.866 ns of insertion and no pin over 150 ps at
-  the tree step; it has not been routed.
-- RC correlation: 91 of 500 paths outside the bounds in the release run.
-  Apart from the 46 paths of the old flush fan-out, most misses come from
-  the estimate's single capacitance per micron, where extraction ranges
-  from 0.150 to 0.213 fF with track use, and the rest from detours in one
-  congested column of the delta E unit (`runs/rc_causes.rst`). A
-  density-aware estimate would bring the count to about 21 at best; it
-  has not been built.
+Open, each listed in `signoff/pending` with its figures from the run of
+7ba1a42 beside earlier runs':
+- Setup at ss: -0.590 ns on 41 endpoints in the run of 7ba1a42, led by
+  the labeler's allocation search (release run -0.758 ns, run of 45e247e
+  -3.251 ns). The global router removes overflow in a labeler hot spot
+  by long detours of labeler nets (-10.79 ns at global route,
+  `runs/closure3.rst`, section 3), and the post-route repair still routes
+  every net again, which lost its estimate's -0.301 ns until the antenna
+  round routed the long nets again. Routing only the changed nets, with
+  guides cleared on kept ones, stalled at about 15,000 shorts; base
+  guides for unchanged nets kept none of the gains
+  (`runs/eco_guides.rst`). The incremental route that the antenna round
+  uses is the next step for the repair's own changes.
+- Slew and capacitance: 338 pins over 1 ns and 12 over capacitance at ss
+  in the run of 7ba1a42, the worst in the labeler (release run 360, run
+  of 45e247e 457).
+- Antennas: 1 net on met3 in the run of 7ba1a42, 3 in the run of
+  45e247e, none in the release run.
+- Clock: `clk_px` register skew 0.602 ns at ss against 0.30 and
+  insertion 4.550 ns against 4.0 in the run of 7ba1a42 (release run
+  0.639 and 4.373 ns). The delay-balanced tree gave 3.973 to 4.165 ns at
+  the tree step on its placement estimate; the routed tree reads 0.4 ns
+  wider. Clock slew at tt is over 150 ps on 13 pins.
+- RC correlation: 152 of 500 paths outside the bounds in the run of
+  7ba1a42 (release run 91). Most misses come from the estimate's single
+  capacitance per micron, where extraction ranges from 0.150 to 0.213 fF
+  with track use, and from detours in congested cells
+  (`runs/rc_causes.rst`). A density-aware estimate would bring the
+  release run's count to about 21 at best; it has not been built.
 - The clock and RC-correlation faults can only be shown once those checks
   pass on the design.
 - Mutant 100 is undecided: its proof holds only under the labeler's label
