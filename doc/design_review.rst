@@ -256,8 +256,9 @@ run that judges it (``runs/closure.rst``). A class that stays open is in
      - medium
      - Not yet changed. A trial of incremental routing on the release
        run's block ended with 197 violations, 54 among kept nets only.
-       Routing only the changed nets, with guides cleared on kept ones,
-       stalled at about 15,000 shorts between new and kept wires; giving
+       Routing only the changed nets stalled at about 15,000 shorts
+       between new and kept wires with guides cleared on kept nets, and
+       at about 11,000 with their base guides kept; giving
        unchanged nets their base guides in the whole reroute kept none
        of the gains (-3.195 ns against -3.215). The antenna round's
        incremental route undid most of a whole reroute's loss in the run

@@ -150,12 +150,16 @@ branches grew was not read. The stage margins pass only because the
 routed slack is worse than every earlier stage less its margin; the
 global route's -10.790 ns shows how far the stages disagree.
 
-6 Not run or not checked
-========================
+6 Hand-off views, and what was not checked
+==========================================
 
-The hand-off views were being written when this record was made
-(``make handoff`` within the same ``make signoff``); their read-back is
-not part of this record. The labeler's hot spot was located from the
+The hand-off views came last in the same ``make signoff``, which ended
+at 02:34 UTC (4 h 47 min in all) with make's error status, as it does
+whenever sign-off does not pass: 12 views, 11 read-backs, all passed;
+the ss timing view reads -0.590 ns setup and +0.511 ns hold, and the ss
+model gives ``clk_px`` insertion 3.483 to 4.066 ns. The manifest calls
+the checkout dirty because sign-off's ``--record`` rewrote
+``runs/signoff.csv`` in it. The labeler's hot spot was located from the
 global router's congestion reports only; its cells and nets were not
 studied, and no placement change for it was tried. Which branches of the
 routed clock tree are late was not read.

@@ -13,7 +13,7 @@ Post-route repair: kept wires against kept guides
 The post-route repair of the run of 45e247e (``runs/closure2.rst``)
 reached -0.071 ns on its own estimate, which reads the base route's
 extraction for every unchanged net. Its whole reroute, a new global route
-and a new detailed route of all 110,548 signal nets, left -3.215 ns. Two
+and a new detailed route of all 110,548 signal nets, left -3.215 ns. Three
 ways to keep the base route's wires or corridors were tried on that run's
 base database (``base/6_final.odb``, 45e247e, routed without the cell
 cuts of ``runs/cell_cuts.rst``). All trials ran in ``openroad`` of the
@@ -119,6 +119,18 @@ route (``runs/closure2.rst``, section 3), so the base guides already hold
 the long corridor; how the base detailed route laid that net, which the
 repair's estimate read, was still not read.
 
+5 Trial C: route only the changed nets, kept nets in their base guides
+=====================================================================
+
+As trial A, but every unchanged net kept both its wires and its base
+guides, and only the changed nets (4,489) lost their wires and took the
+new global route's guides; no antenna repair at global route. Route 1
+stopped on the same two RESET_B pins; route 2 at 7 threads, cut at 20
+passes, gave 28,489, 13,906, 13,426, 11,364, 11,206, 11,151, 11,132 and
+11,126 violations after its first eight passes, and the trial was
+stopped there. Keeping the guides of kept nets did not make the router
+respect their wires either.
+
 6 The antenna round of the run of 7ba1a42
 =========================================
 
@@ -141,7 +153,8 @@ Long nets are the ones that break antenna rules, so the antenna round
 routes the detoured nets again, with the rest of the block in place; which
 nets it rerouted was not listed. How the router limited that route to the
 nets near the changed ones was not read in the router, and it is the
-incremental route that trial A could not make with cleared guides. For an
+incremental route that trials A and C could not make, whether kept nets
+lost their guides or kept them. For an
 ECO ``signoff help closing`` gives the sequence ``global_route
 -start_incremental``, the edits, legalization, ``odb::dbWire_destroy`` on
 changed nets, ``global_route -end_incremental``, ``detailed_route``.
@@ -151,6 +164,6 @@ tried in this session.
 7 Not done
 ==========
 
-Trials A and B ran on the run of 45e247e only, whose base route had no
+Trials A, B and C ran on the run of 45e247e only, whose base route had no
 cell cuts. Trial B's own antenna round was not measured. No failing net
 of trial A was drawn, and the special-net recipe was not tried.

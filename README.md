@@ -132,8 +132,8 @@ and no violation, DRC with no marker and the stage margins (run of
 the post-route repair; the hand-off views (`make handoff`, run after
 sign-off by `make signoff`, each view read back once); the integration
 notes; the project's own check scripts; and CI, which passed on a clean
-checkout of commit 28174f9 (894 s), whose global placement ran the
-spreading step on the fixed outline.
+checkout of commit 43b7c84 (902 s), which adds only records to the
+flow of 7ba1a42.
 
 Open, each listed in `signoff/pending` with its figures from the run of
 7ba1a42 beside earlier runs':
@@ -142,10 +142,11 @@ Open, each listed in `signoff/pending` with its figures from the run of
   -3.251 ns). The global router removes overflow in a labeler hot spot
   by long detours of labeler nets (-10.79 ns at global route,
   `runs/closure3.rst`, section 3), and the post-route repair still routes
-  every net again, which lost its estimate's -0.301 ns until the antenna
-  round routed the long nets again. Routing only the changed nets, with
-  guides cleared on kept ones, stalled at about 15,000 shorts; base
-  guides for unchanged nets kept none of the gains
+  every net again, which lost its estimate's -0.301 ns (-5.047 ns) until the
+  antenna round, which routes again around the nets that take
+  diodes, recovered to -0.584 ns. Routing only the changed nets
+  stalled at 11,000 to 15,000 shorts with or without guides on kept
+  nets; base guides for unchanged nets kept none of the gains
   (`runs/eco_guides.rst`). The incremental route that the antenna round
   uses is the next step for the repair's own changes.
 - Slew and capacitance: 338 pins over 1 ns and 12 over capacitance at ss
@@ -168,8 +169,10 @@ Open, each listed in `signoff/pending` with its figures from the run of
   pass on the design.
 - Mutant 100 is undecided: its proof holds only under the labeler's label
   order, which is not proven.
-- `make signoff` from an empty build needs about 4 h on this machine
-  (release run). `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`,
+- `make signoff` from an empty build needs 4 to 5 h on this machine
+  (4 h 02 min in the release run, 4 h 47 min in the run of 7ba1a42 beside
+  trials), and ends with make's error status while sign-off does not
+  pass. `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`,
   so make starts the flow and sign-off for real.
 - An RTL file saved in the checkout while the flow runs makes the next
   flow step synthesize again; the closure run went on in a separate
