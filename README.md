@@ -50,7 +50,7 @@ report (skew 0.602 ns) and RC correlation (152 of 500) failed. Its global
 route read -10.79 ns, because the global router detours labeler nets
 round a congested labeler hot spot; the post-route repair brought the
 block to -0.301 ns on its estimate, its whole reroute lost that again
-(-5.047 ns), and its antenna round, which routes only around the nets
+(-5.047 ns), and its antenna round, which routes again around the nets
 that take diodes, recovered to -0.584 ns (`runs/eco_guides.rst`). The
 figures in the table below name their run; `runs/signoff.csv` holds the
 figures that sign-off wrote in the run of 7ba1a42.
