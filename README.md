@@ -132,8 +132,8 @@ and no violation, DRC with no marker and the stage margins (run of
 the post-route repair; the hand-off views (`make handoff`, run after
 sign-off by `make signoff`, each view read back once); the integration
 notes; the project's own check scripts; and CI, which passed on a clean
-checkout of commit 43b7c84 (902 s), which adds only records to the
-flow of 7ba1a42.
+checkout of commit 43b7c84 (902 s) and again of d611a30 (731 s); both
+add only records to the flow of 7ba1a42.
 
 Open, each listed in `signoff/pending` with its figures from the run of
 7ba1a42 beside earlier runs':
