@@ -317,6 +317,16 @@ is a figure the run did not produce.
      - 0
      - 101,395
      - closure3
+   * - Routed clock tree reading, run of 7ba1a42
+     - 45e247e
+     - Routed clk_px tree against its estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock_routed
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -345,4 +355,5 @@ unchanged nets (trial B): the repair's own extraction of its first
 detailed route (max rules at ss, min at ff) and the router's count;
 routing only changed nets (trial A) stalled at about 15,000 violations
 and has no timing figure. The whole run of 7ba1a42 gives sign-off's own
-figures, as the release run does.
+figures, as the release run does. The routed clock tree reading gives
+no slack, only arrivals (``runs/clock_routed.rst``).
