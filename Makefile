@@ -126,8 +126,10 @@ ECO_VARIANT ?= eco
 ECO_RESULTS := $(WORK)/results/sky130hd/dsu/$(ECO_VARIANT)
 # The later FLOW_VARIANT on the command line wins.
 ECO_ORFS     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_SCRIPTS := $(addprefix flow/lib/,route_eco.tcl route_eco_figures.tcl route_eco_macro.tcl route_extract.tcl route_pre_global.tcl \
-                 check_session.tcl place_read_data.tcl route_post_global.tcl route_cell_cuts.tcl route_cell_cuts.py)
+ECO_SCRIPTS := $(addprefix flow/lib/,route_eco.tcl route_eco_figures.tcl route_eco_macro.tcl route_eco_nets.tcl route_extract.tcl \
+                 route_pre_global.tcl check_session.tcl place_read_data.tcl)
+ECO_ROUTE_SCRIPTS := $(addprefix flow/lib/,route_eco_route.tcl route_eco_nets.tcl route_pre_global.tcl check_session.tcl \
+                       place_read_data.tcl route_cell_cuts.tcl route_cell_cuts.py)
 
 # Sign-off reads the synthesized netlist, and the stage-margin check the
 # synthesis, placement, clock tree and global route databases, from the
@@ -145,21 +147,53 @@ $(ECO_STAGES): $(ECO_RESULTS)/%: $(RESULTS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Repair and routing save their database before fill, so that a failure in
-# the short fill step costs no routing. Each SDC is written by the session
-# that writes its database, and its empty recipe makes make read its date
-# again, which a rule without one skipped, so that 6_final.sdc stayed old.
-$(ECO_RESULTS)/6_eco_unfilled.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
-	  RUN_LOG_NAME_STEM=6_0_eco
+# Repair runs in two rounds. The first repairs the base route, the second
+# the first round's route, on which the nets that the first round changed
+# are extracted instead of estimated. Each round saves its database before
+# fill, so that a failure in the short fill step costs no routing. Each SDC
+# is written by the session that writes its database, and its empty recipe
+# makes make read its date again, which a rule without one skipped, so that
+# 6_final.sdc stayed old.
+ECO_ROUND_FILES := $(foreach round,1 2,$(addprefix $(ECO_RESULTS)/6_eco_$(round)_,prerouted.odb prerouted.sdc \
+                     unfilled.odb unfilled.sdc filled.odb filled.sdc))
+.PRECIOUS: $(ECO_ROUND_FILES)
 
-$(ECO_RESULTS)/6_eco_unfilled.sdc: $(ECO_RESULTS)/6_eco_unfilled.odb ;
+$(ECO_RESULTS)/6_eco_1_prerouted.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_ROUND=1 DSU_ECO_SOURCE=$(CURDIR)/$(RESULTS)/6_final \
+	  RUN_LOG_NAME_STEM=6_0_eco_1
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_unfilled.odb $(ECO_RESULTS)/6_eco_unfilled.sdc \
-                             flow/lib/route_fill.tcl flow/lib/route_eco_figures.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_fill.tcl RUN_LOG_NAME_STEM=6_0_fill
+$(ECO_RESULTS)/6_eco_2_prerouted.odb: $(ECO_RESULTS)/6_eco_1_filled.odb $(ECO_RESULTS)/6_eco_1_filled.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_ROUND=2 DSU_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_eco_1_filled \
+	  RUN_LOG_NAME_STEM=6_0_eco_2
 
-$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_1_fill.odb ;
+$(ECO_RESULTS)/6_eco_%_prerouted.sdc: $(ECO_RESULTS)/6_eco_%_prerouted.odb ;
+
+# Detailed routing starts a new session after each stop on a pin without
+# access point, at most four times, from the database that the stopped one
+# wrote (route_eco_route.tcl).
+$(ECO_RESULTS)/6_eco_%_unfilled.odb: $(ECO_RESULTS)/6_eco_%_prerouted.odb $(ECO_RESULTS)/6_eco_%_prerouted.sdc \
+                                     $(ECO_ROUTE_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
+	rm -f $@ $(ECO_RESULTS)/6_eco_$*_retry_*
+	for attempt in 1 2 3 4; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_route.tcl DSU_ECO_ROUND=$* DSU_ECO_ATTEMPT=$$attempt \
+	    RUN_LOG_NAME_STEM=6_0_eco_$*_route_$$attempt || exit 1; \
+	  test -f $@ && exit 0; \
+	  test -f $(ECO_RESULTS)/6_eco_$*_retry_$$attempt.odb || exit 1; \
+	done; exit 1
+
+$(ECO_RESULTS)/6_eco_%_unfilled.sdc: $(ECO_RESULTS)/6_eco_%_unfilled.odb ;
+
+$(ECO_RESULTS)/6_eco_%_filled.odb: $(ECO_RESULTS)/6_eco_%_unfilled.odb $(ECO_RESULTS)/6_eco_%_unfilled.sdc \
+                                   flow/lib/route_fill.tcl flow/lib/route_eco_figures.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_fill.tcl DSU_ECO_ROUND=$* RUN_LOG_NAME_STEM=6_0_fill_$*
+
+$(ECO_RESULTS)/6_eco_%_filled.sdc: $(ECO_RESULTS)/6_eco_%_filled.odb ;
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_2_filled.odb
+	cp $< $@
+
+$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_eco_2_filled.sdc
+	cp $< $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) do-6_report

@@ -5,14 +5,20 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] check_session.tcl]
+source [file join [file dirname [info script]] route_eco_nets.tcl]
 
 # ----------------------------------------------------------------------------
 # Routed database
 # ----------------------------------------------------------------------------
 
+# The first round repairs the base route, and each later round the route of
+# the round before it, on which every net is extracted.
+set stem   6_eco_$::env(DSU_ECO_ROUND)
+set source $::env(DSU_ECO_SOURCE)
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db {*}[hier_options] $::env(DSU_ECO_SOURCE)/6_final.odb
-read_sdc $::env(DSU_ECO_SOURCE)/6_final.sdc
+read_db {*}[hier_options] $source.odb
+read_sdc $source.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -21,8 +27,11 @@ set_thread_count $::env(DSU_ECO_THREADS)
 
 set block [ord::get_db_block]
 if {![check_is_routed]} {
-  utl::error FLW 920 "$::env(DSU_ECO_SOURCE)/6_final.odb has no routed signal net"
+  utl::error FLW 920 "$source.odb has no routed signal net"
 }
+
+# Base route guides
+set base_guides [eco_guides]
 
 # Layers, capacities, conb padding and congestion as in global routing
 source [file join [file dirname [info script]] route_pre_global.tcl]
@@ -36,7 +45,7 @@ set_placement_padding -global \
 
 source [file join [file dirname [info script]] route_eco_figures.tcl]
 
-eco_extract $::env(DSU_ECO_SOURCE)/6_final.odb 6_eco_routed
+eco_extract $source.odb ${stem}_routed
 eco_figures "routed"
 
 # ----------------------------------------------------------------------------
@@ -65,21 +74,6 @@ proc eco_snapshot {} {
 
 set original [eco_snapshot]
 
-proc eco_unroute {nets} {
-  set count 0
-  foreach net $nets {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
 # Antennas are repaired once on the routed wires before timing repair, so
 # that the first detailed route connects the diodes with the rest and a
 # whole antenna round of detailed routing (about 50 minutes here) is saved.
@@ -92,7 +86,7 @@ proc eco_unroute {nets} {
 # placement check after repair (DPL-0033, four of them against an SRAM or
 # a register).
 source [file join [file dirname [info script]] route_eco_macro.tcl]
-set antenna_report $::env(REPORTS_DIR)/6_eco_antennas_routed.log
+set antenna_report $::env(REPORTS_DIR)/${stem}_antennas_routed.log
 if {[check_antennas -report_file $antenna_report]} {
   log_cmd repair_antennas -ratio_margin 30
 }
@@ -121,8 +115,8 @@ unset current
 # with only the nets of failing paths unrouted and routed globally, the
 # router stopped setup repair on the third pass's routed block with
 # GRT-0703 (no route segment at a pin), on a net that kept its detailed
-# wires and therefore had no global route; every net is routed again
-# globally and in detail after legalization instead.
+# wires and therefore had no global route; the changed nets are routed
+# globally after legalization instead.
 
 # The resizer estimates each net that it adds or changes from its
 # parasitics source. With none set, the second pass's repair gave such nets
@@ -137,7 +131,7 @@ unset current
 # extracted values are read again over it, so that every unchanged net
 # keeps them; the trial read them back to the same -0.933 ns.
 log_cmd estimate_parasitics -placement
-eco_read_spef 6_eco_routed
+eco_read_spef ${stem}_routed
 eco_figures "extracted, estimate set"
 
 repair_design_helper
@@ -185,6 +179,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# The check leaves out the global padding, which only new and resized cells
+# were legalized with. In a second round's trial three locked cells failed
+# the padding check alone, and every cell was legalized again.
+set_placement_padding -global -left 0 -right 0
+
 # Where the placement check still fails, for cells that came in before the
 # snapshot was taken or sat too close together already, legalization is
 # repeated once with every cell free.
@@ -231,138 +230,35 @@ proc eco_touched_nets {original} {
 set touched [eco_touched_nets $original]
 utl::info FLW 923 "[llength $touched] nets changed"
 
-# The first route is a whole route, global and detailed. With the wires
-# of unchanged nets kept, the repair's detailed routes of the second pass
-# ended with 4,261 (third run) and 7,621 (fourth run) violations in the
-# router's own report, nearly all shorts between signal nets on met1 to
-# met4, and the antenna rounds after them ended at the same counts. The same
-# sequence on a small block (the flow's gcd, 68 nets unrouted after repair)
-# routed clean, so the cause lies in this block and has not been found. The
-# base run's whole route reached no violation in 14 passes, so every signal
-# net loses its wires here and is routed again as in the base run, detailed
-# routing on the base route's thread count.
-set signal_nets {}
-foreach net [$block getNets] {
-  lappend signal_nets $net
-}
-utl::info FLW 934 "wires of every signal net removed for a whole route: [eco_unroute $signal_nets] nets"
-unset signal_nets
+# Only the changed nets lose their wires. The whole route that the repair
+# ran before gave every net a new global route, and the labeler nets that
+# detour round its hot spot then took other detours than those the repair
+# was timed on: on the route of 7ba1a42 the repair's -0.301 ns read
+# -5.047 ns once routed again.
+utl::info FLW 934 "wires of [eco_unroute $touched] changed nets removed"
 
-# Global routing as in the base run (its arguments, the capacities and
-# layers of route_pre_global.tcl), on every signal net.
+# The global router routes only the nets without wires and counts the kept
+# wires as blockages. The kept nets then take back the guides of the base
+# route, so that detailed routing can move them within those where a new
+# cell or wire needs room.
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-
-# Antennas are repaired on the new global route as in the base run, since
-# the wires of the base route, whose nets were repaired, are gone. Without
-# it the closure run's whole route ended with 311 antenna nets, where the
-# base route had 96.
-source [file join [file dirname [info script]] route_post_global.tcl]
-
-# ----------------------------------------------------------------------------
-# Antennas and detailed routing
-# ----------------------------------------------------------------------------
-
-# The router can stop on a pin without access point (DRT-1231) on a net that
-# repair did not touch, next to a changed cell. That net's wires are removed
-# as well and the route is started again, at most three times.
-proc eco_blocked_nets {log} {
-  set block [ord::get_db_block]
-  set nets  {}
-  set handle [open $log]
-  set lines [lsearch -all -inline [split [read $handle] "\n"] *DRT-1231*]
-  close $handle
-  foreach line $lines {
-    foreach word [regexp -all -inline {[^\s()'",:]+} $line] {
-      set word [string trimright $word .]
-      set net [$block findNet $word]
-      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  return $nets
+  -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+set changed [dict create]
+foreach net $touched {
+  dict set changed [$net getName] 1
 }
-
-proc eco_detailed_route {stem} {
-  set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DSU_ECO_ROUTE_PASSES]} {
-    lappend arguments -droute_end_iter $::env(DSU_ECO_ROUTE_PASSES)
-  }
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set log $::env(LOG_DIR)/${stem}_$attempt.log
-    if {![catch {tee -file $log [list log_cmd detailed_route {*}$arguments]} message]} {
-      return
-    }
-    set blocked [eco_blocked_nets $log]
-    if {$attempt == 4 || [llength $blocked] == 0} {
-      error $message
-    }
-    # Nets without wires leave nothing to remove, and the same route would
-    # stop again.
-    set unrouted [eco_unroute $blocked]
-    if {$unrouted == 0} {
-      error $message
-    }
-    utl::warn FLW 924 "route $attempt stopped on [llength $blocked] nets without pin access, $unrouted unrouted"
-  }
-}
-
-# Cell cuts missing from the cell LEF
-source [file join [file dirname [info script]] route_cell_cuts.tcl]
-
-set_thread_count $::env(DSU_ROUTE_THREADS)
-eco_detailed_route 6_eco_route
-set_thread_count $::env(DSU_ECO_THREADS)
-
-# The whole route is saved before the antenna rounds, so that a failed round
-# costs none of it: on the third pass's block, the first round's
-# repair_antennas added 2,239 diodes on 579 nets after the whole route had
-# reached no violation, and its detailed route then stopped at once with
-# DRT-0352 (input route guides are congested), which lost the route.
-set routed_stem $::env(RESULTS_DIR)/6_eco_whole_route
-write_sdc -no_timestamp $routed_stem.sdc
-write_db $routed_stem.odb
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_whole_route.log
-
-# Antenna repair waits until every net is routed, because repair_antennas on
-# a database with unrouted nets left wire pieces behind, which detailed
-# routing then counted as violations before it stopped on DRT-1231. Rerouted
-# nets can break the rule again, so repair and routing repeat up to
-# DSU_ECO_ANTENNA_ROUNDS times while check_antennas finds violations. A
-# trial with shortened routing leaves routing violations anyway and takes
-# no rounds. If a round fails, the saved whole route is the result.
-grt::set_allow_congestion 1
-set rounds [expr {[env_var_exists_and_non_empty DSU_ECO_ROUTE_PASSES] ? 0 : $::env(DSU_ECO_ANTENNA_ROUNDS)}]
-if {[catch {
-  for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 30
-    eco_detailed_route 6_eco_antenna_$round
-  }
-} message]} {
-  utl::warn FLW 935 "antenna round $round failed ($message): the whole route saved before it is the result"
-  file copy -force $routed_stem.sdc $::env(RESULTS_DIR)/6_eco_unfilled.sdc
-  file copy -force $routed_stem.odb $::env(RESULTS_DIR)/6_eco_writing.odb
-  file rename -force $::env(RESULTS_DIR)/6_eco_writing.odb $::env(RESULTS_DIR)/6_eco_unfilled.odb
-  file copy -force $::env(REPORTS_DIR)/6_eco_antennas_whole_route.log $::env(REPORTS_DIR)/6_eco_antennas.log
-  exit 0
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+utl::info FLW 962 "base guides restored on [eco_restore_guides $base_guides $changed] unchanged nets"
 
 # ----------------------------------------------------------------------------
-# Routed result
+# Repaired database
 # ----------------------------------------------------------------------------
 
-# Fill, the placement check and extraction follow in a session of their own
-# (route_fill.tcl), because the legalization padding of this session fails
-# the check once fillers abut the cells, and a failure there must not cost
-# the routing above.
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_unfilled.sdc
-write_db $::env(RESULTS_DIR)/6_eco_writing.odb
-file rename -force $::env(RESULTS_DIR)/6_eco_writing.odb $::env(RESULTS_DIR)/6_eco_unfilled.odb
+# Detailed routing runs in sessions of its own (route_eco_route.tcl). The
+# router keeps its state from one call to the next within a session: on the
+# route of 45e247e, a call after one that stopped on a pin without access
+# point began with the stopped call's 11,109 violations and stalled at
+# about 11,000. On the route of 7ba1a42 a new session after such a stop
+# routed clean.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${stem}_prerouted.sdc
+write_db $::env(RESULTS_DIR)/${stem}_writing.odb
+file rename -force $::env(RESULTS_DIR)/${stem}_writing.odb $::env(RESULTS_DIR)/${stem}_prerouted.odb

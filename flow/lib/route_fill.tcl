@@ -10,9 +10,11 @@ source [file join [file dirname [info script]] check_session.tcl]
 # Repaired database
 # ----------------------------------------------------------------------------
 
+set stem 6_eco_$::env(DSU_ECO_ROUND)
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db {*}[hier_options] $::env(RESULTS_DIR)/6_eco_unfilled.odb
-read_sdc $::env(RESULTS_DIR)/6_eco_unfilled.sdc
+read_db {*}[hier_options] $::env(RESULTS_DIR)/${stem}_unfilled.odb
+read_sdc $::env(RESULTS_DIR)/${stem}_unfilled.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_thread_count $::env(DSU_ECO_THREADS)
@@ -67,10 +69,10 @@ check_placement -verbose
 
 # The database takes its final name last, because make takes that file as
 # the sign that the step is complete.
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${stem}_filled.sdc
+write_db $::env(RESULTS_DIR)/${stem}_writing.odb
 
-eco_extract $::env(RESULTS_DIR)/6_eco_repaired.odb 6_eco_repaired
-eco_figures "repaired and routed"
+eco_extract $::env(RESULTS_DIR)/${stem}_writing.odb ${stem}_repaired
+eco_figures "round $::env(DSU_ECO_ROUND), routed"
 
-file rename -force $::env(RESULTS_DIR)/6_eco_repaired.odb $::env(RESULTS_DIR)/6_1_fill.odb
+file rename -force $::env(RESULTS_DIR)/${stem}_writing.odb $::env(RESULTS_DIR)/${stem}_filled.odb
