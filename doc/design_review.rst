@@ -254,18 +254,14 @@ run that judges it (``runs/closure.rst``). A class that stays open is in
      - The post-route repair routes every net again, which lost its setup
        gains, where the plan asks for an incremental ECO.
      - medium
-     - Not yet changed. A trial of incremental routing on the release
-       run's block ended with 197 violations, 54 among kept nets only.
-       Routing only the changed nets stalled at about 15,000 shorts
-       between new and kept wires with guides cleared on kept nets, and
-       at about 11,000 with their base guides kept; giving
-       unchanged nets their base guides in the whole reroute kept none
-       of the gains (-3.195 ns against -3.215). The antenna round's
-       incremental route undid most of a whole reroute's loss in the run
-       of 7ba1a42 (-5.047 to -0.584 ns); the same incremental route for
-       the repair's changes is next.
-     - Open; release run, section 7; ECO routing trials
-       (``runs/eco_guides.rst``), sections 3 to 6
+     - Only the changed nets are routed again, each detailed route in a
+       session of its own, in two rounds (finding W2). Before that, a
+       trial on the release run's block ended with 197 violations, routing
+       only changed nets in one session stalled at 11,000 to 15,000, and
+       base guides for unchanged nets in the whole reroute kept none of
+       the gains (-3.195 ns against -3.215).
+     - ``runs/eco_changed.rst``; ECO routing trials
+       (``runs/eco_guides.rst``)
    * - C8
      - The trunk's twin leaf nets bore their buffers' names, so the base
        netlist could not be read back.
@@ -372,3 +368,60 @@ stays open is in ``signoff/pending`` with its best figure.
        by clkbuf_2 buffers and smaller drivers.
      - Clock balance trial (skew 0.205 ns at the tree step against
        0.533); routed figures open
+
+7 Findings of the run of 7ba1a42
+================================
+
+The run of 7ba1a42 (``runs/closure3.rst``) and the readings and trials
+made on its databases found the classes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Setup fell from -2.06 ns at the tree step to -10.79 ns at global
+       route. The labeler's two 256-bit label searches hold about 1.5
+       times the labeler's signal pins per unit area, and the global
+       router removed their horizontal overflow by detours of up to
+       580 um.
+     - high
+     - Partial blockages at 60% over labeler bins of 0.16 signal pins per
+       um2 or more, in the spreading step after global placement.
+     - Labeler spreading trial (global route -1.52 ns against -10.79,
+       ``runs/labeler_spread.rst``); routed figures open
+   * - W2
+     - Routing only the changed nets after repair stalled at 11,000 to
+       15,000 violations. The router keeps its state between calls in a
+       session, and the call after a stop on a pin without access point
+       started from the stopped call's partial routing.
+     - high
+     - Each detailed route of the repair runs in a session of its own,
+       and a stop starts a new session. Only changed nets are routed
+       again, in two rounds.
+     - ``runs/eco_changed.rst`` (no violation in either round)
+   * - W3
+     - The repair's estimate of changed nets is optimistic in the labeler
+       hot spot: a register output net that the second round loaded
+       routed at 0.124 pF against 0.030 pF, and the round's -0.250 ns
+       estimate read -1.292 ns.
+     - high
+     - Follows W1.
+     - Open
+   * - W4
+     - The routed clk_px tree reads 0.4 ns wider than its estimate. Last
+       level nets routed round SRAMs (1.50 times the estimate's length at
+       the median) and default-rule nets coupled in the labeler branch
+       (0.205 to 0.230 fF/um against 0.171) slow the clkbuf_16 stages.
+       The 13 tt slew pins lie on one leaf net stretched over 232 um and
+       on the min_area gate's unbuffered last net.
+     - high
+     - Not yet changed: read data strips clocked from their own side of
+       the macro, a double-spacing rule above the leaves, a distance bound
+       on registers moved to leaves, leaf buffers on the min_area gate.
+     - ``runs/clock_routed.rst``; open
