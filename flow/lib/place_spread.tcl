@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # place_spread.tcl
-# Delta E table units spread after global placement
+# Delta E tables and labeler searches spread after placement
 # ----------------------------------------------------------------------------
 
 # The global placer fills the table units of the delta E datapath to the same
@@ -12,15 +12,26 @@ set spread_units   {u_de2000/u_tw u_de2000/u_sin u_de2000/u_sc u_de2000/u_rc}
 set spread_density 75
 set spread_window  2
 
+# The labeler's label searches (free_map to candidate, flush_pending to
+# flush_label) are 256-bit trees of small gates. They get the labeler's usual
+# cell area per bin but about 1.5 times its signal pins per um2, and global
+# routing cleared its horizontal overflow there by detours of up to 580 um.
+# Labeler bins of 0.16 pins per um2 or more get a partial blockage at 60%,
+# which brings them to about 0.10.
+set labeler_pin_density 0.16
+set labeler_density     60
+
 set block      [ord::get_db_block]
 set core       [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bin_size   [expr {15 * $row_height}]
 
-# Cell area per bin
-array set bin_area  {}
-array set unit_area {}
-array set placed_at {}
+# Cell area and pins per bin
+array set bin_area     {}
+array set bin_pins     {}
+array set unit_area    {}
+array set labeler_area {}
+array set placed_at    {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
     continue
@@ -32,6 +43,14 @@ foreach inst [$block getInsts] {
   set row    [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin_size}]
   set key    $column,$row
   set bin_area($key) [expr {[info exists bin_area($key)] ? $bin_area($key) + $area : $area}]
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] eq "SIGNAL"} {
+      incr bin_pins($key)
+    }
+  }
+  if {[string match u_labeler/* [$inst getName]]} {
+    set labeler_area($key) [expr {[info exists labeler_area($key)] ? $labeler_area($key) + $area : $area}]
+  }
   foreach unit $spread_units {
     if {[string match $unit/* [$inst getName]]} {
       set unit_area($key) [expr {[info exists unit_area($key)] ? $unit_area($key) + $area : $area}]
@@ -41,10 +60,18 @@ foreach inst [$block getInsts] {
 }
 
 # Partial blockages
+set bin_um2 [expr {pow(double($bin_size) / [$block getDbUnitsPerMicron], 2)}]
 set blockages {}
+set labeler_blockages 0
 array set blocked {}
-foreach key [array names unit_area] {
-  if {$unit_area($key) < $bin_area($key) / 3.0} {
+foreach key [array names bin_area] {
+  if {[info exists unit_area($key)] && $unit_area($key) >= $bin_area($key) / 3.0} {
+    set density $spread_density
+  } elseif {[info exists labeler_area($key)] && $labeler_area($key) >= $bin_area($key) / 3.0
+            && [info exists bin_pins($key)] && $bin_pins($key) / $bin_um2 >= $labeler_pin_density} {
+    set density $labeler_density
+    incr labeler_blockages
+  } else {
     continue
   }
   set blocked($key) 1
@@ -54,10 +81,11 @@ foreach key [array names unit_area] {
   set x_max [expr {min($x_min + $bin_size, [$core xMax])}]
   set y_max [expr {min($y_min + $bin_size, [$core yMax])}]
   set blockage [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
-  $blockage setMaxDensity $spread_density
+  $blockage setMaxDensity $density
   lappend blockages $blockage
 }
-utl::info FLW 951 "Placed [llength $blockages] partial blockages at $spread_density% over the delta E table units."
+utl::info FLW 951 "Placed [expr {[llength $blockages] - $labeler_blockages}] partial blockages at $spread_density% over the delta E table units."
+utl::info FLW 953 "Placed $labeler_blockages partial blockages at $labeler_density% over the labeler's pin-dense bins."
 
 # Held cells
 #
@@ -133,4 +161,4 @@ foreach inst [array names placed_at] {
     incr returned
   }
 }
-utl::info FLW 952 "Returned $returned cells away from the delta E table units to their placed locations."
+utl::info FLW 952 "Returned $returned cells away from the blocked bins to their placed locations."
