@@ -83,9 +83,10 @@ the 93 nets with diodes (6,203 violations to none in 15 passes). The whole
 reroute of the run of 7ba1a42 gave 345 slew and 12 capacitance pins and
 -0.584 ns after its antenna round.
 
-The second round's figures were taken before its legalization check left
-out the global padding. Three locked cells failed the padding check alone,
-and every cell was legalized again (8.7 um of movement in all).
+In the second round three locked conb_1 cells failed the placement
+check, abutted by diodes that the first round's antenna round had placed
+without their padding, and every cell was legalized again (8.7 um of
+movement in all).
 
 5 What is still lost
 ====================

@@ -180,8 +180,9 @@ foreach inst $locked {
 }
 
 # The check leaves out the global padding, which only new and resized cells
-# were legalized with. In a second round's trial three locked cells failed
-# the padding check alone, and every cell was legalized again.
+# were legalized with, and keeps the conb_1 padding. In the second round the
+# first round's antenna diodes abutted three conb_1 cells, and every cell
+# was legalized again.
 set_placement_padding -global -left 0 -right 0
 
 # Where the placement check still fails, for cells that came in before the
