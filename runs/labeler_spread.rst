@@ -113,5 +113,11 @@ edges and in the delta E unit (about 2,800 to 3,200 um in x, 800 to
 1,200 um in y, and 1,200 to 1,400 um in x at 600 um in y), and were clear
 after 14 iterations. The tree step gave ungated registers 3.667 to
 3.844 ns on its estimate (3.973 to 4.165 ns in the run of 7ba1a42), with
-626 delay buffers against 372. Detailed routing of this run had not ended
-when this record was written.
+626 delay buffers against 372.
+
+Detailed routing then went on in the same build at 6 threads (the flow
+sets 14) and reached no violation after 9 passes in 54.7 minutes (the run
+of 7ba1a42 needed 14 passes). The flow's final report on that route,
+before any post-route repair, reads -0.82 ns and TNS -26.18 ns at ss,
+against -10.51 ns and -52.19 ns in the run of 7ba1a42. Sign-off was not
+run on this route.
