@@ -128,7 +128,15 @@ utl::info FLW 917 "$converted trunk buffers made $trunk_cell, in $trunk_levels l
 
 # The tree builder hangs a register that sits alone near a trunk buffer on
 # that buffer's net, about 0.4 ns ahead of every leaf. Each such register
-# moves to the nearest leaf net of its tree.
+# moves to the leaf net of its tree with the nearest sink, if that sink is
+# within 50 um, the tree builder's own cluster diameter. In the run of
+# 7ba1a42 an unbounded move put three registers on one clkbuf_8 leaf over
+# 232 um, and their clock edges reached 167 ps at tt. A register further
+# out gets a leaf of its own beside it, fed from the last-level net of that
+# nearest leaf.
+set trunk_reach [ord::microns_to_dbu 50.0]
+set trunk_cell_leaf sky130_fd_sc_hd__clkbuf_8
+
 proc clock_nearest_leaf {iterm tree} {
   lassign [$iterm getAvgXY] found x y
   set best      NULL
@@ -137,17 +145,23 @@ proc clock_nearest_leaf {iterm tree} {
     if {![string match "clknet_leaf_*_$tree" [$net getName]]} {
       continue
     }
-    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
-    set dist [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "NULL" || $dist < $best_dist} {
-      set best      $net
-      set best_dist $dist
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] found load_x load_y
+      set dist [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best eq "NULL" || $dist < $best_dist} {
+        set best      $net
+        set best_dist $dist
+      }
     }
   }
-  return $best
+  return [list $best $best_dist]
 }
 
 set moved 0
+set own   0
 foreach net [$block getNets] {
   set name [$net getName]
   if {![regexp {^clknet_[0-9]+(?:_[0-9]+)*_+(?:leaf_)?(.+_regs)$} $name match tree]} {
@@ -159,16 +173,132 @@ foreach net [$block getNets] {
         || [[$inst getMaster] isBlock]} {
       continue
     }
-    set leaf [clock_nearest_leaf $iterm $tree]
+    lassign [clock_nearest_leaf $iterm $tree] leaf dist
     if {$leaf eq "NULL"} {
       continue
     }
     $iterm disconnect
-    $iterm connect $leaf
-    incr moved
+    if {$dist <= $trunk_reach} {
+      $iterm connect $leaf
+      incr moved
+      continue
+    }
+    set upper [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    set leaf_net [odb::dbNet_create $block clknet_leaf_trunk_${own}_$tree]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell_leaf] clkbuf_leaf_trunk_$own]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm X] connect $leaf_net
+    $iterm connect $leaf_net
+    incr own
+    utl::info FLW 966 [format "%s: nearest leaf sink %.0f um away, leaf %s of its own on %s" [$inst getName] \
+      [ord::dbu_to_microns $dist] [$buffer getName] [$upper getName]]
   }
 }
-utl::info FLW 940 "$moved registers moved from trunk nets to their nearest leaf net"
+utl::info FLW 940 "$moved registers moved from trunk nets to their nearest leaf net, $own on leaves of their own"
+
+# ----------------------------------------------------------------------------
+# Gate tree leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder gives a gate's registers no leaf buffers where they are
+# few. In the run of 7ba1a42 the last net of the u_config/min_area gate drove
+# its ten registers over 500 um, and their clock edges reached 156 ps at
+# tt against 150. Every net below a gate whose register clock edges pass
+# 0.20 ns at ss on the estimate, the balance's own bound, gets a clkbuf_8
+# leaf for each run of its registers within gate_leaf_reach in x. The
+# configuration gates' other nets, about 300 um with ten registers, stay
+# under that bound.
+set gate_leaf_slew  0.20
+set gate_leaf_reach [ord::microns_to_dbu 100.0]
+set gate_leaf_cell  sky130_fd_sc_hd__clkbuf_8
+
+proc clock_slew {iterm} {
+  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+}
+
+proc clock_gate_nets {gate} {
+  set nets    {}
+  set pending [list $gate]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set output [clock_output $current]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend nets [$output getNet]
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $current && [$iterm isInputSignal] && [regexp {clkbuf|clkinv} [[$load getMaster] getName]]} {
+        lappend pending $load
+      }
+    }
+  }
+  return $nets
+}
+
+estimate_parasitics -placement
+set gate_leaves 0
+set gate_nets   0
+foreach gate [$block getInsts] {
+  if {![string match *dlclkp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  foreach net [clock_gate_nets $gate] {
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && ![regexp {clkbuf|clkinv|dlclkp} [[$load getMaster] getName]]
+          && ![[$load getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend registers [list $iterm $x $y]
+      }
+    }
+    if {[llength $registers] < 2} {
+      continue
+    }
+    set edge [tcl::mathfunc::max {*}[lmap entry $registers {clock_slew [lindex $entry 0]}]]
+    if {$edge <= $gate_leaf_slew} {
+      continue
+    }
+
+    set run {}
+    foreach entry [concat [lsort -integer -index 1 $registers] {{}}] {
+      lassign $entry iterm x y
+      if {[llength $run] && ($iterm eq "" || $x - [lindex $run 0 1] > $gate_leaf_reach)} {
+        set sum_x 0
+        set sum_y 0
+        foreach item $run {
+          incr sum_x [lindex $item 1]
+          incr sum_y [lindex $item 2]
+        }
+        set leaf_net [odb::dbNet_create $block clknet_leaf_gate_$gate_leaves]
+        $leaf_net setSigType CLOCK
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $gate_leaf_cell] clkbuf_leaf_gate_$gate_leaves]
+        $leaf setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm X] connect $leaf_net
+        foreach item $run {
+          set sink [lindex $item 0]
+          $sink disconnect
+          $sink connect $leaf_net
+        }
+        incr gate_leaves
+        set run {}
+      }
+      if {$iterm ne ""} {
+        lappend run $entry
+      }
+    }
+    incr gate_nets
+    utl::info FLW 967 [format "%s: %s drove %d registers with %.3f ns edges, now through leaves" [$gate getName] \
+      [$net getName] [llength $registers] $edge]
+  }
+}
+utl::info FLW 968 "$gate_leaves leaves on $gate_nets nets below clock gates"
 
 # ----------------------------------------------------------------------------
 # Gate tree delay buffers

@@ -1,0 +1,302 @@
+# ----------------------------------------------------------------------------
+# clock_strips.tcl
+# Read data strips clocked from their own side
+# ----------------------------------------------------------------------------
+
+# The read data capture registers and the port 1 clock pin of each SRAM lie
+# in a strip between the macro and the core edge, while the tree builder
+# feeds their leaf buffers from last-level nets in the band. The macros
+# block met1 to met4, so those nets were routed round a macro at up to 2.24
+# times their estimate. Each strip gets a buffer of its own at the end of
+# the strip over a side channel, which drives the strip's leaves along the
+# strip and joins the net one level up through the channel, so that no
+# clock net has to cross the macro. The feed adds 430 to 690 um to a
+# level-5 net, and on the placement of the run of 7751ef4 it made the strip
+# registers the latest of the tree by 0.14 ns, which the balance then
+# matches.
+
+set block       [ord::get_db_block]
+set strip_cell  sky130_fd_sc_hd__clkbuf_16
+set leaf_cell   sky130_fd_sc_hd__clkbuf_8
+set strip_reach [ord::microns_to_dbu 100.0]
+
+proc strip_is_clock_cell {inst} {
+  return [regexp {clkbuf|clkinv|dlclkp} [[$inst getMaster] getName]]
+}
+
+proc strip_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Port 1 clock pins lie half a micron inside the macro edge, so the strip
+# is taken a micron wider on every side.
+proc strip_inside {box x y} {
+  set margin [ord::microns_to_dbu 1.0]
+  return [expr {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin
+                && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin}]
+}
+
+proc strip_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock port above a clock cell
+proc strip_root {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+# Leaf buffers drive sinks
+proc strip_is_leaf {inst} {
+  if {![string match *clkbuf* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [strip_output $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![strip_is_clock_cell [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Input nets of the buffers that drive the leaves
+proc strip_upper_nets {leaves} {
+  set nets {}
+  foreach leaf $leaves {
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      lappend nets [$input getNet]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc strip_nearest_load {net x y} {
+  set best_dist -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    set dist [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$best_dist < 0 || $dist < $best_dist} {
+      set best_dist $dist
+    }
+  }
+  return $best_dist
+}
+
+# ----------------------------------------------------------------------------
+# Strips and their sinks
+# ----------------------------------------------------------------------------
+
+# Leaves below a clock gate stay on the gate's tree
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[strip_is_leaf $inst]} {
+    set root [strip_root $inst]
+    if {$root ne ""} {
+      lappend leaves $inst
+      set leaf_root($inst) $root
+    }
+  }
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+set strip_count 0
+set leaf_count  0
+foreach group [$block getGroups] {
+  if {![string match read_data_* [$group getName]] || [$group getRegion] eq "NULL"} {
+    continue
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+
+  set macro NULL
+  foreach inst $macros {
+    set outline [$inst getBBox]
+    if {[$outline xMin] == [$box xMin] && [$outline xMax] == [$box xMax]
+        && ([$outline yMax] == [$box yMin] || [$outline yMin] == [$box yMax])} {
+      set macro $inst
+    }
+  }
+  if {$macro eq "NULL"} {
+    utl::warn FLW 963 "[$group getName]: no macro along the strip, left as built"
+    continue
+  }
+  set outline [$macro getBBox]
+
+  # Sinks in the strip whose leaf lies in the strip with all its sinks keep
+  # that leaf. Every other sink in the strip leaves its leaf for a new one.
+  set kept    {}
+  set loose   {}
+  set emptied {}
+  set roots   {}
+  foreach leaf $leaves {
+    set inside 0
+    set outside 0
+    set sinks {}
+    foreach iterm [[[strip_output $leaf] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [strip_is_clock_cell [$iterm getInst]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {[strip_inside $box $x $y]} {
+        incr inside
+        lappend sinks $iterm
+      } else {
+        incr outside
+      }
+    }
+    if {$inside == 0} {
+      continue
+    }
+    if {$outside == 0 && [strip_inside $box {*}[strip_center $leaf]]} {
+      lappend kept $leaf
+    } else {
+      lappend loose {*}$sinks
+      if {$outside == 0} {
+        lappend emptied $leaf
+      }
+    }
+    lappend roots $leaf_root($leaf)
+  }
+  if {[llength $kept] + [llength $loose] == 0} {
+    continue
+  }
+  set roots [lsort -unique $roots]
+  if {[llength $roots] != 1} {
+    utl::warn FLW 963 "[$group getName]: sinks of [join $roots { and }] in one strip, left as built"
+    continue
+  }
+  set root [lindex $roots 0]
+
+  # Strip buffer over the side channel at the nearer end, fed from the
+  # net one level up that gives it the shortest branch and feeds no other
+  # strip. Only nets that fed this strip's leaves before are candidates,
+  # so that the strip keeps its depth in the tree.
+  set candidates {}
+  foreach leaf $kept {
+    lappend candidates {*}[strip_upper_nets [list $leaf]]
+  }
+  foreach iterm $loose {
+    lappend candidates {*}[strip_upper_nets [list [[[$iterm getNet] getFirstOutput] getInst]]]
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set channel [ord::microns_to_dbu 30.0]
+  set best_dist -1
+  foreach x [list [expr {[$outline xMin] - $channel}] [expr {[$outline xMax] + $channel}]] {
+    foreach net [lsort -unique $candidates] {
+      if {[info exists strip_taken($net)]} {
+        continue
+      }
+      set dist [strip_nearest_load $net $x $y]
+      if {$dist >= 0 && ($best_dist < 0 || $dist < $best_dist)} {
+        set best_dist $dist
+        set best_net  $net
+        set best_x    $x
+      }
+    }
+  }
+  if {$best_dist < 0} {
+    utl::warn FLW 963 "[$group getName]: no net of $root to feed the strip, left as built"
+    continue
+  }
+  set strip_taken($best_net) 1
+
+  set strip_net [odb::dbNet_create $block clknet_strip_$strip_count]
+  $strip_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $strip_cell] clkbuf_strip_$strip_count]
+  $buffer setLocation $best_x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best_net
+  [$buffer findITerm X] connect $strip_net
+  incr strip_count
+
+  foreach leaf $kept {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $strip_net
+  }
+
+  # Loose sinks are gathered along the strip, a new leaf to each stretch
+  set sinks [lsort -integer -index 1 [lmap iterm $loose {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+  set stretch {}
+  foreach entry [concat $sinks {{}}] {
+    lassign $entry iterm x
+    if {[llength $stretch] && ($iterm eq "" || $x - [lindex $stretch 0 1] > $strip_reach)} {
+      set sum 0
+      foreach item $stretch {
+        incr sum [lindex $item 1]
+      }
+      set leaf_net [odb::dbNet_create $block clknet_leaf_strip_${leaf_count}_${root}_regs]
+      $leaf_net setSigType CLOCK
+      set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] clkbuf_leaf_strip_$leaf_count]
+      $leaf setLocation [expr {$sum / [llength $stretch]}] $y
+      $leaf setPlacementStatus PLACED
+      [$leaf findITerm A] connect $strip_net
+      [$leaf findITerm X] connect $leaf_net
+      foreach item $stretch {
+        set sink [lindex $item 0]
+        $sink disconnect
+        $sink connect $leaf_net
+      }
+      incr leaf_count
+      set stretch {}
+    }
+    if {$iterm ne ""} {
+      lappend stretch $entry
+    }
+  }
+  utl::info FLW 964 [format "%s: %d leaves kept, %d sinks on new leaves, fed from %s %.0f um from its nearest load" \
+    [$group getName] [llength $kept] [llength $loose] [$best_net getName] [ord::dbu_to_microns $best_dist]]
+
+  # Leaves outside the strip that drove only strip sinks go
+  foreach leaf $emptied {
+    set net [[strip_output $leaf] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+  set remaining {}
+  foreach leaf $leaves {
+    if {$leaf ni $emptied} {
+      lappend remaining $leaf
+    }
+  }
+  set leaves $remaining
+}
+utl::info FLW 965 "$strip_count strip buffers, $leaf_count new strip leaves"
+detailed_placement
