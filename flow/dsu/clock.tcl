@@ -10,12 +10,45 @@ source [file join [file dirname [info script]] .. lib clock_trunk.tcl]
 source [file join [file dirname [info script]] .. lib clock_balance.tcl]
 source [file join [file dirname [info script]] .. lib clock_gates.tcl]
 
-# Wire rule above the leaves
+# Wire rule above the last level
 # The tree builder gives its double-spacing rule to the root and gate nets
-# only. In the run of 7ba1a42 coupling made 35% of the routed capacitance of
-# the H-tree and last-level nets at the median and up to 49% in the labeler,
-# which the wire estimate does not see. Every clock net that drives only
-# clock buffers and inverters takes the rule too.
+# only, and in the run of 7ba1a42 coupling made 35% of the routed
+# capacitance of the nets above the leaves at the median. Every clock net
+# two or more levels above the register leaves takes the rule too: the
+# H-tree, the strip feeds and the delay buffers ahead of them. The
+# last-level nets keep the default rule, because with the rule on them as
+# well the global router ran out of room in the labeler and detoured a
+# labeler net by 2.3 mm.
+proc clock_feeds_buffers {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {![regexp {clkbuf|clkinv} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+proc clock_above_last_level {net} {
+  if {![clock_feeds_buffers $net]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && ([$output getNet] eq "NULL" || ![clock_feeds_buffers [$output getNet]])} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set block [ord::get_db_block]
 set clock_rule NULL
 foreach net [$block getNets] {
@@ -31,22 +64,12 @@ foreach net [$block getNets] {
       || ![regexp {clkbuf|clkinv} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {![regexp {clkbuf|clkinv} [[[$iterm getInst] getMaster] getName]]} {
-        set loads 0
-        break
-      }
-      incr loads
-    }
-  }
-  if {$loads} {
+  if {[clock_above_last_level $net]} {
     $net setNonDefaultRule $clock_rule
     incr ruled
   }
 }
-utl::info FLW 969 "$ruled clock nets above the leaves take [expr {$clock_rule eq "NULL" ? "no rule" : [$clock_rule getName]}]"
+utl::info FLW 969 "$ruled clock nets above the last level take [expr {$clock_rule eq "NULL" ? "no rule" : [$clock_rule getName]}]"
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the port delays are read again
