@@ -327,6 +327,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - clock_routed
+   * - Clock strips and wire rule, placement of 7751ef4
+     - 45e247e
+     - Global route
+     - -1.296
+     - -196.2
+     - 0.443
+     - 0
+     - \-
+     - \-
+     - clock_strips
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -356,4 +366,7 @@ detailed route (max rules at ss, min at ff) and the router's count;
 routing only changed nets (trial A) stalled at about 15,000 violations
 and has no timing figure. The whole run of 7ba1a42 gives sign-off's own
 figures, as the release run does. The routed clock tree reading gives
-no slack, only arrivals (``runs/clock_routed.rst``).
+no slack, only arrivals (``runs/clock_routed.rst``). The clock strip
+trial gives the global route of its committed wire rule (run ``upper``),
+with setup and hold at ss from an OpenSTA session on the global-route
+estimate with the tree built.
