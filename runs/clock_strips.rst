@@ -51,14 +51,14 @@ tree, each found by query:
   ahead of them. The last-level nets keep the default rule (section 5).
 
 The clock wire estimate was left at the layer table's 0.171 fF/um at ss.
-The routed figure of 0.186 fF/um in the routed tree reading is the mean
-of nets with the default rule, whose coupling the double spacing is meant
-to remove. The trunk nets, which had the rule in that run, carried 1.04
-times their estimated capacitance at 1.02 times their half-perimeter, so
-about 0.174 fF/um, within 2% of the estimate. That reading also found that
-0.186 fF/um moved the tree step's mean past the routed mean (4.230 against
-4.195 ns) and left its skew at 0.221 ns. No reading supports the higher
-value, so it was not built.
+The routed tree reading found that 0.186 fF/um, the mean of the routed
+clock nets, moved the tree step's mean past the routed mean (4.230
+against 4.195 ns) and left its skew at 0.221 ns, so it does not narrow
+the gap that matters. The nets that now take the rule fit it least: the
+trunk nets, which had the rule in that run, carried 1.04 times their
+estimated capacitance at 1.02 times their half-perimeter, about
+0.174 fF/um. The estimate holds one value for every clock net, so no
+reading supports the higher value, and it was not built.
 
 3 Method
 ========
@@ -88,7 +88,12 @@ tree-step database of aab9958 with the rule changed in the database,
 since the placement estimate ignores the rule and the tree step would be
 the same: run ``nondr`` with the rule only on the 66 nets that the tree
 builder gave it, and run ``upper`` with the committed rule, which the
-hook's own code applied to that database (188 more nets).
+hook's own code applied to that database (188 more nets). The committed
+scripts (commit cf37e0b) then ran the flow's tree step and global route
+once more from the same placement, in 21 and 19 minutes. They gave the
+tree step of aab9958 and the global route of run ``upper`` to the last
+digit (wirelength 7,247,021 um, the flow's report -1.279 ns and
+-183.1 ns), so the ``upper`` column is the committed flow's own.
 
 4 Results
 =========
@@ -199,14 +204,14 @@ and the other three at 30 to 39 ps, against 126 to 128 ps on the single
 net before. At global route the gate's registers read 127.2 ps at worst,
 against 144.5 ps in the whole run.
 
-The wire rule is what made global route worse. With the rule on all 703
-more nets, the router needed 23 extra iterations against 17, had 80
-congested gcells at the tenth against 57, dropped the rule on eight nets
-to clear congestion (``GRT-0273``, seven last-level nets and
-``clknet_5_17_0``), and removed the rest by detours. One labeler net,
-``u_labeler/net23216`` (2 pins, 79 um of half-perimeter, at about 3,000 um
-in x and 1,130 um in y), took 2,387 um of guides against 352 um in the
-whole run, which gave the -5.094 ns path:
+The wire rule on every net above the leaves is what made global route
+worse. With the rule on all 703 more nets, the router needed 23 extra
+iterations against 17, had 80 congested gcells at the tenth against 57,
+dropped the rule on eight nets to clear congestion (``GRT-0273``, seven
+last-level nets and ``clknet_5_17_0``), and removed the rest by detours.
+One labeler net, ``u_labeler/net23216`` (2 pins, 79 um of half-perimeter,
+at about 3,000 um in x and 1,130 um in y), took 2,387 um of guides against
+352 um in the whole run, which gave the -5.094 ns path:
 
 .. code-block:: text
 
@@ -215,10 +220,12 @@ whole run, which gave the -5.094 ns path:
 
 Without the added rule (run ``nondr``) the same tree routed with 15
 extra iterations, 42 congested gcells and -1.364 ns, about as the whole
-run did (-1.406 ns). But then the labeler's level-5 net ``clknet_5_22_0`` took 3.57 times
-its half-perimeter, as it took 2.51 times in the whole run, and its
-registers came at 4.610 ns, so the register skew at global route rose to
-0.672 ns. With the rule it took 1.76 times, and the skew was 0.374 ns.
+run did (-1.406 ns). But then the labeler's level-5 net
+``clknet_5_22_0`` took 3.57 times its half-perimeter, as it took 2.51
+times in the whole run, and its registers came at 4.610 ns, so the
+register skew at global route rose to 0.672 ns. With the rule it took
+1.76 times, and the skew was 0.374 ns.
+
 The committed rule (run ``upper``) keeps the rule on the H-tree and the
 feeds and drops it from the last-level nets. The router then needed 15
 extra iterations, had 62 congested gcells at the tenth and left no long
@@ -255,12 +262,12 @@ nets, and the latest register came at 4.158 ns before the balance against
 7 Not done
 ==========
 
-The tree step still misses the insertion limit on its estimate
-(4.015 ns), and at global route the register skew (0.379 ns) and the
-latest register (4.331 ns) miss 0.30 and 4.0 ns, so the clock report's
-fault stays open. No detailed routing, extraction or sign-off ran on these
-trees, so the routed skew and insertion, and the effect of the wire rule
-on coupling, are not known. The global-route estimate carries no coupling, so the
+The tree step still misses the insertion limit on its estimate (4.015 ns),
+and at global route the register skew (0.379 ns) and the latest register
+(4.331 ns) miss 0.30 and 4.0 ns, so the clock report's fault stays open.
+No detailed routing, extraction or sign-off ran on these trees, so the
+routed skew and insertion, and the effect of the wire rule on coupling,
+are not known. The global-route estimate carries no coupling, so the
 rule's only effect in these figures is on the routes themselves. Hold was
 read at ss only. The strips' cost at the tree step (0.13 ns of insertion)
 was not taken up: a stronger feed, or strip buffers fed one level higher,

@@ -11,9 +11,10 @@
 # the strip over a side channel, which drives the strip's leaves along the
 # strip and joins the net one level up through the channel, so that no
 # clock net has to cross the macro. The feed adds 430 to 690 um to a
-# level-5 net, and on the placement of the run of 7751ef4 it made the strip
-# registers the latest of the tree by 0.14 ns, which the balance then
-# matches.
+# level-5 net. On the placement of the run of 7751ef4 a strip register was
+# then the latest before the balance, 0.14 ns later than the latest
+# register without the strips, and the balance delayed the rest of the
+# tree to it.
 
 set block       [ord::get_db_block]
 set strip_cell  sky130_fd_sc_hd__clkbuf_16
