@@ -151,8 +151,8 @@ Gated register skew                 0.181 ns        0.332 ns        0.262 ns    
 All registers, skew                 0.462 ns        0.374 ns        0.672 ns        0.379 ns
 SRAM clock pins (estimate)          3.778 to 4.201  3.951 to 4.115  4.004 to 4.158  4.001 to 4.124
 Latest strip register               4.267 ns        4.183 ns        4.269 ns        4.180 ns
-Setup WNS, this session             -1.406 ns       -5.094 ns       -1.364 ns       -1.296 ns
-Setup TNS, this session             -205.5 ns       -201.9 ns       -208.0 ns       -196.2 ns
+Setup WNS, OpenSTA at ss            -1.406 ns       -5.094 ns       -1.364 ns       -1.296 ns
+Setup TNS, OpenSTA at ss            -205.5 ns       -201.9 ns       -208.0 ns       -196.2 ns
 Setup WNS / TNS, flow's report      -1.594 / -202.0 -7.281 / -209.8 -1.265 / -189.5 -1.279 / -183.1
 Hold at ss                          +0.479 ns       +0.446 ns       +0.252 ns       +0.443 ns
 Clock pins over 150 ps at tt        0 (144.5 ps)    0 (144.4 ps)    0 (139.5 ps)    0 (140.3 ps)
@@ -253,11 +253,12 @@ was delayed to them: 3.855 to 4.054 ns, skew 0.199 ns, setup -0.202 ns.
 The leaves now come before the gate moves.
 
 A strip buffer at each end of every strip, each driving its half, was
-tried on the tree builder's database in a session of its own, without
-repair. Every second feed had to take another level-5 net, farther away
-(up to 1,141 um) or in one case a level-3 net, which lengthened those
-nets, and the latest register came at 4.158 ns before the balance against
-3.987 ns with one buffer a strip. It was not run in the flow.
+tried on the tree builder's database in an openroad run of its own,
+without repair. The feed of each strip's second half had to take another
+level-5 net, farther away (up to 1,141 um), or in one case a level-3 net,
+and those nets grew, so the latest register came at 4.158 ns before the
+balance against 3.987 ns with one buffer a strip. It was not run in the
+flow.
 
 7 Not done
 ==========
