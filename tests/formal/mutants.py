@@ -254,8 +254,9 @@ MUTANTS = {
         "differ": J100,
         "facts": J100_FACTS,
         "assume": LABEL_ORDER,
+        "lemma": "label_order",
         "controls": [("control: no label order", "assume", None, None)],
-        "open": "the input rule A is the labeler's label order, which is not proved here",
+        "open": "lemma A rests on the walk's pass rule and the room of the item queue and waiting records",
     },
     "fetching": {
         "draw": 105,
@@ -722,6 +723,87 @@ def fifo_lemma(rtl, work):
     return "FAIL" if "model found: FAIL!" in log else "NO VERDICT"
 
 
+# Lemma of mutant 100: input rule A on the labeler and blob store joined as
+# in dsu, from the invariant in label_order/label_order.sv. The step is split
+# into groups of terms, each taking every term from the cycle before, so
+# together they give the whole step. The solver calls are made by sby with
+# yices, each with its own time limit.
+ORDER = os.path.join(ROOT, "tests", "formal", "label_order")
+ORDER_TERMS = ["rule_a", "j_chain_once", "j_retired", "j_free", "j_candidate", "j_fold0", "j_fold1",
+               "j_waiting", "j_outcome", "j_send1", "j_send2", "j_record", "j_busy", "j_summary",
+               "j_operation", "j_relabel", "j_compare", "j_first_run", "j_flush_order", "j_stall",
+               "j_queue", "j_labeling", "j_setup", "j_sheet"]
+ORDER_GROUPS = {"label": ["j_chain_once", "j_retired", "j_free"],
+                "fold": ["j_candidate", "j_fold0", "j_fold1", "j_flush_order"]}
+ORDER_GROUPS["pipeline"] = [name for name in ORDER_TERMS[1:]
+                            if name not in ORDER_GROUPS["label"] + ORDER_GROUPS["fold"]]
+
+
+def order_mask(group):
+    return sum(1 << ORDER_TERMS.index(name) for name in ORDER_GROUPS[group])
+
+
+ORDER_CHECKS = [
+    ("lemma A: label searches", "label_search.sv", "label_search", "bmc", "", 300, "SUCCESS"),
+    ("lemma A: J step, pipeline terms", "label_order.sv", "label_order", "prove",
+     "-G CHECKS=%d" % order_mask("pipeline"), 600, "SUCCESS"),
+    ("lemma A: J step, fold and flush terms", "label_order.sv", "label_order", "prove",
+     "-G CHECKS=%d" % order_mask("fold"), 600, "SUCCESS"),
+    ("lemma A: J step, label terms", "label_order.sv", "label_order", "prove",
+     "-G CHECKS=%d" % order_mask("label"), 1200, "SUCCESS"),
+    ("lemma A: A from J", "label_order.sv", "label_order", "bmc", "-G SAME=1", 300, "SUCCESS"),
+    ("lemma A control: fold without candidate", "label_order.sv", "label_order", "prove",
+     "-G CONTROL=1", 600, "FAIL"),
+]
+
+ORDER_SBY = """[options]
+mode {mode}
+depth 1
+timeout {limit}
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang dsu_labeler.v dsu_blob_store.v {top_file} --top {top} {settings}
+prep -top {top}
+
+[files]
+{rtl}/dsu_labeler.v
+{rtl}/dsu_blob_store.v
+{order}/{top_file}
+"""
+
+
+def order_check(rtl, work, index, check):
+    _, top_file, top, mode, settings, limit, _ = check
+    folder = os.path.join(work, "order%d" % index)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    with open(os.path.join(folder, "order.sby"), "w") as handle:
+        handle.write(ORDER_SBY.format(mode=mode, limit=limit, top_file=top_file, top=top, settings=settings,
+                                      rtl=os.path.abspath(rtl), order=ORDER))
+    result = subprocess.run(["sby", "-f", "order.sby"], cwd=folder, capture_output=True, text=True)
+    with open(os.path.join(folder, "order.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    done = re.findall(r"DONE \((\w+)", result.stdout)
+    # An induction step with a counterexample ends UNKNOWN once the base
+    # case has passed.
+    step_failed = "returned FAIL for induction" in result.stdout
+    if done and done[-1] == "PASS":
+        return "SUCCESS"
+    if done and (done[-1] == "FAIL" or (done[-1] == "UNKNOWN" and step_failed)):
+        return "FAIL"
+    return "NO VERDICT"
+
+
+def order_lemma(rtl, work, label):
+    proved = True
+    for index, check in enumerate(ORDER_CHECKS):
+        proved &= report(label, check[0], order_check(rtl, work, index, check), check[6])
+    return proved
+
+
 def weakened(spec, control):
     differ = list(spec["differ"])
     assume = spec.get("assume")
@@ -788,6 +870,8 @@ def main():
 
         if spec.get("lemma") == "fifo_lost":
             proved &= report(label, "lemma: lost count zero outside pulse", fifo_lemma(arguments.rtl, work))
+        if spec.get("lemma") == "label_order":
+            proved &= order_lemma(arguments.rtl, work, label)
 
         items = ["step", "outputs", "reset"] + (["witness"] if spec["differ"] else [])
         verdicts = run_checks(name, spec, netlist, resets, work, "j", spec["differ"], facts,
