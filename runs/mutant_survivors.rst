@@ -120,6 +120,19 @@ When the stage behind holds no request, the changed match only reaches the
 write register, which is not written to the macro and is not forwarded
 without a valid write.
 
+The order holds in every state that meets the invariant J of the label
+order lemma (section 4.3). J follows one label through the labeler and the
+blob store. The label can be free, held by an open blob (a valid map entry,
+a label of the lookup or merge stage, the open run's label or a commit
+request), retired (from the retirement request to the outcome register),
+waiting for the FIFO, or being sent. J allows at most one of the last three
+states at a time, and none of them while the label is free, held or in a
+valid map entry, except entries that the end-of-sheet flush has already
+checked. A free label is not held either. A fold follows only while its
+label is free and is not the allocation candidate, so the request after a
+fold can name that label only as the commit of a new label, and the request
+after a send cannot name it at all.
+
 2.4 Line buffer read outside a sheet (105)
 ------------------------------------------
 
@@ -254,6 +267,9 @@ reset     J still holds with every reset register at its reset value. This
 witness   J allows a state in which the two copies differ
 ========= ===================================================================
 
+The lemma of mutant 100 is proved on a model of its own (section 4.3),
+which the script runs before the checks of that mutant.
+
 The script applies each mutation as a text change of the RTL and stops
 when that text is not found exactly once. Each mutant is named by the
 register whose logic it changes and carries the tool's description of it
@@ -294,10 +310,9 @@ forwarding match without the labeler's part. The changes are as follows.
 
 The script was run on the RTL of commit 45e247e in two processes, one for
 mutant 29 and one for the other three, with the numbers of the draw
-above::
+above. Mutant 29 gave the lines below::
 
     python3 tests/formal/mutants.py --draw <run>/mutants/mutants.csv head_index
-    python3 tests/formal/mutants.py --draw <run>/mutants/mutants.csv 92 100 105
     mutant 29 head_index      J: step                                        SUCCESS
     mutant 29 head_index      J: outputs                                     SUCCESS
     mutant 29 head_index      J: reset                                       SUCCESS
@@ -305,18 +320,31 @@ above::
     mutant 29 head_index      control: stale index with a head valid         FAIL (expected FAIL)
     mutant 29 head_index      control: queue fields of a pass item           FAIL (expected FAIL)
     mutant 29 head_index      PROVED
+
+Once the label order lemma was added, mutants 92, 100 and 105 were run
+again in one process on the same RTL, which is also the RTL of the branch
+that added it. Mutant 29 was not run again. The numbers of the draw are
+the script's own, which match the draw above::
+
+    python3 tests/formal/mutants.py --work <folder> 92 100 105
     mutant 92 count_lost      lemma: lost count zero outside pulse           SUCCESS
     mutant 92 count_lost      J: step                                        SUCCESS
     mutant 92 count_lost      J: outputs                                     SUCCESS
     mutant 92 count_lost      J: reset                                       SUCCESS
     mutant 92 count_lost      control: any lost count                        FAIL (expected FAIL)
     mutant 92 count_lost      PROVED
+    mutant 100 stage2_writes  lemma A: label searches                        SUCCESS
+    mutant 100 stage2_writes  lemma A: J step, pipeline terms                SUCCESS
+    mutant 100 stage2_writes  lemma A: J step, fold and flush terms          SUCCESS
+    mutant 100 stage2_writes  lemma A: J step, label terms                   NO VERDICT
+    mutant 100 stage2_writes  lemma A: A from J                              SUCCESS
+    mutant 100 stage2_writes  lemma A control: fold without candidate        FAIL (expected FAIL)
     mutant 100 stage2_writes  J: step                                        SUCCESS
     mutant 100 stage2_writes  J: outputs                                     SUCCESS
     mutant 100 stage2_writes  J: reset                                       SUCCESS
     mutant 100 stage2_writes  J: witness                                     MODEL (expected MODEL)
     mutant 100 stage2_writes  control: no label order                        FAIL (expected FAIL)
-    mutant 100 stage2_writes  open: the input rule A is the labeler's label order, which is not proved here
+    mutant 100 stage2_writes  open: lemma A rests on the walk's pass rule and the room of the item queue and waiting records
     mutant 100 stage2_writes  NOT PROVED
     mutant 105 fetching       J: step                                        SUCCESS
     mutant 105 fetching       J: outputs                                     SUCCESS
@@ -325,9 +353,13 @@ above::
     mutant 105 fetching       control: read data free in a sheet             FAIL (expected FAIL)
     mutant 105 fetching       PROVED
 
-The four mutants took 2,269 s (29), 44 s (92), 4 s (100) and 158 s (105)
-of Yosys time on one thread each. The script ends with exit code 1 while
-100 is not proved. The outcome for each mutant is listed below.
+Mutant 29 took 2,269 s of Yosys time in the first run. In the second run
+the three mutants took 21 min 48 s on one or two threads: about 60 s for
+92, 1,088 s for 100 and 160 s for 105. Of mutant 100, the lemma took
+1,046 s (label searches 8 s, pipeline terms 12 s, fold and flush terms
+15 s, label terms 901 s until the limit, A from J 8 s, control 102 s), and
+the miter checks 4 s. The script ends with exit code 1 while 100 is not
+proved. The outcome for each mutant is listed below.
 
 ====== ============ ==========================================================
 Mutant Verdict      J
@@ -352,7 +384,9 @@ Mutant Verdict      J
                     or the commit of a new label, and the write and history
                     data only while their valid flags are low. A: a request
                     that names the label of a fold or send in the cycle
-                    before it is the commit of a new label. A is not proved
+                    before it is the commit of a new label. A follows from
+                    the label order invariant (section 4.3), whose step is
+                    proved for two of its three groups of terms
 105    Proved       Outside a sheet the prefetch and the line buffer model
                     are free, since a labeled start clears the prefetch in
                     both copies. Inside a sheet the copies fetch alike,
@@ -367,15 +401,96 @@ register bit that every edge loads with a constant at that constant, as
 after the first edge, and an unknown (x) value left by elaboration as 0 in
 both copies.
 
+4.3 Label order lemma
+---------------------
+
+The lemma for A is proved on the labeler and the blob store joined as in
+``dsu``, in ``tests/formal/label_order/label_order.sv``. The run events, the
+line buffer and record macro read data, ``record_ready`` and the lost-record
+count are free inputs. One label is held in a register that never changes
+and is otherwise free, so a proof for that label covers all 256. The checks
+go to sby with yices, one solver call each, with the time limits given
+below. The step is split into three groups of terms. Each group is proved
+with every term of J taken from the cycle before, so the three together
+give the whole step. Each call also checks its terms in the first cycle
+after the power-up reset, and A is checked against J in the same cycle.
+
+============================ ===============================================
+Check                        Passes when
+============================ ===============================================
+label searches               The lowest-label searches of the free map, the
+                             labels in use and the flush set return a set
+                             bit, and the rest of each set holds exactly the
+                             higher labels, in every state (300 s)
+J step, pipeline terms       Queue pointers, sheet item, operation register,
+                             relabel, compare label and send order hold after
+                             the edge (600 s)
+J step, fold and flush terms The candidate, the fold of a free label and the
+                             flush order hold after the edge (600 s)
+J step, label terms          At most one retired, waiting or sending state,
+                             and none of them with a free or held label or
+                             an unchecked map entry, hold after the edge
+                             (900 s)
+A from J                     J gives A in the same cycle (300 s)
+control                      J without the candidate term of a fold fails
+                             the step (600 s)
+============================ ===============================================
+
+The lemma rests on the assumptions below. The last three are properties of
+the walk and of the label count, and none of them is proved here.
+
+============================================ ==================================
+Assumption                                   Source
+============================================ ==================================
+Both resets are asserted at power-up         Specification, section 3.2
+A start and an end of sheet never reach the  Interface, section 3.1 (one kind
+labeler in the same cycle                    per word), through the run
+                                             builder's event registers
+No bundle enters a full item queue           Run builder, labeler and blob
+                                             store, section 4.2, in the model
+                                             only
+No passing blob is appended while 256        Follows from 256 labels, not
+records wait                                 proved here
+A pass that retires a label finds it in no   Run builder, labeler and blob
+current-row entry, no item of the lookup     store, section 5.2
+stages and not as the open run's label
+============================================ ==================================
+
+Without the second and third assumptions, A does not hold for every input
+sequence of the two units. A bounded search from reset with free run events
+and none of the assumptions (sby with yices, outside the script) found a
+trace of 17 cycles. It gave row ends on consecutive pixels and a start and
+an end of sheet in the same cycle, filled the item queue past its four
+bundles, so that an old sheet item was read again, and the second flush
+requested the retirement of label 0 in the cycle after the record of
+label 0 was sent. The run builder cannot give those events, since its rows
+are 4,096 pixels and each word has one kind, so the trace says nothing
+about the design in the block. No case for the testbench follows from it.
+With those two assumptions the same search found no trace in the first 19
+cycles and gave no verdict for the 20th within 28 minutes, when it was
+stopped.
+
 5 Open
 ======
 
-Mutant 100 stays undecided. Its blob-store half holds under A, and A is the
-labeler's label order: the request after a fold names the folded label only
-as a new label, and a label waiting for its record is in no map entry and
-no lookup, merge or operation register. A proof of A needs an invariant
-over both label maps, the free map, the waiting list and the pipeline
-registers of the labeler and the blob store together, which was not
-attempted. Until then 100 rests on section 2.3 and the counts of section 3.
-Both bars are met with it. A change of the RTL at those lines, or another
-seed, draws different mutants.
+Mutant 100 stays undecided. Its blob-store half holds under A, and A holds
+in every state that meets J (section 4.3), but J is not proved to hold in
+every cycle, for two reasons.
+
+* The step of the label terms gave no verdict within 900 s in the script's
+  run, nor within 1,200 s in a separate call. The whole step in one call
+  gave none within 900 s with yices, none with the memories mapped to bits,
+  and none with ABC ``pdr`` within 600 s. Yosys's own ``sat`` returned a
+  model for the whole step within about a minute, but the values that it
+  reports for the first cycle contradict a term of J that it reports as
+  holding there (the flush order), so that model was not taken as a
+  counterexample.
+* The walk rule and the room of the item queue and of the waiting records
+  are assumed. The walk rule needs an invariant on the heads, their touched
+  bits and the pass items in flight, across the row end that separates two
+  rows in the pipeline. The queue room needs the run geometry of both rows
+  and the line buffer contents, and the record room a count of the labels.
+
+Until then 100 rests on section 2.3, the counts of section 3 and the parts
+of the lemma that are proved. Both bars are met with it. A change of the
+RTL at those lines, or another seed, draws different mutants.

@@ -750,7 +750,7 @@ ORDER_CHECKS = [
     ("lemma A: J step, fold and flush terms", "label_order.sv", "label_order", "prove",
      "-G CHECKS=%d" % order_mask("fold"), 600, "SUCCESS"),
     ("lemma A: J step, label terms", "label_order.sv", "label_order", "prove",
-     "-G CHECKS=%d" % order_mask("label"), 1200, "SUCCESS"),
+     "-G CHECKS=%d" % order_mask("label"), 900, "SUCCESS"),
     ("lemma A: A from J", "label_order.sv", "label_order", "bmc", "-G SAME=1", 300, "SUCCESS"),
     ("lemma A control: fold without candidate", "label_order.sv", "label_order", "prove",
      "-G CONTROL=1", 600, "FAIL"),

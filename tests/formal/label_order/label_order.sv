@@ -364,6 +364,7 @@ module label_order #(
   wire        j_retired      = ~retired | (~free & ~held & (~in_map | checked));
   wire        j_free         = ~free | (~held & (~in_map | checked));
   wire        j_candidate    = ~candidate | free;
+  // The control leaves out the candidate term, which the step needs.
   wire        j_fold0        = ~fold0 | (free & (CONTROL | ~(u_labeler.candidate_valid & (u_labeler.candidate == label))));
   wire        j_fold1        = ~fold1 | (free & ~fold0);
 
