@@ -484,7 +484,14 @@ every cycle, for two reasons.
   model for the whole step within about a minute, but the values that it
   reports for the first cycle contradict a term of J that it reports as
   holding there (the flush order), so that model was not taken as a
-  counterexample.
+  counterexample. The label terms were also split into ten parts, each
+  checked in a call of its own with every term of J from the cycle before
+  and a limit of 150 s, outside the script. Only the part that keeps a free
+  label from being held was proved (35 s). The parts that keep a free label
+  out of unchecked map entries, that keep a retired, waiting or sent label
+  free of the free map, the merge and lookup stages, the open run's label,
+  commits and unchecked map entries, and the two parts that allow one such
+  state and one place in the waiting records gave no verdict.
 * The walk rule and the room of the item queue and of the waiting records
   are assumed. The walk rule needs an invariant on the heads, their touched
   bits and the pass items in flight, across the row end that separates two
