@@ -394,7 +394,9 @@ made on its databases found the classes below.
      - Partial blockages at 60% over labeler bins of 0.16 signal pins per
        um2 or more, in the spreading step after global placement.
      - Labeler spreading trial (global route -1.52 ns against -10.79,
-       ``runs/labeler_spread.rst``); routed figures open
+       ``runs/labeler_spread.rst``); whole run of 7751ef4 (global route
+       -1.59 ns, no failing labeler endpoint after repair,
+       ``runs/closure4.rst``)
    * - W2
      - Routing only the changed nets after repair stalled at 11,000 to
        15,000 violations. The router keeps its state between calls in a
@@ -412,7 +414,9 @@ made on its databases found the classes below.
        estimate read -1.292 ns.
      - high
      - Follows W1.
-     - Open
+     - Open: in the run of 7751ef4 the first round's -0.201 ns estimate
+       routed at -1.101 ns (its paths were not read), and the second
+       round finished at -0.281 ns (``runs/closure4.rst``)
    * - W4
      - The routed clk_px tree reads 0.4 ns wider than its estimate. Last
        level nets routed round SRAMs (1.50 times the estimate's length at
@@ -421,7 +425,49 @@ made on its databases found the classes below.
        The 13 tt slew pins lie on one leaf net stretched over 232 um and
        on the min_area gate's unbuffered last net.
      - high
-     - Not yet changed: read data strips clocked from their own side of
-       the macro, a double-spacing rule above the leaves, a distance bound
-       on registers moved to leaves, leaf buffers on the min_area gate.
-     - ``runs/clock_routed.rst``; open
+     - Read data strips clocked from buffers of their own over the side
+       channels, a double-spacing rule two or more levels above the
+       leaves, a 50 um bound on registers moved to leaves, leaf buffers
+       below gates whose edges pass 0.20 ns.
+     - ``runs/clock_routed.rst``; clock slew at tt met in the run of
+       7751ef4, before these changes; the changes judged at global route
+       (skew 0.379 ns against 0.462, ``runs/clock_strips.rst``); routed
+       skew open
+
+8 Findings of the run of 7751ef4
+================================
+
+The run of 7751ef4 (``runs/closure4.rst``) found the classes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Sign-off failed the clocks check on its pending row alone: clock
+       slew at tt had no pin over 150 ps, and the row that held the 13
+       pins of the run of 7ba1a42 open had gone stale.
+     - low
+     - The row was removed.
+     - ``signoff/pending``; the next whole run
+   * - X2
+     - All 15 failing setup endpoints and the worst slew pins (3.71 ns
+       at ss) lie in the delta E unit's T-weight table and first CORDIC
+       reciprocal, under the spreading step's 75% blockages.
+     - high
+     - Not yet changed; the table's nets have not been read.
+     - Open
+   * - X3
+     - Two nets break an antenna rule after the second repair round: the
+       net of an SRAM input buffer that the repair placed (met3, 7406.74
+       against 7294.76) and a scan enable net in the blob store (met1,
+       444.72 against 400).
+     - medium
+     - Not yet changed; the wires and diodes of either net have not been
+       drawn.
+     - Open

@@ -327,6 +327,36 @@ is a figure the run did not produce.
      - \-
      - \-
      - clock_routed
+   * - Changed-only repair trial on the route of 7ba1a42
+     - 45e247e
+     - Post-route repair, two rounds, extracted
+     - -1.292
+     - -7.9
+     - 0.144
+     - \-
+     - 0
+     - \-
+     - eco_changed
+   * - Labeler spreading, flow to detailed route
+     - 45e247e
+     - Final report of the detailed route, before repair
+     - -0.82
+     - -26.18
+     - \-
+     - 0
+     - 0
+     - \-
+     - labeler_spread
+   * - Whole run of commit 7751ef4
+     - 45e247e
+     - Sign-off after the post-route repair
+     - -0.281
+     - -2.074
+     - 0.145
+     - 0
+     - 0
+     - 101,395
+     - closure4
    * - Clock strips and wire rule, placement of 7751ef4
      - 45e247e
      - Global route
@@ -370,3 +400,9 @@ no slack, only arrivals (``runs/clock_routed.rst``). The clock strip
 trial gives the global route of its committed wire rule (run ``upper``),
 with setup and hold at ss from an OpenSTA session on the global-route
 estimate with the tree built.
+The changed-only repair trial gives its second round's own extraction
+(max rules at ss, hold at ff) and the router's count
+(``runs/eco_changed.rst``). The labeler spreading row gives the flow's
+final report of its detailed route at ss before any repair, with the
+router's count. The whole run of 7751ef4 gives sign-off's own figures,
+as the run of 7ba1a42 does.

@@ -121,3 +121,13 @@ of 7ba1a42 needed 14 passes). The flow's final report on that route,
 before any post-route repair, reads -0.82 ns and TNS -26.18 ns at ss,
 against -10.51 ns and -52.19 ns in the run of 7ba1a42. Sign-off was not
 run on this route.
+
+The whole run of 7751ef4 (``runs/closure4.rst``) built the change from a
+clean checkout at the flow's own thread counts. Its global route read
+-1.59 ns (TNS -202.0 ns) after 17 extra iterations with no overflow, its
+detailed route reached no violation after 15 passes, and its final report
+before repair read -1.41 ns (TNS -20.9 ns). The trial above and the
+whole run differ in thread count and in the build they started from, and
+their figures differ by a few tenths of a nanosecond; which of the two
+made the difference was not read. After the post-route repair no labeler
+endpoint failed at sign-off.

@@ -33,33 +33,44 @@ checkout of commit 45e247e, measured that commit's RTL change with the
 release flow: SIGNOFF FAIL, 23 passed, with setup at -3.251 ns after the
 post-route repair's whole reroute lengthened labeler nets.
 
-The latest whole run (`runs/closure3.rst`) is one `make signoff` from a
-clean checkout of commit 7ba1a42 into an empty build folder. It is the
-first whole run of the cell cuts as router obstructions
-(`runs/cell_cuts.rst`), the delay-balanced clock tree
-(`runs/clock_balance.rst`), the spreading of the delta E table units
-(`runs/spread_trial.rst`) and the fixed outline. Its verdict was SIGNOFF
-OPEN (not signed off): 25 checks passed, among them DRC (no marker), LVS,
-equivalence, routing, IR drop, power, gate-level simulation, bench,
-coverage, mutants and goals, and nothing failed; antenna (1 net), setup
-(-0.590 ns on 41 endpoints, the best of any whole run), slew and
-capacitance (338 pins at ss), clock slew at tt (13 pins) and two planted
-faults stayed open under their pending rows. Of the project's own checks
-scan shift, the four-state runs and the stage margins passed; the clock
-report (skew 0.602 ns) and RC correlation (152 of 500) failed. Its global
-route read -10.79 ns, because the global router detours labeler nets
-round a congested labeler hot spot; the post-route repair brought the
-block to -0.301 ns on its estimate, its whole reroute lost that again
-(-5.047 ns), and its antenna round, which routes again around the nets
-that take diodes, recovered to -0.584 ns (`runs/eco_guides.rst`). The
-figures in the table below name their run; `runs/signoff.csv` holds the
-figures that sign-off wrote in the run of 7ba1a42.
+A whole run of commit 7ba1a42 (`runs/closure3.rst`) gave SIGNOFF OPEN
+with setup at -0.590 ns, after its global route had fallen to -10.79 ns
+round a congested labeler hot spot and its post-route repair had routed
+every net again.
+
+The latest whole run (`runs/closure4.rst`) is one `make signoff` from a
+clean checkout of commit 7751ef4 into an empty build folder, in 4 h 52
+min. It is the first whole run of the labeler spreading
+(`runs/labeler_spread.rst`) and of the post-route repair that routes only
+the changed nets, in two rounds (`runs/eco_changed.rst`). Global route
+read -1.59 ns with no overflow, and setup at ss after repair reached
+-0.281 ns on 15 endpoints, the best of any whole run, now led by the
+delta E unit's T-weight table rather than the labeler. Sign-off's verdict
+was SIGNOFF FAIL (not signed off): 25 checks passed, among them DRC, LVS,
+equivalence, routing, IR drop, power, crossings, gate-level simulation,
+bench, coverage, mutants and goals. The one failure is a stale pending
+row: clock slew at tt, held open with 13 pins in the run of 7ba1a42, had
+no pin over 150 ps, and sign-off asks for the row's removal, which
+followed. Antenna (2 nets), setup, slew and capacitance (184 slew pins
+at ss) and two planted faults stayed open under their pending rows. Of
+the project's own checks scan shift, the four-state runs and the stage
+margins passed; the clock report (skew 0.495 ns, insertion 4.075 ns) and
+RC correlation (155 of 500) failed. The figures in the table below name
+their run; `runs/signoff.csv` holds the figures that sign-off wrote in
+the run of 7751ef4.
+
+Two changes landed after that run and are not yet in a whole run: the
+read data strips clocked from buffers of their own, with a clock wire
+rule above the last level (`runs/clock_strips.rst`, judged at global
+route: register skew 0.379 ns against 0.462 ns on the same placement),
+and a label order lemma for mutant 100 that is still undecided
+(`runs/mutant_survivors.rst`).
 
 ![Routed DSU](runs/images/routed.png)
 
-GDS of the repaired block from the run of 7ba1a42, drawn by
+GDS of the repaired block from the run of 7751ef4, drawn by
 `scripts/routed_image.py`: eight SRAM macros in two rows, the logic in the
-middle band at a placement density of 0.45.
+middle band.
 
 ## Targets and measured results
 
@@ -72,21 +83,21 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload`, commit 3abd62d (CI) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.590 ns (41 of 40,962 endpoints, 5.378 ns in all), led by the labeler's allocation search; release run -0.758 ns | run of 7ba1a42, `eco` variant |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.281 ns (15 of 40,962 endpoints, 2.074 ns in all), led by the delta E unit's T-weight table; run of 7ba1a42 -0.590 ns, release run -0.758 ns | run of 7751ef4, `eco` variant |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | met at every corner in both modes (worst +0.111 ns) | run of 7ba1a42, `eco` variant |
-| Cells | at most 198,000 synthesized (twice the planned 99,000) | 101,395 (sign-off's count of the netlist of 45e247e; the flow's own synthesis report gives 101,097 cells, 16,475 flip-flops) | run of 7ba1a42 |
-| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um, fixed in the flow) | run of 7ba1a42, goals |
+| Hold | no negative slack | met at every corner in both modes (worst +0.145 ns) | run of 7751ef4, `eco` variant |
+| Cells | at most 198,000 synthesized (twice the planned 99,000) | 101,395 (sign-off's count of the netlist of 45e247e; the flow's own synthesis report gives 101,097 cells, 16,475 flip-flops) | run of 7751ef4 |
+| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um, fixed in the flow) | run of 7751ef4, goals |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
 | Outline | 2:1, 46% starting utilization | 3,570.06 x 1,784.32 um core, 46% | release run, floorplan |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI on a clean checkout of 624e893 |
-| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation; DRC clean; LVS clean (release run: one ct.2 marker, removed by the cell cuts) | run of 7ba1a42, `eco` variant |
-| Antennas | no violation | 1 net on met3 (ratio 679.82 against 400); none in the release run | run of 7ba1a42, `eco` variant |
+| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation, also after each repair round; DRC clean; LVS clean (release run: one ct.2 marker, removed by the cell cuts) | run of 7751ef4, `eco` variant |
+| Antennas | no violation | 2 nets (an SRAM input buffer's net on met3 at 7406.74 against 7294.76, a scan enable net on met1 at 444.72 against 400); 1 in the run of 7ba1a42, none in the release run | run of 7751ef4, `eco` variant |
 | Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | release run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | release run |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.602 ns and 4.550 ns, macros 4.379 ns; `clk_rec` 0.040 ns | `make checks` in the run of 7ba1a42, `eco` variant |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.495 ns and 4.075 ns, macros 3.906 ns; `clk_rec` 0.044 ns; run of 7ba1a42 0.602 and 4.550 ns | `make checks` in the run of 7751ef4, `eco` variant |
 | Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | release run, `eco` variant |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 152 of 500 paths outside the bounds (release run 91); stage margins pass (routed -0.584 ns) | `make checks` in the run of 7ba1a42, `eco` variant |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 155 of 500 paths outside the bounds (run of 7ba1a42 152, release run 91); stage margins pass (routed -0.281 ns) | `make checks` in the run of 7751ef4, `eco` variant |
 
 ## RTL freeze
 
@@ -126,57 +137,57 @@ coverage and mutants above their bars, and formal proofs for three of the
 four surviving mutants; the unit tests; constraints for the modes `func`
 and `shift`; the technology set-up with its view checks; synthesis,
 floorplan, power grid, scan insertion and stitching of eight chains,
-placement, the clock trees, global and detailed routing with no overflow
-and no violation, DRC with no marker and the stage margins (run of
-7ba1a42), fill and GDS;
-the post-route repair; the hand-off views (`make handoff`, run after
-sign-off by `make signoff`, each view read back once); the integration
-notes; the project's own check scripts; and CI, which passed on a clean
-checkout of commit 43b7c84 (902 s) and again of d611a30 (731 s); both
-add only records to the flow of 7ba1a42.
+placement with the labeler spreading, the clock trees, global and detailed
+routing with no overflow and no violation, DRC with no marker, clock slew
+at tt and the stage margins (run of 7751ef4), fill and GDS; the
+post-route repair, which routes only the changed nets, in two rounds; the
+hand-off views (`make handoff`, run after sign-off by `make signoff`,
+each view read back once); the integration notes; the project's own check
+scripts; and CI, which passed on a clean checkout of commit 7751ef4
+(719 s) and of 54df06e (790 s), which adds the clock strips to it.
 
 Open, each listed in `signoff/pending` with its figures from the run of
-7ba1a42 beside earlier runs':
-- Setup at ss: -0.590 ns on 41 endpoints in the run of 7ba1a42, led by
-  the labeler's allocation search (release run -0.758 ns, run of 45e247e
-  -3.251 ns). The global router removes overflow in a labeler hot spot
-  by long detours of labeler nets (-10.79 ns at global route,
-  `runs/closure3.rst`, section 3), and the post-route repair still routes
-  every net again, which lost its estimate's -0.301 ns (-5.047 ns) until the
-  antenna round, which routes again around the nets that take
-  diodes, recovered to -0.584 ns. Routing only the changed nets
-  stalled at 11,000 to 15,000 shorts with or without guides on kept
-  nets; base guides for unchanged nets kept none of the gains
-  (`runs/eco_guides.rst`). The incremental route that the antenna round
-  uses is the next step for the repair's own changes.
-- Slew and capacitance: 338 pins over 1 ns and 12 over capacitance at ss
-  in the run of 7ba1a42, the worst in the labeler (release run 360, run
-  of 45e247e 457).
-- Antennas: 1 net on met3 in the run of 7ba1a42, 3 in the run of
-  45e247e, none in the release run.
-- Clock: `clk_px` register skew 0.602 ns at ss against 0.30 and
-  insertion 4.550 ns against 4.0 in the run of 7ba1a42 (release run
-  0.639 and 4.373 ns). The delay-balanced tree gave 3.973 to 4.165 ns at
-  the tree step on its placement estimate; the routed tree reads 0.4 ns
-  wider. Clock slew at tt is over 150 ps on 13 pins.
-- RC correlation: 152 of 500 paths outside the bounds in the run of
-  7ba1a42 (release run 91). Most misses come from the estimate's single
+7751ef4 beside earlier runs':
+- Setup at ss: -0.281 ns on 15 endpoints, all in the delta E unit's
+  T-weight table and first CORDIC reciprocal (run of 7ba1a42 -0.590 ns,
+  release run -0.758 ns). Each repair round's estimate reads about
+  -0.20 ns, and routing its changed nets loses part of that (round 1
+  -1.101 ns routed, round 2 -0.281 ns), because changed nets route
+  longer than the estimate gives them (`runs/eco_changed.rst`).
+- Slew and capacitance: 184 pins over 1 ns and 7 over capacitance at ss,
+  the worst in the T-weight table (run of 7ba1a42 338 and 12).
+- Antennas: 2 nets after the second repair round (1 in the run of
+  7ba1a42, none in the release run).
+- Clock: `clk_px` register skew 0.495 ns at ss against 0.30 and insertion
+  4.075 ns against 4.0 (run of 7ba1a42 0.602 and 4.550 ns). The read data
+  strips (`runs/clock_strips.rst`) take 0.08 ns off the skew at global
+  route but add 0.13 ns of insertion at the tree step, which then reads
+  4.015 ns; they await a whole run, and the trunk's depth is the next
+  change.
+- RC correlation: 155 of 500 paths outside the bounds (run of 7ba1a42
+  152, release run 91). Most misses come from the estimate's single
   capacitance per micron, where extraction ranges from 0.150 to 0.213 fF
   with track use, and from detours in congested cells
   (`runs/rc_causes.rst`). A density-aware estimate would bring the
   release run's count to about 21 at best; it has not been built.
 - The clock and RC-correlation faults can only be shown once those checks
   pass on the design.
-- Mutant 100 is undecided: its proof holds only under the labeler's label
-  order, which is not proven.
+- Mutant 100 is undecided: its proof rests on the labeler's label order,
+  whose lemma now proves three of its four step groups, while the label
+  terms give no verdict within 900 s and the lemma assumes the walk's
+  pass rule and the room of the item queue and waiting records
+  (`runs/mutant_survivors.rst`, section 5).
 - `make signoff` from an empty build needs 4 to 5 h on this machine
-  (4 h 02 min in the release run, 4 h 47 min in the run of 7ba1a42 beside
-  trials), and ends with make's error status while sign-off does not
-  pass. `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`,
-  so make starts the flow and sign-off for real.
+  (4 h 02 min in the release run, 4 h 52 min in the run of 7751ef4 beside trials), and
+  ends with make's error status while sign-off does not pass.
+  `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`, so make
+  starts the flow and sign-off for real.
 - An RTL file saved in the checkout while the flow runs makes the next
-  flow step synthesize again; the closure run went on in a separate
-  checkout of its commit for that reason (`runs/closure.rst`, section 1).
+  flow step synthesize again; whole runs go on in a separate checkout of
+  their commit for that reason (`runs/closure.rst`, section 1).
+
+The figures above come from commit 7751ef4; later commits add only the
+clock strips, the label order lemma and records.
 
 ## Build and test
 
