@@ -395,8 +395,8 @@ made on its databases found the classes below.
        um2 or more, in the spreading step after global placement.
      - Labeler spreading trial (global route -1.52 ns against -10.79,
        ``runs/labeler_spread.rst``); whole run of 7751ef4 (global route
-       -1.59 ns, no failing labeler endpoint after repair,
-       ``runs/closure4.rst``)
+       -1.59 ns, 2 labeler endpoints of 15 failing after repair, at
+       -0.15 ns at worst, ``runs/closure4.rst``)
    * - W2
      - Routing only the changed nets after repair stalled at 11,000 to
        15,000 violations. The router keeps its state between calls in a
@@ -456,9 +456,11 @@ The run of 7751ef4 (``runs/closure4.rst``) found the classes below.
      - The row was removed.
      - ``signoff/pending``; the next whole run
    * - X2
-     - All 15 failing setup endpoints and the worst slew pins (3.71 ns
-       at ss) lie in the delta E unit's T-weight table and first CORDIC
-       reciprocal, under the spreading step's 75% blockages.
+     - 13 of the 15 failing setup endpoints and the worst slew pins
+       (3.71 ns at ss) lie in the delta E unit, most in its T-weight
+       table, whose cells sit under the spreading step's 75% blockages,
+       and first CORDIC reciprocal; 2 are in the labeler (-0.15 and
+       -0.03 ns).
      - high
      - Not yet changed; the table's nets have not been read.
      - Open

@@ -77,10 +77,32 @@ repaired block reads -0.17 ns (TNS -0.71 ns).
 3 What the routed block shows
 =============================
 
-The labeler no longer leads. Every failing endpoint lies in the delta E
-unit: the T-weight table (``u_de2000/u_tw``, ``table_d`` to ``value`` and
-``value`` to ``stage19_p_high``) and the first CORDIC reciprocal
-(``front[0].u_cordic``, ``recip[3]`` to ``residual``). The worst slew
+The labeler no longer leads. An OpenSTA session on the run's hand-off
+netlist, ss SPEF and functional SDC, which reads the same worst slack as
+sign-off, lists the 15 failing endpoints: 13 in the delta E unit, most
+of them the T-weight table (``u_de2000/u_tw``, ``table_d`` to ``value``
+and ``value`` to ``stage19_p_high``) and the first CORDIC reciprocal
+(``front[0].u_cordic``, ``recip[3]`` to ``residual``), and 2 in the
+labeler (``waiting_head[3]`` at -0.15 ns and ``candidate[0]`` at
+-0.03 ns)::
+
+    u_de2000/stage19_p_high[22]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   15.24   15.52   -0.28 (VIOLATED)
+    u_de2000/u_tw/value[10]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_4)   15.37   15.63   -0.26 (VIOLATED)
+    u_de2000/u_tw/value[13]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_2)   15.38   15.62   -0.24 (VIOLATED)
+    u_de2000/front[0].u_cordic/residual[9]$_SDFF_PP0_/D (sky130_fd_sc_hd__sdfxtp_1)   15.32   15.55   -0.23 (VIOLATED)
+    u_de2000/u_tw/value[12]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_4)   15.39   15.61   -0.22 (VIOLATED)
+    u_de2000/front[0].u_cordic/residual[2]$_SDFF_PP0_/D (sky130_fd_sc_hd__sdfxtp_1)   15.35   15.52   -0.17 (VIOLATED)
+    u_labeler/waiting_head[3]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)   15.05   15.21   -0.15 (VIOLATED)
+    u_de2000/stage19_p_high[19]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   15.22   15.35   -0.13 (VIOLATED)
+    u_de2000/stage19_p_high[21]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   15.21   15.34   -0.13 (VIOLATED)
+    u_de2000/rc_middle$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   15.13   15.20   -0.07 (VIOLATED)
+    u_de2000/stage20_v_high[25]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   15.22   15.29   -0.06 (VIOLATED)
+    u_de2000/u_tw/value[11]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_4)   15.39   15.45   -0.06 (VIOLATED)
+    u_labeler/candidate[0]$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_1)   15.51   15.54   -0.03 (VIOLATED)
+    u_de2000/stage16_mean_base[21]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_4)   15.29   15.32   -0.02 (VIOLATED)
+    u_de2000/stage16_delta_c[17]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   15.21   15.23   -0.02 (VIOLATED)
+
+The worst slew
 pins are in the same table (``u_de2000/u_tw/_3088_/D``, 3.71 ns at ss),
 whose cells sit under the 75% blockages of the spreading step. Which nets
 of the table carry the slew was not read.

@@ -129,5 +129,6 @@ detailed route reached no violation after 15 passes, and its final report
 before repair read -1.41 ns (TNS -20.9 ns). The trial above and the
 whole run differ in thread count and in the build they started from, and
 their figures differ by a few tenths of a nanosecond; which of the two
-made the difference was not read. After the post-route repair no labeler
-endpoint failed at sign-off.
+made the difference was not read. After the post-route repair 2 of the
+15 failing endpoints were in the labeler (-0.15 ns at worst), and the
+worst path was in the delta E unit.

@@ -148,8 +148,9 @@ scripts; and CI, which passed on a clean checkout of commit 7751ef4
 
 Open, each listed in `signoff/pending` with its figures from the run of
 7751ef4 beside earlier runs':
-- Setup at ss: -0.281 ns on 15 endpoints, all in the delta E unit's
-  T-weight table and first CORDIC reciprocal (run of 7ba1a42 -0.590 ns,
+- Setup at ss: -0.281 ns on 15 endpoints, 13 of them in the delta E
+  unit (T-weight table, first CORDIC reciprocal) and 2 in the labeler
+  (`runs/closure4.rst`, section 3; run of 7ba1a42 -0.590 ns,
   release run -0.758 ns). Each repair round's estimate reads about
   -0.20 ns, and routing its changed nets loses part of that (round 1
   -1.101 ns routed, round 2 -0.281 ns), because changed nets route
