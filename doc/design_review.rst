@@ -460,9 +460,12 @@ The run of 7751ef4 (``runs/closure4.rst``) found the classes below.
        (3.71 ns at ss) lie in the delta E unit, most in its T-weight
        table, whose cells sit under the spreading step's 75% blockages,
        and first CORDIC reciprocal; 2 are in the labeler (-0.15 and
-       -0.03 ns).
+       -0.03 ns). The nets behind the worst slew and capacitance pins
+       grew seven to ten times their pin span when a repair round routed
+       them again (0.018 to 0.127 pF on a 76 um span).
      - high
-     - Not yet changed; the table's nets have not been read.
+     - Not yet changed. Follows W3: the repair rounds' routes of
+       changed nets.
      - Open
    * - X3
      - Two nets break an antenna rule after the second repair round: the

@@ -104,8 +104,30 @@ labeler (``waiting_head[3]`` at -0.15 ns and ``candidate[0]`` at
 
 The worst slew
 pins are in the same table (``u_de2000/u_tw/_3088_/D``, 3.71 ns at ss),
-whose cells sit under the 75% blockages of the spreading step. Which nets
-of the table carry the slew was not read.
+whose cells sit under the 75% blockages of the spreading step.
+
+The nets behind the worst slew and capacitance pins were made long by
+the repair rounds' routes, not by placement. The table gives their total
+capacitance at ss in the repair's own extractions of the base route and
+of each round's route, and the half-perimeter of their pins on the final
+database:
+
+========================== ========== ========== ========== ========== ========
+Net (driver)               Pin span   Base route Round 1    Round 2    Loads
+========================== ========== ========== ========== ========== ========
+``u_de2000/u_tw/_0367_``   75.8 um    0.018 pF   0.018 pF   0.127 pF   2
+(nor2_1)
+``u_labeler/_16037_``      234.6 um   0.081 pF   0.377 pF   0.373 pF   2
+(nand3_4)
+``u_de2000/u_tw/_1580_``   158.5 um   0.066 pF   0.104 pF   0.280 pF   8
+(nand2b_2)
+========================== ========== ========== ========== ========== ========
+
+At the 0.15 to 0.21 fF per um of routed signal wire that
+``runs/rc_causes.rst`` found, 0.127 pF on a 76 um span is 600 to 850 um
+of wire, about ten times the span. Each net grew in the round that routed
+it again; why the router took such detours for changed nets among kept
+ones was not read.
 
 Each repair round's route lost most of its estimate's gain: round 1 went
 from -0.201 ns on the estimate to -1.101 ns routed, round 2 from
@@ -199,8 +221,8 @@ ff view +0.145 ns hold, and the ss model gives ``clk_px`` insertion 3.121
 to 3.619 ns. The manifest calls the checkout dirty because sign-off's
 ``--record`` rewrote ``runs/signoff.csv`` in it.
 
-Not read in this run: which nets carry the slew in the T-weight table,
-which nets lost the first repair round's gain, the two antenna nets'
+Not read in this run: why the repair rounds' routes detoured changed
+nets, which nets lost the first repair round's gain, the two antenna nets'
 wires and diodes, and the split of the RC-correlation misses by cause.
 The run went on beside the clock strip trial (4 threads) and a formal
 proof run (one or two threads), so its stage times are longer than on an

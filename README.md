@@ -156,7 +156,9 @@ Open, each listed in `signoff/pending` with its figures from the run of
   -1.101 ns routed, round 2 -0.281 ns), because changed nets route
   longer than the estimate gives them (`runs/eco_changed.rst`).
 - Slew and capacitance: 184 pins over 1 ns and 7 over capacitance at ss,
-  the worst in the T-weight table (run of 7ba1a42 338 and 12).
+  the worst in the T-weight table (run of 7ba1a42 338 and 12). The nets
+  behind the worst pins grew to about ten times their pin span when a
+  repair round routed them again (`runs/closure4.rst`, section 3).
 - Antennas: 2 nets after the second repair round (1 in the run of
   7ba1a42, none in the release run).
 - Clock: `clk_px` register skew 0.495 ns at ss against 0.30 and insertion
