@@ -126,8 +126,13 @@ Net (driver)               Pin span   Base route Round 1    Round 2    Loads
 At the 0.15 to 0.21 fF per um of routed signal wire that
 ``runs/rc_causes.rst`` found, 0.127 pF on a 76 um span is 600 to 850 um
 of wire, about ten times the span. Each net grew in the round that routed
-it again; why the router took such detours for changed nets among kept
-ones was not read.
+it again. ``u_de2000/u_tw/_0367_`` kept its three cells' masters and
+places from round 1 to round 2, so it was counted as changed only
+because the repair counts every net of a changed cell, through another
+pin of one of its cells (which pin was not read). Round 2 removed its
+wires, and its new global route has 51 guide boxes against 16 before.
+Why the global route of changed nets among kept ones takes such detours
+was not read.
 
 Each repair round's route lost most of its estimate's gain: round 1 went
 from -0.201 ns on the estimate to -1.101 ns routed, round 2 from
