@@ -143,8 +143,10 @@ at tt and the stage margins (run of 7751ef4), fill and GDS; the
 post-route repair, which routes only the changed nets, in two rounds; the
 hand-off views (`make handoff`, run after sign-off by `make signoff`,
 each view read back once); the integration notes; the project's own check
-scripts; and CI, which passed on a clean checkout of commit 7751ef4
-(719 s) and of 54df06e (790 s), which adds the clock strips to it.
+scripts; and CI, which passed on clean checkouts of commit 7751ef4
+(719 s), of 54df06e (790 s), which adds the clock strips, and of 3cc440b
+(673 s), which adds the label order lemma and this run's records and
+pending rows; the commits after 3cc440b change only records.
 
 Open, each listed in `signoff/pending` with its figures from the run of
 7751ef4 beside earlier runs':
