@@ -62,9 +62,11 @@ check-liberty:
 # ----------------------------------------------------------------------------
 
 # The flow tracks its own inputs only, so a change to the synthesis script,
-# the block settings or any constraint file starts synthesis afresh.
+# the block settings or any constraint file starts synthesis afresh. Only
+# files count: a fresh checkout dates the constraints folder itself anew,
+# which restamp.py does not restore.
 synth: setup
-	@if [ -f $(RESULTS)/1_2_yosys.v ] && [ -n "$$(find flow/lib/synth.tcl $(CONFIG) constraints -newer $(RESULTS)/1_2_yosys.v)" ]; then \
+	@if [ -f $(RESULTS)/1_2_yosys.v ] && [ -n "$$(find flow/lib/synth.tcl $(CONFIG) constraints -type f -newer $(RESULTS)/1_2_yosys.v)" ]; then \
 	  $(ORFS) clean_synth; fi
 	$(ORFS) synth
 	$(PYTHON) flow/lib/unit_report.py $(REPORTS)/synth_stat.json dsu --out $(REPORTS)/synth_units.txt

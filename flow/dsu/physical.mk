@@ -134,5 +134,8 @@ export DSU_ECO_THREADS       = 8
 # Antennas are repaired once before the first detailed route of the repair,
 # and then in at most this many rounds of repair and detailed routing. On
 # the second pass, two rounds after routing took 721 nets to 64 and 18, at
-# about 50 minutes a round.
-export DSU_ECO_ANTENNA_ROUNDS = 1
+# about 50 minutes a round. Since the repair routes only changed nets, a
+# round takes about 13 minutes, and one round left 2 nets in the run of
+# 7751ef4 and 3 in the first round of the detour trial, so a second round
+# runs where the first leaves any.
+export DSU_ECO_ANTENNA_ROUNDS = 2

@@ -198,23 +198,42 @@ if {[catch {check_placement -verbose} message]} {
 # Changed nets
 # ----------------------------------------------------------------------------
 
-# Every net on a pin of a new, resized, moved or reconnected cell, and every
-# net that a removed cell was on, is counted as changed.
+# A net is counted as changed when the set of cell pins on it changed (a pin
+# added, removed or moved to another net), or when a cell on it is new,
+# resized, moved or turned, since its pin shapes then lie elsewhere. A net
+# whose cells and pins are all as they were keeps its wires, even where a
+# cell on it changed on another pin. On the second round of the run of
+# 7751ef4 the rule before this one counted every net of a changed cell
+# (2,125 nets), and u_de2000/u_tw/_0367_, whose cells kept their masters
+# and places, was routed again from 16 guide boxes to 51 and from 0.018 to
+# 0.127 pF.
+proc eco_net_pins {cells} {
+  set pins [dict create]
+  dict for {name state} $cells {
+    foreach {pin net} [lindex $state 1] {
+      dict lappend pins $net $name/$pin
+    }
+  }
+  return $pins
+}
+
 proc eco_touched_nets {original} {
   set block   [ord::get_db_block]
   set current [eco_snapshot]
+  set before  [eco_net_pins $original]
+  set after   [eco_net_pins $current]
   set names   [dict create]
-  dict for {name state} $current {
-    if {![dict exists $original $name] || [dict get $original $name] ne $state} {
-      foreach {pin net} [lindex $state 1] {
-        dict set names $net 1
-      }
+  dict for {net pins} $after {
+    if {![dict exists $before $net] || [lsort [dict get $before $net]] ne [lsort $pins]} {
+      dict set names $net 1
+      continue
     }
-  }
-  dict for {name state} $original {
-    if {![dict exists $current $name]} {
-      foreach {pin net} [lindex $state 1] {
+    foreach pin $pins {
+      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {![dict exists $original $cell]
+          || [lindex [dict get $original $cell] 0] ne [lindex [dict get $current $cell] 0]} {
         dict set names $net 1
+        break
       }
     }
   }
@@ -238,10 +257,24 @@ utl::info FLW 923 "[llength $touched] nets changed"
 # -5.047 ns once routed again.
 utl::info FLW 934 "wires of [eco_unroute $touched] changed nets removed"
 
-# The global router routes only the nets without wires and counts the kept
-# wires as blockages. The kept nets then take back the guides of the base
-# route, so that detailed routing can move them within those where a new
-# cell or wire needs room.
+# The global router routes only the nets without wires and takes the tracks
+# of the kept wires out of each cell's capacity. The kept nets then take back
+# the guides of the base route, so that detailed routing can move them within
+# those where a new cell or wire needs room.
+#
+# The layer adjustments of global routing (route_pre_global.tcl) hold back
+# tracks for the detailed router's detours on a block without wires. Here
+# the kept wires are already taken out, so the adjustments would count the
+# same crowding twice: on the second round's prerouted database of the run
+# of 7751ef4, with the adjustments kept, the 2,006 changed nets took 281,672
+# um of guides for 200,855 um of pin spans, 50 extra passes left 9 cells
+# over capacity, 22 nets took more than five times their span, and
+# u_de2000/u_tw/_0367_ took 331 um for 75. With no adjustment the same nets
+# took 241,403 um with no overflow, none took five times its span, and
+# _0367_ took 76 um (runs/eco_detours.rst).
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
 set changed [dict create]
