@@ -157,11 +157,22 @@ $(ECO_STAGES): $(ECO_RESULTS)/%: $(RESULTS)/%
 # makes make read its date again, which a rule without one skipped, so that
 # 6_final.sdc stayed old.
 ECO_ROUND_FILES := $(foreach round,1 2,$(addprefix $(ECO_RESULTS)/6_eco_$(round)_,prerouted.odb prerouted.sdc \
-                     unfilled.odb unfilled.sdc filled.odb filled.sdc))
+                     unfilled.odb unfilled.sdc filled.odb filled.sdc)) $(ECO_RESULTS)/6_eco_0_ties.odb $(ECO_RESULTS)/6_eco_0_ties.sdc
 .PRECIOUS: $(ECO_ROUND_FILES)
 
-$(ECO_RESULTS)/6_eco_1_prerouted.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_ROUND=1 DSU_ECO_SOURCE=$(CURDIR)/$(RESULTS)/6_final \
+# Tie cells far from their loads move beside them first, in a session of
+# their own (route_eco_ties.tcl).
+$(ECO_RESULTS)/6_eco_0_ties.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
+                                 $(addprefix flow/lib/,route_eco_ties.tcl route_eco_macro.tcl route_eco_nets.tcl)
+	@mkdir -p $(@D)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_ties.tcl DSU_ECO_SOURCE=$(CURDIR)/$(RESULTS)/6_final \
+	  RUN_LOG_NAME_STEM=6_0_eco_ties
+
+$(ECO_RESULTS)/6_eco_0_ties.sdc: $(ECO_RESULTS)/6_eco_0_ties.odb ;
+
+$(ECO_RESULTS)/6_eco_1_prerouted.odb: $(ECO_RESULTS)/6_eco_0_ties.odb $(ECO_RESULTS)/6_eco_0_ties.sdc $(ECO_SCRIPTS) $(CONFIG) \
+                                      flow/dsu/physical.mk
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_ROUND=1 DSU_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_eco_0_ties \
 	  RUN_LOG_NAME_STEM=6_0_eco_1
 
 $(ECO_RESULTS)/6_eco_2_prerouted.odb: $(ECO_RESULTS)/6_eco_1_filled.odb $(ECO_RESULTS)/6_eco_1_filled.sdc
