@@ -53,6 +53,17 @@ RC_OF_ROLE = {"slow": "max", "typical": "nom", "fast": "min"}
 SIGNAL_LAYER_SHARE = {"met1": 0.284, "met2": 0.370, "met3": 0.240, "met4": 0.105}
 SIGNAL_CAPACITANCE_FACTOR = 1.09
 
+# Global-route estimate
+# Layer capacitance is fitted to extraction with the max rules on the 500
+# worst setup paths of the repaired block of the run of 7751ef4, where the
+# table read 17% high on the median path. The global route puts 1.84 times
+# the routed met1 length on met1, and met3 and met4 come out above the
+# table. On the base route and the repair trial of that run the paths
+# outside the RC correlation bounds fell from 436 to 149 and from 434 to 97
+# (runs/rc_estimate.rst). Only ss was fitted, and the same factors serve
+# every corner. The placement and clock estimates keep the table.
+GLOBAL_ROUTE_CAPACITANCE_FACTOR = {"met1": 0.556, "met2": 0.960, "met3": 1.156, "met4": 1.325}
+
 PROCESS_OF_ROLE = {"slow": "ss", "typical": "tt", "fast": "ff"}
 
 RULE = "# " + "-" * 76 + "\n"
@@ -505,7 +516,7 @@ def build(arguments):
             if cut in vias:
                 lines.append(f"set_layer_rc -corner $corner -via   {cut:<5} "
                              f"-resistance {vias[cut] / 1000:.4e}")
-        rc_files[role] = (rc, os.path.basename(rules), lines, signal_wire_rc(values))
+        rc_files[role] = (rc, os.path.basename(rules), lines, signal_wire_rc(values), values)
     rc_path = os.path.join(kit, "rc", "layer_rc.tcl")
     write_rc_tcl(rc_path, rc_files)
 
@@ -582,7 +593,7 @@ def write_rc_tcl(path, rc_files):
         handle.write("foreach corner [sta::scenes] {\n")
         handle.write("  switch -- $corner {\n")
         for role in ("slow", "fast", "typical"):
-            rc, rules, lines, _ = rc_files[role]
+            rc, rules, lines = rc_files[role][:3]
             pattern = "default" if role == "typical" else role
             handle.write(f"    {pattern} {{\n")
             handle.write(f"      # {rules}\n")
@@ -608,6 +619,22 @@ def write_rc_tcl(path, rc_files):
         handle.write("  }\n")
         handle.write("  set_wire_rc -corner $corner -clock  -layers {met3 met4}\n")
         handle.write("}\n")
+        handle.write("\n# Global-route estimate\n")
+        handle.write("# Layer capacitance fitted to extraction on the run of 7751ef4. It is set\n")
+        handle.write("# after the wire estimate, which therefore keeps the table values above.\n")
+        handle.write("# set_layer_rc takes a missing -resistance as zero, so both are given.\n")
+        handle.write("foreach corner [sta::scenes] {\n")
+        handle.write("  switch -- $corner {\n")
+        for role in ("slow", "fast", "typical"):
+            values = rc_files[role][4]
+            pattern = "default" if role == "typical" else role
+            handle.write(f"    {pattern} {{\n")
+            for layer, factor in GLOBAL_ROUTE_CAPACITANCE_FACTOR.items():
+                resistance, capacitance = values[layer]
+                handle.write(f"      set_layer_rc -corner $corner -layer {layer:<5} "
+                             f"-resistance {resistance:.4e} -capacitance {capacitance * factor:.4e}\n")
+            handle.write("    }\n")
+        handle.write("  }\n}\n")
 
 
 # ----------------------------------------------------------------------------
