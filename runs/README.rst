@@ -367,6 +367,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - clock_strips
+   * - Wire estimates, run of 7751ef4 and repair trial
+     - 45e247e
+     - RC correlation check on the repaired block and on the trial's second round
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rc_estimate
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -405,4 +415,5 @@ The changed-only repair trial gives its second round's own extraction
 (``runs/eco_changed.rst``). The labeler spreading row gives the flow's
 final report of its detailed route at ss before any repair, with the
 router's count. The whole run of 7751ef4 gives sign-off's own figures,
-as the run of 7ba1a42 does.
+as the run of 7ba1a42 does. The wire estimate row gives no slack, only the
+RC correlation check's path counts (``runs/rc_estimate.rst``).
