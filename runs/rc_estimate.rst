@@ -199,6 +199,14 @@ route of the whole block took about 3 minutes at two threads. The routed length 
 length equal to each routed wire would still leave 101 of the trial's
 paths outside, because the rest is capacitance per micron.
 
+The global-route estimate can serve only a stage that runs the global
+router. Placement and the tree step have no global route, and the
+post-route repair times its changed nets without the router, because the
+router stopped its setup repair on nets that kept their detailed wires
+(``flow/lib/route_eco.tcl``). At those stages one value or one per
+direction are the only estimates OpenROAD offers, and neither beats the
+kit's value on the trial.
+
 6 Change
 ========
 
