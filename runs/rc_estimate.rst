@@ -226,8 +226,10 @@ The change acts on the global-route stage's timing report and on the
 route row of the stage margin check, and on nothing that repairs or
 places cells. On the run's databases that row reads -1.340 ns with the
 fitted values against -1.406 ns with the table, still below the routed
--0.281 ns at its 0.00 ns margin. Because the kit's RC file changes, the
-next ``make`` runs every stage again from synthesis.
+-0.281 ns at its 0.00 ns margin. Global-route slack in earlier records
+was read on the table, so it compares with later figures only after this
+shift. Because the kit's RC file changes, the next ``make`` runs every
+stage again from synthesis.
 
 7 Not checked
 =============
