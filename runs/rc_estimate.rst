@@ -68,7 +68,7 @@ Two thirds of the misses sit on nets that a repair round routed again.
 The largest group, 56 paths from ``u_blob_store/stage2_valid``, runs
 through one buffer net, ``u_blob_store/net25934`` (16 pins, 680 um of
 Steiner length), which round 1 routed in 884 um. Its extraction is 164 fF
-against 123 fF estimated, and every one of its paths misses by 12 to 13%.
+against 123 fF estimated, and every one of its paths misses by 10 to 14%.
 The base route had taken 1,078 um for it, so round 1 shortened the net,
 but not to its Steiner length.
 
