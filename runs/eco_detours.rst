@@ -148,3 +148,25 @@ remaining diodes were renamed out of that pattern, the first round ran
 through antenna repair, with 74 antenna nets found on the routed block
 against 84, 494 diodes inserted against 598, and 13 SRAM inputs buffered
 against 23.
+
+8 Antenna rounds after the detailed route
+=========================================
+
+In the whole run of c998146 the first repair round's antenna round
+stopped in ``repair_antennas``, whose global route of the nets with new
+diodes failed right after it had disabled the wire rule of a clock net::
+
+    [INFO GRT-0015] Inserted 174 diodes.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_5_14_0_clk_px_regs
+    [ERROR GRT-0183] Net u_blob_store/net29783: heap underflow during 3D maze routing.
+    [WARNING FLW-0935] antenna round 1 failed (GRT-0183): the route saved before it is the result
+
+The round's route was kept with 34 antenna nets. That global route has
+the same double count as section 2: the kept wires are out of the
+capacity, and the layer adjustments take their share again. In openroad
+sessions on the round's saved route (``6_eco_1_whole_route.odb``),
+``repair_antennas -ratio_margin 30`` stopped with the same GRT-0183 with
+the adjustments set, and ran through with none (174 diodes both times).
+The routing session of the repair now leaves them out as well
+(``flow/lib/route_eco_route.tcl``). The run itself ran with the scripts of
+c998146.

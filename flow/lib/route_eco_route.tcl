@@ -28,6 +28,17 @@ set block [ord::get_db_block]
 
 # Layers, capacities, conb padding and congestion as in global routing
 source [file join [file dirname [info script]] route_pre_global.tcl]
+
+# The antenna rounds' global route of the nets with new diodes counts the
+# kept wires, so the layer adjustments are left out, as in the repair
+# session (route_eco.tcl). With them, the first antenna round of the run of
+# c998146 stopped with GRT-0183 (heap underflow in 3D maze routing on
+# u_blob_store/net29783) after disabling a clock net's wire rule, and left
+# 34 antenna nets. On that round's saved route repair_antennas ran through
+# without them, and stopped again with them.
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
