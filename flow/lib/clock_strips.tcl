@@ -9,15 +9,19 @@
 # block met1 to met4, so those nets were routed round a macro at up to 2.24
 # times their estimate. Each strip gets a buffer of its own at the end of
 # the strip over a side channel, which drives the strip's leaves along the
-# strip and joins the net one level up through the channel, so that no
-# clock net has to cross the macro. The feed adds 430 to 690 um to a
-# level-5 net. On the placement of the run of 7751ef4 a strip register was
-# then the latest before the balance, 0.14 ns later than the latest
-# register without the strips, and the balance delayed the rest of the
-# tree to it.
+# strip, so that no clock net has to cross the macro.
+#
+# The strip buffer is fed through the channel by a feed buffer of its own,
+# placed beside a level-5 buffer and joined to that buffer's input net, so
+# that the strip keeps its depth in the tree. Hung on the level-5 net
+# itself, the 430 to 690 um of feed slowed that net and its strip, and on
+# the placement of the run of 7751ef4 a strip register came 0.24 ns after
+# the latest register elsewhere, so the balance delayed the whole tree to
+# it.
 
 set block       [ord::get_db_block]
 set strip_cell  sky130_fd_sc_hd__clkbuf_16
+set feed_cell   sky130_fd_sc_hd__clkbuf_16
 set leaf_cell   sky130_fd_sc_hd__clkbuf_8
 set strip_reach [ord::microns_to_dbu 100.0]
 
@@ -98,21 +102,6 @@ proc strip_upper_nets {leaves} {
     }
   }
   return [lsort -unique $nets]
-}
-
-proc strip_nearest_load {net x y} {
-  set best_dist -1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found load_x load_y
-    set dist [expr {abs($load_x - $x) + abs($load_y - $y)}]
-    if {$best_dist < 0 || $dist < $best_dist} {
-      set best_dist $dist
-    }
-  }
-  return $best_dist
 }
 
 # ----------------------------------------------------------------------------
@@ -205,10 +194,9 @@ foreach group [$block getGroups] {
   }
   set root [lindex $roots 0]
 
-  # Strip buffer over the side channel at the nearer end, fed from the
-  # net one level up that gives it the shortest branch and feeds no other
-  # strip. Only nets that fed this strip's leaves before are candidates,
-  # so that the strip keeps its depth in the tree.
+  # Strip buffer over the side channel at the nearer end, and its feed
+  # buffer beside the level-5 buffer nearest to it. Only level-5 buffers
+  # that fed this strip's leaves before are candidates.
   set candidates {}
   foreach leaf $kept {
     lappend candidates {*}[strip_upper_nets [list $leaf]]
@@ -221,29 +209,39 @@ foreach group [$block getGroups] {
   set best_dist -1
   foreach x [list [expr {[$outline xMin] - $channel}] [expr {[$outline xMax] + $channel}]] {
     foreach net [lsort -unique $candidates] {
-      if {[info exists strip_taken($net)]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
         continue
       }
-      set dist [strip_nearest_load $net $x $y]
-      if {$dist >= 0 && ($best_dist < 0 || $dist < $best_dist)} {
-        set best_dist $dist
-        set best_net  $net
-        set best_x    $x
+      lassign [strip_center [$driver getInst]] driver_x driver_y
+      set dist [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best_dist < 0 || $dist < $best_dist} {
+        set best_dist   $dist
+        set best_driver [$driver getInst]
+        set best_x      $x
       }
     }
   }
   if {$best_dist < 0} {
-    utl::warn FLW 963 "[$group getName]: no net of $root to feed the strip, left as built"
+    utl::warn FLW 963 "[$group getName]: no level-5 buffer of $root to feed the strip, left as built"
     continue
   }
-  set strip_taken($best_net) 1
+  set upper [[$best_driver findITerm A] getNet]
+
+  set feed_net [odb::dbNet_create $block clknet_feed_$strip_count]
+  $feed_net setSigType CLOCK
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $feed_cell] clkbuf_feed_$strip_count]
+  $feed setLocation {*}[$best_driver getLocation]
+  $feed setPlacementStatus PLACED
+  [$feed findITerm A] connect $upper
+  [$feed findITerm X] connect $feed_net
 
   set strip_net [odb::dbNet_create $block clknet_strip_$strip_count]
   $strip_net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $strip_cell] clkbuf_strip_$strip_count]
   $buffer setLocation $best_x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best_net
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm X] connect $strip_net
   incr strip_count
 
@@ -282,8 +280,8 @@ foreach group [$block getGroups] {
       lappend stretch $entry
     }
   }
-  utl::info FLW 964 [format "%s: %d leaves kept, %d sinks on new leaves, fed from %s %.0f um from its nearest load" \
-    [$group getName] [llength $kept] [llength $loose] [$best_net getName] [ord::dbu_to_microns $best_dist]]
+  utl::info FLW 964 [format "%s: %d leaves kept, %d sinks on new leaves, fed from %s beside %s, %.0f um away" \
+    [$group getName] [llength $kept] [llength $loose] [$upper getName] [$best_driver getName] [ord::dbu_to_microns $best_dist]]
 
   # Leaves outside the strip that drove only strip sinks go
   foreach leaf $emptied {
