@@ -687,3 +687,43 @@ while {[llength $pending]} {
   }
 }
 utl::info FLW 957 "$emptied clock buffers without a sink removed"
+
+# ----------------------------------------------------------------------------
+# Trunk root
+# ----------------------------------------------------------------------------
+
+# The tree builder puts the root of each register tree at the middle of its
+# loads, which for clk_px lies 180 um to the side of the port, so the port
+# buffer at the south edge drove 1,073 um. The root moves to the point of
+# its loads' box nearest the port buffer. Its own wire keeps its length, and
+# the port buffer's wire runs straight up.
+foreach port {clk_px clk_rec} {
+  set port_net [[$block findBTerm $port] getNet]
+  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+  set roots [clock_buffer_loads $port_buffer]
+  if {[llength [$port_net getITerms]] != 1 || [llength $roots] != 1} {
+    continue
+  }
+  set root [lindex $roots 0]
+
+  set xs {}
+  set ys {}
+  foreach iterm [[[clock_output $root] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set port_box [$port_buffer getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set x [expr {min(max($port_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set y [expr {min(max($port_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+
+  set root_box [$root getBBox]
+  lassign [$root getLocation] root_x root_y
+  $root setLocation [expr {$x - ([$root_box xMax] - [$root_box xMin]) / 2}] [expr {$y - ([$root_box yMax] - [$root_box yMin]) / 2}]
+  utl::info FLW 970 [format "%s: root %s moved %.0f um toward the port buffer" $port [$root getName] \
+    [ord::dbu_to_microns [expr {abs([lindex [$root getLocation] 0] - $root_x) + abs([lindex [$root getLocation] 1] - $root_y)}]]]
+}
