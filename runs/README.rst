@@ -367,6 +367,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - clock_strips
+   * - Clock strip feeds and trunk root, run ``root``
+     - 45e247e
+     - Global route
+     - -1.309
+     - -194.7
+     - 0.546
+     - 0
+     - \-
+     - \-
+     - clock_depth
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -399,7 +409,8 @@ figures, as the release run does. The routed clock tree reading gives
 no slack, only arrivals (``runs/clock_routed.rst``). The clock strip
 trial gives the global route of its committed wire rule (run ``upper``),
 with setup and hold at ss from an OpenSTA session on the global-route
-estimate with the tree built.
+estimate with the tree built, and so does run ``root`` of the clock
+depth trial (``runs/clock_depth.rst``).
 The changed-only repair trial gives its second round's own extraction
 (max rules at ss, hold at ff) and the router's count
 (``runs/eco_changed.rst``). The labeler spreading row gives the flow's
