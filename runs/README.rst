@@ -377,6 +377,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - rc_estimate
+   * - Repair detour trial, two rounds on the base route of 7751ef4
+     - 45e247e
+     - Post-route repair, round 2
+     - -0.168
+     - -1.0
+     - 0.149
+     - 0
+     - 0
+     - \-
+     - eco_detours
    * - Clock strip feeds and trunk root, run ``root``
      - 45e247e
      - Global route
@@ -427,4 +437,7 @@ The changed-only repair trial gives its second round's own extraction
 final report of its detailed route at ss before any repair, with the
 router's count. The whole run of 7751ef4 gives sign-off's own figures,
 as the run of 7ba1a42 does. The wire estimate row gives no slack, only the
-RC correlation check's path counts (``runs/rc_estimate.rst``).
+RC correlation check's path counts (``runs/rc_estimate.rst``). The repair detour trial gives its second
+round's own extraction (max rules at ss, hold at ff), the overflow of
+its global route of the changed nets and the router's count
+(``runs/eco_detours.rst``).
