@@ -383,7 +383,7 @@ is a figure the run did not produce.
      - -0.168
      - -1.0
      - 0.149
-     - 0
+     - 2
      - 0
      - \-
      - eco_detours

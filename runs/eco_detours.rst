@@ -89,6 +89,7 @@ Estimate after setup repair (ns)             -0.201       -0.201       -0.208   
 Changed nets, wires removed                  5,796, 4,974 3,706, 3,036 2,125, 1,888 382, 322
 Guides over pin span of unwired nets         1.47         1.27         1.41         1.40
 Unwired nets over twice their span + 20 um   322          67           107          15
+Global route overflow of the changed nets    8            7            13           2
 Antenna nets after the round                 8            3            2            0
 Routed and extracted WNS (ns)                -1.101       -0.372       -0.281       -0.168
 Routed and extracted TNS (ns)                -16.0        -2.3         -2.0         -1.0
