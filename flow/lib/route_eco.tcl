@@ -35,6 +35,26 @@ set base_guides [eco_guides]
 
 # Layers, capacities, conb padding and congestion as in global routing
 source [file join [file dirname [info script]] route_pre_global.tcl]
+
+# The layer adjustments of global routing (route_pre_global.tcl) hold back
+# tracks for the detailed router's detours on a block without wires. Here
+# the kept wires are already taken out, so the adjustments would count the
+# same crowding twice: on the second round's prerouted database of the run
+# of 7751ef4, with the adjustments kept, the 2,006 changed nets took 281,672
+# um of guides for 200,855 um of pin spans, 50 extra passes left 9 cells
+# over capacity, 22 nets took more than five times their span, and
+# u_de2000/u_tw/_0367_ took 331 um for 75. With no adjustment the same nets
+# took 241,403 um with no overflow, none took five times its span, and
+# _0367_ took 76 um (runs/eco_detours.rst).
+#
+# The antenna repair below routes its nets globally too, and with the
+# adjustments it stopped the second round of the run of c998146 with
+# GRT-0183 (heap underflow in 3D maze routing), so they are left out for
+# the whole session.
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
+
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -260,21 +280,8 @@ utl::info FLW 934 "wires of [eco_unroute $touched] changed nets removed"
 # The global router routes only the nets without wires and takes the tracks
 # of the kept wires out of each cell's capacity. The kept nets then take back
 # the guides of the base route, so that detailed routing can move them within
-# those where a new cell or wire needs room.
-#
-# The layer adjustments of global routing (route_pre_global.tcl) hold back
-# tracks for the detailed router's detours on a block without wires. Here
-# the kept wires are already taken out, so the adjustments would count the
-# same crowding twice: on the second round's prerouted database of the run
-# of 7751ef4, with the adjustments kept, the 2,006 changed nets took 281,672
-# um of guides for 200,855 um of pin spans, 50 extra passes left 9 cells
-# over capacity, 22 nets took more than five times their span, and
-# u_de2000/u_tw/_0367_ took 331 um for 75. With no adjustment the same nets
-# took 241,403 um with no overflow, none took five times its span, and
-# _0367_ took 76 um (runs/eco_detours.rst).
-foreach layer {met1 met2 met3 met4} {
-  set_global_routing_layer_adjustment $layer 0
-}
+# those where a new cell or wire needs room. The layer adjustments are off
+# (above).
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
 set changed [dict create]
