@@ -464,15 +464,59 @@ The run of 7751ef4 (``runs/closure4.rst``) found the classes below.
        grew seven to ten times their pin span when a repair round routed
        them again (0.018 to 0.127 pF on a 76 um span).
      - high
-     - Not yet changed. Follows W3: the repair rounds' routes of
-       changed nets.
-     - Open
+     - The cause was read (``runs/eco_detours.rst``): the repair counted
+       every net of a changed cell as changed, and its global route of
+       the changed nets took the layer adjustments on top of the kept
+       wires. Both were changed. On the same base route the second
+       round then read -0.168 ns with 69 slew pins (-0.281 ns and 177
+       before). The delta E endpoints remain (section 9).
+     - ``runs/eco_detours.rst``; open until a whole run
    * - X3
      - Two nets break an antenna rule after the second repair round: the
        net of an SRAM input buffer that the repair placed (met3, 7406.74
        against 7294.76) and a scan enable net in the blob store (met1,
        444.72 against 400).
      - medium
-     - Not yet changed; the wires and diodes of either net have not been
-       drawn.
+     - The SRAM input net was a tie net: the placement left 40 tie cells
+       up to 1.4 mm from their SRAM pins. A step ahead of the repair
+       moves each tie cell beside its load and removes its diodes, and
+       antenna repair may run a second round. The scan enable net was
+       not drawn.
+     - ``runs/eco_detours.rst``, section 7; open until a whole run
+
+9 Findings of the repair of d527269
+===================================
+
+The base stages of 6042b10 with the repair of d527269
+(``runs/closure5.rst``, partial sign-off) found the classes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The repair's antenna repair stopped with GRT-0183 (heap underflow
+       in 3D maze routing) when its global route took the layer
+       adjustments on top of the kept wires.
+     - high
+     - The repair's sessions route globally without the adjustments.
+     - ``runs/eco_detours.rst``, section 8
+   * - Y2
+     - The port ``scan_out[6]`` reads 2.447 ns of slew at ss: its scan
+       output buffer sits by the chain end, 2.95 mm from the port.
+     - medium
+     - Not yet changed.
+     - Open
+   * - Y3
+     - 15 setup endpoints miss by up to 0.160 ns at ss, led by the delta E
+       unit's T-weight table and stage 19, where the capture clock
+       arrives about 0.4 ns before the launch clock under 5% OCV on a
+       3.5 ns tree.
+     - high
+     - Not yet changed. The clock depth change shortens the tree.
      - Open

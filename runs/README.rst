@@ -387,6 +387,16 @@ is a figure the run did not produce.
      - 0
      - \-
      - eco_detours
+   * - Base stages of 6042b10, repair of d527269
+     - 45e247e
+     - Post-route repair, partial sign-off
+     - -0.160
+     - -0.760
+     - 0.140
+     - 0
+     - \-
+     - 101,395
+     - closure5
    * - Clock strip feeds and trunk root, run ``root``
      - 45e247e
      - Global route
@@ -440,4 +450,6 @@ as the run of 7ba1a42 does. The wire estimate row gives no slack, only the
 RC correlation check's path counts (``runs/rc_estimate.rst``). The repair detour trial gives its second
 round's own extraction (max rules at ss, hold at ff), the overflow of
 its global route of the changed nets and the router's count
-(``runs/eco_detours.rst``).
+(``runs/eco_detours.rst``). The row of the base
+stages of 6042b10 with the repair of d527269 gives sign-off's own figures
+from a run with ``--only`` that left DRC out (``runs/closure5.rst``).

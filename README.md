@@ -59,16 +59,41 @@ RC correlation (155 of 500) failed. The figures in the table below name
 their run; `runs/signoff.csv` holds the figures that sign-off wrote in
 the run of 7751ef4.
 
-Two changes landed after that run and are not yet in a whole run: the
-read data strips clocked from buffers of their own, with a clock wire
-rule above the last level (`runs/clock_strips.rst`, judged at global
-route: register skew 0.379 ns against 0.462 ns on the same placement),
-and a label order lemma for mutant 100 that is still undecided
+The runs that followed (`runs/closure5.rst`) are not one `make signoff`.
+They join, in one build folder, the base stages of a clean checkout of
+commit 6042b10, which holds the read data strip tree
+(`runs/clock_strips.rst`), and `make eco` from a clean checkout of commit
+d527269 (branch `eco-c998146`), which holds the repair fixes of
+`runs/eco_detours.rst`: changed nets routed without the layer
+adjustments, a narrower rule for which nets count as changed, tie cells
+moved beside their SRAM pins, and two antenna rounds. The final report
+before repair read -0.60 ns (-1.41 ns in the run of 7751ef4). The
+repair's two rounds ended at -0.160 ns on its own extraction, with 68
+slew pins, no capacitance pin and no antenna net. Sign-off then ran on
+that repaired block for a subset of its checks only (`signoff run
+--only`, without DRC, the RTL check, the bench, coverage, mutants and
+faults). Its verdict was SIGNOFF FAIL (not signed off): 18 checks
+passed, among them LVS, equivalence, routing, clocks, IR drop and
+gate-level simulation. Setup at ss read -0.160 ns on 15 endpoints (0.760
+ns in all), hold +0.140 ns, and slew 67 pins at ss (worst the port
+`scan_out[6]`, 2.447 ns), with one capacitance pin 0.01 fF over. No net
+breaks an antenna rule, so the antenna pending row went stale and was
+removed; goals failed only because the bench was left out. The clock
+report read 0.392 ns of skew and 4.069 ns of insertion, and RC
+correlation 104 of 500 paths.
+
+Two changes came after those runs and are in no run yet: the clock depth
+change (`runs/clock_depth.rst`: strip feeds on buffers of their own and
+the trunk root moved toward the port buffer, which bring the tree step's
+latest register from 4.015 to 3.807 ns on the placement of 7751ef4) and
+the global-route estimate's layer capacitance fitted to extraction
+(`runs/rc_estimate.rst`). Mutant 100 stays undecided
 (`runs/mutant_survivors.rst`).
 
 ![Routed DSU](runs/images/routed.png)
 
-GDS of the repaired block from the run of 7751ef4, drawn by
+GDS of the repaired block from the repair of d527269 on the base stages of
+6042b10 (`runs/closure5.rst`), drawn by
 `scripts/routed_image.py`: eight SRAM macros in two rows, the logic in the
 middle band.
 
@@ -83,21 +108,21 @@ the SRAMs are estimates.
 |---|---|---|---|
 | Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload`, commit 3abd62d (CI) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.281 ns (15 of 40,962 endpoints, 2.074 ns in all), led by the delta E unit's T-weight table; run of 7ba1a42 -0.590 ns, release run -0.758 ns | run of 7751ef4, `eco` variant |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.160 ns (15 of 40,961 endpoints, 0.760 ns in all), led by the delta E unit's T-weight table; run of 7751ef4 -0.281 ns, release run -0.758 ns | partial sign-off of the repair of d527269 (`runs/closure5.rst`) |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | met at every corner in both modes (worst +0.145 ns) | run of 7751ef4, `eco` variant |
+| Hold | no negative slack | met at every corner in both modes (worst +0.140 ns) | partial sign-off of the repair of d527269 |
 | Cells | at most 198,000 synthesized (twice the planned 99,000) | 101,395 (sign-off's count of the netlist of 45e247e; the flow's own synthesis report gives 101,097 cells, 16,475 flip-flops) | run of 7751ef4 |
 | Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um, fixed in the flow) | run of 7751ef4, goals |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
 | Outline | 2:1, 46% starting utilization | 3,570.06 x 1,784.32 um core, 46% | release run, floorplan |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI on a clean checkout of 624e893 |
 | Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation, also after each repair round; DRC clean; LVS clean (release run: one ct.2 marker, removed by the cell cuts) | run of 7751ef4, `eco` variant |
-| Antennas | no violation | 2 nets (an SRAM input buffer's net on met3 at 7406.74 against 7294.76, a scan enable net on met1 at 444.72 against 400); 1 in the run of 7ba1a42, none in the release run | run of 7751ef4, `eco` variant |
+| Antennas | no violation | none; 2 nets in the run of 7751ef4 | partial sign-off of the repair of d527269 |
 | Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | release run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | release run |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.495 ns and 4.075 ns, macros 3.906 ns; `clk_rec` 0.044 ns; run of 7ba1a42 0.602 and 4.550 ns | `make checks` in the run of 7751ef4, `eco` variant |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.392 ns and 4.069 ns, macros 3.899 ns; `clk_rec` 0.042 ns; run of 7751ef4 0.495 and 4.075 ns | `make checks` on the repair of d527269 |
 | Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | release run, `eco` variant |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 155 of 500 paths outside the bounds (run of 7ba1a42 152, release run 91); stage margins pass (routed -0.281 ns) | `make checks` in the run of 7751ef4, `eco` variant |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 104 of 500 paths outside the bounds (run of 7751ef4 155, release run 91); stage margins pass (routed -0.160 ns) | `make checks` on the repair of d527269 |
 
 ## RTL freeze
 
@@ -143,38 +168,30 @@ at tt and the stage margins (run of 7751ef4), fill and GDS; the
 post-route repair, which routes only the changed nets, in two rounds; the
 hand-off views (`make handoff`, run after sign-off by `make signoff`,
 each view read back once); the integration notes; the project's own check
-scripts; and CI, which passed on clean checkouts of commit 7751ef4
-(719 s), of 54df06e (790 s), which adds the clock strips, and of 3cc440b
-(673 s), which adds the label order lemma and this run's records and
-pending rows; the commits after 3cc440b change only records.
+scripts; the cause of the repair's detours of changed nets, read and
+fixed (`runs/eco_detours.rst`); and CI, which passed on clean checkouts
+of commit c998146 (1,034 s) and 314b5f9 (671 s), CI_FINAL.
 
-Open, each listed in `signoff/pending` with its figures from the run of
-7751ef4 beside earlier runs':
-- Setup at ss: -0.281 ns on 15 endpoints, 13 of them in the delta E
-  unit (T-weight table, first CORDIC reciprocal) and 2 in the labeler
-  (`runs/closure4.rst`, section 3; run of 7ba1a42 -0.590 ns,
-  release run -0.758 ns). Each repair round's estimate reads about
-  -0.20 ns, and routing its changed nets loses part of that (round 1
-  -1.101 ns routed, round 2 -0.281 ns), because changed nets route
-  longer than the estimate gives them (`runs/eco_changed.rst`).
-- Slew and capacitance: 184 pins over 1 ns and 7 over capacitance at ss,
-  the worst in the T-weight table (run of 7ba1a42 338 and 12). The nets
-  behind the worst pins grew to about ten times their pin span when a
-  repair round routed them again (`runs/closure4.rst`, section 3).
-- Antennas: 2 nets after the second repair round (1 in the run of
-  7ba1a42, none in the release run).
-- Clock: `clk_px` register skew 0.495 ns at ss against 0.30 and insertion
-  4.075 ns against 4.0 (run of 7ba1a42 0.602 and 4.550 ns). The read data
-  strips (`runs/clock_strips.rst`) take 0.08 ns off the skew at global
-  route but add 0.13 ns of insertion at the tree step, which then reads
-  4.015 ns; they await a whole run, and the trunk's depth is the next
-  change.
-- RC correlation: 155 of 500 paths outside the bounds (run of 7ba1a42
-  152, release run 91). Most misses come from the estimate's single
-  capacitance per micron, where extraction ranges from 0.150 to 0.213 fF
-  with track use, and from detours in congested cells
-  (`runs/rc_causes.rst`). A density-aware estimate would bring the
-  release run's count to about 21 at best; it has not been built.
+Open, each listed in `signoff/pending` with its figures from the last
+whole run (7751ef4) and from the partial sign-off of the repair of
+d527269:
+- Setup at ss: -0.160 ns on 15 endpoints in the partial sign-off,
+  led by the delta E unit's T-weight table and stage 19 (-0.281 ns in
+  the run of 7751ef4). The repair's estimate reaches about -0.08 ns, and
+  its route still loses part of that.
+- Slew and capacitance: 67 slew pins and 1 capacitance pin at ss (184
+  and 7 in the run of 7751ef4). The worst is `scan_out[6]`, whose scan
+  output buffer sits by its chain end 2.95 mm from its port.
+- Antennas: none in the partial sign-off; to be confirmed by a whole
+  run.
+- Clock: `clk_px` register skew 0.392 ns at ss against 0.30 and
+  insertion 4.069 ns against 4.0, with the read data strips. The clock
+  depth change (`runs/clock_depth.rst`) reads 3.807 ns at the tree step
+  and awaits a whole run.
+- RC correlation: 104 of 500 paths outside the bounds (155 in the run of
+  7751ef4). The repair's detours are fixed; the rest is the estimate's
+  single capacitance per micron, for which OpenROAD offers no
+  density-aware form (`runs/rc_estimate.rst`).
 - The clock and RC-correlation faults can only be shown once those checks
   pass on the design.
 - Mutant 100 is undecided: its proof rests on the labeler's label order,
@@ -191,8 +208,10 @@ Open, each listed in `signoff/pending` with its figures from the run of
   flow step synthesize again; whole runs go on in a separate checkout of
   their commit for that reason (`runs/closure.rst`, section 1).
 
-The figures above come from commit 7751ef4; later commits add only the
-clock strips, the label order lemma and records.
+The whole-run figures above come from commit 7751ef4, and the partial
+ones from the base stages of 6042b10 with the repair of d527269. Later
+commits on main add the clock depth change, the global-route estimate,
+the repair fixes and records.
 
 ## Build and test
 
