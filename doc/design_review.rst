@@ -514,9 +514,10 @@ The base stages of 6042b10 with the repair of d527269
      - Open
    * - Y3
      - 15 setup endpoints miss by up to 0.160 ns at ss, led by the delta E
-       unit's T-weight table and stage 19, where the capture clock
-       arrives about 0.4 ns before the launch clock under 5% OCV on a
-       3.5 ns tree.
+       unit's T-weight table and stage 19. On the detour trial's worst
+       path the launch clock read 3.739 ns and the capture clock 3.325 ns
+       under 5% OCV, with 0.253 ns of common-path credit, so the long
+       tree costs about 0.16 ns.
      - high
      - Not yet changed. The clock depth change shortens the tree.
      - Open
