@@ -170,7 +170,8 @@ hand-off views (`make handoff`, run after sign-off by `make signoff`,
 each view read back once); the integration notes; the project's own check
 scripts; the cause of the repair's detours of changed nets, read and
 fixed (`runs/eco_detours.rst`); and CI, which passed on clean checkouts
-of commit c998146 (1,034 s) and 314b5f9 (671 s), CI_FINAL.
+of commit c998146 (1,034 s), 314b5f9 (671 s) and 178a03b (560 s); the
+commit after 178a03b changes only this README.
 
 Open, each listed in `signoff/pending` with its figures from the last
 whole run (7751ef4) and from the partial sign-off of the repair of
