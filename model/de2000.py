@@ -346,8 +346,9 @@ def pipeline(ref_lab, scan_lab, frac_bits=10):
     nr = term_r >> shift_q
     values.update(nl=nl, nc=nc, nh=nh, nr=nr)
 
-    # stages 25 and 26: sum of squares
-    total = nl * nl + nc * nc + nh * nh + nr * nh
+    # stages 25 and 26: sum of squares, signed; the separately rounded R_T v w
+    # can take it a few LSB below zero, and a negative sum is taken as zero
+    total = max(0, nl * nl + nc * nc + nh * nh + nr * nh)
     values["total"] = total
 
     # stages 27 to 30: final square root, rounding and saturation

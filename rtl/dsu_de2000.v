@@ -802,7 +802,9 @@ module dsu_de2000 #(
     stage25_rotation_low <= stage24_norm_r * low_h_signed;
   end
 
-  // stage 26: u**2 + v**2 + w**2 + R_T v w
+  // stage 26: u**2 + v**2 + w**2 + R_T v w, signed; the separately rounded
+  // R_T v w can take it a few LSB below zero, and a negative sum is taken as
+  // zero (delta E chapter, section 3)
   wire signed [TOTAL_BITS+1:0] total_sum =
       (stage25_l_high <<< (2 * NORM_LOW)) + (stage25_l_cross <<< (NORM_LOW + 1)) + $signed({1'b0, stage25_l_low})
     + (stage25_c_high <<< (2 * NORM_LOW)) + (stage25_c_cross <<< (NORM_LOW + 1)) + $signed({1'b0, stage25_c_low})
@@ -810,7 +812,7 @@ module dsu_de2000 #(
     + (stage25_rotation_high <<< NORM_LOW) + stage25_rotation_low;
   reg [TOTAL_BITS-1:0] stage26_total;
   always @(posedge clk) begin
-    stage26_total <= total_sum[TOTAL_BITS-1:0];
+    stage26_total <= total_sum[TOTAL_BITS+1] ? {TOTAL_BITS{1'b0}} : total_sum[TOTAL_BITS-1:0];
   end
 
   reg [3*7-1:0] shift_q_line;

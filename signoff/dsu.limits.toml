@@ -11,8 +11,11 @@ kit   = "sky130hd"
 # settings alone move the count by half.
 cells = 198000
 
+# The block's share of the 3% static drop of the whole path from the chip's
+# supply to the cells; the chip grid takes the rest (integration datasheet,
+# section 4.2).
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 0.5
 
 [timing]
 max_slew_ns = 1.0

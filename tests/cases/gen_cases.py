@@ -1450,6 +1450,21 @@ def run_colours(factory, probe):
             scenario.noise(pixel_word(segment, (0, 0, 0), (0, 0, 0)), (1 << 48) - 1, 256)
     scenario.end_sheet()
     scenario.wait_sheet()
+
+    # a printed blue whose sum of squares rounds below zero at DE_FRAC_BITS 8
+    # (delta E chapter, section 3): with all three fractions 1, V = 31 c0 + c3
+    # gives reference (6104, 1201, -7020) and scan (6104, 1202, -7022) in
+    # 1/128 units, delta E 0, so no defect and no blob
+    for n in (0, 81, 90):
+        scenario.words(config_word(ADDRESS_SCAN_NODE + n, 0x0BE09724))
+        scenario.words(config_word(ADDRESS_REF_NODE + n, 0x0BE09724))
+    scenario.words(config_word(ADDRESS_SCAN_NODE + 91, 0x0D60DF36))
+    scenario.words(config_word(ADDRESS_REF_NODE + 91, 0x0D60DB38))
+    configure_thresholds(scenario, FLAT_TOLERANCE)
+    scenario.start_sheet()
+    scenario.words(pixel_word(0, (1, 1, 1), (1, 1, 1)))
+    scenario.end_sheet()
+    scenario.wait_sheet()
     return scenario
 
 
