@@ -174,7 +174,9 @@ to the straps within the remainder in the table.
 ========
 
 ``clk_px`` and ``clk_rec`` are unrelated and must be kept asynchronous at
-the top. No path other than the record FIFO's synchronized pointers and
+the top. ``clk_rec`` may run at any frequency up to 50 MHz, at any phase to
+``clk_px``. The record drain figures of the interface specification,
+sections 7.3 and 9, are at 50 MHz. No path other than the record FIFO's synchronized pointers and
 handshake crosses between them inside the block. The macro clock pins hang
 on the ``clk_px`` register tree, so macro and register latencies match
 inside the block.

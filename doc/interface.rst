@@ -45,6 +45,9 @@ Port                Dir   Bits Clock     Function
 ``scan_out``        out   8    chain     Scan chain outputs
 =================== ===== ==== ========= ==================================
 
+``clk_rec`` may run at any frequency up to 50 MHz, at any phase to
+``clk_px``. The drain figures of sections 7.3 and 9 are at 50 MHz.
+
 Scan chains 0 to 6 are clocked by ``clk_px`` and chain 7 by ``clk_rec``.
 ``scan_en`` and ``test_mode`` are held low in functional operation.
 
@@ -157,8 +160,9 @@ the next start-of-sheet word reaches the stage that reads it: the tolerance
 stage for ``TOL`` and the labeler for ``MIN_AREA`` and ``MIN_PEAK``. A sheet
 is therefore judged with every value written before its start-of-sheet word,
 and the last pixels of the previous sheet are still judged with that sheet's
-values. The one exception is a sheet of fewer than 37 words, start and end
-included: a write that follows it can reach the shadow copy before the
+values. The one exception is a sheet of at most 33 words for ``TOL``, or
+36 words for ``MIN_AREA`` and ``MIN_PEAK``, start and end included: a write
+that follows it can reach the shadow copy before the
 sheet's start-of-sheet word reaches the reading stage, and then applies to
 that sheet too.
 
@@ -417,12 +421,14 @@ unlabeled sheet as well.
 The summary of a sheet waits until every open blob of the sheet has been
 sent, so a start of sheet that follows an end of sheet too closely begins
 an unlabeled sheet. With ``rec_tready`` high the summary enters the FIFO no
-later than 5 K + U + 40 ``clk_px`` cycles after the end-of-sheet word
-reaches the labeler, where K is the number of blobs open at the end of the
-sheet and U the number of labels in use, and never sooner than 7 cycles
-after it, which it takes when no label is in use. A host that needs every
-sheet labeled leaves at least that gap between an end of sheet and the next
-start of sheet.
+later than 5 K + U + 40 ``clk_px`` cycles after the end-of-sheet word is in
+stage 38, where K is the number of blobs open at the end of the sheet and U
+the number of labels in use. With no label in use and room in the record
+FIFO, the summary enters the FIFO at the edge that ends the eighth cycle
+after the end of sheet is in stage 38, so a start of sheet presented 8 or
+more cycles after the end of sheet is then labeled. A host that needs every
+sheet labeled leaves at least the larger gap between an end of sheet and
+the next start of sheet.
 
 10 Resets
 =========

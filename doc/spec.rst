@@ -209,9 +209,9 @@ The SRAM views are characterized up to 0.04 ns of input transition, and the
 address and mask pins carry that figure as their limit, which no kit cell
 meets at ss. The run-time Liberty copy sets every SRAM input's limit to
 0.5 ns, the views' own default, and repair drives the address, mask, data
-and control pins within it. Sign-off keeps the 0.04 ns limit on the address
-and mask pins, listed under ``[[timing.macro_pin]]`` with that reason. The
-SRAM input timing beyond 0.04 ns is extrapolated from the tables and is an
+and control pins within it. The constraints set the same 0.5 ns on every
+SRAM input pin, and sign-off holds the address and mask pins, listed under
+``[[timing.macro_pin]]``, to that 0.5 ns. The SRAM input timing beyond 0.04 ns is extrapolated from the tables and is an
 estimate.
 
 6 Floorplan
@@ -240,7 +240,7 @@ side. The placement is given below, from west to east.
 Row    Orientation   Macros
 ====== ============= =====================================================
 North  R0            ``u_table_scan_0``, ``u_table_scan_1``, gap,
-                     ``u_blob_rec_1``, ``u_blob_rec_0``
+                     ``u_blob_rec_0``, ``u_blob_rec_1``
 South  MX            ``u_table_ref_0``, ``u_table_ref_1``, gap,
                      ``u_line_buffer``, ``u_blob_rec_2``
 ====== ============= =====================================================

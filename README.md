@@ -147,9 +147,7 @@ run, whose 25 failing endpoints were all that loop
 side by side ahead of the first-cycle select (proven equivalent in
 `tests/formal/labeler_flush`), and moves the tolerance unit's severity
 product to a stage 38 on the run builder's side. The score latency stays
-38 cycles; the record path is one cycle later, and the short-sheet
-exception for `MIN_AREA` and `MIN_PEAK` grows from 36 to 37 words
-(interface, section 4.2). Its netlist has 101,097 cells (16,475
+38 cycles, and the record path is one cycle later. Its netlist has 101,097 cells (16,475
 flip-flops).
 
 ## Status
