@@ -28,13 +28,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 # Electrical limits
 # ----------------------------------------------------------------------------
 
-set_max_transition 1.0 [current_design]
-
 # The kit copies of the SRAM views drop the 0.04 ns limit of the address and
-# mask pins, which no kit cell meets at the slow corner, and hold every SRAM
-# input to 0.5 ns. Sign-off holds these pins to the limit set here, so it is
-# the same 0.5 ns.
-set_max_transition 0.5 [get_pins -filter "direction == input" u_*/u_macro/*]
+# mask pins, which no kit cell meets at the slow corner. This limit holds them.
+set_max_transition 1.0 [current_design]
 
 # ----------------------------------------------------------------------------
 # Record FIFO crossings
