@@ -209,9 +209,11 @@ The SRAM views are characterized up to 0.04 ns of input transition, and the
 address and mask pins carry that figure as their limit, which no kit cell
 meets at ss. The run-time Liberty copy sets every SRAM input's limit to
 0.5 ns, the views' own default, and repair drives the address, mask, data
-and control pins within it. The constraints set the same 0.5 ns on every
-SRAM input pin, and sign-off holds the address and mask pins, listed under
-``[[timing.macro_pin]]``, to that 0.5 ns. The SRAM input timing beyond 0.04 ns is extrapolated from the tables and is an
+and control pins within it. Sign-off holds the address and mask pins,
+listed under ``[[timing.macro_pin]]``, to the SDC's design-wide 1.0 ns,
+because OpenSTA takes no ``set_max_transition`` on a pin. The project's
+check ``sram-pin-slew`` holds every SRAM input to 0.5 ns at each corner on
+the extracted layout. The SRAM input timing beyond 0.04 ns is extrapolated from the tables and is an
 estimate.
 
 6 Floorplan

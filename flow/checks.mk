@@ -7,7 +7,7 @@ VARIANT ?= base
 RESULTS ?= build/flow/results/sky130hd/dsu/$(VARIANT)
 CHECKS  ?= build/checks
 
-.PHONY: checks scan-shift xcheck xcheck-netlist clock-report rc-correlation stage-margins
+.PHONY: checks scan-shift xcheck xcheck-netlist clock-report rc-correlation stage-margins sram-pin-slew
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -17,6 +17,7 @@ SCAN_NETLIST   ?= $(RESULTS)/6_final.v
 XCHECK_NETLIST ?= $(RESULTS)/6_final.v
 CLOCK_DATABASE ?= $(RESULTS)/6_final.odb
 RC_DATABASE    ?= $(RESULTS)/6_final.odb
+SRAM_DATABASE  ?= $(RESULTS)/6_final.odb
 ROUTED_STAGE   ?= 6_final.odb
 
 # ----------------------------------------------------------------------------
@@ -36,6 +37,10 @@ CLOCK_LATENCY       ?= 4.00
 RC_PATHS           ?= 500
 RC_CAPACITANCE_PCT ?= 10
 RC_DELAY_PCT       ?= 3
+
+# Every SRAM input is held to the 0.5 ns that the flow repairs to, since
+# sign-off can hold the address and mask pins only to the SDC's 1.0 ns.
+SRAM_PIN_SLEW ?= 0.5
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -58,12 +63,15 @@ rc-correlation:
 	tclsh scripts/rc_correlation.tcl $(RC_DATABASE) -paths $(RC_PATHS) \
 	  -capacitance_pct $(RC_CAPACITANCE_PCT) -delay_pct $(RC_DELAY_PCT) -out $(CHECKS)/rc_correlation
 
+sram-pin-slew:
+	tclsh scripts/sram_pin_slew.tcl $(SRAM_DATABASE) -limit $(SRAM_PIN_SLEW) -out $(CHECKS)/sram_pin_slew
+
 stage-margins:
 	tclsh scripts/stage_margins.tcl $(RESULTS) -routed $(ROUTED_STAGE) -table flow/lib/margins.tcl \
 	  -out $(CHECKS)/stage_margins
 
 # Every check runs and counts, whatever the others give.
-CHECK_TARGETS := scan-shift xcheck xcheck-netlist clock-report rc-correlation stage-margins
+CHECK_TARGETS := scan-shift xcheck xcheck-netlist clock-report rc-correlation stage-margins sram-pin-slew
 
 checks:
 	@passed=0; failed=0; \

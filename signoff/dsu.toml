@@ -86,7 +86,7 @@ lef  = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
-reason = "the SRAM views limit these pins to 0.04 ns, the top of their characterized range, which no kit cell meets at the slow corner; the flow's Liberty copies hold every SRAM input to 0.5 ns, the views' default limit, and the constraints set the same 0.5 ns on every SRAM input pin, which is the limit sign-off holds these pins to; their timing beyond 0.04 ns is extrapolated, an estimate"
+reason = "the SRAM views limit these pins to 0.04 ns, the top of their characterized range, which no kit cell meets at the slow corner; the flow's Liberty copies hold every SRAM input to 0.5 ns, the views' default limit; sign-off holds these pins to the SDC's design-wide 1.0 ns, since OpenSTA takes no set_max_transition on a pin, and the project's check sram-pin-slew holds every SRAM input to 0.5 ns; their timing beyond 0.04 ns is extrapolated, an estimate"
 
 # ----------------------------------------------------------------------------
 # Crossings
