@@ -17,10 +17,28 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import ciede2000_float  # noqa: E402
 import de2000  # noqa: E402
 
+# Pairs whose sum of squares u**2 + v**2 + w**2 + R_T v w rounds below zero
+# at the given width, before stage 26 takes a negative sum as zero. Each
+# misses by reading 16.0 without that clamp.
+NEGATIVE_SUMS = (
+    # F   reference                 scan
+    (8,   (6104, 1201, -7020),      (6104, 1202, -7022)),
+    (10,  (7922, 373, -15862),      (7922, 373, -15863)),
+    (8,   (6775, 779, -8378),       (6775, 780, -8381)),
+    (8,   (4013, 1283, -13950),     (4013, 1285, -13955)),
+    (8,   (8456, -1939, -11048),    (8456, -1939, -11049)),
+    (8,   (7961, 4498, -12626),     (7961, 4499, -12628)),
+    (8,   (32000, 1283, -13950),    (32001, 1285, -13955)),
+)
+
 
 def pixels(count, seed):
     rng = random.Random(seed)
     result = []
+
+    # sums of squares below zero, both ways round
+    for _, ref, scan in NEGATIVE_SUMS:
+        result += [(ref, scan), (scan, ref)]
 
     # typed pairs of the supplementary test data, both ways round
     for row in ciede2000_float.SHARMA_TABLE1:
