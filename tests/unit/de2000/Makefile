@@ -10,6 +10,7 @@ TABLES  := $(addprefix $(ROOT)/rtl/,dsu_de_terms_tables.vh dsu_cordic_tables.vh)
 MODEL   := $(addprefix $(ROOT)/model/,de2000.py gen_tables.py ciede2000_float.py)
 WIDTHS  := 8 10 12
 VECTORS := 4000
+MIX     := standard
 PYTHON  ?= python3
 
 .PHONY: test tables clean synth
@@ -28,7 +29,7 @@ tables:
 
 $(BUILD)/vectors_%.hex: make_vectors.py $(MODEL)
 	@mkdir -p $(BUILD)
-	$(PYTHON) make_vectors.py $* $(VECTORS) $@
+	$(PYTHON) make_vectors.py $* $(VECTORS) $@ $(MIX)
 
 $(BUILD)/tb_%.vvp: tb_de2000.v $(RTL) $(TABLES)
 	@mkdir -p $(BUILD)
