@@ -407,6 +407,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - clock_depth
+   * - Delta E sum of squares below zero, unit and bench runs
+     - 2e64782
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - negative_sum
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
