@@ -148,7 +148,10 @@ side by side ahead of the first-cycle select (proven equivalent in
 `tests/formal/labeler_flush`), and moves the tolerance unit's severity
 product to a stage 38 on the run builder's side. The score latency stays
 38 cycles, and the record path is one cycle later. Its netlist has 101,097 cells (16,475
-flip-flops).
+flip-flops). Commit 2e64782, called for by a failing test, a near blue
+pair whose sum of squares rounds below zero and read delta E 16.0, takes
+a negative sum as zero in stage 26 of the delta E unit and in the model
+(delta E chapter, section 3).
 
 ## Status
 
