@@ -55,6 +55,18 @@ foreach layer {met1 met2 met3 met4} {
   set_global_routing_layer_adjustment $layer 0
 }
 
+# The tree's wire rules are taken off for the repair's global routes. With
+# the adjustments already at 0, round 1 of the run of 3ee7a5d stopped in
+# its antenna repair with GRT-0183 on u_blob_store/net31120, right after
+# the router had disabled the rule of clknet_5_22_0_clk_px_regs. Wires in
+# place keep their width and spacing, and only wires routed again take the
+# default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
