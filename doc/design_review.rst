@@ -505,7 +505,13 @@ The base stages of 6042b10 with the repair of d527269
        adjustments on top of the kept wires.
      - high
      - The repair's sessions route globally without the adjustments.
-     - ``runs/eco_detours.rst``, section 8
+       It stopped again without them in round 1 of the run of 3ee7a5d,
+       right after the router disabled a clock net's wire rule, so the
+       repair session now takes the tree's wire rules off as well. That
+       round then passed its antenna repair; no round has yet run to its
+       end with the change.
+     - ``runs/eco_detours.rst``, section 8; ``runs/closure6.rst``,
+       section 6
    * - Y2
      - The port ``scan_out[6]`` reads 2.447 ns of slew at ss: its scan
        output buffer sits by the chain end, 2.95 mm from the port.

@@ -417,6 +417,16 @@ is a figure the run did not produce.
      - \-
      - \-
      - negative_sum
+   * - Whole run of 3ee7a5d, stopped in repair round 1
+     - 2e64782
+     - Detailed route, sign-off of the unrepaired block
+     - -5.995
+     - -178.3
+     - \-
+     - 0
+     - 0
+     - 95,571
+     - closure6
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -462,4 +472,7 @@ round's own extraction (max rules at ss, hold at ff), the overflow of
 its global route of the changed nets and the router's count
 (``runs/eco_detours.rst``). The row of the base
 stages of 6042b10 with the repair of d527269 gives sign-off's own figures
-from a run with ``--only`` that left DRC out (``runs/closure5.rst``).
+from a run with ``--only`` that left DRC out (``runs/closure5.rst``). The
+row of the whole run of 3ee7a5d gives sign-off's own figures on the
+unrepaired block of the base variant, where hold was met in every mode at
+every corner (``runs/closure6.rst``).

@@ -8,87 +8,42 @@ three-beat AXI4-Stream records. It is one flat block on sky130hd with eight
 kit SRAM macros: the pixel path and labeler on `clk_px` at 80 MHz, records
 on `clk_rec` at 50 MHz.
 
-The design is not signed off. Release 1.0 rests on the release run
-(`runs/release.rst`): one `make signoff` in one invocation from a clean
-checkout of commit b60c75b into an empty build folder, which built every
-stage, the post-route repair, sign-off, the project's own checks and the
-hand-off views in 4 h 02 min. The tag `v1.0` is the commit that adds this
-run's figures, pending list and record to b60c75b; its RTL, flow and
-scripts are those of b60c75b. Sign-off's verdict was SIGNOFF FAIL (not
-signed off): 24 checks passed, among them LVS, equivalence, routing, IR
-drop, power, crossings, gate-level simulation, bench, coverage, mutants
-and goals. Antenna failed only because its pending row had gone stale (no
-net breaks an antenna rule, 13 nets in the closure run), and DRC failed on
-one mcon spacing marker (ct.2), a router via too close to a cell's own
-cut on the same pin. Setup at ss
-misses by 0.758 ns on 39 endpoints (-2.112 ns in the closure run), led by
-the tolerance unit's stage 37 and the labeler's flush registers; slew,
-capacitance, clock slew at tt, the clock report, RC correlation and two
-planted faults stay open. Global routing found no overflow, detailed
-routing no violation. The table below gives that run's figures where no
-later run replaced them.
+The design is not signed off. Release 1.0 (tag `v1.0`) rests on the
+release run of commit b60c75b (`runs/release.rst`), whose verdict was
+SIGNOFF FAIL. Every run since is listed in `runs/README.rst`.
 
-A later whole run (`runs/closure2.rst`), one `make signoff` from a clean
-checkout of commit 45e247e, measured that commit's RTL change with the
-release flow: SIGNOFF FAIL, 23 passed, with setup at -3.251 ns after the
-post-route repair's whole reroute lengthened labeler nets.
+The RTL now takes a negative sum of squares as zero in stage 26 of the
+delta E unit (commit 2e64782, `runs/negative_sum.rst`). No layout of that
+RTL has been signed off yet. A whole `make signoff` of commit 3ee7a5d,
+the first with that RTL, with the clock depth change
+(`runs/clock_depth.rst`) and the fitted global-route estimate
+(`runs/rc_estimate.rst`), ran in a checkout of its own and was stopped
+at the session limit in the first round of the post-route repair. Its
+base stages reached a detailed route with no violation, and sign-off of that unrepaired
+block passed the bench, gate-level simulation, equivalence, DRC, LVS,
+routing, hold at every corner and IR drop at the block's 0.5% share, with setup
+at ss -5.995 ns and the antenna, slew and capacitance failures that the
+repair is there to mend (`runs/closure6.rst`). Its first repair
+round had stopped on GRT-0183 in the antenna repair, which the repair now
+avoids by taking off the tree's wire rules (commit 96185b9); the round
+then went on from its saved input, passed its antenna repair and
+detailed route, and was still running at the stop.
 
-A whole run of commit 7ba1a42 (`runs/closure3.rst`) gave SIGNOFF OPEN
-with setup at -0.590 ns, after its global route had fallen to -10.79 ns
-round a congested labeler hot spot and its post-route repair had routed
-every net again.
-
-The latest whole run (`runs/closure4.rst`) is one `make signoff` from a
-clean checkout of commit 7751ef4 into an empty build folder, in 4 h 52
-min. It is the first whole run of the labeler spreading
-(`runs/labeler_spread.rst`) and of the post-route repair that routes only
-the changed nets, in two rounds (`runs/eco_changed.rst`). Global route
-read -1.59 ns with no overflow, and setup at ss after repair reached
--0.281 ns on 15 endpoints, the best of any whole run, now led by the
-delta E unit's T-weight table rather than the labeler. Sign-off's verdict
-was SIGNOFF FAIL (not signed off): 25 checks passed, among them DRC, LVS,
-equivalence, routing, IR drop, power, crossings, gate-level simulation,
-bench, coverage, mutants and goals. The one failure is a stale pending
-row: clock slew at tt, held open with 13 pins in the run of 7ba1a42, had
-no pin over 150 ps, and sign-off asks for the row's removal, which
-followed. Antenna (2 nets), setup, slew and capacitance (184 slew pins
-at ss) and two planted faults stayed open under their pending rows. Of
-the project's own checks scan shift, the four-state runs and the stage
-margins passed; the clock report (skew 0.495 ns, insertion 4.075 ns) and
-RC correlation (155 of 500) failed. The figures in the table below name
-their run; `runs/signoff.csv` holds the figures that sign-off wrote in
-the run of 7751ef4.
-
-The runs that followed (`runs/closure5.rst`) are not one `make signoff`.
-They join, in one build folder, the base stages of a clean checkout of
-commit 6042b10, which holds the read data strip tree
-(`runs/clock_strips.rst`), and `make eco` from a clean checkout of commit
-d527269 (branch `eco-c998146`), which holds the repair fixes of
-`runs/eco_detours.rst`: changed nets routed without the layer
-adjustments, a narrower rule for which nets count as changed, tie cells
-moved beside their SRAM pins, and two antenna rounds. The final report
-before repair read -0.60 ns (-1.41 ns in the run of 7751ef4). The
-repair's two rounds ended at -0.160 ns on its own extraction, with 68
-slew pins, no capacitance pin and no antenna net. Sign-off then ran on
-that repaired block for a subset of its checks only (`signoff run
---only`, without DRC, the RTL check, the bench, coverage, mutants and
-faults). Its verdict was SIGNOFF FAIL (not signed off): 18 checks
-passed, among them LVS, equivalence, routing, clocks, IR drop and
-gate-level simulation. Setup at ss read -0.160 ns on 15 endpoints (0.760
-ns in all), hold +0.140 ns, and slew 67 pins at ss (worst the port
-`scan_out[6]`, 2.447 ns), with one capacitance pin 0.01 fF over. No net
-breaks an antenna rule, so the antenna pending row went stale and was
-removed; goals failed only because the bench was left out. The clock
-report read 0.392 ns of skew and 4.069 ns of insertion, and RC
-correlation 104 of 500 paths.
-
-Two changes came after those runs and are in no run yet: the clock depth
-change (`runs/clock_depth.rst`: strip feeds on buffers of their own and
-the trunk root moved toward the port buffer, which bring the tree step's
-latest register from 4.015 to 3.807 ns on the placement of 7751ef4) and
-the global-route estimate's layer capacitance fitted to extraction
-(`runs/rc_estimate.rst`). Mutant 100 stays undecided
-(`runs/mutant_survivors.rst`).
+The figures in the table below therefore come from the RTL before
+2e64782, except where a row names the run of 3ee7a5d. The latest whole run is that of commit 7751ef4
+(`runs/closure4.rst`): one `make signoff` from a clean checkout in 4 h 52
+min, SIGNOFF FAIL on a stale pending row alone, 25 checks passed,
+setup at ss -0.281 ns on 15 endpoints. The latest figures come from the
+runs of `runs/closure5.rst`, which are not one `make signoff`: the base
+stages of a clean checkout of commit 6042b10 and `make eco` from a clean
+checkout of commit d527269, on which sign-off ran with `--only` (no DRC,
+RTL check, bench, coverage, mutants or faults). Its verdict was SIGNOFF
+FAIL with 18 checks passed, among them LVS, equivalence, routing, clocks,
+IR drop and gate-level simulation: setup at ss -0.160 ns on 15 endpoints,
+hold +0.140 ns, 67 slew pins at ss (worst the port `scan_out[6]`, 2.447
+ns) and one capacitance pin 0.01 fF over. The clock report read 0.392 ns
+of skew and 4.069 ns of insertion, and RC correlation 104 of 500 paths.
+Mutant 100 stays undecided (`runs/mutant_survivors.rst`).
 
 ![Routed DSU](runs/images/routed.png)
 
@@ -121,7 +76,8 @@ the SRAMs are estimates.
 | Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | release run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | release run |
 | Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.392 ns and 4.069 ns, macros 3.899 ns; `clk_rec` 0.042 ns; run of 7751ef4 0.495 and 4.075 ns | `make checks` on the repair of d527269 |
-| Static IR drop | at most 3% per rail | VSS 0.246%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | release run, `eco` variant |
+| Static IR drop | at most 0.5% per rail, the block's share of the 3% from the chip's supply (integration datasheet, section 4.2) | VSS 0.25%, VDD 0.19% on the unrepaired block of 3ee7a5d (release run: VSS 0.246%, VDD 0.185%; an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | sign-off of the unrepaired block of 3ee7a5d; release run, `eco` variant |
+| SRAM input transition | 0.5 ns at every corner, the limit the flow repairs to | 50 of 466 pins over at ss before repair, worst `u_table_ref_1/u_macro/addr0[4]` 0.768 ns; none at tt and ff | `sram-pin-slew` on the unrepaired block of 3ee7a5d |
 | RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 104 of 500 paths outside the bounds (run of 7751ef4 155, release run 91); stage margins pass (routed -0.160 ns) | `make checks` on the repair of d527269 |
 
 ## RTL freeze
@@ -156,11 +112,12 @@ a negative sum as zero in stage 26 of the delta E unit and in the model
 ## Status
 
 Closed: the specification, interface and review table; the bit-accurate
-reference model, now exact under back-pressure, so that the testbench
-checks every record beat against one value; the whole RTL at full size
-with all eight macros; the self-checking testbench (eleven runs) with
-coverage and mutants above their bars, and formal proofs for three of the
-four surviving mutants; the unit tests; constraints for the modes `func`
+reference model, exact under back-pressure, so that the testbench checks
+every record beat against one value; the whole RTL at full size with all
+eight macros; the self-checking testbench (eleven runs) with coverage and
+mutants above their bars, and formal proofs for three of the four
+surviving mutants; the unit tests, among them the delta E unit's pairs
+whose sum of squares rounds below zero; constraints for the modes `func`
 and `shift`; the technology set-up with its view checks; synthesis,
 floorplan, power grid, scan insertion and stitching of eight chains,
 placement with the labeler spreading, the clock trees, global and detailed
@@ -169,51 +126,61 @@ at tt and the stage margins (run of 7751ef4), fill and GDS; the
 post-route repair, which routes only the changed nets, in two rounds; the
 hand-off views (`make handoff`, run after sign-off by `make signoff`,
 each view read back once); the integration notes; the project's own check
-scripts; the cause of the repair's detours of changed nets, read and
-fixed (`runs/eco_detours.rst`); and CI, which passed on clean checkouts
-of commit c998146 (1,034 s), 314b5f9 (671 s) and 178a03b (560 s); the
-commit after 178a03b changes only this README.
+scripts; and CI, which passed on clean checkouts of commits a8782e3
+(1,171 s), db814e1 (1,196 s) and 96185b9 (1,246 s). The commits after
+96185b9 change only documents and run records.
 
-Open, each listed in `signoff/pending` with its figures from the last
-whole run (7751ef4) and from the partial sign-off of the repair of
-d527269:
-- Setup at ss: -0.160 ns on 15 endpoints in the partial sign-off,
-  led by the delta E unit's T-weight table and stage 19 (-0.281 ns in
-  the run of 7751ef4). The repair's estimate reaches about -0.08 ns, and
-  its route still loses part of that.
-- Slew and capacitance: 67 slew pins and 1 capacitance pin at ss (184
-  and 7 in the run of 7751ef4). The worst is `scan_out[6]`, whose scan
-  output buffer sits by its chain end 2.95 mm from its port.
-- Antennas: none in the partial sign-off; to be confirmed by a whole
-  run.
+Open. Sign-off's own items are listed in `signoff/pending`, one row for
+each failing item with its figure, and the project's own checks under
+keys of their own:
+- No layout of the current RTL is signed off. The whole run of 3ee7a5d
+  was stopped at the session limit in its first repair round
+  (`runs/closure6.rst`). Its base stages give setup at ss of -5.995 ns
+  before repair, led by one labeler `a31oi_1` that drives 0.24 pF, and
+  the first round's repair reached only -2.126 ns on its own estimate,
+  led by the delta E unit's `stage16_mean_base`, against -0.08 ns in the
+  runs of `runs/closure5.rst`. Neither cause has been read yet.
+- The repair's fix for GRT-0183 (the tree's wire rules taken off) has
+  passed the antenna repair of one round only.
+- Setup at ss (`slack:setup/func/ss_100C_1v60`): -0.160 ns on 15
+  endpoints in the partial sign-off of `runs/closure5.rst`, led by the
+  delta E unit's T-weight table and stage 19 (-0.281 ns in the run of
+  7751ef4).
+- Slew at ss, tt and ff and capacitance at ss (`electrical`): 67, 1 and 1
+  slew pins and 1 capacitance pin in the partial sign-off. The worst is
+  `scan_out[6]`, whose scan output buffer sits by its chain end 2.95 mm
+  from its port.
+- SRAM input transition: sign-off holds the address and mask pins only to
+  the SDC's design-wide 1.0 ns, because OpenSTA rejects
+  `set_max_transition` on a pin (STA-0100). The project's check
+  `sram-pin-slew` holds every SRAM input to 0.5 ns at each corner in its
+  place, under a pending row whose reason starts with `tool:`. It was seen
+  to fail on the synthesized netlist (72 of 466 pins over at ss). On the
+  unrepaired block of 3ee7a5d it finds 50 pins over at ss, up to 0.768
+  ns, and it has not yet run on a repaired block.
 - Clock: `clk_px` register skew 0.392 ns at ss against 0.30 and
-  insertion 4.069 ns against 4.0, with the read data strips. The clock
-  depth change (`runs/clock_depth.rst`) reads 3.807 ns at the tree step
-  and awaits a whole run.
-- RC correlation: 104 of 500 paths outside the bounds (155 in the run of
-  7751ef4). The repair's detours are fixed; the rest is the estimate's
-  single capacitance per micron, for which OpenROAD offers no
-  density-aware form (`runs/rc_estimate.rst`).
-- The clock and RC-correlation faults can only be shown once those checks
-  pass on the design.
+  insertion 4.069 ns against 4.0 in the partial sign-off. The clock depth
+  change (`runs/clock_depth.rst`) is in the run of 3ee7a5d, whose tree
+  step read the latest register at 3.737 ns.
+- RC correlation: 104 of 500 paths outside the bounds in the partial
+  sign-off. The rest is the estimate's single capacitance per micron, for
+  which OpenROAD offers no density-aware form (`runs/rc_estimate.rst`).
+- The faults `clock_off_tree` and `rc_estimate` can only be shown once
+  the clock report and RC correlation pass on the design.
 - Mutant 100 is undecided: its proof rests on the labeler's label order,
-  whose lemma now proves three of its four step groups, while the label
-  terms give no verdict within 900 s and the lemma assumes the walk's
-  pass rule and the room of the item queue and waiting records
+  whose lemma proves three of its four step groups, while the label terms
+  give no verdict within 900 s and the lemma assumes the walk's pass rule
+  and the room of the item queue and waiting records
   (`runs/mutant_survivors.rst`, section 5).
-- `make signoff` from an empty build needs 4 to 5 h on this machine
-  (4 h 02 min in the release run, 4 h 52 min in the run of 7751ef4 beside trials), and
-  ends with make's error status while sign-off does not pass.
-  `make -n signoff` is not a dry run: its recipe holds `$(MAKE)`, so make
-  starts the flow and sign-off for real.
+- `make signoff` from an empty build needs 4 to 5 h or more (4 h 02 min
+  in the release run, 4 h 52 min in the run of 7751ef4; the run of
+  3ee7a5d took 1 h 10 min for global placement alone), and ends with
+  make's error status while sign-off does not pass. `make -n signoff` is
+  not a dry run: its recipe holds `$(MAKE)`, so make starts the flow and
+  sign-off for real.
 - An RTL file saved in the checkout while the flow runs makes the next
-  flow step synthesize again; whole runs go on in a separate checkout of
-  their commit for that reason (`runs/closure.rst`, section 1).
-
-The whole-run figures above come from commit 7751ef4, and the partial
-ones from the base stages of 6042b10 with the repair of d527269. Later
-commits on main add the clock depth change, the global-route estimate,
-the repair fixes and records.
+  flow step synthesize again, so whole runs go on in a separate checkout
+  of their commit (`runs/closure.rst`, section 1).
 
 ## Build and test
 
@@ -234,7 +201,7 @@ the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` in
 | `make eco` | `make finish`, then the post-route repair of the finished database, with its final report and GDS in the flow variant `eco` |
 | `make signoff` | `make eco`, then `signoff run signoff/dsu.toml --record` on the `eco` variant beside the project's own checks |
 | `make handoff` | Hand-off views of the repaired block (GDS, abstract LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC per mode) in `build/handoff`, each read back once, with a manifest; run by `make signoff` after sign-off |
-| `make checks` | The project's own checks: scan shift through every chain, four-state reset runs on RTL and final netlist, clock skew and insertion delay, RC correlation, stage margins |
+| `make checks` | The project's own checks: scan shift through every chain, four-state reset runs on RTL and final netlist, clock skew and insertion delay, RC correlation, stage margins, SRAM input transition |
 | `python3 tests/cases/gen_cases.py` | Regenerates the bench's case files from the reference model |
 | `python3 tests/unit/<unit>/run*.py` | Unit tests against the model |
 
