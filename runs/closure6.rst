@@ -81,9 +81,9 @@ the runs of 7751ef4 and 6042b10) is also worse. Neither was read further.
 Sign-off ran on the base variant's final database, before any repair,
 while the repair went on beside it (``signoff run signoff/dsu.toml -D
 variant=base -j 6``, into a folder of its own, from 09:03 UTC). It reads
-the configuration and pending rows of 3ee7a5d. Its lines for the checks
-that ended before the stop are below. The faults and record checks had
-not ended at the stop, so the run has no verdict.
+the configuration and pending rows of 3ee7a5d, and ended at 10:35 UTC
+with SIGNOFF FAIL (26 passed; failed antenna, electrical, faults and
+record; open slack). Its lines are below.
 
 ============ ======== ==================================================
 Check        Result   Items
@@ -118,6 +118,8 @@ rtl          pass     7 of 7
 drc          pass     3 of 3
 levels       n/a      no hardened block
 goals        pass     4 of 4
+faults       error    6 of 9
+record       fail     16 of 18
 ============ ======== ==================================================
 
 The bench, the gate-level simulation of the routed netlist and
@@ -136,7 +138,12 @@ capacitance fail at every corner in both modes, led by the antenna diodes
 on long nets (6.473 ns at ss) and two labeler drivers at up to 177.8 fF.
 Only the ``func`` items at ss, and slew at tt and ff, have pending rows,
 so this block fails sign-off on the others, as an unrepaired block
-should.
+should. Of the faults, ``clock_off_tree`` and ``rc_estimate`` stay under
+their rows, because the clock report and RC correlation fail on this
+block too, and ``routed_slow`` could not be shown because the stage
+margins fail without it on an unrepaired route. The record check failed
+on setup (-5.995 against the recorded -0.281 ns) and on the excepted
+endpoints (448 against 450).
 
 
 5 Own check of the SRAM input pins
@@ -204,8 +211,8 @@ The repair did not finish, so the repaired block was not signed off, the
 project's checks did not run on it (``sram-pin-slew`` ran on the
 unrepaired block only), and no hand-off views were written. The stage 26
 change, the clock depth change and the fitted estimate are therefore not
-yet measured on a repaired block. Sign-off of the unrepaired block has no
-verdict, because its faults and record checks had not ended. The causes
-of the slower setup at placement and of the round-1 repair's miss at
-``stage16_mean_base`` were not read, and the clock report was not run on
-this tree.
+yet measured on a repaired block. The causes of the slower setup at
+placement and of the round-1 repair's miss at ``stage16_mean_base`` were
+not read. The clock report and RC correlation ran on this block only
+inside sign-off's fault check, where both failed without their faults,
+and their figures were not read.

@@ -19,8 +19,8 @@ the first with that RTL, with the clock depth change
 (`runs/clock_depth.rst`) and the fitted global-route estimate
 (`runs/rc_estimate.rst`), ran in a checkout of its own and was stopped
 at the session limit in the first round of the post-route repair. Its
-base stages reached a detailed route with no violation, and sign-off of that unrepaired
-block passed the bench, gate-level simulation, equivalence, DRC, LVS,
+base stages reached a detailed route with no violation, and sign-off of
+that unrepaired block (SIGNOFF FAIL, 26 passed) passed the bench, gate-level simulation, equivalence, DRC, LVS,
 routing, hold at every corner and IR drop at the block's 0.5% share, with setup
 at ss -5.995 ns and the antenna, slew and capacitance failures that the
 repair is there to mend (`runs/closure6.rst`). Its first repair
