@@ -132,6 +132,8 @@ ECO_SCRIPTS := $(addprefix flow/lib/,route_eco.tcl route_eco_figures.tcl route_e
                  route_pre_global.tcl check_session.tcl place_read_data.tcl)
 ECO_ROUTE_SCRIPTS := $(addprefix flow/lib/,route_eco_route.tcl route_eco_nets.tcl route_pre_global.tcl check_session.tcl \
                        place_read_data.tcl route_cell_cuts.tcl route_cell_cuts.py)
+ECO_ANTENNA_SCRIPTS := $(addprefix flow/lib/,route_eco_antenna.tcl route_pre_global.tcl check_session.tcl \
+                         place_read_data.tcl route_cell_cuts.tcl route_cell_cuts.py)
 
 # Sign-off reads the synthesized netlist, and the stage-margin check the
 # synthesis, placement, clock tree and global route databases, from the
@@ -157,7 +159,7 @@ $(ECO_STAGES): $(ECO_RESULTS)/%: $(RESULTS)/%
 # makes make read its date again, which a rule without one skipped, so that
 # 6_final.sdc stayed old.
 ECO_ROUND_FILES := $(foreach round,1 2,$(addprefix $(ECO_RESULTS)/6_eco_$(round)_,prerouted.odb prerouted.sdc \
-                     unfilled.odb unfilled.sdc filled.odb filled.sdc)) $(ECO_RESULTS)/6_eco_0_ties.odb $(ECO_RESULTS)/6_eco_0_ties.sdc
+                     whole_route.odb whole_route.sdc unfilled.odb unfilled.sdc filled.odb filled.sdc)) $(ECO_RESULTS)/6_eco_0_ties.odb $(ECO_RESULTS)/6_eco_0_ties.sdc
 .PRECIOUS: $(ECO_ROUND_FILES)
 
 # Tie cells far from their loads move beside them first, in a session of
@@ -183,9 +185,11 @@ $(ECO_RESULTS)/6_eco_%_prerouted.sdc: $(ECO_RESULTS)/6_eco_%_prerouted.odb ;
 
 # Detailed routing starts a new session after each stop on a pin without
 # access point, at most four times, from the database that the stopped one
-# wrote (route_eco_route.tcl).
-$(ECO_RESULTS)/6_eco_%_unfilled.odb: $(ECO_RESULTS)/6_eco_%_prerouted.odb $(ECO_RESULTS)/6_eco_%_prerouted.sdc \
-                                     $(ECO_ROUTE_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
+# wrote (route_eco_route.tcl). Its whole route is saved as a stage, and the
+# antenna rounds start from it in a session of their own
+# (route_eco_antenna.tcl).
+$(ECO_RESULTS)/6_eco_%_whole_route.odb: $(ECO_RESULTS)/6_eco_%_prerouted.odb $(ECO_RESULTS)/6_eco_%_prerouted.sdc \
+                                        $(ECO_ROUTE_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
 	rm -f $@ $(ECO_RESULTS)/6_eco_$*_retry_*
 	for attempt in 1 2 3 4; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_route.tcl DSU_ECO_ROUND=$* DSU_ECO_ATTEMPT=$$attempt \
@@ -193,6 +197,13 @@ $(ECO_RESULTS)/6_eco_%_unfilled.odb: $(ECO_RESULTS)/6_eco_%_prerouted.odb $(ECO_
 	  test -f $@ && exit 0; \
 	  test -f $(ECO_RESULTS)/6_eco_$*_retry_$$attempt.odb || exit 1; \
 	done; exit 1
+
+$(ECO_RESULTS)/6_eco_%_whole_route.sdc: $(ECO_RESULTS)/6_eco_%_whole_route.odb ;
+
+$(ECO_RESULTS)/6_eco_%_unfilled.odb: $(ECO_RESULTS)/6_eco_%_whole_route.odb $(ECO_RESULTS)/6_eco_%_whole_route.sdc \
+                                     $(ECO_ANTENNA_SCRIPTS) $(CONFIG) flow/dsu/physical.mk
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_antenna.tcl DSU_ECO_ROUND=$* RUN_LOG_NAME_STEM=6_0_eco_$*_antenna
 
 $(ECO_RESULTS)/6_eco_%_unfilled.sdc: $(ECO_RESULTS)/6_eco_%_unfilled.odb ;
 

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # route_eco_route.tcl
-# Detailed routing of the repaired nets
+# Detailed routing of the repaired nets, up to the whole route
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -74,53 +74,12 @@ if {[catch {eco_detailed_route ${stem}_route_$attempt} message]} {
   write_db $::env(RESULTS_DIR)/${stem}_retry_$attempt.odb
   exit 0
 }
-set_thread_count $::env(DSU_ECO_THREADS)
 
-# The route is saved before the antenna rounds, so that a failed round
-# costs none of it: on the third pass's block, the first round's
-# repair_antennas added 2,239 diodes on 579 nets after the whole route had
-# reached no violation, and its detailed route then stopped at once with
-# DRT-0352 (input route guides are congested), which lost the route.
-set routed_stem $::env(RESULTS_DIR)/${stem}_whole_route
-write_sdc -no_timestamp $routed_stem.sdc
-write_db $routed_stem.odb
-check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas_whole_route.log
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# Repair and routing repeat up to DSU_ECO_ANTENNA_ROUNDS times while
-# check_antennas finds violations, because rerouted nets can break the rule
-# again. Within this session the router routes again only around the nets
-# that took diodes. A trial with shortened routing leaves routing violations
-# anyway and takes no rounds. If a round fails, the route saved before it is
-# the result.
-grt::set_allow_congestion 1
-set rounds [expr {[env_var_exists_and_non_empty DSU_ECO_ROUTE_PASSES] ? 0 : $::env(DSU_ECO_ANTENNA_ROUNDS)}]
-if {[catch {
-  for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 30
-    eco_detailed_route ${stem}_antenna_$round
-  }
-} message]} {
-  utl::warn FLW 935 "antenna round $round failed ($message): the route saved before it is the result"
-  file copy -force $routed_stem.sdc $::env(RESULTS_DIR)/${stem}_unfilled.sdc
-  file copy -force $routed_stem.odb $::env(RESULTS_DIR)/${stem}_writing.odb
-  file rename -force $::env(RESULTS_DIR)/${stem}_writing.odb $::env(RESULTS_DIR)/${stem}_unfilled.odb
-  file copy -force $::env(REPORTS_DIR)/${stem}_antennas_whole_route.log $::env(REPORTS_DIR)/${stem}_antennas.log
-  exit 0
-}
-check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
-
-# ----------------------------------------------------------------------------
-# Routed result
-# ----------------------------------------------------------------------------
-
-# Fill, the placement check and extraction follow in a session of their own
-# (route_fill.tcl), because the legalization padding of this session fails
-# the check once fillers abut the cells, and a failure there must not cost
-# the routing above.
-write_sdc -no_timestamp $::env(RESULTS_DIR)/${stem}_unfilled.sdc
-write_db $::env(RESULTS_DIR)/${stem}_writing.odb
-file rename -force $::env(RESULTS_DIR)/${stem}_writing.odb $::env(RESULTS_DIR)/${stem}_unfilled.odb
+# The whole route is the result of this stage. The antenna rounds follow in
+# a session of their own (route_eco_antenna.tcl), which starts from the
+# database written here, so that a stop in them costs none of the routing:
+# the run of 3ee7a5d ended its session in round 1's antenna round, after
+# 46 minutes of routing whose result this stage now keeps.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${stem}_whole_route.sdc
+write_db $::env(RESULTS_DIR)/${stem}_whole_writing.odb
+file rename -force $::env(RESULTS_DIR)/${stem}_whole_writing.odb $::env(RESULTS_DIR)/${stem}_whole_route.odb
