@@ -427,6 +427,26 @@ is a figure the run did not produce.
      - 0
      - 95,571
      - closure6
+   * - Delta E stage 16 path, flow settings
+     - 2e64782
+     - Synthesis
+     - -0.866
+     - \-
+     - \-
+     - \-
+     - \-
+     - 101,157
+     - synth_paths
+   * - Delta E stage 16 path, ``dsu_de2000`` on the sized script
+     - 2e64782
+     - Synthesis
+     - -0.042
+     - \-
+     - \-
+     - \-
+     - \-
+     - 116,995
+     - synth_paths
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -475,4 +495,6 @@ stages of 6042b10 with the repair of d527269 gives sign-off's own figures
 from a run with ``--only`` that left DRC out (``runs/closure5.rst``). The
 row of the whole run of 3ee7a5d gives sign-off's own figures on the
 unrepaired block of the base variant, where hold was met in every mode at
-every corner (``runs/closure6.rst``).
+every corner (``runs/closure6.rst``). The two rows of the delta E stage 16
+path give the synthesized netlist's worst slack over the delta E unit's
+endpoints alone, with pin loads only and ideal clocks.
