@@ -170,9 +170,13 @@ Generic synthesis        ``synth -noabc -booth`` with the Kogge-Stone carry
 Flip-flops               Renamed after their nets before ``dfflibmap``
 Logic mapping            ``abc`` with its own delay script at an 8 ns target
                          (``SYNTH_MAP_TARGET_PS``). The modules named in
-                         ``SYNTH_SIZED_MODULES`` (``dsu_cordic``) are mapped
-                         first by the flow's sized script at the 12.5 ns
-                         period, which gives about 1.8 times the cells
+                         ``SYNTH_SIZED_MODULES`` (``dsu_cordic`` and
+                         ``dsu_de2000``) are mapped first by the flow's sized
+                         script at the 12.5 ns period, which gives about 1.8
+                         times the cells. The delay script's mapper counts
+                         each cell as one level and can build long ripple
+                         chains of slow cells, which the sized script, timed
+                         from the Liberty, avoids
 Ties                     One tie cell a module for each constant level
                          (``hilomap -singleton``)
 Netlist                  Hierarchical, with ``signed`` dropped from the

@@ -59,8 +59,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # Delay target of the default mapping, below the period to leave room for
 # wires, scan muxes and OCV, and the modules that need the sized script.
+# The default mapper counts each cell as one level, whatever its delay, and
+# rebuilt the delta E unit's stage 16 subtract as a ripple of slow maj3
+# cells, so that unit takes the sized script, which times cells from the
+# Liberty.
 export SYNTH_MAP_TARGET_PS   = 8000
-export SYNTH_SIZED_MODULES   = dsu_cordic
+export SYNTH_SIZED_MODULES   = dsu_cordic dsu_de2000
 
 # ----------------------------------------------------------------------------
 # Floorplan, placement, clock tree and routing
