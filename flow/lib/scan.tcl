@@ -172,7 +172,7 @@ proc scan_input_net {bterm} {
 # The RTL ties every scan output low. The tie is traced back from the port
 # through the port buffer, and the load next to the tie moves to the last
 # flop's output.
-proc scan_drive_port {bterm net last} {
+proc scan_drive_port {bterm net} {
   set block    [ord::get_db_block]
   set load     $bterm
   set port_net [$bterm getNet]
@@ -190,7 +190,16 @@ proc scan_drive_port {bterm net last} {
     lassign $::env(SCAN_PORT_BUFFER) cell input output
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] \
       "[regsub -all {\[([0-9]+)\]} [$bterm getName] {_\1}]_scan_buffer"]
-    $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    # The buffer goes inside the core edge at its pin, so that the flop's
+    # net, which repair buffers, takes the distance. Placed at the chain
+    # end, the buffer of scan_out[6] drove 2.95 mm of wire to its pin and
+    # read 2.45 ns of slew at ss after the post-route repair.
+    set pin  [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     if {$tie ne "NULL"} {
       $tie disconnect
@@ -265,7 +274,7 @@ proc scan_stitch_by_location {chains in_port out_port} {
         [$flop findITerm SCD] connect $net
         set net [scan_output_net $flop]
       }
-      scan_drive_port [$block findBTerm "${out_port}\[$chain\]"] $net [lindex $links end]
+      scan_drive_port [$block findBTerm "${out_port}\[$chain\]"] $net
 
       utl::info FLW 912 "Scan chain $chain on $root: $length flops."
       incr chain
