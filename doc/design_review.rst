@@ -508,15 +508,17 @@ The base stages of 6042b10 with the repair of d527269
        It stopped again without them in round 1 of the run of 3ee7a5d,
        right after the router disabled a clock net's wire rule, so the
        repair session now takes the tree's wire rules off as well. That
-       round then passed its antenna repair; no round has yet run to its
-       end with the change.
+       round then passed its antenna repair, and both rounds of the
+       repair of 3ee7a5d ran to their end with the change.
      - ``runs/eco_detours.rst``, section 8; ``runs/closure6.rst``,
-       section 6
+       section 6; ``runs/closure7.rst``, section 2
    * - Y2
      - The port ``scan_out[6]`` reads 2.447 ns of slew at ss: its scan
        output buffer sits by the chain end, 2.95 mm from the port.
      - medium
-     - Not yet changed.
+     - Commit e715280 places each scan output buffer at its pin, so
+       that the distance falls on the chain end's net, which repair
+       buffers. No layout has yet been routed with it.
      - Open
    * - Y3
      - 15 setup endpoints miss by up to 0.160 ns at ss, led by the delta E
@@ -526,4 +528,47 @@ The base stages of 6042b10 with the repair of d527269
        tree costs about 0.16 ns.
      - high
      - Not yet changed. The clock depth change shortens the tree.
+     - Open
+
+10 Findings of the run of 3ee7a5d
+=================================
+
+The repair and sign-off of the run of 3ee7a5d (``runs/closure7.rst``)
+found the classes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Setup at ss fails by 2.837 ns on 114 endpoints, led by the delta
+       E unit's stage 16, whose subtract synthesis built as a ripple of
+       12 ``maj3_4`` cells that no sizing can shorten. The default ABC
+       script maps for the fewest cells in series, whatever their delay.
+     - high
+     - Commit e642b7a maps the delta E unit with the sized script. The
+       path takes 5.77 ns at synthesis against 12.66 ns, for 15,838
+       more cells. The placement of e715280 reads -1.08 ns against
+       -1.97 ns.
+     - ``runs/synth_paths.rst``; open until a routed run
+   * - Z2
+     - 131 slew and 8 capacitance pins at ss after repair, on nets that
+       round 2 routed again with detours (about 600 um of wire on a
+       47 um span), while its global route kept 11 overflows. No step
+       after the last route repairs slew.
+     - high
+     - Not yet changed.
+     - Open
+   * - Z3
+     - ``clk_px`` register skew 0.886 ns and insertion 4.380 ns at ss on
+       the first whole run of the clock depth change, against 0.392 and
+       4.069 ns before it. The unrepaired block reads the same, so the
+       tree step leaves the spread.
+     - high
+     - Not yet read.
      - Open

@@ -447,6 +447,26 @@ is a figure the run did not produce.
      - \-
      - 116,995
      - synth_paths
+   * - Repair and sign-off of the run of 3ee7a5d
+     - 2e64782
+     - Sign-off of the repaired block
+     - -2.837
+     - -24.69
+     - 0.149
+     - 0
+     - 0
+     - 95,571
+     - closure7
+   * - Whole run of e715280, base stages
+     - 2e64782
+     - Detailed placement
+     - -1.08
+     - -28.85
+     - \-
+     - \-
+     - \-
+     - 116,995
+     - closure7
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -497,4 +517,7 @@ row of the whole run of 3ee7a5d gives sign-off's own figures on the
 unrepaired block of the base variant, where hold was met in every mode at
 every corner (``runs/closure6.rst``). The two rows of the delta E stage 16
 path give the synthesized netlist's worst slack over the delta E unit's
-endpoints alone, with pin loads only and ideal clocks.
+endpoints alone, with pin loads only and ideal clocks. The row of the
+repair of the run of 3ee7a5d gives sign-off's own figures of the repaired
+block, with hold at ff, and the row of the run of e715280 the flow's own
+report of its detailed placement at ss (``runs/closure7.rst``).

@@ -327,7 +327,9 @@ pass's routed block, whose extracted wire capacitance over the placement
 estimate had a median of 1.00, 1.09 at the 90th percentile and 1.21 at the
 95th. The chains follow ``SCAN_CHAINS`` (``clk_px 7 clk_rec 1``), each cut
 from a snake of ten-row bands, and no chain ends on a synchronizer's first
-stage. Each reset synchronizer is moved before the chains are stitched,
+stage. Each chain's output buffer is placed inside the core edge at its
+pin, so that the long net from the chain end is an inner net that repair
+buffers. Each reset synchronizer is moved before the chains are stitched,
 because the placer pulls it to its reset and scan ports on the south edge,
 away from the registers of its clock.
 
@@ -511,9 +513,11 @@ Route            Wires of every signal net removed, global route with the base
                  run's arguments, detailed route on 14 threads, restarted up
                  to three times with the nets of a pin-access stop (DRT-1231)
                  unrouted
-Antenna rounds   Whole route saved, then up to ``DSU_ECO_ANTENNA_ROUNDS`` (1)
-                 rounds of antenna repair and detailed routing, and the saved
-                 route taken if a round fails
+Antenna rounds   Whole route saved as a stage (``6_eco_N_whole_route.odb``),
+                 then, in a session of its own (``route_eco_antenna.tcl``),
+                 up to ``DSU_ECO_ANTENNA_ROUNDS`` (2) rounds of antenna repair
+                 and detailed routing, and the whole route taken if a round
+                 fails
 ================ ==============================================================
 
 7.3 Fill

@@ -12,45 +12,37 @@ The design is not signed off. Release 1.0 (tag `v1.0`) rests on the
 release run of commit b60c75b (`runs/release.rst`), whose verdict was
 SIGNOFF FAIL. Every run since is listed in `runs/README.rst`.
 
-The RTL now takes a negative sum of squares as zero in stage 26 of the
-delta E unit (commit 2e64782, `runs/negative_sum.rst`). No layout of that
-RTL has been signed off yet. A whole `make signoff` of commit 3ee7a5d,
-the first with that RTL, with the clock depth change
-(`runs/clock_depth.rst`) and the fitted global-route estimate
-(`runs/rc_estimate.rst`), ran in a checkout of its own and was stopped
-at the session limit in the first round of the post-route repair. Its
-base stages reached a detailed route with no violation, and sign-off of
-that unrepaired block (SIGNOFF FAIL, 26 passed) passed the bench, gate-level simulation, equivalence, DRC, LVS,
-routing, hold at every corner and IR drop at the block's 0.5% share, with setup
-at ss -5.995 ns and the antenna, slew and capacitance failures that the
-repair is there to mend (`runs/closure6.rst`). Its first repair
-round had stopped on GRT-0183 in the antenna repair, which the repair now
-avoids by taking off the tree's wire rules (commit 96185b9); the round
-then went on from its saved input, passed its antenna repair and
-detailed route, and was still running at the stop.
+The RTL takes a negative sum of squares as zero in stage 26 of the delta
+E unit since commit 2e64782 (`runs/negative_sum.rst`). The latest whole
+run is `make signoff` of commit 3ee7a5d, the first layout of that RTL.
+Its base stages ran in one session (`runs/closure6.rst`), and its
+post-route repair, sign-off and project checks went on in the next in
+the same checkout, moved on to commit 5b571f9, whose flow differs only in
+the repair's antenna stage (`runs/closure7.rst`). Sign-off of the
+repaired block ended SIGNOFF FAIL with 27 checks passed, among them DRC,
+LVS, antenna, routing, IR drop at the block's 0.5% share, equivalence,
+gate-level simulation, the bench, clocks and hold at every corner in both
+modes. Electrical failed, with 131 slew and 8 capacitance pins at ss on
+nets that the second repair round routed again with detours. Setup at ss
+is open at -2.837 ns on 114 endpoints, led by a ripple of 12 `maj3_4`
+cells that synthesis built in the delta E unit's stage 16
+(`runs/synth_paths.rst`). The project's checks found 0.886 ns of
+`clk_px` register skew with 4.380 ns of insertion, 225 of 500 paths
+outside the RC bounds, and 1 of 466 SRAM inputs over 0.5 ns at ss.
 
-The figures in the table below therefore come from the RTL before
-2e64782, except where a row names the run of 3ee7a5d. The latest whole run is that of commit 7751ef4
-(`runs/closure4.rst`): one `make signoff` from a clean checkout in 4 h 52
-min, SIGNOFF FAIL on a stale pending row alone, 25 checks passed,
-setup at ss -0.281 ns on 15 endpoints. The latest figures come from the
-runs of `runs/closure5.rst`, which are not one `make signoff`: the base
-stages of a clean checkout of commit 6042b10 and `make eco` from a clean
-checkout of commit d527269, on which sign-off ran with `--only` (no DRC,
-RTL check, bench, coverage, mutants or faults). Its verdict was SIGNOFF
-FAIL with 18 checks passed, among them LVS, equivalence, routing, clocks,
-IR drop and gate-level simulation: setup at ss -0.160 ns on 15 endpoints,
-hold +0.140 ns, 67 slew pins at ss (worst the port `scan_out[6]`, 2.447
-ns) and one capacitance pin 0.01 fF over. The clock report read 0.392 ns
-of skew and 4.069 ns of insertion, and RC correlation 104 of 500 paths.
-Mutant 100 stays undecided (`runs/mutant_survivors.rst`).
+Commit e642b7a maps the delta E unit with the sized synthesis script, and
+commit e715280 places each scan output buffer at its pin. A whole run of
+e715280 was still in its base stages when these figures were written. Its
+detailed placement reads -1.08 ns against -1.97 ns for 3ee7a5d
+(`runs/closure7.rst`, section 6). The figures in the table below come
+from the run of 3ee7a5d unless a row names another run. Mutant 100 stays
+undecided (`runs/mutant_survivors.rst`).
 
 ![Routed DSU](runs/images/routed.png)
 
-GDS of the repaired block from the repair of d527269 on the base stages of
-6042b10 (`runs/closure5.rst`), drawn by
-`scripts/routed_image.py`: eight SRAM macros in two rows, the logic in the
-middle band.
+GDS of the repaired block of the run of 3ee7a5d (`runs/closure7.rst`),
+drawn by `scripts/routed_image.py`: eight SRAM macros in two rows, the
+logic in the middle band.
 
 ## Targets and measured results
 
@@ -61,24 +53,24 @@ the SRAMs are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload`, commit 3abd62d (CI) |
+| Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload` in the sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.160 ns (15 of 40,961 endpoints, 0.760 ns in all), led by the delta E unit's T-weight table; run of 7751ef4 -0.281 ns, release run -0.758 ns | partial sign-off of the repair of d527269 (`runs/closure5.rst`) |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -2.837 ns (114 of 40,961 endpoints, 24.69 ns in all), led by the delta E unit's stage 16; repair of d527269 -0.160 ns, run of 7751ef4 -0.281 ns | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`); `runs/closure5.rst` |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | met at every corner in both modes (worst +0.140 ns) | partial sign-off of the repair of d527269 |
-| Cells | at most 198,000 synthesized (twice the planned 99,000) | 101,395 (sign-off's count of the netlist of 45e247e; the flow's own synthesis report gives 101,097 cells, 16,475 flip-flops) | run of 7751ef4 |
-| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um, fixed in the flow) | run of 7751ef4, goals |
+| Hold | no negative slack | met at every corner in both modes (worst +0.149 ns at ff) | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
+| Cells | at most 198,000 synthesized (twice the planned 99,000) | 101,455 (sign-off's count of the netlist of 2e64782; the flow's own synthesis report gives 101,157 cells, 16,475 flip-flops); 116,995 with the sized mapping of e642b7a | run of 3ee7a5d; synthesis of e715280 |
+| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um, fixed in the flow) | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`), goals |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
 | Outline | 2:1, 46% starting utilization | 3,570.06 x 1,784.32 um core, 46% | release run, floorplan |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI on a clean checkout of 624e893 |
-| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation, also after each repair round; DRC clean; LVS clean (release run: one ct.2 marker, removed by the cell cuts) | run of 7751ef4, `eco` variant |
-| Antennas | no violation | none; 2 nets in the run of 7751ef4 | partial sign-off of the repair of d527269 |
-| Coverage | 90% of lines and branches | 95.5% lines, 94.4% branches | release run |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | release run |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.392 ns and 4.069 ns, macros 3.899 ns; `clk_rec` 0.042 ns; run of 7751ef4 0.495 and 4.075 ns | `make checks` on the repair of d527269 |
-| Static IR drop | at most 0.5% per rail, the block's share of the 3% from the chip's supply (integration datasheet, section 4.2) | VSS 0.25%, VDD 0.19% on the unrepaired block of 3ee7a5d (release run: VSS 0.246%, VDD 0.185%; an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | sign-off of the unrepaired block of 3ee7a5d; release run, `eco` variant |
-| SRAM input transition | 0.5 ns at every corner, the limit the flow repairs to | 50 of 466 pins over at ss before repair, worst `u_table_ref_1/u_macro/addr0[4]` 0.768 ns; none at tt and ff | `sram-pin-slew` on the unrepaired block of 3ee7a5d |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 104 of 500 paths outside the bounds (run of 7751ef4 155, release run 91); stage margins pass (routed -0.160 ns) | `make checks` on the repair of d527269 |
+| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation, also after each repair round; DRC clean; LVS clean | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
+| Antennas | no violation | none | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
+| Coverage | 90% of lines and branches | 95.5% lines, 94.5% branches | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors of the release run three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`); release run |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.886 ns and 4.380 ns (0.966 and 4.443 ns before repair), macros within 0.227 ns of the register mean; `clk_rec` 0.062 ns; repair of d527269 0.392 and 4.069 ns | `make checks` on the repaired block of 3ee7a5d |
+| Static IR drop | at most 0.5% per rail, the block's share of the 3% from the chip's supply (integration datasheet, section 4.2) | VSS 0.246%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
+| SRAM input transition | 0.5 ns at every corner, the limit the flow repairs to | 1 of 466 pins over at ss after repair, `u_table_scan_0/u_macro/addr1[1]` 0.567 ns (50 before repair); none at tt and ff | `sram-pin-slew` on the repaired and the unrepaired block of 3ee7a5d |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 225 of 500 paths outside the bounds (repair of d527269 104); stage margins pass (routed -2.836 ns) | `make checks` on the repaired block of 3ee7a5d |
 
 ## RTL freeze
 
@@ -107,7 +99,9 @@ product to a stage 38 on the run builder's side. The score latency stays
 flip-flops). Commit 2e64782, called for by a failing test, a near blue
 pair whose sum of squares rounds below zero and read delta E 16.0, takes
 a negative sum as zero in stage 26 of the delta E unit and in the model
-(delta E chapter, section 3).
+(delta E chapter, section 3). Commit e642b7a leaves the RTL as it is and
+maps the delta E unit with the sized synthesis script, which gives
+116,995 cells.
 
 ## Status
 
@@ -123,48 +117,48 @@ floorplan, power grid, scan insertion and stitching of eight chains,
 placement with the labeler spreading, the clock trees, global and detailed
 routing with no overflow and no violation, DRC with no marker, clock slew
 at tt and the stage margins (run of 7751ef4), fill and GDS; the
-post-route repair, which routes only the changed nets, in two rounds; the
-hand-off views (`make handoff`, run after sign-off by `make signoff`,
-each view read back once); the integration notes; the project's own check
-scripts; and CI, which passed on clean checkouts of commits a8782e3
-(1,171 s), db814e1 (1,196 s) and 96185b9 (1,246 s). The commits after
-96185b9 change only documents and run records.
+post-route repair, which routes only the changed nets, in two rounds,
+each saving its whole route before its antenna rounds; antennas, DRC,
+LVS, IR drop, hold, equivalence and gate-level simulation on the repaired
+block of 3ee7a5d; the hand-off views (`make handoff`, run after sign-off
+by `make signoff`, each view read back once); the integration notes; the
+project's own check scripts; and CI, which passed on clean checkouts of
+commits a8782e3 (1,171 s), db814e1 (1,196 s) and 96185b9 (1,246 s).
 
 Open. Sign-off's own items are listed in `signoff/pending`, one row for
 each failing item with its figure, and the project's own checks under
-keys of their own:
-- No layout of the current RTL is signed off. The whole run of 3ee7a5d
-  was stopped at the session limit in its first repair round
-  (`runs/closure6.rst`). Its base stages give setup at ss of -5.995 ns
-  before repair, led by one labeler `a31oi_1` that drives 0.24 pF, and
-  the first round's repair reached only -2.126 ns on its own estimate,
-  led by the delta E unit's `stage16_mean_base`, against -0.08 ns in the
-  runs of `runs/closure5.rst`. Neither cause has been read yet.
-- The repair's fix for GRT-0183 (the tree's wire rules taken off) has
-  passed the antenna repair of one round only.
-- Setup at ss (`slack:setup/func/ss_100C_1v60`): -0.160 ns on 15
-  endpoints in the partial sign-off of `runs/closure5.rst`, led by the
-  delta E unit's T-weight table and stage 19 (-0.281 ns in the run of
-  7751ef4).
-- Slew at ss, tt and ff and capacitance at ss (`electrical`): 67, 1 and 1
-  slew pins and 1 capacitance pin in the partial sign-off. The worst is
-  `scan_out[6]`, whose scan output buffer sits by its chain end 2.95 mm
-  from its port.
+keys of their own. The repaired block of 3ee7a5d is SIGNOFF FAIL, because
+six electrical items fail with no row (`runs/closure7.rst`, section 4):
+- Setup at ss (`slack:setup/func/ss_100C_1v60`): -2.837 ns on 114
+  endpoints, led by the delta E unit's stage 16, a ripple of 12 `maj3_4`
+  cells from synthesis (review finding Z1). The sized mapping of
+  e642b7a takes the path from 12.66 to 5.77 ns at synthesis and the
+  placement of e715280 from -1.97 to -1.08 ns, but no routed layout has
+  it yet. The worst placed path of e715280 is in the labeler.
+- Slew and capacitance (`electrical`): 131 slew and 8 capacitance pins
+  at ss, 7 slew pins at tt and ff, on nets that repair round 2 routed
+  again with detours while its global route kept 11 overflows. No step
+  after the last route repairs slew (finding Z2). The shift-mode items and
+  capacitance at tt fail on the same pins and have no row.
+- The port `scan_out[6]` reads 2.368 ns of slew at ss, since its scan
+  output buffer sits by its chain end. Commit e715280 places the buffer
+  at its pin, in no routed layout yet (finding Y2).
 - SRAM input transition: sign-off holds the address and mask pins only to
   the SDC's design-wide 1.0 ns, because OpenSTA rejects
-  `set_max_transition` on a pin (STA-0100). The project's check
-  `sram-pin-slew` holds every SRAM input to 0.5 ns at each corner in its
-  place, under a pending row whose reason starts with `tool:`. It was seen
-  to fail on the synthesized netlist (72 of 466 pins over at ss). On the
-  unrepaired block of 3ee7a5d it finds 50 pins over at ss, up to 0.768
-  ns, and it has not yet run on a repaired block.
-- Clock: `clk_px` register skew 0.392 ns at ss against 0.30 and
-  insertion 4.069 ns against 4.0 in the partial sign-off. The clock depth
-  change (`runs/clock_depth.rst`) is in the run of 3ee7a5d, whose tree
-  step read the latest register at 3.737 ns.
-- RC correlation: 104 of 500 paths outside the bounds in the partial
-  sign-off. The rest is the estimate's single capacitance per micron, for
-  which OpenROAD offers no density-aware form (`runs/rc_estimate.rst`).
+  `set_max_transition` on a pin, an instance or a Liberty cell (STA-0100,
+  tried again with sign-off 1.6d). The project's check `sram-pin-slew`
+  holds every SRAM input to 0.5 ns at each corner in its place, under a
+  pending row whose reason starts with `tool:`. It was seen to fail on the
+  synthesized netlist (72 of 466 pins over at ss), and finds 1 pin over
+  at ss on the repaired block of 3ee7a5d (0.567 ns).
+- Clock: `clk_px` register skew 0.886 ns at ss against 0.30 and
+  insertion 4.380 ns against 4.0 on the first whole run of the clock
+  depth change (`runs/clock_depth.rst`), with 0.966 and 4.443 ns before
+  repair. Where the late registers sit has not been read (finding Z3).
+- RC correlation: 225 of 500 paths outside the bounds, against 104 in the
+  repair of d527269. The detours of round 2 and the estimate's single
+  capacitance per micron, for which OpenROAD offers no density-aware form
+  (`runs/rc_estimate.rst`), are the known causes.
 - The faults `clock_off_tree` and `rc_estimate` can only be shown once
   the clock report and RC correlation pass on the design.
 - Mutant 100 is undecided: its proof rests on the labeler's label order,
@@ -177,7 +171,8 @@ keys of their own:
   3ee7a5d took 1 h 10 min for global placement alone), and ends with
   make's error status while sign-off does not pass. `make -n signoff` is
   not a dry run: its recipe holds `$(MAKE)`, so make starts the flow and
-  sign-off for real.
+  sign-off for real. A make option such as `-o` on the command line does
+  not reach the make that builds the repair variant.
 - An RTL file saved in the checkout while the flow runs makes the next
   flow step synthesize again, so whole runs go on in a separate checkout
   of their commit (`runs/closure.rst`, section 1).
