@@ -151,14 +151,15 @@ $(ECO_STAGES): $(ECO_RESULTS)/%: $(RESULTS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Repair runs in two rounds. The first repairs the base route, the second
+# Repair runs in three rounds. The first repairs the base route, the second
 # the first round's route, on which the nets that the first round changed
-# are extracted instead of estimated. Each round saves its database before
+# are extracted instead of estimated, and the third repairs only slew and
+# capacitance on the second round's route. Each round saves its database before
 # fill, so that a failure in the short fill step costs no routing. Each SDC
 # is written by the session that writes its database, and its empty recipe
 # makes make read its date again, which a rule without one skipped, so that
 # 6_final.sdc stayed old.
-ECO_ROUND_FILES := $(foreach round,1 2,$(addprefix $(ECO_RESULTS)/6_eco_$(round)_,prerouted.odb prerouted.sdc \
+ECO_ROUND_FILES := $(foreach round,1 2 3,$(addprefix $(ECO_RESULTS)/6_eco_$(round)_,prerouted.odb prerouted.sdc \
                      whole_route.odb whole_route.sdc unfilled.odb unfilled.sdc filled.odb filled.sdc)) $(ECO_RESULTS)/6_eco_0_ties.odb $(ECO_RESULTS)/6_eco_0_ties.sdc
 .PRECIOUS: $(ECO_ROUND_FILES)
 
@@ -180,6 +181,10 @@ $(ECO_RESULTS)/6_eco_1_prerouted.odb: $(ECO_RESULTS)/6_eco_0_ties.odb $(ECO_RESU
 $(ECO_RESULTS)/6_eco_2_prerouted.odb: $(ECO_RESULTS)/6_eco_1_filled.odb $(ECO_RESULTS)/6_eco_1_filled.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_ROUND=2 DSU_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_eco_1_filled \
 	  RUN_LOG_NAME_STEM=6_0_eco_2
+
+$(ECO_RESULTS)/6_eco_3_prerouted.odb: $(ECO_RESULTS)/6_eco_2_filled.odb $(ECO_RESULTS)/6_eco_2_filled.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_ROUND=3 DSU_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_eco_2_filled \
+	  DSU_ECO_TIMING_REPAIR=0 RUN_LOG_NAME_STEM=6_0_eco_3
 
 $(ECO_RESULTS)/6_eco_%_prerouted.sdc: $(ECO_RESULTS)/6_eco_%_prerouted.odb ;
 
@@ -213,10 +218,10 @@ $(ECO_RESULTS)/6_eco_%_filled.odb: $(ECO_RESULTS)/6_eco_%_unfilled.odb $(ECO_RES
 
 $(ECO_RESULTS)/6_eco_%_filled.sdc: $(ECO_RESULTS)/6_eco_%_filled.odb ;
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_2_filled.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_3_filled.odb
 	cp $< $@
 
-$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_eco_2_filled.sdc
+$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_eco_3_filled.sdc
 	cp $< $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc

@@ -568,7 +568,9 @@ found the classes below.
      - ``clk_px`` register skew 0.886 ns and insertion 4.380 ns at ss on
        the first whole run of the clock depth change, against 0.392 and
        4.069 ns before it. The unrepaired block reads the same, so the
-       tree step leaves the spread.
+       tree step leaves the spread. Of the 78 registers over 4.0 ns, 69
+       sit on eight leaves under one ``clkbuf_8`` that drives 0.209 pF
+       behind a delay buffer of the balance.
      - high
-     - Not yet read.
+     - Not yet changed.
      - Open

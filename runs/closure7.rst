@@ -181,7 +181,21 @@ limits, and read 0.966 ns of register skew and 4.443 ns of insertion at
 ss (3.478 to 4.443 ns), so the spread comes from the tree step and not
 from the repair. This is the first whole run of the clock depth change
 (``runs/clock_depth.rst``), and its skew is more than twice that of the
-repair of d527269 (0.392 ns). Where the late registers sit was not read.
+repair of d527269 (0.392 ns). An OpenSTA session at ss on the check's
+own extraction listed the late registers. The 78 over 4.0 ns hang on
+nine leaves, eight of them (69 registers) under
+``clkbuf_8_179__f_clk_px_regs`` and one under its neighbour
+``clkbuf_8_178__f``, and the 16 latest are the labeler's waiting records.
+On the path of one of them, that ``clkbuf_8`` drives 0.209 pF of routed
+wire and leaves (0.549 ns of slew, 0.538 ns of delay), and the tree
+step's balance put a delay buffer ahead of it (``clock_delay_104``,
+0.280 ns)::
+
+     9    0.209    0.549    0.538   15.957 ^ clkbuf_8_179__f_clk_px_regs/X (sky130_fd_sc_hd__clkbuf_8)
+    10    0.042    0.140    0.504   16.462 ^ clkbuf_leaf_1477_clk_px_regs/X (sky130_fd_sc_hd__clkbuf_8)
+
+The median register sits at 3.708 ns and 99% of them by 3.965 ns, so
+one branch, balanced on the estimate, makes most of the skew.
 RC correlation fails on more paths than before (104 in the repair of
 d527269), with capacitance up to 61.3% over the estimate, which the
 detours of round 2 explain in part. It was not read further.
@@ -216,7 +230,8 @@ run had not finished at the time of this record.
 7 What was not done
 ===================
 
-The worst clock sinks and the paths outside the RC bounds were not read.
+The paths outside the RC bounds were not read, and the late clock branch
+was read on one register's path only.
 The detoured nets of round 2 were read for four pins only. No third
 repair step mends slew after the last route, so the electrical items
 stay failed on this block, and mutant 100 stays undecided.

@@ -169,11 +169,18 @@ eco_figures "extracted, estimate set"
 repair_design_helper
 eco_figures "after repair_design"
 
-repair_timing_helper -setup
-eco_figures "after setup repair"
+# The last round repairs slew and capacitance alone (DSU_ECO_TIMING_REPAIR
+# 0), so that it changes only the nets over their limits. In the repair of
+# 3ee7a5d, round 2's setup repair changed 657 nets, their global route kept
+# 11 overflows, and the detours left 131 slew pins at ss that no later step
+# saw.
+if {![env_var_equals DSU_ECO_TIMING_REPAIR 0]} {
+  repair_timing_helper -setup
+  eco_figures "after setup repair"
 
-repair_timing_helper -hold
-eco_figures "after hold repair"
+  repair_timing_helper -hold
+  eco_figures "after hold repair"
+}
 
 
 # ----------------------------------------------------------------------------

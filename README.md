@@ -154,7 +154,9 @@ six electrical items fail with no row (`runs/closure7.rst`, section 4):
 - Clock: `clk_px` register skew 0.886 ns at ss against 0.30 and
   insertion 4.380 ns against 4.0 on the first whole run of the clock
   depth change (`runs/clock_depth.rst`), with 0.966 and 4.443 ns before
-  repair. Where the late registers sit has not been read (finding Z3).
+  repair. Of the 78 registers over 4.0 ns, 69 sit under one `clkbuf_8`
+  that drives 0.209 pF behind a delay buffer of the balance (finding
+  Z3).
 - RC correlation: 225 of 500 paths outside the bounds, against 104 in the
   repair of d527269. The detours of round 2 and the estimate's single
   capacitance per micron, for which OpenROAD offers no density-aware form
