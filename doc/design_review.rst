@@ -562,7 +562,9 @@ found the classes below.
        47 um span), while its global route kept 11 overflows. No step
        after the last route repairs slew.
      - high
-     - Not yet changed.
+     - Commit 6944d4a adds a third round that repairs slew and
+       capacitance alone, so that it changes only the nets over their
+       limits.
      - Open
    * - Z3
      - ``clk_px`` register skew 0.886 ns and insertion 4.380 ns at ss on

@@ -200,9 +200,18 @@ RC correlation fails on more paths than before (104 in the repair of
 d527269), with capacitance up to 61.3% over the estimate, which the
 detours of round 2 explain in part. It was not read further.
 
-``make handoff`` started after sign-off and was still writing the views
-(GDS, LEF, netlists and SPEF written, SDC and timing models under way)
-when this record was written.
+``make handoff`` then wrote the twelve hand-off views of this block and
+read each back (11 read-backs passed, every view covered). Each corner's
+timing model was written in a session of its own, and their clock
+insertion stays apart by corner::
+
+    handoff: read-back model_ss_100C_1v60         PASS 132 pins as the netlist, 198 arcs, insertion clk_px 3.053 to 3.903 ns
+    handoff: read-back model_ff_n40C_1v95         PASS 132 pins as the netlist, 198 arcs, insertion clk_px 1.177 to 1.456 ns
+    handoff: read-back timing_func_ss_100C_1v60   PASS 0 loaded nets without parasitics (2059 bare drivers), worst setup -2.837 ns
+
+The manifest names commit 5b571f9 as dirty, because sign-off's
+``--record`` had written ``runs/signoff.csv`` in the checkout. The views
+are those of a block that fails sign-off and are not a release.
 
 6 Next layout
 =============

@@ -493,6 +493,11 @@ SPEF escapes.
 variant ``eco`` with ``flow/lib/route_eco.tcl``, in the steps below. The
 variant holds copies of the base run's synthesis, placement, clock tree
 and global route databases, which sign-off and the stage-margin check read.
+The steps run in three rounds, each on the route that the one before
+left. The third repairs only slew and capacitance, so that it changes
+only the nets over their limits, because the second round's setup repair
+in the repair of 3ee7a5d routed changed nets again with detours that no
+later step saw.
 
 ================ ==============================================================
 Step             Action
@@ -506,7 +511,8 @@ Antennas         Fillers removed and the cells recorded, antennas repaired on
                  edge (``route_eco_macro.tcl``)
 Repair           ``repair_design``, setup and hold repair on the placement
                  estimate with the extraction read over it, read data buffers
-                 added to their region
+                 added to their region; ``repair_design`` alone in the third
+                 round
 Legalization     Unchanged cells locked, and legalization repeated with every
                  cell free if it fails
 Route            Wires of every signal net removed, global route with the base

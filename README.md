@@ -117,13 +117,14 @@ floorplan, power grid, scan insertion and stitching of eight chains,
 placement with the labeler spreading, the clock trees, global and detailed
 routing with no overflow and no violation, DRC with no marker, clock slew
 at tt and the stage margins (run of 7751ef4), fill and GDS; the
-post-route repair, which routes only the changed nets, in two rounds,
-each saving its whole route before its antenna rounds; antennas, DRC,
+post-route repair, which routes only the changed nets, each round saving
+its whole route before its antenna rounds; antennas, DRC,
 LVS, IR drop, hold, equivalence and gate-level simulation on the repaired
 block of 3ee7a5d; the hand-off views (`make handoff`, run after sign-off
 by `make signoff`, each view read back once); the integration notes; the
 project's own check scripts; and CI, which passed on clean checkouts of
-commits a8782e3 (1,171 s), db814e1 (1,196 s) and 96185b9 (1,246 s).
+commits a8782e3 (1,171 s), db814e1 (1,196 s), 96185b9 (1,246 s) and
+9b212b3 (1,133 s).
 
 Open. Sign-off's own items are listed in `signoff/pending`, one row for
 each failing item with its figure, and the project's own checks under
@@ -138,8 +139,10 @@ six electrical items fail with no row (`runs/closure7.rst`, section 4):
 - Slew and capacitance (`electrical`): 131 slew and 8 capacitance pins
   at ss, 7 slew pins at tt and ff, on nets that repair round 2 routed
   again with detours while its global route kept 11 overflows. No step
-  after the last route repairs slew (finding Z2). The shift-mode items and
-  capacitance at tt fail on the same pins and have no row.
+  after the last route repaired slew (finding Z2). The shift-mode items
+  and capacitance at tt fail on the same pins and have no row. Commit
+  6944d4a adds a third repair round that repairs slew and capacitance
+  alone; no signed-off layout has it yet.
 - The port `scan_out[6]` reads 2.368 ns of slew at ss, since its scan
   output buffer sits by its chain end. Commit e715280 places the buffer
   at its pin, in no routed layout yet (finding Y2).
@@ -195,7 +198,7 @@ the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` in
 | `make synth`, `make floorplan`, `make place` | The flow through global placement, one database a stage |
 | `make placed-timing`, `make cts-timing` | Slow-corner timing reports after placement and after the clock tree |
 | `make finish` | The whole flow to the final database and GDS |
-| `make eco` | `make finish`, then the post-route repair of the finished database, with its final report and GDS in the flow variant `eco` |
+| `make eco` | `make finish`, then the post-route repair of the finished database in three rounds, with its final report and GDS in the flow variant `eco` |
 | `make signoff` | `make eco`, then `signoff run signoff/dsu.toml --record` on the `eco` variant beside the project's own checks |
 | `make handoff` | Hand-off views of the repaired block (GDS, abstract LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC per mode) in `build/handoff`, each read back once, with a manifest; run by `make signoff` after sign-off |
 | `make checks` | The project's own checks: scan shift through every chain, four-state reset runs on RTL and final netlist, clock skew and insertion delay, RC correlation, stage margins, SRAM input transition |
