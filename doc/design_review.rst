@@ -563,8 +563,9 @@ found the classes below.
        after the last route repairs slew.
      - high
      - Commit 6944d4a adds a third round that repairs slew and
-       capacitance alone, so that it changes only the nets over their
-       limits.
+       capacitance alone. As a trial it took slew at ss from 132 to 88
+       pins, and its global route overflowed again in the same two
+       places, whose cells the kept wires fill.
      - Open
    * - Z3
      - ``clk_px`` register skew 0.886 ns and insertion 4.380 ns at ss on

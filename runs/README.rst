@@ -457,6 +457,16 @@ is a figure the run did not produce.
      - 0
      - 95,571
      - closure7
+   * - Third repair round on the repaired block of 3ee7a5d
+     - 2e64782
+     - Repair round 3
+     - -2.760
+     - -23.2
+     - 0.149
+     - 19
+     - 0
+     - \-
+     - closure7
    * - Whole run of e715280, base stages
      - 2e64782
      - Detailed placement
@@ -519,5 +529,8 @@ every corner (``runs/closure6.rst``). The two rows of the delta E stage 16
 path give the synthesized netlist's worst slack over the delta E unit's
 endpoints alone, with pin loads only and ideal clocks. The row of the
 repair of the run of 3ee7a5d gives sign-off's own figures of the repaired
-block, with hold at ff, and the row of the run of e715280 the flow's own
-report of its detailed placement at ss (``runs/closure7.rst``).
+block, with hold at ff, the third-round trial the repair's own
+extraction (max rules at ss, hold at ff) with the overflow of its global
+route of the changed nets and the router's count, and the row of the run
+of e715280 the flow's own report of its detailed placement at ss
+(``runs/closure7.rst``).

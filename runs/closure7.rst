@@ -31,7 +31,7 @@ on ``u_labeler/map_entry[55].valid_previous_bit`` RESET_B), and the second
 reached no violation in 30 minutes. The antenna session, round 2, the
 flow's final report and GDS followed without a stop, and sign-off and the
 project's checks ran on the repaired block from 13:16 UTC. From 12:20 UTC
-the next layout's base stages ran beside it (section 6), so times after
+the next layout's base stages ran beside it (section 7), so times after
 that are not comparable with earlier runs.
 
 2 Repair rounds
@@ -213,7 +213,42 @@ The manifest names commit 5b571f9 as dirty, because sign-off's
 ``--record`` had written ``runs/signoff.csv`` in the checkout. The views
 are those of a block that fails sign-off and are not a release.
 
-6 Next layout
+6 Trial of a third round
+========================
+
+Commit 6944d4a adds a third repair round with ``repair_design`` alone.
+It ran as a trial on the signed-off block's round-2 database, with the
+Makefile's commands for round 3 started by hand from 15:00 UTC, and took
+20 minutes. Sign-off did not run on it. Its figures are the repair's own
+at ss and ff.
+
+============================ ========= ======== ========= ============ ======= =====
+Step                         WNS (ns)  TNS (ns) Endpoints Hold ss/ff   Slew    Cap
+============================ ========= ======== ========= ============ ======= =====
+Round 3, routed              -2.836    -24.4    110       0.567/0.149  132     8
+Round 3, repair_design       -2.767    -23.0    110       0.567/0.149  22      0
+Round 3, filled and routed   -2.760    -23.2    111       0.565/0.149  88      1
+============================ ========= ======== ========= ============ ======= =====
+
+The round changed 100 nets and routed them with no violation in 11
+minutes, with no antenna over the rule. Slew fell from 132 to 88 pins and
+capacitance from 8 to 1, but the global route of the changed nets again
+ended with overflows (19), in the same two places as in round 2: the
+labeler near (3,000, 860) um and the delta E unit's ``u_rs`` near
+(1,375, 810) um. The congestion report gives those cells no capacity
+left, so a changed net with a pin there can only be routed around::
+
+    violation type: Horizontal congestion
+            srcs: net:u_labeler/_16027_
+            comment: capacity:0 usage:1 overflow:1
+            bbox = (3001.5000, 890.1000) - (3008.4000, 897.0000) on Layer -
+
+The kept wires fill those cells, so a further round of the same kind
+moves the detours rather than removing them. Freeing room there, by
+removing the wires of the unchanged nets that cross such cells as well,
+is the next change to try.
+
+7 Next layout
 =============
 
 From 12:19 UTC a whole ``make signoff`` of commit e715280 ran in a
@@ -236,7 +271,7 @@ the labeler, from ``flush_pending[22]`` to ``compare_label[1]`` through
 20 cells, which the post-route repair has so far mended in each run. That
 run had not finished at the time of this record.
 
-7 What was not done
+8 What was not done
 ===================
 
 The paths outside the RC bounds were not read, and the late clock branch

@@ -34,7 +34,7 @@ Commit e642b7a maps the delta E unit with the sized synthesis script, and
 commit e715280 places each scan output buffer at its pin. A whole run of
 e715280 was still in its base stages when these figures were written. Its
 detailed placement reads -1.08 ns against -1.97 ns for 3ee7a5d
-(`runs/closure7.rst`, section 6). The figures in the table below come
+(`runs/closure7.rst`, section 7). The figures in the table below come
 from the run of 3ee7a5d unless a row names another run. Mutant 100 stays
 undecided (`runs/mutant_survivors.rst`).
 
@@ -142,7 +142,10 @@ six electrical items fail with no row (`runs/closure7.rst`, section 4):
   after the last route repaired slew (finding Z2). The shift-mode items
   and capacitance at tt fail on the same pins and have no row. Commit
   6944d4a adds a third repair round that repairs slew and capacitance
-  alone; no signed-off layout has it yet.
+  alone. As a trial on this block it took slew at ss from 132 to 88 pins
+  and capacitance from 8 to 1 on the repair's own extraction, but its
+  global route again overflowed in the same two places, whose cells the
+  kept wires fill (`runs/closure7.rst`, section 6).
 - The port `scan_out[6]` reads 2.368 ns of slew at ss, since its scan
   output buffer sits by its chain end. Commit e715280 places the buffer
   at its pin, in no routed layout yet (finding Y2).
