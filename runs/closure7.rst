@@ -268,14 +268,29 @@ Detailed placement   -1.97        -1.08        TNS -164.6 against -28.9 ns
 
 The stage 16 path no longer leads. The worst placed path of e715280 is in
 the labeler, from ``flush_pending[22]`` to ``compare_label[1]`` through
-20 cells, which the post-route repair has so far mended in each run. That
-run had not finished at the time of this record.
+20 cells, which the post-route repair has so far mended in each run.
+
+The tree step put the latest ``clk_px`` register at 4.180 ns before its
+balance (3.737 ns in the run of 3ee7a5d). Global route took 15.8 minutes
+and ended with 16 overflows (11 on met3, 5 on met4), which its report
+puts in one place in the labeler near (2,995, 1,063) um. On global-route
+parasitics the flow's report reads -33.47 ns (TNS -838.66 ns), from one
+labeler net of 0.52 pF::
+
+    1    0.52   27.69   21.49   31.54 ^ u_labeler/_46050_/Y (sky130_fd_sc_hd__o21ai_0)
+
+The run was stopped at 15:55 UTC in the global-route stage's antenna
+step, before detailed routing, because its global route had overflows
+and such a net. The labeler near x = 3,000 um is also where the repair
+rounds of 3ee7a5d found cells with no capacity left (section 6), so the
+density of the labeler there is the next thing to read, ahead of the
+next detailed route. Where the 0.52 pF net runs was not read.
 
 8 What was not done
 ===================
 
 The paths outside the RC bounds were not read, and the late clock branch
-was read on one register's path only.
-The detoured nets of round 2 were read for four pins only. No third
-repair step mends slew after the last route, so the electrical items
-stay failed on this block, and mutant 100 stays undecided.
+was read on one register's path only. The detoured nets of round 2 were
+read for four pins only. The third round ran as a trial and was not
+signed off, so the electrical items stay failed on the signed-off block.
+Mutant 100 stays undecided.
