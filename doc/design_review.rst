@@ -577,3 +577,12 @@ found the classes below.
      - high
      - Not yet changed.
      - Open
+   * - Z4
+     - The labeler near x = 3,000 um is crowded. The repair rounds of
+       3ee7a5d found global-route cells there with no capacity left, and
+       the global route of e715280 ended with 16 overflows there and a
+       labeler net of 0.52 pF.
+     - high
+     - Not yet read. The run of e715280 was stopped before detailed
+       routing.
+     - Open

@@ -477,6 +477,16 @@ is a figure the run did not produce.
      - \-
      - 116,995
      - closure7
+   * - Whole run of e715280, stopped after global route
+     - 2e64782
+     - Global route
+     - -33.47
+     - -838.66
+     - \-
+     - 16
+     - \-
+     - 116,995
+     - closure7
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -532,5 +542,5 @@ repair of the run of 3ee7a5d gives sign-off's own figures of the repaired
 block, with hold at ff, the third-round trial the repair's own
 extraction (max rules at ss, hold at ff) with the overflow of its global
 route of the changed nets and the router's count, and the row of the run
-of e715280 the flow's own report of its detailed placement at ss
-(``runs/closure7.rst``).
+of e715280 the flow's own reports of its detailed placement and global
+route at ss (``runs/closure7.rst``).

@@ -32,8 +32,9 @@ outside the RC bounds, and 1 of 466 SRAM inputs over 0.5 ns at ss.
 
 Commit e642b7a maps the delta E unit with the sized synthesis script, and
 commit e715280 places each scan output buffer at its pin. A whole run of
-e715280 was still in its base stages when these figures were written. Its
-detailed placement reads -1.08 ns against -1.97 ns for 3ee7a5d
+e715280 reached detailed placement at -1.08 ns against -1.97 ns for
+3ee7a5d, and was stopped after its global route, which left 16
+overflows in one place in the labeler and one labeler net of 0.52 pF
 (`runs/closure7.rst`, section 7). The figures in the table below come
 from the run of 3ee7a5d unless a row names another run. Mutant 100 stays
 undecided (`runs/mutant_survivors.rst`).
@@ -135,7 +136,10 @@ six electrical items fail with no row (`runs/closure7.rst`, section 4):
   cells from synthesis (review finding Z1). The sized mapping of
   e642b7a takes the path from 12.66 to 5.77 ns at synthesis and the
   placement of e715280 from -1.97 to -1.08 ns, but no routed layout has
-  it yet. The worst placed path of e715280 is in the labeler.
+  it yet. The worst placed path of e715280 is in the labeler, and its
+  global route overflowed in the labeler near x = 3,000 um, where the
+  repair rounds of 3ee7a5d also found cells with no capacity left
+  (finding Z4).
 - Slew and capacitance (`electrical`): 131 slew and 8 capacitance pins
   at ss, 7 slew pins at tt and ff, on nets that repair round 2 routed
   again with detours while its global route kept 11 overflows. No step
