@@ -124,8 +124,9 @@ LVS, IR drop, hold, equivalence and gate-level simulation on the repaired
 block of 3ee7a5d; the hand-off views (`make handoff`, run after sign-off
 by `make signoff`, each view read back once); the integration notes; the
 project's own check scripts; and CI, which passed on clean checkouts of
-commits a8782e3 (1,171 s), db814e1 (1,196 s), 96185b9 (1,246 s) and
-9b212b3 (1,133 s).
+commits a8782e3 (1,171 s), db814e1 (1,196 s), 96185b9 (1,246 s),
+9b212b3 (1,133 s) and 4b5ccf8 (1,250 s). The commits after 4b5ccf8
+change only documents and run records.
 
 Open. Sign-off's own items are listed in `signoff/pending`, one row for
 each failing item with its figure, and the project's own checks under
@@ -170,7 +171,7 @@ six electrical items fail with no row (`runs/closure7.rst`, section 4):
 - RC correlation: 225 of 500 paths outside the bounds, against 104 in the
   repair of d527269. The detours of round 2 and the estimate's single
   capacitance per micron, for which OpenROAD offers no density-aware form
-  (`runs/rc_estimate.rst`), are the known causes.
+  (`runs/rc_estimate.rst`), are the causes read so far.
 - The faults `clock_off_tree` and `rc_estimate` can only be shown once
   the clock report and RC correlation pass on the design.
 - Mutant 100 is undecided: its proof rests on the labeler's label order,
