@@ -581,8 +581,10 @@ found the classes below.
      - The labeler near x = 3,000 um is crowded. The repair rounds of
        3ee7a5d found global-route cells there with no capacity left, and
        the global route of e715280 ended with 16 overflows there and a
-       labeler net of 0.52 pF.
+       labeler net of 0.52 pF. Its tree step's database packs labeler
+       cells into one column of 34.5 um bins at x = 3,002 um to about
+       the whole bin area, against 0.36 on average.
      - high
-     - Not yet read. The run of e715280 was stopped before detailed
+     - Not yet changed. The run of e715280 was stopped before detailed
        routing.
      - Open

@@ -286,6 +286,15 @@ rounds of 3ee7a5d found cells with no capacity left (section 6), so the
 density of the labeler there is the next thing to read, ahead of the
 next detailed route. Where the 0.52 pF net runs was not read.
 
+A first reading of the tree step's database (``4_cts.odb``) in 34.5 um
+bins, each cell counted in the bin of its lower left corner, finds the
+labeler packed into one column of bins at x = 3,002 um from y = 862 to
+1,138 um, at 0.95 to 1.12 of the bin area and about 530 to 640 pins a
+bin, against 0.36 and 343 pins over all occupied bins. The bins on
+either side of that column read 0.6 to 0.75. No placement blockage lies
+there on that database. Why the placer and the labeler spreading step
+(``place_spread.tcl``) leave that column so full was not read.
+
 8 What was not done
 ===================
 
