@@ -125,8 +125,8 @@ block of 3ee7a5d; the hand-off views (`make handoff`, run after sign-off
 by `make signoff`, each view read back once); the integration notes; the
 project's own check scripts; and CI, which passed on clean checkouts of
 commits a8782e3 (1,171 s), db814e1 (1,196 s), 96185b9 (1,246 s),
-9b212b3 (1,133 s) and 4b5ccf8 (1,250 s). The commits after 4b5ccf8
-change only documents and run records.
+9b212b3 (1,133 s), 4b5ccf8 (1,250 s) and 16936dd (1,127 s). The commit
+after 16936dd changes only this file.
 
 Open. Sign-off's own items are listed in `signoff/pending`, one row for
 each failing item with its figure, and the project's own checks under
