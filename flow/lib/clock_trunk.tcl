@@ -627,7 +627,14 @@ utl::info FLW 950 "$raised gate buffers moved up one level"
 # Once the gates have left it, the tree builder's gate tree keeps only its
 # delay buffers and dummy loads, which hung about 0.8 mm of wire on the
 # port buffer. Every clock buffer below a port whose cone reaches no sink is
-# removed with that cone. Dummy loads on live nets stay.
+# removed with that cone. Dummy loads on live nets stay. A dummy load is a
+# buffer or inverter whose output drives nothing, bufinv cells included,
+# and it is no sink.
+proc clock_is_dummy_load {inst} {
+  set output [clock_output $inst]
+  return [expr {[regexp {buf|inv} [[$inst getMaster] getName]] && ($output eq "NULL" || [$output getNet] eq "NULL")}]
+}
+
 proc clock_reaches_sink {inst} {
   set output [clock_output $inst]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -635,7 +642,7 @@ proc clock_reaches_sink {inst} {
   }
   foreach iterm [[$output getNet] getITerms] {
     set load [$iterm getInst]
-    if {$load eq $inst || ![$iterm isInputSignal]} {
+    if {$load eq $inst || ![$iterm isInputSignal] || [clock_is_dummy_load $load]} {
       continue
     }
     if {![regexp {clkbuf|clkinv} [[$load getMaster] getName]] || [clock_reaches_sink $load]} {
