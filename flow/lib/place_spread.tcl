@@ -10,7 +10,7 @@
 # refined with the blockages in place, and the blockages are then removed.
 set spread_units   {u_de2000/u_tw u_de2000/u_sin u_de2000/u_sc u_de2000/u_rc}
 set spread_density 75
-set spread_window  2
+set spread_window  4
 
 # The labeler's label searches (free_map to candidate, flush_pending to
 # flush_label) are 256-bit trees of small gates. They get the labeler's usual
@@ -118,6 +118,37 @@ foreach net [$block getNets] {
   }
 }
 
+# Cells away from the units
+#
+# The refinement is not timing-driven. A cell more than spread_window bins
+# from every blocked bin keeps the place that the timing-driven pass gave it
+# and is held there during the refinement, so that the placer spreads the
+# cells near the blockages into the room that the held cells leave and does
+# not stack them on top of cells that it cannot see move.
+set far {}
+foreach inst [array names placed_at] {
+  if {[info exists held($inst)]} {
+    continue
+  }
+  lassign $placed_at($inst) x y
+  set column [expr {($x + [[$inst getMaster] getWidth] / 2 - [$core xMin]) / $bin_size}]
+  set row    [expr {($y + [[$inst getMaster] getHeight] / 2 - [$core yMin]) / $bin_size}]
+  set near   0
+  for {set i [expr {$column - $spread_window}]} {$i <= $column + $spread_window && !$near} {incr i} {
+    for {set j [expr {$row - $spread_window}]} {$j <= $row + $spread_window} {incr j} {
+      if {[info exists blocked($i,$j)]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {!$near} {
+    $inst setPlacementStatus FIRM
+    lappend far $inst
+  }
+}
+utl::info FLW 952 "Held [llength $far] cells away from the blocked bins at their placed locations."
+
 # Refinement
 #
 # Incremental mode would skip a block in which every cell is placed, so the
@@ -132,33 +163,6 @@ global_placement -skip_initial_place -init_density_penalty 1 \
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
-foreach inst [array names held] {
+foreach inst [concat [array names held] $far] {
   $inst setPlacementStatus PLACED
 }
-
-# Cells away from the units
-#
-# The refinement is not timing-driven and moves every cell of the block, on
-# the release placement 84 um on average. A cell that started more than
-# spread_window bins from every blocked bin goes back to where the
-# timing-driven pass placed it.
-set returned 0
-foreach inst [array names placed_at] {
-  lassign $placed_at($inst) x y
-  set column [expr {($x + [[$inst getMaster] getWidth] / 2 - [$core xMin]) / $bin_size}]
-  set row    [expr {($y + [[$inst getMaster] getHeight] / 2 - [$core yMin]) / $bin_size}]
-  set near   0
-  for {set i [expr {$column - $spread_window}]} {$i <= $column + $spread_window && !$near} {incr i} {
-    for {set j [expr {$row - $spread_window}]} {$j <= $row + $spread_window} {incr j} {
-      if {[info exists blocked($i,$j)]} {
-        set near 1
-        break
-      }
-    }
-  }
-  if {!$near} {
-    $inst setLocation $x $y
-    incr returned
-  }
-}
-utl::info FLW 952 "Returned $returned cells away from the blocked bins to their placed locations."
