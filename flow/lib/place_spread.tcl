@@ -154,11 +154,30 @@ utl::info FLW 952 "Held [llength $far] cells away from the blocked bins at their
 # Incremental mode would skip a block in which every cell is placed, so the
 # placement restarts from the placed cells. The initial density penalty of 1
 # starts it at about a hundredth of the penalty with which the timing-driven
-# pass ended.
-global_placement -skip_initial_place -init_density_penalty 1 \
-  -density [place_density_with_lb_addon] \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+# pass ended. Overflow counts over the moving cells only, about two thirds
+# of the cell area, so 0.15 of it stands for the usual 0.1 of the whole.
+# In the placement without timing weights the refinement stalled at 0.106
+# and diverged; a refinement that stops is tried again at 0.25, and after
+# that the cells keep their places unspread, with a warning.
+set refined 0
+foreach overflow {0.15 0.25} {
+  if {![catch {global_placement -skip_initial_place -init_density_penalty 1 \
+                 -density [place_density_with_lb_addon] -overflow $overflow \
+                 -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+                 -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)} message]} {
+    set refined 1
+    utl::info FLW 971 "Refinement reached an overflow of $overflow."
+    break
+  }
+  utl::warn FLW 972 "Refinement to an overflow of $overflow stopped: $message"
+  foreach inst [array names placed_at] {
+    lassign $placed_at($inst) x y
+    $inst setLocation $x $y
+  }
+}
+if {!$refined} {
+  utl::warn FLW 973 "No refinement reached its overflow; every cell keeps its place from global placement."
+}
 
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
