@@ -573,10 +573,17 @@ found the classes below.
        4.069 ns before it. The unrepaired block reads the same, so the
        tree step leaves the spread. Of the 78 registers over 4.0 ns, 69
        sit on eight leaves under one ``clkbuf_8`` that drives 0.209 pF
-       behind a delay buffer of the balance.
+       behind a delay buffer of the balance. That buffer sits at
+       (2,992, 857) um, in the crowded labeler column of finding Z4. In
+       the run of e715280 the tree step also left a cone of six buffers
+       ending in a ``bufinv_16`` dummy load on the ``clk_px`` port
+       buffer, which made every ``clk_px`` sink about 0.23 ns later.
      - high
-     - Not yet changed.
-     - Open
+     - Commit d310e3a counts a dummy load as no sink, so that the cone
+       is removed; the run of c3e3e94 reads registers 3.693 to
+       3.880 ns at its tree step against 4.003 to 4.180 ns. The
+       column is finding Z4.
+     - ``runs/closure8.rst``; open until a routed run is signed off
    * - Z4
      - The labeler near x = 3,000 um is crowded. The repair rounds of
        3ee7a5d found global-route cells there with no capacity left, and
@@ -585,6 +592,10 @@ found the classes below.
        cells into one column of 34.5 um bins at x = 3,002 um to about
        the whole bin area, against 0.36 on average.
      - high
-     - Not yet changed. The run of e715280 was stopped before detailed
-       routing.
-     - Open
+     - The cause is the spreading step, which moved every cell and put
+       the far ones back, onto the cells that the blockages had pushed
+       out. Commits 4ac5e23 and c3e3e94 hold the far cells during the
+       refinement instead. The global placement of c3e3e94 has no
+       15-row bin over 0.60 of its area (121 in e715280), and its global
+       route has no overflow.
+     - ``runs/closure8.rst``; open until a routed run is signed off

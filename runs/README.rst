@@ -487,6 +487,26 @@ is a figure the run did not produce.
      - \-
      - 116,995
      - closure7
+   * - Whole run of c3e3e94, base stages
+     - 2e64782
+     - Global route
+     - -1.47
+     - -26.75
+     - \-
+     - 0
+     - \-
+     - 116,995
+     - closure8
+   * - Whole run of c3e3e94, routed before repair
+     - 2e64782
+     - Detailed route
+     - -1.52
+     - -19.51
+     - 0.085
+     - 0
+     - 0
+     - 116,995
+     - closure8
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -543,4 +563,6 @@ block, with hold at ff, the third-round trial the repair's own
 extraction (max rules at ss, hold at ff) with the overflow of its global
 route of the changed nets and the router's count, and the row of the run
 of e715280 the flow's own reports of its detailed placement and global
-route at ss (``runs/closure7.rst``).
+route at ss (``runs/closure7.rst``). The rows of the run of c3e3e94 give the flow's
+own reports of its global route and of its routed block before repair at
+ss, hold at ss, with the router's count (``runs/closure8.rst``).

@@ -306,6 +306,16 @@ After floorplan           ``place_post_floorplan.tcl`` Every flop rebuilt as its
                                                        off macros and hard blockages
 Global placement          Flow                         Density 0.45, timing-driven, routability
                                                        loop off
+Spreading                 ``place_spread.tcl``         Partial blockages over the 15-row bins
+                                                       where the delta E table units hold a
+                                                       third of the cell area (75%) and over
+                                                       the labeler's bins of 0.16 signal pins
+                                                       per um2 or more (60%); every cell more
+                                                       than four bins from a blocked bin, and
+                                                       the cells on SRAM pin and port nets,
+                                                       held; a second placement pass to an
+                                                       overflow of 0.15 over the moving cells;
+                                                       blockages removed
 After global placement    ``place_post_global.tcl``    Read data capture (section 5.3), cells
                                                        moved off keep-outs, each reset
                                                        synchronizer moved into the box of its
@@ -394,7 +404,9 @@ Late gate buffers         ``clock_trunk.tcl``   A gate buffer whose latest regis
                                                 the latest ungated register takes the input net
                                                 of its driver and moves beside that driver
 Emptied gate tree         ``clock_trunk.tcl``   Every clock buffer below a port whose cone
-                                                reaches no sink is removed with its cone
+                                                reaches no sink is removed with its cone; a
+                                                dummy load (a buffer or inverter whose output
+                                                drives nothing) is no sink
 Delay buffers             ``clock_balance.tcl`` Every sink's target is the latest arrival of its
                                                 clock and kind (register or SRAM pin). A
                                                 ``clkbuf_2`` (``clock_delay_<n>``) goes ahead of

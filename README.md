@@ -13,8 +13,9 @@ release run of commit b60c75b (`runs/release.rst`), whose verdict was
 SIGNOFF FAIL. Every run since is listed in `runs/README.rst`.
 
 The RTL takes a negative sum of squares as zero in stage 26 of the delta
-E unit since commit 2e64782 (`runs/negative_sum.rst`). The latest whole
-run is `make signoff` of commit 3ee7a5d, the first layout of that RTL.
+E unit since commit 2e64782 (`runs/negative_sum.rst`). The latest
+signed-off run is `make signoff` of commit 3ee7a5d, the first layout of
+that RTL.
 Its base stages ran in one session (`runs/closure6.rst`), and its
 post-route repair, sign-off and project checks went on in the next in
 the same checkout, moved on to commit 5b571f9, whose flow differs only in
@@ -30,14 +31,24 @@ cells that synthesis built in the delta E unit's stage 16
 `clk_px` register skew with 4.380 ns of insertion, 225 of 500 paths
 outside the RC bounds, and 1 of 466 SRAM inputs over 0.5 ns at ss.
 
-Commit e642b7a maps the delta E unit with the sized synthesis script, and
-commit e715280 places each scan output buffer at its pin. A whole run of
-e715280 reached detailed placement at -1.08 ns against -1.97 ns for
-3ee7a5d, and was stopped after its global route, which left 16
-overflows in one place in the labeler and one labeler net of 0.52 pF
-(`runs/closure7.rst`, section 7). The figures in the table below come
-from the run of 3ee7a5d unless a row names another run. Mutant 100 stays
-undecided (`runs/mutant_survivors.rst`).
+Commit e642b7a maps the delta E unit with the sized synthesis script,
+commit e715280 places each scan output buffer at its pin, commit d310e3a
+removes a clock cone that the tree step had left on the `clk_px` port
+buffer, and commits 4ac5e23 and c3e3e94 hold the cells far from the
+spread bins in place during the spreading step's second placement pass,
+which had packed one column of labeler cells. A whole run of c3e3e94
+(`runs/closure8.rst`) routed with no global-route overflow and no
+detailed-route violation. Before any repair the flow's final report of
+that block reads -1.52 ns at ss (-5.05 ns for 3ee7a5d), and the
+project's checks read 0.405 ns of `clk_px` register skew with 4.039 ns
+of insertion and 163 of 500 paths outside the RC bounds. Its post-route
+repair and sign-off had not ended at this commit: the first repair
+round had reached -0.370 ns at ss on its estimate (-2.126 ns in
+3ee7a5d), routed its changed nets with no overflow and no violation,
+and was in its antenna rounds. The
+figures in the table below come from the run of 3ee7a5d unless a row
+names another run. Mutant 100 stays undecided
+(`runs/mutant_survivors.rst`).
 
 ![Routed DSU](runs/images/routed.png)
 
@@ -125,8 +136,9 @@ block of 3ee7a5d; the hand-off views (`make handoff`, run after sign-off
 by `make signoff`, each view read back once); the integration notes; the
 project's own check scripts; and CI, which passed on clean checkouts of
 commits a8782e3 (1,171 s), db814e1 (1,196 s), 96185b9 (1,246 s),
-9b212b3 (1,133 s), 4b5ccf8 (1,250 s) and 16936dd (1,127 s). The commit
-after 16936dd changes only this file.
+9b212b3 (1,133 s), 4b5ccf8 (1,250 s), 16936dd (1,127 s) and c3e3e94
+(1,183 s). The commits after c3e3e94 change only documents and run
+records.
 
 Open. Sign-off's own items are listed in `signoff/pending`, one row for
 each failing item with its figure, and the project's own checks under
@@ -135,12 +147,12 @@ six electrical items fail with no row (`runs/closure7.rst`, section 4):
 - Setup at ss (`slack:setup/func/ss_100C_1v60`): -2.837 ns on 114
   endpoints, led by the delta E unit's stage 16, a ripple of 12 `maj3_4`
   cells from synthesis (review finding Z1). The sized mapping of
-  e642b7a takes the path from 12.66 to 5.77 ns at synthesis and the
-  placement of e715280 from -1.97 to -1.08 ns, but no routed layout has
-  it yet. The worst placed path of e715280 is in the labeler, and its
-  global route overflowed in the labeler near x = 3,000 um, where the
-  repair rounds of 3ee7a5d also found cells with no capacity left
-  (finding Z4).
+  e642b7a takes the path from 12.66 to 5.77 ns at synthesis. The run
+  of c3e3e94, which has it, reads -1.52 ns on its routed block before
+  repair, led by a path inside the delta E unit's CORDIC, and the stage
+  16 path no longer leads (`runs/closure8.rst`). The labeler column near x = 3,000 um
+  that the repair rounds of 3ee7a5d and the global route of e715280
+  overflowed (finding Z4) is gone from that run's placement.
 - Slew and capacitance (`electrical`): 131 slew and 8 capacitance pins
   at ss, 7 slew pins at tt and ff, on nets that repair round 2 routed
   again with detours while its global route kept 11 overflows. No step
@@ -153,7 +165,9 @@ six electrical items fail with no row (`runs/closure7.rst`, section 4):
   kept wires fill (`runs/closure7.rst`, section 6).
 - The port `scan_out[6]` reads 2.368 ns of slew at ss, since its scan
   output buffer sits by its chain end. Commit e715280 places the buffer
-  at its pin, in no routed layout yet (finding Y2).
+  at its pin. The flow's final report of the unrepaired block of c3e3e94
+  lists no scan output among its slew violators, where that of 3ee7a5d
+  listed `scan_out[6]` at 1.90 ns (finding Y2).
 - SRAM input transition: sign-off holds the address and mask pins only to
   the SDC's design-wide 1.0 ns, because OpenSTA rejects
   `set_max_transition` on a pin, an instance or a Liberty cell (STA-0100,
@@ -166,10 +180,12 @@ six electrical items fail with no row (`runs/closure7.rst`, section 4):
   insertion 4.380 ns against 4.0 on the first whole run of the clock
   depth change (`runs/clock_depth.rst`), with 0.966 and 4.443 ns before
   repair. Of the 78 registers over 4.0 ns, 69 sit under one `clkbuf_8`
-  that drives 0.209 pF behind a delay buffer of the balance (finding
-  Z3).
+  that drives 0.209 pF behind a delay buffer of the balance, in the
+  crowded labeler column (finding Z3). The unrepaired block of c3e3e94
+  reads 0.405 ns and 4.039 ns, with 191 registers over 3.95 ns spread
+  over 25 leaves.
 - RC correlation: 225 of 500 paths outside the bounds, against 104 in the
-  repair of d527269. The detours of round 2 and the estimate's single
+  repair of d527269 and 163 on the unrepaired block of c3e3e94. The detours of round 2 and the estimate's single
   capacitance per micron, for which OpenROAD offers no density-aware form
   (`runs/rc_estimate.rst`), are the causes read so far.
 - The faults `clock_off_tree` and `rc_estimate` can only be shown once
