@@ -153,9 +153,10 @@ $(ECO_STAGES): $(ECO_RESULTS)/%: $(RESULTS)/%
 
 # Repair runs in three rounds. The first repairs the base route, the second
 # the first round's route, on which the nets that the first round changed
-# are extracted instead of estimated, and the third repairs only slew and
-# capacitance on the second round's route. Each round saves its database before
-# fill, so that a failure in the short fill step costs no routing. Each SDC
+# are extracted instead of estimated, and the third repairs only slew,
+# capacitance and the clk_px register skew on the second round's route.
+# Each round saves its database before fill, so that a failure in the short
+# fill step costs no routing. Each SDC
 # is written by the session that writes its database, and its empty recipe
 # makes make read its date again, which a rule without one skipped, so that
 # 6_final.sdc stayed old.
@@ -182,9 +183,16 @@ $(ECO_RESULTS)/6_eco_2_prerouted.odb: $(ECO_RESULTS)/6_eco_1_filled.odb $(ECO_RE
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_ROUND=2 DSU_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_eco_1_filled \
 	  RUN_LOG_NAME_STEM=6_0_eco_2
 
-$(ECO_RESULTS)/6_eco_3_prerouted.odb: $(ECO_RESULTS)/6_eco_2_filled.odb $(ECO_RESULTS)/6_eco_2_filled.sdc
+# The third round also narrows the clk_px register spread on the extracted
+# tree (route_eco_clock.tcl), down to 0.27 ns: the specification's 0.30 ns
+# less room for the nets that the round then routes again, which the step
+# times on the placement estimate.
+ECO_CLOCK_SKEW := 0.27
+
+$(ECO_RESULTS)/6_eco_3_prerouted.odb: $(ECO_RESULTS)/6_eco_2_filled.odb $(ECO_RESULTS)/6_eco_2_filled.sdc \
+                                      flow/lib/route_eco_clock.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl DSU_ECO_ROUND=3 DSU_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_eco_2_filled \
-	  DSU_ECO_TIMING_REPAIR=0 RUN_LOG_NAME_STEM=6_0_eco_3
+	  DSU_ECO_TIMING_REPAIR=0 DSU_ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) RUN_LOG_NAME_STEM=6_0_eco_3
 
 $(ECO_RESULTS)/6_eco_%_prerouted.sdc: $(ECO_RESULTS)/6_eco_%_prerouted.odb ;
 

@@ -182,6 +182,14 @@ if {![env_var_equals DSU_ECO_TIMING_REPAIR 0]} {
   eco_figures "after hold repair"
 }
 
+# Where DSU_ECO_CLOCK_SKEW gives a register skew target, the round repairs
+# the clk_px register spread on the extracted tree (route_eco_clock.tcl).
+if {[env_var_exists_and_non_empty DSU_ECO_CLOCK_SKEW]} {
+  source [file join [file dirname [info script]] route_eco_clock.tcl]
+  eco_clock_skew clk_px $::env(DSU_ECO_CLOCK_SKEW) 30
+  eco_figures "after skew repair"
+}
+
 
 # ----------------------------------------------------------------------------
 # Legalization
