@@ -135,14 +135,25 @@ proc eco_clock_verdict {before after side pin leaf} {
   return ""
 }
 
-# A delay buffer out and its loads on its input net; returns what undoes it
+# A delay buffer out and its loads on its input net; returns what undoes it.
+# Its output net stays, with its wires and without pins, until the step
+# ends, so that an undone removal finds the net as it was and the round
+# keeps its route. The undo goes through the database, whose changes the
+# timer follows, since the timer's make_instance leaves the supply pins
+# unconnected.
 proc eco_clock_remove {name} {
-  set inst     [[ord::get_db_block] findInst $name]
-  set in_net   [get_full_name [get_nets -of_objects [get_pins $name/A]]]
-  set out_net  [get_full_name [get_nets -of_objects [get_pins $name/X]]]
-  set loads    [lmap pin [get_pins -of_objects [get_nets $out_net] -filter "direction==input"] {get_full_name $pin}]
+  set inst    [[ord::get_db_block] findInst $name]
+  set in_net  [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+  set out_net [get_full_name [get_nets -of_objects [get_pins $name/X]]]
+  set loads   [lmap pin [get_pins -of_objects [get_nets $out_net] -filter "direction==input"] {get_full_name $pin}]
+  set supplies {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      lappend supplies [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
   set undo [dict create name $name master [eco_clock_master $name] in_net $in_net out_net $out_net loads $loads \
-              location [$inst getLocation] orient [$inst getOrient]]
+              supplies $supplies location [$inst getLocation] orient [$inst getOrient]]
   foreach load $loads {
     disconnect_pin $out_net $load
     connect_pin $in_net $load
@@ -150,25 +161,30 @@ proc eco_clock_remove {name} {
   disconnect_pin $in_net $name/A
   disconnect_pin $out_net $name/X
   delete_instance $name
-  delete_net $out_net
   return $undo
 }
 
 proc eco_clock_restore {undo} {
-  set name [dict get $undo name]
-  make_instance $name [dict get $undo master]
-  make_net [dict get $undo out_net]
-  foreach load [dict get $undo loads] {
-    disconnect_pin [dict get $undo in_net] $load
-    connect_pin [dict get $undo out_net] $load
-  }
-  connect_pin [dict get $undo in_net] $name/A
-  connect_pin [dict get $undo out_net] $name/X
-  set inst [[ord::get_db_block] findInst $name]
+  set block   [ord::get_db_block]
+  set name    [dict get $undo name]
+  set inst    [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $undo master]] $name]
+  set in_net  [$block findNet [dict get $undo in_net]]
+  set out_net [$block findNet [dict get $undo out_net]]
   lassign [dict get $undo location] x y
   $inst setOrient [dict get $undo orient]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  foreach {pin net} [dict get $undo supplies] {
+    [$inst findITerm $pin] connect [$block findNet $net]
+  }
+  foreach load [dict get $undo loads] {
+    set cut [string last / $load]
+    set iterm [[$block findInst [string range $load 0 [expr {$cut - 1}]]] findITerm [string range $load [expr {$cut + 1}] end]]
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm X] connect $out_net
 }
 
 proc eco_clock_resize {name step} {
@@ -215,6 +231,7 @@ proc eco_clock_skew {clock target limit} {
     $clock [dict get $state min] [dict get $state max] [dict get $state spread]]
   set tried [dict create]
   set kept {}
+  set emptied {}
   set start [clock seconds]
   for {set step 0} {$step < $limit && [dict get $state spread] > $target} {incr step} {
     set rows  [dict get $state rows]
@@ -254,18 +271,30 @@ proc eco_clock_skew {clock target limit} {
     set elapsed [expr {[clock seconds] - $start}]
     if {$reason eq ""} {
       lappend kept "$kind $cell"
+      if {$kind eq "remove"} {
+        lappend emptied [dict get $undo out_net]
+      }
       utl::info FLW 982 [format "%s %s kept: spread %.3f ns (%.3f to %.3f), setup WNS %.3f ns, %d s" \
         $kind $cell [dict get $after spread] [dict get $after min] [dict get $after max] [dict get $after wns] $elapsed]
       set state $after
     } else {
       if {$kind eq "remove"} {
+        # The restored output net keeps its wires but loses its extracted
+        # values in the timer, which then reads its leaf too early, so the
+        # leaf is not tried again either.
         eco_clock_restore $undo
+        dict set tried up/$leaf 1
+        dict set tried down/$leaf 1
       } else {
         replace_cell [get_cells $cell] $undo
       }
       utl::info FLW 983 "$kind $cell undone: $reason, $elapsed s"
       set state [eco_clock_state $pins]
     }
+  }
+  # The output nets of the buffers taken out go, with their wires.
+  foreach net $emptied {
+    odb::dbNet_destroy [[ord::get_db_block] findNet $net]
   }
   utl::info FLW 984 [format "%s registers %.3f to %.3f ns, spread %.3f ns after %d changes" \
     $clock [dict get $state min] [dict get $state max] [dict get $state spread] [llength $kept]]
