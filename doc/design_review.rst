@@ -553,9 +553,12 @@ found the classes below.
      - high
      - Commit e642b7a maps the delta E unit with the sized script. The
        path takes 5.77 ns at synthesis against 12.66 ns, for 15,838
-       more cells. The placement of e715280 reads -1.08 ns against
-       -1.97 ns.
-     - ``runs/synth_paths.rst``; open until a routed run
+       more cells. On the run of c3e3e94 repaired at cea4d62 it no
+       longer fails; setup at ss reads -0.441 ns on 8 endpoints, led by
+       the sine-cosine table (``u_de2000/u_sc``, 24 cells), which no
+       change has addressed yet.
+     - ``runs/synth_paths.rst``, ``runs/closure8.rst``; open for the
+       sine-cosine table
    * - Z2
      - 131 slew and 8 capacitance pins at ss after repair, on nets that
        round 2 routed again with detours (about 600 um of wire on a
@@ -563,10 +566,11 @@ found the classes below.
        after the last route repairs slew.
      - high
      - Commit 6944d4a adds a third round that repairs slew and
-       capacitance alone. As a trial it took slew at ss from 132 to 88
-       pins, and its global route overflowed again in the same two
-       places, whose cells the kept wires fill.
-     - Open
+       capacitance alone. On the run of c3e3e94 repaired at cea4d62 no
+       repair round's global route overflowed, no capacitance pin is
+       over, and 25 slew pins at ss read up to 1.114 ns, on three
+       tetrahedral unit nets loaded with antenna diodes.
+     - ``runs/closure8.rst``; open for the 25 pins
    * - Z3
      - ``clk_px`` register skew 0.886 ns and insertion 4.380 ns at ss on
        the first whole run of the clock depth change, against 0.392 and
@@ -581,9 +585,11 @@ found the classes below.
      - high
      - Commit d310e3a counts a dummy load as no sink, so that the cone
        is removed; the run of c3e3e94 reads registers 3.693 to
-       3.880 ns at its tree step against 4.003 to 4.180 ns. The
-       column is finding Z4.
-     - ``runs/closure8.rst``; open until a routed run is signed off
+       3.880 ns at its tree step against 4.003 to 4.180 ns. Commits
+       a17598b and cea4d62 narrow the spread on the extracted tree in
+       the last repair round. The repaired block reads 0.348 ns of skew
+       and 3.996 ns of insertion at ss.
+     - ``runs/closure8.rst``; open for the skew
    * - Z4
      - The labeler near x = 3,000 um is crowded. The repair rounds of
        3ee7a5d found global-route cells there with no capacity left, and
@@ -596,6 +602,6 @@ found the classes below.
        the far ones back, onto the cells that the blockages had pushed
        out. Commits 4ac5e23 and c3e3e94 hold the far cells during the
        refinement instead. The global placement of c3e3e94 has no
-       15-row bin over 0.60 of its area (121 in e715280), and its global
-       route has no overflow.
-     - ``runs/closure8.rst``; open until a routed run is signed off
+       15-row bin over 0.60 of its area (121 in e715280), and neither
+       its global route nor any repair round's has an overflow.
+     - ``runs/closure8.rst``; closed

@@ -507,6 +507,16 @@ is a figure the run did not produce.
      - 0
      - 116,995
      - closure8
+   * - Run of c3e3e94 repaired at cea4d62
+     - 2e64782
+     - Sign-off of the repaired block
+     - -0.441
+     - -1.61
+     - 0.122
+     - 0
+     - 0
+     - 111,476
+     - closure8
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -565,4 +575,6 @@ route of the changed nets and the router's count, and the row of the run
 of e715280 the flow's own reports of its detailed placement and global
 route at ss (``runs/closure7.rst``). The rows of the run of c3e3e94 give the flow's
 own reports of its global route and of its routed block before repair at
-ss, hold at ss, with the router's count (``runs/closure8.rst``).
+ss, hold at ss, with the router's count, and the row of its repair at
+cea4d62 sign-off's own figures of the repaired block, with hold at ff
+(``runs/closure8.rst``).

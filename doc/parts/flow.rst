@@ -509,7 +509,12 @@ The steps run in three rounds, each on the route that the one before
 left. The third repairs only slew and capacitance, so that it changes
 only the nets over their limits, because the second round's setup repair
 in the repair of 3ee7a5d routed changed nets again with detours that no
-later step saw.
+later step saw. The third also narrows the ``clk_px`` register spread on
+the extracted tree (``route_eco_clock.tcl``, target 0.27 ns), since the
+tree step balances on the placement estimate and routing moves the
+branches: on the routed block of c3e3e94 one last-level net extracted at
+135 fF against 67 fF estimated, and the leaves behind its delay buffers
+set the insertion.
 
 ================ ==============================================================
 Step             Action
@@ -525,6 +530,14 @@ Repair           ``repair_design``, setup and hold repair on the placement
                  estimate with the extraction read over it, read data buffers
                  added to their region; ``repair_design`` alone in the third
                  round
+Skew repair      Third round only: one change at a time, a delay buffer of
+                 the balance above the latest register taken out or its leaf
+                 made larger, or the earliest register's leaf made smaller;
+                 a change stays where its register moves by 3 ps or more, the
+                 spread widens by no more than 2 ps, setup WNS, failing
+                 endpoints, slew and capacitance get no worse, hold stays at
+                 least the lower of its value before and 0.15 ns, and the
+                 register clock edge within 0.20 ns at ss
 Legalization     Unchanged cells locked, and legalization repeated with every
                  cell free if it fails
 Route            Wires of every signal net removed, global route with the base

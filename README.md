@@ -14,45 +14,36 @@ SIGNOFF FAIL. Every run since is listed in `runs/README.rst`.
 
 The RTL takes a negative sum of squares as zero in stage 26 of the delta
 E unit since commit 2e64782 (`runs/negative_sum.rst`). The latest
-signed-off run is `make signoff` of commit 3ee7a5d, the first layout of
-that RTL.
-Its base stages ran in one session (`runs/closure6.rst`), and its
-post-route repair, sign-off and project checks went on in the next in
-the same checkout, moved on to commit 5b571f9, whose flow differs only in
-the repair's antenna stage (`runs/closure7.rst`). Sign-off of the
-repaired block ended SIGNOFF FAIL with 27 checks passed, among them DRC,
-LVS, antenna, routing, IR drop at the block's 0.5% share, equivalence,
-gate-level simulation, the bench, clocks and hold at every corner in both
-modes. Electrical failed, with 131 slew and 8 capacitance pins at ss on
-nets that the second repair round routed again with detours. Setup at ss
-is open at -2.837 ns on 114 endpoints, led by a ripple of 12 `maj3_4`
-cells that synthesis built in the delta E unit's stage 16
-(`runs/synth_paths.rst`). The project's checks found 0.886 ns of
-`clk_px` register skew with 4.380 ns of insertion, 225 of 500 paths
-outside the RC bounds, and 1 of 466 SRAM inputs over 0.5 ns at ss.
+signed-off run is `make signoff` of commit c3e3e94, whose post-route
+repair ran its third round, and whose sign-off, project checks and
+hand-off views ran, at commit cea4d62 (`runs/closure8.rst`). That run
+maps the delta E unit with the sized synthesis script (e642b7a), places
+each scan output buffer at its pin (e715280), removes a clock cone that
+the tree step had left on the `clk_px` port buffer (d310e3a), holds the
+cells far from the spread bins in place while the spreading step places
+again (4ac5e23, c3e3e94), and narrows the `clk_px` register spread on the
+extracted tree in the last repair round (a17598b, cea4d62). It routed
+with no global-route overflow and no detailed-route violation in the base
+run and in each repair round.
 
-Commit e642b7a maps the delta E unit with the sized synthesis script,
-commit e715280 places each scan output buffer at its pin, commit d310e3a
-removes a clock cone that the tree step had left on the `clk_px` port
-buffer, and commits 4ac5e23 and c3e3e94 hold the cells far from the
-spread bins in place during the spreading step's second placement pass,
-which had packed one column of labeler cells. A whole run of c3e3e94
-(`runs/closure8.rst`) routed with no global-route overflow and no
-detailed-route violation. Before any repair the flow's final report of
-that block reads -1.52 ns at ss (-5.05 ns for 3ee7a5d), and the
-project's checks read 0.405 ns of `clk_px` register skew with 4.039 ns
-of insertion and 163 of 500 paths outside the RC bounds. Its post-route
-repair and sign-off had not ended at this commit: the first repair
-round had reached -0.370 ns at ss on its estimate (-2.126 ns in
-3ee7a5d), routed its changed nets with no overflow and no violation,
-and was in its antenna rounds. The
-figures in the table below come from the run of 3ee7a5d unless a row
-names another run. Mutant 100 stays undecided
-(`runs/mutant_survivors.rst`).
+Sign-off of the repaired block ended SIGNOFF FAIL with 26 checks passed,
+among them DRC, LVS, antenna, routing, IR drop at the block's 0.5%
+share, equivalence, gate-level simulation, the bench, capacitance at
+every corner and hold at every corner in both modes. Setup at ss is open
+at -0.441 ns on 8 endpoints (1.61 ns in all), in the delta E unit's
+sine-cosine table. Electrical fails with 25 slew pins at ss, just over
+1 ns, on three nets of the tetrahedral units loaded with antenna diodes.
+Clocks fails on the edge at tt of 50 `u_config` shadow register clock
+pins, 0.183 to 0.201 ns against 0.150. The project's checks read 0.348 ns
+of `clk_px` register skew with 3.996 ns of insertion, 114 of 500 paths
+outside the RC bounds and 3 of 466 SRAM inputs over 0.5 ns at ss. The
+figures in the table below come from this run unless a row names
+another. Mutant 100 stays undecided (`runs/mutant_survivors.rst`).
 
 ![Routed DSU](runs/images/routed.png)
 
-GDS of the repaired block of the run of 3ee7a5d (`runs/closure7.rst`),
+GDS of the repaired block of the run of c3e3e94 repaired at cea4d62
+(`runs/closure8.rst`),
 drawn by `scripts/routed_image.py`: eight SRAM macros in two rows, the
 logic in the middle band.
 
@@ -65,24 +56,24 @@ the SRAMs are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload` in the sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
+| Throughput | 1 pixel per `clk_px` cycle (1,000 per kcycle) | 1,000 per kcycle | bench `workload` in the sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`) |
 | Pixel-in to score-out latency | at most 40 cycles | 38 cycles at every DE_FRAC_BITS | bench `workload`; delta E unit test at 8, 10, 12 |
-| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -2.837 ns (114 of 40,961 endpoints, 24.69 ns in all), led by the delta E unit's stage 16; repair of d527269 -0.160 ns, run of 7751ef4 -0.281 ns | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`); `runs/closure5.rst` |
+| `clk_px` setup at ss, 5% OCV, 0.4 ns uncertainty | no negative slack after extraction | -0.441 ns (8 of 40,961 endpoints, 1.61 ns in all), in the delta E unit's sine-cosine table; repair of d527269 -0.160 ns on 15 endpoints | sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`); `runs/closure5.rst` |
 | `clk_rec` at ss | 20 ns | met at placement | F8 placement |
-| Hold | no negative slack | met at every corner in both modes (worst +0.149 ns at ff) | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
-| Cells | at most 198,000 synthesized (twice the planned 99,000) | 101,455 (sign-off's count of the netlist of 2e64782; the flow's own synthesis report gives 101,157 cells, 16,475 flip-flops); 116,995 with the sized mapping of e642b7a | run of 3ee7a5d; synthesis of e715280 |
-| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um, fixed in the flow) | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`), goals |
+| Hold | no negative slack | met at every corner in both modes (worst +0.122 ns at ff) | sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`) |
+| Cells | at most 198,000 synthesized (twice the planned 99,000) | 117,293 synthesized with the sized mapping of e642b7a, 111,476 of them buffers and ties aside (sign-off's count); 16,475 flip-flops | sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`) |
+| Die area | at most 6,500,000 um2 | 6,481,867 um2 (die 3,590.54 x 1,805.27 um, fixed in the flow) | sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`), goals |
 | Macro area | at least 1,994,000 um2 | 1,994,837 um2 (eight macros) | floorplan |
 | Outline | 2:1, 46% starting utilization | 3,570.06 x 1,784.32 um core, 46% | release run, floorplan |
 | Pin sides, macro rows, channels, strips, chains, layers | plan | all 8 floorplan checks pass | `scripts/check_floorplan.py`, CI on a clean checkout of 624e893 |
-| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation, also after each repair round; DRC clean; LVS clean | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
-| Antennas | no violation | none | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
-| Coverage | 90% of lines and branches | 95.5% lines, 94.5% branches | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors of the release run three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`); release run |
-| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.886 ns and 4.380 ns (0.966 and 4.443 ns before repair), macros within 0.227 ns of the register mean; `clk_rec` 0.062 ns; repair of d527269 0.392 and 4.069 ns | `make checks` on the repaired block of 3ee7a5d |
-| Static IR drop | at most 0.5% per rail, the block's share of the 3% from the chip's supply (integration datasheet, section 4.2) | VSS 0.246%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | sign-off of the repaired block of 3ee7a5d (`runs/closure7.rst`) |
-| SRAM input transition | 0.5 ns at every corner, the limit the flow repairs to | 1 of 466 pins over at ss after repair, `u_table_scan_0/u_macro/addr1[1]` 0.567 ns (50 before repair); none at tt and ff | `sram-pin-slew` on the repaired and the unrepaired block of 3ee7a5d |
-| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 225 of 500 paths outside the bounds (repair of d527269 104); stage margins pass (routed -2.836 ns) | `make checks` on the repaired block of 3ee7a5d |
+| Routing, DRC, LVS | no overflow, no DRC or LVS error | global route: no overflow; detailed route: no violation, also after each repair round; DRC clean; LVS clean | sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`) |
+| Antennas | no violation | none | sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`) |
+| Coverage | 90% of lines and branches | 95.5% lines, 94.5% branches | sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; of the four survivors of the release run three are proven equivalent and one is undecided (`runs/mutant_survivors.rst`) | sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`); release run |
+| Clock skew at ss | 0.30 ns between registers, 4.0 ns insertion | `clk_px` 0.348 ns (3.648 to 3.996 ns) and 3.996 ns (0.405 and 4.039 ns before repair), macros within 0.428 ns of the register mean; `clk_rec` 0.049 ns; repair of d527269 0.392 and 4.069 ns | `make checks` on the repaired block of the run of c3e3e94 repaired at cea4d62 |
+| Static IR drop | at most 0.5% per rail, the block's share of the 3% from the chip's supply (integration datasheet, section 4.2) | VSS 0.246%, VDD 0.185% (an estimate, since SRAM power is what their Liberty and the added 8 mW each give) | sign-off of the run of c3e3e94 repaired at cea4d62 (`runs/closure8.rst`) |
+| SRAM input transition | 0.5 ns at every corner, the limit the flow repairs to | 3 of 466 pins over at ss after repair, worst `u_table_scan_1/u_macro/din0[15]` 0.510 ns (63 before repair); none at tt and ff | `sram-pin-slew` on the repaired and the unrepaired block of the run of c3e3e94 |
+| RC correlation, stage margins | 10% capacitance and 3% delay on 500 paths; margin table | RC correlation fails: 114 of 500 paths outside the bounds (repair of d527269 104); stage margins pass (routed -0.442 ns) | `make checks` on the repaired block of the run of c3e3e94 repaired at cea4d62 |
 
 ## RTL freeze
 
@@ -127,67 +118,58 @@ whose sum of squares rounds below zero; constraints for the modes `func`
 and `shift`; the technology set-up with its view checks; synthesis,
 floorplan, power grid, scan insertion and stitching of eight chains,
 placement with the labeler spreading, the clock trees, global and detailed
-routing with no overflow and no violation, DRC with no marker, clock slew
-at tt and the stage margins (run of 7751ef4), fill and GDS; the
-post-route repair, which routes only the changed nets, each round saving
-its whole route before its antenna rounds; antennas, DRC,
-LVS, IR drop, hold, equivalence and gate-level simulation on the repaired
-block of 3ee7a5d; the hand-off views (`make handoff`, run after sign-off
-by `make signoff`, each view read back once); the integration notes; the
-project's own check scripts; and CI, which passed on clean checkouts of
-commits a8782e3 (1,171 s), db814e1 (1,196 s), 96185b9 (1,246 s),
-9b212b3 (1,133 s), 4b5ccf8 (1,250 s), 16936dd (1,127 s) and c3e3e94
-(1,183 s). The commits after c3e3e94 change only documents and run
-records.
+routing with no overflow and no violation, DRC with no marker and the
+stage margins, fill and GDS; the post-route repair, which routes only the
+changed nets, each round saving its whole route before its antenna
+rounds; antennas, DRC, LVS, IR drop, capacitance, hold, equivalence and
+gate-level simulation, and `clk_px` insertion within 4.0 ns, on the
+repaired block of the run of c3e3e94 repaired at cea4d62; the hand-off
+views (`make handoff`, run after sign-off by `make signoff`, each view
+read back once); the integration notes; the project's own check scripts;
+and CI, which passed on clean checkouts of commits a8782e3 (1,171 s),
+db814e1 (1,196 s), 96185b9 (1,246 s), 9b212b3 (1,133 s), 4b5ccf8
+(1,250 s), 16936dd (1,127 s) and c3e3e94 (1,183 s).
 
 Open. Sign-off's own items are listed in `signoff/pending`, one row for
 each failing item with its figure, and the project's own checks under
-keys of their own. The repaired block of 3ee7a5d is SIGNOFF FAIL, because
-six electrical items fail with no row (`runs/closure7.rst`, section 4):
-- Setup at ss (`slack:setup/func/ss_100C_1v60`): -2.837 ns on 114
-  endpoints, led by the delta E unit's stage 16, a ripple of 12 `maj3_4`
-  cells from synthesis (review finding Z1). The sized mapping of
-  e642b7a takes the path from 12.66 to 5.77 ns at synthesis. The run
-  of c3e3e94, which has it, reads -1.52 ns on its routed block before
-  repair, led by a path inside the delta E unit's CORDIC, and the stage
-  16 path no longer leads (`runs/closure8.rst`). The labeler column near x = 3,000 um
-  that the repair rounds of 3ee7a5d and the global route of e715280
-  overflowed (finding Z4) is gone from that run's placement.
-- Slew and capacitance (`electrical`): 131 slew and 8 capacitance pins
-  at ss, 7 slew pins at tt and ff, on nets that repair round 2 routed
-  again with detours while its global route kept 11 overflows. No step
-  after the last route repaired slew (finding Z2). The shift-mode items
-  and capacitance at tt fail on the same pins and have no row. Commit
-  6944d4a adds a third repair round that repairs slew and capacitance
-  alone. As a trial on this block it took slew at ss from 132 to 88 pins
-  and capacitance from 8 to 1 on the repair's own extraction, but its
-  global route again overflowed in the same two places, whose cells the
-  kept wires fill (`runs/closure7.rst`, section 6).
-- The port `scan_out[6]` reads 2.368 ns of slew at ss, since its scan
-  output buffer sits by its chain end. Commit e715280 places the buffer
-  at its pin. The flow's final report of the unrepaired block of c3e3e94
-  lists no scan output among its slew violators, where that of 3ee7a5d
-  listed `scan_out[6]` at 1.90 ns (finding Y2).
+keys of their own (`runs/closure8.rst`, sections 7 and 8):
+- Setup at ss (`slack:setup/func/ss_100C_1v60`): -0.441 ns on 8
+  endpoints, 1.61 ns in all, worst `u_de2000/u_sc/table_d[6]` to
+  `value[15]`: 24 cells and 12.06 ns of data path in the delta E unit's
+  sine-cosine table, which the post-route repair, held to the cells'
+  footprints, does not shorten. The repair of d527269 read -0.160 ns on
+  15 endpoints, so this figure is past the one listed before the delta E
+  repair. The stage 16 ripple of finding Z1 no longer fails.
+- Slew (`electrical:slew/func/ss_100C_1v60` and the same item in
+  `shift`): 25 pins over 1 ns at ss, worst 1.114 ns, on three nets of the
+  tetrahedral units that each carry 4 to 10 antenna diodes of the global
+  route's repair; none at tt and ff, and no capacitance pin over at any
+  corner (finding Z2).
+- Clock edge at tt (`clocks:slew/func/tt_025C_1v80` and the same item in
+  `shift`): 50 `u_config` shadow register clock pins over 150 ps, 0.183 to
+  0.201 ns, behind the configuration unit's gated clocks. The post-route
+  repair does not touch these nets; the run of 3ee7a5d passed this item,
+  and the tree step's cause was not read.
+- Clock skew (`clock_report`): `clk_px` register skew 0.348 ns at ss
+  against 0.30, with insertion 3.996 ns within 4.0 (finding Z3). The
+  last repair round took the spread from 0.386 to 0.347 ns on its own
+  extraction; the earliest registers hang on branches whose upper tree
+  routed faster than the tree step's estimate, and their leaves cannot be
+  made smaller within the 0.20 ns edge bound.
+- RC correlation (`rc_correlation`): 114 of 500 paths outside the bounds,
+  against 104 in the repair of d527269, so past the figure listed before.
+  67 of them are the labeler's `free_map` and `flush_pending` paths, whose
+  wire capacitance the placement estimate reads 12% low on average; the
+  estimate has a single capacitance per micron, for which OpenROAD offers
+  no density-aware form (`runs/rc_estimate.rst`).
 - SRAM input transition: sign-off holds the address and mask pins only to
   the SDC's design-wide 1.0 ns, because OpenSTA rejects
   `set_max_transition` on a pin, an instance or a Liberty cell (STA-0100,
   tried again with sign-off 1.6d). The project's check `sram-pin-slew`
   holds every SRAM input to 0.5 ns at each corner in its place, under a
   pending row whose reason starts with `tool:`. It was seen to fail on the
-  synthesized netlist (72 of 466 pins over at ss), and finds 1 pin over
-  at ss on the repaired block of 3ee7a5d (0.567 ns).
-- Clock: `clk_px` register skew 0.886 ns at ss against 0.30 and
-  insertion 4.380 ns against 4.0 on the first whole run of the clock
-  depth change (`runs/clock_depth.rst`), with 0.966 and 4.443 ns before
-  repair. Of the 78 registers over 4.0 ns, 69 sit under one `clkbuf_8`
-  that drives 0.209 pF behind a delay buffer of the balance, in the
-  crowded labeler column (finding Z3). The unrepaired block of c3e3e94
-  reads 0.405 ns and 4.039 ns, with 191 registers over 3.95 ns spread
-  over 25 leaves.
-- RC correlation: 225 of 500 paths outside the bounds, against 104 in the
-  repair of d527269 and 163 on the unrepaired block of c3e3e94. The detours of round 2 and the estimate's single
-  capacitance per micron, for which OpenROAD offers no density-aware form
-  (`runs/rc_estimate.rst`), are the causes read so far.
+  synthesized netlist (72 of 466 pins over at ss), and finds 3 pins over
+  at ss on this repaired block (worst 0.510 ns).
 - The faults `clock_off_tree` and `rc_estimate` can only be shown once
   the clock report and RC correlation pass on the design.
 - Mutant 100 is undecided: its proof rests on the labeler's label order,
@@ -222,7 +204,7 @@ the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` in
 | `make synth`, `make floorplan`, `make place` | The flow through global placement, one database a stage |
 | `make placed-timing`, `make cts-timing` | Slow-corner timing reports after placement and after the clock tree |
 | `make finish` | The whole flow to the final database and GDS |
-| `make eco` | `make finish`, then the post-route repair of the finished database in three rounds, with its final report and GDS in the flow variant `eco` |
+| `make eco` | `make finish`, then the post-route repair of the finished database in three rounds, the last of which also narrows the `clk_px` register skew, with its final report and GDS in the flow variant `eco` |
 | `make signoff` | `make eco`, then `signoff run signoff/dsu.toml --record` on the `eco` variant beside the project's own checks |
 | `make handoff` | Hand-off views of the repaired block (GDS, abstract LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC per mode) in `build/handoff`, each read back once, with a manifest; run by `make signoff` after sign-off |
 | `make checks` | The project's own checks: scan shift through every chain, four-state reset runs on RTL and final netlist, clock skew and insertion delay, RC correlation, stage margins, SRAM input transition |
