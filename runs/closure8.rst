@@ -340,7 +340,7 @@ without them (section 8).
 * ``rc-correlation``: FAIL, 114 of 500 paths outside the bounds at ss:
   104 over 10% on wire capacitance (worst 37.7%) and 47 over 3% on delay
   (worst 10.4%). The estimate reads low on average (capacitance -3.3%,
-  delay -1.1%). The paths outside come from the labeler's
+  delay -1.1%). Of the 114 paths outside, 97 come from the labeler's
   ``free_map`` (44 of the 44 such paths among the 500) and
   ``flush_pending`` (23 of 27), the CORDIC of the delta E front end (18 of
   43) and the pixel input ports (12 of 17). The 71 labeler paths read 12%
@@ -349,6 +349,12 @@ without them (section 8).
 * ``sram-pin-slew``: FAIL at ss, 3 of 466 SRAM inputs over 0.5 ns,
   worst ``u_table_scan_1/u_macro/din0[15]`` 0.510 ns; none at tt (worst
   0.305 ns) or ff.
+
+``make handoff``, run by ``make signoff`` after sign-off, wrote the 12
+hand-off views of this block and passed its 11 read-back sessions; the
+manifest names cea4d62 as dirty, since sign-off's ``--record`` had
+written ``runs/signoff.csv`` in the checkout. ``make signoff`` ended with
+make's error status, as it does while sign-off does not pass.
 
 9 Against the figures listed before
 ===================================

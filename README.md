@@ -128,7 +128,8 @@ views (`make handoff`, run after sign-off by `make signoff`, each view
 read back once); the integration notes; the project's own check scripts;
 and CI, which passed on clean checkouts of commits a8782e3 (1,171 s),
 db814e1 (1,196 s), 96185b9 (1,246 s), 9b212b3 (1,133 s), 4b5ccf8
-(1,250 s), 16936dd (1,127 s) and c3e3e94 (1,183 s).
+(1,250 s), 16936dd (1,127 s), c3e3e94 (1,183 s) and fd5717d (1,528 s).
+The commit after fd5717d changes only documents.
 
 Open. Sign-off's own items are listed in `signoff/pending`, one row for
 each failing item with its figure, and the project's own checks under
