@@ -62,9 +62,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 # The default mapper counts each cell as one level, whatever its delay, and
 # rebuilt the delta E unit's stage 16 subtract as a ripple of slow maj3
 # cells, so that unit takes the sized script, which times cells from the
-# Liberty.
+# Liberty. Its table terms (dsu_de_terms) are modules of their own, and on
+# the default script their multiply and sum took 11.8 ns at ss after
+# synthesis, against 7.4 ns on the sized one.
 export SYNTH_MAP_TARGET_PS   = 8000
-export SYNTH_SIZED_MODULES   = dsu_cordic dsu_de2000
+export SYNTH_SIZED_MODULES   = dsu_cordic dsu_de2000 dsu_de_terms
 
 # ----------------------------------------------------------------------------
 # Floorplan, placement, clock tree and routing
