@@ -45,13 +45,14 @@ RC_OF_ROLE = {"slow": "max", "typical": "nom", "fast": "min"}
 
 # Signal wire estimate
 # Routed signal length by layer on the second pass (RTL e0afd72, routed base
-# variant). Capacitance is scaled so that the median of the 500 worst setup
-# paths meets extraction with the max rules. On that path routed wire
-# carries 6% more capacitance per micron than the layer mix and runs 3%
-# longer than its Steiner tree. Resistance takes the mix unscaled, which
-# puts the paths' wire delay at 66 ps mean against 67 ps extracted.
+# variant). Capacitance is scaled so that the 500 worst setup paths meet
+# extraction with the max rules on average. On the second pass a factor of
+# 1.09 did so for the median path. On the repaired block of the run of
+# c3e3e94 that factor read the paths' wire capacitance 3.3% low on average,
+# and the labeler's 12% low, so it takes 1.13 (1.09 / 0.967). Resistance
+# takes the mix unscaled.
 SIGNAL_LAYER_SHARE = {"met1": 0.284, "met2": 0.370, "met3": 0.240, "met4": 0.105}
-SIGNAL_CAPACITANCE_FACTOR = 1.09
+SIGNAL_CAPACITANCE_FACTOR = 1.13
 
 # Global-route estimate
 # Layer capacitance is fitted to extraction with the max rules on the 500
