@@ -83,3 +83,28 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Register clock edges
+# Sign-off holds every register clock pin to 150 ps at tt. The tree step
+# holds them to 0.20 ns at ss on the estimate, the bound of the balance,
+# and this line gives the step's worst for the run record.
+estimate_parasitics -placement
+set edge_bound 0.20
+set edge_worst 0.0
+set edge_pin   ""
+set edge_over  0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} {
+    continue
+  }
+  set edge [get_property $pin slew_max]
+  if {$edge > $edge_bound} {
+    incr edge_over
+  }
+  if {$edge > $edge_worst} {
+    set edge_worst $edge
+    set edge_pin   [get_full_name $pin]
+  }
+}
+utl::info FLW 985 [format "register clock edges at ss: worst %.3f ns at %s, %d over %.2f ns" \
+  $edge_worst $edge_pin $edge_over $edge_bound]

@@ -208,9 +208,11 @@ utl::info FLW 940 "$moved registers moved from trunk nets to their nearest leaf 
 # its ten registers over 500 um, and their clock edges reached 156 ps at
 # tt against 150. Every net below a gate whose register clock edges pass
 # 0.20 ns at ss on the estimate, the balance's own bound, gets a clkbuf_8
-# leaf for each run of its registers within gate_leaf_reach in x. The
-# configuration gates' other nets, about 300 um with ten registers, stay
-# under that bound.
+# leaf for each group of its registers within gate_leaf_reach in x and in
+# y. Groups cut in x alone left leaves of the u_config shadow registers
+# that spanned the rows, with edges up to 201 ps at tt in the run of
+# c3e3e94. The configuration gates' other nets, about 300 um with ten
+# registers, stay under that bound.
 set gate_leaf_slew  0.20
 set gate_leaf_reach [ord::microns_to_dbu 100.0]
 set gate_leaf_cell  sky130_fd_sc_hd__clkbuf_8
@@ -264,10 +266,26 @@ foreach gate [$block getInsts] {
       continue
     }
 
+    # Columns within the reach in x, then groups within the reach in y
+    set columns {}
+    set column  {}
+    foreach entry [lsort -integer -index 1 $registers] {
+      if {[llength $column] && [lindex $entry 1] - [lindex $column 0 1] > $gate_leaf_reach} {
+        lappend columns $column
+        set column {}
+      }
+      lappend column $entry
+    }
+    lappend columns $column
+    set sorted {}
+    foreach column $columns {
+      lappend sorted {*}[lsort -integer -index 2 $column] {}
+    }
+
     set run {}
-    foreach entry [concat [lsort -integer -index 1 $registers] {{}}] {
+    foreach entry $sorted {
       lassign $entry iterm x y
-      if {[llength $run] && ($iterm eq "" || $x - [lindex $run 0 1] > $gate_leaf_reach)} {
+      if {[llength $run] && ($iterm eq "" || $y - [lindex $run 0 2] > $gate_leaf_reach)} {
         set sum_x 0
         set sum_y 0
         foreach item $run {
