@@ -112,10 +112,12 @@ met5   2.416e-05    2.014e-04    1.436e-05    1.423e-04
 Wire estimates before routing use met3 and met4 for clocks. Signal wire
 takes the layers in the proportions that routed signal wire used on the
 second pass (RTL e0afd72): met1 28.4%, met2 37.0%, met3 24.0% and met4
-10.5% of its length. Its capacitance is scaled by 1.09, which puts the
-median of the 500 worst setup paths on extraction, and its resistance is
-that of the mix. This gives 1.170e-03 kOhm and 1.802e-04 pF per micron at
-the slow corner, and 6.571e-04 kOhm and 1.476e-04 pF at the fast corner.
+10.5% of its length. Its capacitance is scaled by 1.13, which puts the
+500 worst setup paths of the repaired block of the run of c3e3e94 on
+extraction on average (a factor of 1.09, fitted on the second pass, read
+them 3.3% low there), and its resistance is that of the mix. This gives
+1.170e-03 kOhm and 1.868e-04 pF per micron at the slow corner, and
+6.571e-04 kOhm and 1.531e-04 pF at the fast corner.
 On the second pass's routed database 137 of the 500 paths still fall
 outside the correlation bounds, because single nets there were routed at
 up to eight times their Steiner length and isolated wires carry far less
@@ -170,8 +172,9 @@ Generic synthesis        ``synth -noabc -booth`` with the Kogge-Stone carry
 Flip-flops               Renamed after their nets before ``dfflibmap``
 Logic mapping            ``abc`` with its own delay script at an 8 ns target
                          (``SYNTH_MAP_TARGET_PS``). The modules named in
-                         ``SYNTH_SIZED_MODULES`` (``dsu_cordic`` and
-                         ``dsu_de2000``) are mapped first by the flow's sized
+                         ``SYNTH_SIZED_MODULES`` (``dsu_cordic``,
+                         ``dsu_de2000`` and its table terms
+                         ``dsu_de_terms``) are mapped first by the flow's sized
                          script at the 12.5 ns period, which gives about 1.8
                          times the cells. The delay script's mapper counts
                          each cell as one level and can build long ripple
@@ -393,6 +396,10 @@ Trunk inverters           ``clock_trunk.tcl``   The extra root buffer (``clkbuf_
                                                 keeps its edge
 Registers on the trunk    ``clock_trunk.tcl``   A register on a trunk net moves to the nearest
                                                 leaf net of its tree
+Gate leaves               ``clock_trunk.tcl``   A net below a clock gate whose register clock
+                                                edges pass 0.20 ns at ss gets a ``clkbuf_8``
+                                                leaf for each group of its registers within
+                                                100 um in x and in y
 Gate tree delay buffers   ``clock_trunk.tcl``   A delay buffer of the gate tree is removed,
                                                 topmost first, where its latest register comes
                                                 after the latest ungated one and its earliest
@@ -425,6 +432,9 @@ Early gates               ``clock_gates.tcl``   A gate whose earliest register s
 Budgets and repair        ``clock.tcl``         Port budgets read again (section 4.4), setup and
                                                 hold repair, read data buffers added to their
                                                 region, legalization and placement check
+Register clock edges      ``clock.tcl``         The worst register clock edge at ss on the
+                                                estimate and the count over 0.20 ns go to the
+                                                log (FLW 985)
 ========================= ===================== ==================================================
 
 The gates move largest first. Each joins the register tree net whose
@@ -727,7 +737,7 @@ Setting                                      File                         Kind
 ============================================ ============================ ==============
 Don't-use, clock and hold cell lists         ``setup_kit.py``             Kit-wide
 Layer RC per corner from the kit's rules     ``setup_kit.py``             Kit-wide
-Signal wire layer mix and factor 1.09        ``setup_kit.py``             Kit-wide, to be
+Signal wire layer mix and factor 1.13        ``setup_kit.py``             Kit-wide, to be
                                                                           measured again
 SRAM antenna gate area, SRAM inputs 0.5 ns   ``setup_kit.py``             Kit-wide
 SRAM inputs buffered for the antenna rule    ``route_eco_macro.tcl``      Kit-wide
