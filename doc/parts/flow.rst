@@ -173,8 +173,9 @@ Flip-flops               Renamed after their nets before ``dfflibmap``
 Logic mapping            ``abc`` with its own delay script at an 8 ns target
                          (``SYNTH_MAP_TARGET_PS``). The modules named in
                          ``SYNTH_SIZED_MODULES`` (``dsu_cordic``,
-                         ``dsu_de2000`` and its table terms
-                         ``dsu_de_terms``) are mapped first by the flow's sized
+                         ``dsu_de2000`` and four of its twelve table terms,
+                         ``dsu_de_terms`` with ``TABLE`` sc, tw, rs and
+                         sqrt) are mapped first by the flow's sized
                          script at the 12.5 ns period, which gives about 1.8
                          times the cells. The delay script's mapper counts
                          each cell as one level and can build long ripple

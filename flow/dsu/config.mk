@@ -62,11 +62,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 # The default mapper counts each cell as one level, whatever its delay, and
 # rebuilt the delta E unit's stage 16 subtract as a ripple of slow maj3
 # cells, so that unit takes the sized script, which times cells from the
-# Liberty. Its table terms (dsu_de_terms) are modules of their own, and on
-# the default script their multiply and sum took 11.8 ns at ss after
-# synthesis, against 7.4 ns on the sized one.
+# Liberty. Its table terms (dsu_de_terms) are modules of their own. The
+# four tables whose multiply and sum left about 1 ns or less after
+# synthesis on the default script (sc, tw, rs and the final root's sqrt;
+# 11.8 ns at ss for tw) take the sized script too. The other eight stay on
+# the default one, since all twelve would take the starting utilization
+# past 47%.
 export SYNTH_MAP_TARGET_PS   = 8000
-export SYNTH_SIZED_MODULES   = dsu_cordic dsu_de2000 dsu_de_terms
+export SYNTH_SIZED_MODULES   = dsu_cordic dsu_de2000 \
+                               dsu_de_terms:TABLE=sc dsu_de_terms:TABLE=tw \
+                               dsu_de_terms:TABLE=rs dsu_de_terms:TABLE=sqrt
 
 # ----------------------------------------------------------------------------
 # Floorplan, placement, clock tree and routing

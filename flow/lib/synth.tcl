@@ -74,10 +74,41 @@ set abc_common [list {*}$liberty_args {*}$dont_use_args -constr $::env(OBJECTS_D
 
 # The flow's sized script gives about 1.8 times the cells of ABC's own
 # delay-driven one. Only the modules named in SYNTH_SIZED_MODULES, whose
-# stages missed the period with the smaller mapping, take it.
-foreach module $::env(SYNTH_SIZED_MODULES) {
-  abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$abc_common \
-    -D $::env(ABC_CLOCK_PERIOD_IN_PS) *${module}*
+# stages missed the period with the smaller mapping, take it. An entry
+# MODULE:PARAMETER=VALUE names the parameter sets of MODULE that give
+# PARAMETER that value, which the canonical RTLIL declares in each derived
+# module under a hashed name.
+proc sized_patterns {rtlil_path entry} {
+  if {![regexp {^([^:]+):(\w+)=(\w+)$} $entry -> module parameter value]} {
+    return [list *${entry}*]
+  }
+  set patterns {}
+  set current  ""
+  set handle [open $rtlil_path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^module (\S+)$} $line -> name]} {
+      set current $name
+    } elseif {[string match "*\\$module" $current]
+              && [regexp "^  parameter \\\\$parameter \"?(\\w+)\"?\$" $line -> found] && $found eq $value} {
+      if {![regexp {^\$paramod\$([0-9a-f]+)\\} $current -> hash]} {
+        error "sized mapping: $current has no hashed name"
+      }
+      lappend patterns *${hash}*
+    }
+  }
+  close $handle
+  if {[llength $patterns] == 0} {
+    error "sized mapping: no module matches $entry"
+  }
+  return $patterns
+}
+
+foreach entry $::env(SYNTH_SIZED_MODULES) {
+  foreach pattern [sized_patterns $results/1_1_yosys_canonicalize.rtlil $entry] {
+    puts "sized mapping: $entry as $pattern"
+    abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$abc_common \
+      -D $::env(ABC_CLOCK_PERIOD_IN_PS) $pattern
+  }
 }
 
 abc {*}$abc_common -D $::env(SYNTH_MAP_TARGET_PS)
