@@ -129,6 +129,7 @@ foreach inst [$block getInsts] {
 
 set strip_count 0
 set leaf_count  0
+set dummy_count 0
 foreach group [$block getGroups] {
   if {![string match read_data_* [$group getName]] || [$group getRegion] eq "NULL"} {
     continue
@@ -283,19 +284,44 @@ foreach group [$block getGroups] {
   utl::info FLW 964 [format "%s: %d leaves kept, %d sinks on new leaves, fed from %s beside %s, %.0f um away" \
     [$group getName] [llength $kept] [llength $loose] [$upper getName] [$best_driver getName] [ord::dbu_to_microns $best_dist]]
 
-  # Leaves outside the strip that drove only strip sinks go
+  # Leaves outside the strip that drove only strip sinks go, with the tree
+  # builder's dummy loads on their nets. A dummy load left behind keeps an
+  # undriven input, as clkload171 did in the run of 4915552.
+  set removed {}
   foreach leaf $emptied {
-    set net [[strip_output $leaf] getNet]
+    set net     [[strip_output $leaf] getNet]
+    set dummies {}
+    set live    0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $leaf || ![$iterm isInputSignal]} {
+        continue
+      }
+      set output [strip_output $load]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        lappend dummies $load
+      } else {
+        set live 1
+      }
+    }
+    if {$live} {
+      continue
+    }
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+      incr dummy_count
+    }
     odb::dbInst_destroy $leaf
     odb::dbNet_destroy $net
+    lappend removed $leaf
   }
   set remaining {}
   foreach leaf $leaves {
-    if {$leaf ni $emptied} {
+    if {$leaf ni $removed} {
       lappend remaining $leaf
     }
   }
   set leaves $remaining
 }
-utl::info FLW 965 "$strip_count strip buffers, $leaf_count new strip leaves"
+utl::info FLW 965 "$strip_count strip buffers, $leaf_count new strip leaves, $dummy_count dummy loads removed with emptied leaves"
 detailed_placement
