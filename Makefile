@@ -161,7 +161,8 @@ $(ECO_STAGES): $(ECO_RESULTS)/%: $(RESULTS)/%
 # makes make read its date again, which a rule without one skipped, so that
 # 6_final.sdc stayed old.
 ECO_ROUND_FILES := $(foreach round,1 2 3,$(addprefix $(ECO_RESULTS)/6_eco_$(round)_,prerouted.odb prerouted.sdc \
-                     whole_route.odb whole_route.sdc unfilled.odb unfilled.sdc filled.odb filled.sdc)) $(ECO_RESULTS)/6_eco_0_ties.odb $(ECO_RESULTS)/6_eco_0_ties.sdc
+                     whole_route.odb whole_route.sdc unfilled.odb unfilled.sdc filled.odb filled.sdc)) $(ECO_RESULTS)/6_eco_0_ties.odb $(ECO_RESULTS)/6_eco_0_ties.sdc \
+                   $(ECO_RESULTS)/6_eco_4_cleaned.odb $(ECO_RESULTS)/6_eco_4_cleaned.sdc
 .PRECIOUS: $(ECO_ROUND_FILES)
 
 # Tie cells far from their loads move beside them first, in a session of
@@ -226,10 +227,18 @@ $(ECO_RESULTS)/6_eco_%_filled.odb: $(ECO_RESULTS)/6_eco_%_unfilled.odb $(ECO_RES
 
 $(ECO_RESULTS)/6_eco_%_filled.sdc: $(ECO_RESULTS)/6_eco_%_filled.odb ;
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_3_filled.odb
+# Dummy loads of the tree builder left without a net go before the final
+# report (route_eco_dummies.tcl).
+$(ECO_RESULTS)/6_eco_4_cleaned.odb: $(ECO_RESULTS)/6_eco_3_filled.odb $(ECO_RESULTS)/6_eco_3_filled.sdc \
+                                    flow/lib/route_eco_dummies.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_dummies.tcl RUN_LOG_NAME_STEM=6_0_eco_dummies
+
+$(ECO_RESULTS)/6_eco_4_cleaned.sdc: $(ECO_RESULTS)/6_eco_4_cleaned.odb ;
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_4_cleaned.odb
 	cp $< $@
 
-$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_eco_3_filled.sdc
+$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_eco_4_cleaned.sdc
 	cp $< $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
