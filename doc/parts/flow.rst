@@ -112,12 +112,13 @@ met5   2.416e-05    2.014e-04    1.436e-05    1.423e-04
 Wire estimates before routing use met3 and met4 for clocks. Signal wire
 takes the layers in the proportions that routed signal wire used on the
 second pass (RTL e0afd72): met1 28.4%, met2 37.0%, met3 24.0% and met4
-10.5% of its length. Its capacitance is scaled by 1.13, which puts the
-500 worst setup paths of the repaired block of the run of c3e3e94 on
-extraction on average (a factor of 1.09, fitted on the second pass, read
-them 3.3% low there), and its resistance is that of the mix. This gives
-1.170e-03 kOhm and 1.868e-04 pF per micron at the slow corner, and
-6.571e-04 kOhm and 1.531e-04 pF at the fast corner.
+10.5% of its length. Its capacitance is scaled by 1.16, which on the run
+of 4915552 left 31 of the 500 worst setup paths of the repaired block and
+73 of the unrepaired one outside the correlation bounds, within a few
+paths of the best factor for each (``runs/closure9.rst``, section 9), and
+its resistance is that of the mix.
+This gives 1.170e-03 kOhm and 1.918e-04 pF per micron at the slow corner,
+and 6.571e-04 kOhm and 1.571e-04 pF at the fast corner.
 On the second pass's routed database 137 of the 500 paths still fall
 outside the correlation bounds, because single nets there were routed at
 up to eight times their Steiner length and isolated wires carry far less
@@ -738,7 +739,7 @@ Setting                                      File                         Kind
 ============================================ ============================ ==============
 Don't-use, clock and hold cell lists         ``setup_kit.py``             Kit-wide
 Layer RC per corner from the kit's rules     ``setup_kit.py``             Kit-wide
-Signal wire layer mix and factor 1.13        ``setup_kit.py``             Kit-wide, to be
+Signal wire layer mix and factor 1.16        ``setup_kit.py``             Kit-wide, to be
                                                                           measured again
 SRAM antenna gate area, SRAM inputs 0.5 ns   ``setup_kit.py``             Kit-wide
 SRAM inputs buffered for the antenna rule    ``route_eco_macro.tcl``      Kit-wide

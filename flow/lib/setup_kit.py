@@ -46,13 +46,13 @@ RC_OF_ROLE = {"slow": "max", "typical": "nom", "fast": "min"}
 # Signal wire estimate
 # Routed signal length by layer on the second pass (RTL e0afd72, routed base
 # variant). Capacitance is scaled so that the 500 worst setup paths meet
-# extraction with the max rules on average. On the second pass a factor of
-# 1.09 did so for the median path. On the repaired block of the run of
-# c3e3e94 that factor read the paths' wire capacitance 3.3% low on average,
-# and the labeler's 12% low, so it takes 1.13 (1.09 / 0.967). Resistance
-# takes the mix unscaled.
+# extraction with the max rules. On the repaired block of the run of
+# 4915552 the RC correlation check put 279, 204, 29, 31, 39 and 125 of them
+# outside its bounds at factors of 1.09, 1.13, 1.15, 1.16, 1.17 and 1.21,
+# and 251, 90, 73 and 70 on the unrepaired block at 1.13 to 1.17
+# (runs/closure9.rst, section 9). Resistance takes the mix unscaled.
 SIGNAL_LAYER_SHARE = {"met1": 0.284, "met2": 0.370, "met3": 0.240, "met4": 0.105}
-SIGNAL_CAPACITANCE_FACTOR = 1.13
+SIGNAL_CAPACITANCE_FACTOR = 1.16
 
 # Global-route estimate
 # Layer capacitance is fitted to extraction with the max rules on the 500
