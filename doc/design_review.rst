@@ -553,12 +553,11 @@ found the classes below.
      - high
      - Commit e642b7a maps the delta E unit with the sized script. The
        path takes 5.77 ns at synthesis against 12.66 ns, for 15,838
-       more cells. On the run of c3e3e94 repaired at cea4d62 it no
-       longer fails; setup at ss reads -0.441 ns on 8 endpoints, led by
-       the sine-cosine table (``u_de2000/u_sc``, 24 cells), which no
-       change has addressed yet.
-     - ``runs/synth_paths.rst``, ``runs/closure8.rst``; open for the
-       sine-cosine table
+       more cells. The unit's table terms are modules of their own, and
+       commit 4915552 maps the four slowest of them (sc, tw, rs, sqrt)
+       with the sized script too. On the run of 4915552 setup is met at
+       every corner, worst +0.008 ns at ss, outside the delta E unit.
+     - ``runs/synth_paths.rst``, ``runs/closure9.rst``; closed
    * - Z2
      - 131 slew and 8 capacitance pins at ss after repair, on nets that
        round 2 routed again with detours (about 600 um of wire on a
@@ -567,10 +566,11 @@ found the classes below.
      - high
      - Commit 6944d4a adds a third round that repairs slew and
        capacitance alone. On the run of c3e3e94 repaired at cea4d62 no
-       repair round's global route overflowed, no capacitance pin is
-       over, and 25 slew pins at ss read up to 1.114 ns, on three
-       tetrahedral unit nets loaded with antenna diodes.
-     - ``runs/closure8.rst``; open for the 25 pins
+       repair round's global route overflowed and no capacitance pin is
+       over. On the run of 4915552, 55 slew pins at ss read up to
+       1.166 ns, on six nets of ``u_tetra_scan`` loaded with antenna
+       diodes.
+     - ``runs/closure9.rst``; open for the 55 pins
    * - Z3
      - ``clk_px`` register skew 0.886 ns and insertion 4.380 ns at ss on
        the first whole run of the clock depth change, against 0.392 and
@@ -587,9 +587,9 @@ found the classes below.
        is removed; the run of c3e3e94 reads registers 3.693 to
        3.880 ns at its tree step against 4.003 to 4.180 ns. Commits
        a17598b and cea4d62 narrow the spread on the extracted tree in
-       the last repair round. The repaired block reads 0.348 ns of skew
-       and 3.996 ns of insertion at ss.
-     - ``runs/closure8.rst``; open for the skew
+       the last repair round. The repaired block of the run of 4915552
+       reads 0.329 ns of skew and 3.950 ns of insertion at ss.
+     - ``runs/closure9.rst``; open for the skew
    * - Z4
      - The labeler near x = 3,000 um is crowded. The repair rounds of
        3ee7a5d found global-route cells there with no capacity left, and
@@ -605,3 +605,49 @@ found the classes below.
        15-row bin over 0.60 of its area (121 in e715280), and neither
        its global route nor any repair round's has an overflow.
      - ``runs/closure8.rst``; closed
+
+11 Findings of the run of 4915552
+=================================
+
+The run of c3e3e94 and the run of 4915552 (``runs/closure8.rst``,
+``runs/closure9.rst``) found the classes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z5
+     - 50 ``u_config`` shadow register clock pins over 150 ps at tt, up to
+       201 ps, on the leaves that the tree step adds below the
+       configuration unit's clock gates. The step grouped their registers
+       within 100 um in x only, so a leaf could span the rows.
+     - high
+     - Commit 142ce5e groups them within 100 um in y as well. On the run
+       of 4915552 the 17 gated nets took 61 leaves and every register
+       clock pin is within 150 ps at tt.
+     - ``runs/closure9.rst``; closed
+   * - Z6
+     - Sign-off's structure check fails on ``clkload171.A``, a dummy load
+       of the tree builder that the read data strip step left without a
+       driver when it removed an emptied leaf with its net.
+     - medium
+     - Commit 2d23ed0 removes every buffer or inverter whose signal pins
+       have no net after the last repair round, and commit ac797e7
+       removes such dummy loads with their leaf in the strip step. A layout with
+       ac797e7 has not run.
+     - ``runs/closure9.rst``; open until a layout with ac797e7
+   * - Z7
+     - RC correlation 204 of 500 paths outside on the run of 4915552,
+       142 of them labeler paths from ``operation_in_current`` whose delay
+       the estimate reads 3.2% low. With setup met these paths make up a
+       third of the 500 worst.
+     - high
+     - Commit e049146 takes the signal wire factor to 1.16, which reads
+       31 of the 500 outside on the same routed block. A layout built with
+       it has not run.
+     - ``runs/closure9.rst``; open

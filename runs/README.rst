@@ -517,6 +517,36 @@ is a figure the run did not produce.
      - 0
      - 111,476
      - closure8
+   * - Run of 4915552, base stages
+     - 2e64782
+     - Global route
+     - -0.47
+     - -3.10
+     - \-
+     - 0
+     - \-
+     - 120,161
+     - closure9
+   * - Run of 4915552, routed before repair
+     - 2e64782
+     - Detailed route
+     - -0.38
+     - -1.30
+     - 0.083
+     - 0
+     - 0
+     - 120,161
+     - closure9
+   * - Run of 4915552 repaired, with the stage of 2d23ed0
+     - 2e64782
+     - Sign-off of the repaired block
+     - +0.008
+     - 0.00
+     - 0.146
+     - 0
+     - 0
+     - 114,730
+     - closure9
 
 The trial global route of the F10 placement overflowed in 107 cells, 88 of
 them over the delta E pipeline's T-weight table (``u_de2000/u_tw``). The
@@ -577,4 +607,7 @@ route at ss (``runs/closure7.rst``). The rows of the run of c3e3e94 give the flo
 own reports of its global route and of its routed block before repair at
 ss, hold at ss, with the router's count, and the row of its repair at
 cea4d62 sign-off's own figures of the repaired block, with hold at ff
-(``runs/closure8.rst``).
+(``runs/closure8.rst``). The rows of the run of 4915552 give the same
+figures as those of the run of c3e3e94, the last of them from sign-off
+of the repaired block with the dummy load stage of 2d23ed0
+(``runs/closure9.rst``).
