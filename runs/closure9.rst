@@ -292,6 +292,12 @@ clock report and RC correlation fail on this block without them
   ``u_table_ref_0/u_macro/addr1[1]`` at 0.552 ns; none at tt (worst
   0.339 ns) or ff.
 
+``make handoff``, run by ``make signoff`` after sign-off, wrote the 12
+hand-off views of this block and passed its 11 read-back sessions; the
+manifest names 2d23ed0 as dirty, since sign-off's ``--record`` had
+written ``runs/signoff.csv`` in the checkout. ``make signoff`` ended with
+make's error status, as it does while sign-off does not pass.
+
 8 Against the figures listed before
 ===================================
 
