@@ -568,8 +568,12 @@ Antenna rounds   Whole route saved as a stage (``6_eco_N_whole_route.odb``),
 
 ``flow/lib/route_fill.tcl`` reads the repaired route in a session of its
 own, reports the longest routed SRAM output net (FLW-946), inserts fill,
-checks the placement, writes ``6_1_fill.odb`` and extracts it at each
-corner. The flow's final report and GDS follow. Fill runs apart from the
+checks the placement, writes each round's filled database and extracts
+it at each corner. After the third round, ``route_eco_dummies.tcl``
+removes every buffer or inverter whose signal pins have no net and fills
+its sites, with no wire changed, and its database becomes ``6_1_fill.odb``
+(FLW-986). It removed one dummy load of the tree builder in the run of
+4915552. The flow's final report and GDS follow. Fill runs apart from the
 repair because the repair's legalization padding fails the placement check
 once fillers abut the cells, and a failure there must not cost the route.
 Each read data bit is captured beside its pin, so a long SRAM output net
